@@ -1,0 +1,187 @@
+Vault controller specification
+==============================
+
+The vault controller serves one of the 32 vaults of a stacked-DRAM cube from the cube's logic die. It takes requests from the die switch, orders them per bank, drives the vault's DRAM through an abutted PHY, runs atomics next to the memory, and returns tagged responses out of order. It is a flat ASAP7 block, timed at 900 MHz at the slow corner (SS, 0.63 V, 100 C, 5% OCV), of about 50,000 standard cells and 16 SRAM macros. What is seen at the ports and registers is given in the Vault controller interface document, which this one does not repeat.
+
+Pipeline
+--------
+
+A request passes these stages, each registered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - capture
+     - ``req_decode``
+     - port register and skid buffer of each channel
+   * - decode
+     - ``req_decode``
+     - header decode, checks, address map, request slot and response slot allocation, data flits to the buffers, descriptor write
+   * - lookup
+     - ``lock_table``
+     - compare against 32 lock entries and 16 waiter slots, registered hit vector
+   * - dispatch
+     - ``lock_table``
+     - take or release an entry, become a waiter, or go to a bank queue
+   * - bank queue
+     - ``bank_sched``
+     - one queue a bank, ``BANK_QUEUE_DEPTH`` entries
+   * - pick
+     - ``bank_sched``
+     - one candidate a bank, then one command for the vault
+   * - command
+     - ``bank_sched``
+     - command register at the pins
+   * - read data
+     - ``rd_path``, ``atomic_unit``
+     - pin register, syndrome, correction, operation, encode, output register
+   * - write data
+     - ``wr_path``
+     - buffer read, encode, TSV order, output register at the pins
+   * - response
+     - ``rsp_path``
+     - completion queue, header and data flits, credits, port register
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``req_decode``
+     - both request channels, header decode and checks, address map, allocation of request slots (64, 4 of them kept for the unlock channel) and response slots (32), writes of data flits to the write data buffer, of operands to the operand buffer and of descriptors
+   * - ``lock_table``
+     - 32 lock entries, 16 waiter slots with dependency vectors, one-cycle lookup, dispatch to the bank queues, completion of UNLOCK and of malformed requests
+   * - ``bank_sched``
+     - 16 bank queues, bank state and timing counters, the command arbiter, read and write batching, refresh, the start-up sequence, release of read-modify-write entries
+   * - ``rd_path``
+     - read data pin register, TSV order to code words, syndrome and correction, read data to the response buffer
+   * - ``atomic_unit``
+     - 64-bit add, compare and swap, bit-write and partial-write merge, re-encode, the pinned write-back and the parked result
+   * - ``wr_path``
+     - write data from the buffer, encode, code words to TSV order, write data output register
+   * - ``rsp_path``
+     - completion queue in the header memory, response assembly, credit counter, response port register
+   * - ``apb_regs``, ``core_regs``
+     - APB register file, request and acknowledge crossings, core copies of the configuration, status and error counters
+   * - wrappers
+     - ``sram_array``, ``sram_2p_128x64``, ``sram_2p_64x64``, ``clock_gate`` (ICGx1 with SE on ``scan_en``), ``sync_2ff``, ``reset_sync``
+
+Request slots
+~~~~~~~~~~~~~
+
+Every request in flight holds one of 64 request slots from decode until its response has been sent. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Organization
+     - Use by slot ``id``
+   * - write data buffer ``u_wr_buffer``
+     - 512 x 128, eight 128x64 macros
+     - beats ``8*id`` to ``8*id + 7``: the 128-byte block of the request, beat ``g`` holding granule ``g`` of the block
+   * - operand buffer ``u_operand_buffer``
+     - 64 x 128, two 64x64 macros
+     - word ``id``: the ADD or CAS operand flit, or the BIT_WRITE mask
+   * - descriptor memory ``u_descriptor_ram``
+     - 128 x 64, one 128x64 macro
+     - word ``2*id``: response fields; word ``2*id + 1``: datapath fields
+   * - response data buffer ``u_rsp_buffer``
+     - 256 x 128, four 128x64 macros
+     - 32 response slots of 8 beats, allocated at decode to every request that returns data or may (READ, READ_LOCK, ADD, CAS, BIT_WRITE)
+   * - header memory ``u_header_ram``
+     - 64 x 64, one 64x64 macro
+     - the completion queue: one entry for each completed request, in completion order
+
+A request that waits for a lock keeps its request slot, so waiters can hold at most the 60 ordinary slots, and the 4 kept for the unlock channel always let an UNLOCK or WRITE_UNLOCK in.
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - ``2*id``
+     - 10:0
+     - tag
+   * - 
+     - 14:11
+     - command
+   * - 
+     - 17:15
+     - length field
+   * - 
+     - 22:18
+     - response slot
+   * - ``2*id + 1``
+     - 29:0
+     - granule address (byte address bits 33:4)
+   * - 
+     - 33:30
+     - command
+   * - 
+     - 41:34
+     - granule mask in the 128-byte block
+   * - 
+     - 46:42
+     - response slot
+
+Address map and lock keys
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Decode maps the byte address to bank, row and column by DENSITY, and computes the granule mask of the request in its 128-byte block. A 128-byte block always lies in one row of one bank, because the column field starts at bit 5 and has at least 3 bits. Lock entries and waiters compare the block key (bank, row and column bits 6:2, 25 bits) and the granule mask, so two addresses that differ only in the cube's and vault's own bits never alias.
+
+Lock table
+~~~~~~~~~~
+
+A granule is 16 aligned bytes, a column 32, and a block 128. A request's mask is the granules that it covers. A read-modify-write is ADD, CAS, BIT_WRITE, or a WRITE or WRITE_UNLOCK that covers part of a column. Its mask is widened to whole columns.
+
+Each of the 32 entries holds a block key, an 8-bit mask and a kind. READ_LOCK takes a software entry with exactly its granules, and at most 24 entries are software entries at once. A read-modify-write takes a read-modify-write entry, released by ``bank_sched`` when the last write-back of the request is issued or dropped. A request conflicts with an entry when their block keys are equal and their masks overlap. UNLOCK and WRITE_UNLOCK do not conflict with the software entry that they release, which is the one with the same block key and mask.
+
+A request that conflicts with an entry, or with an older waiter whose mask overlaps its own, takes a waiter slot. The slot records a dependency vector with one bit for each entry and each waiter slot that it conflicts with, a quota bit for a READ_LOCK beyond 24, and a full bit for a request that needs an entry when none is free. An entry's release, or a waiter's dispatch, clears its bit in every slot, and a release of a software entry clears every quota bit, and any release clears every full bit. A waiter with no bit left is dispatched, the oldest first. If it takes an entry, the waiters that depended on its slot depend on that entry from then on. Otherwise it goes to its bank queue.
+
+Two waiter slots are kept for the unlock channel. An ordinary request enters lookup only while more than two waiter slots are free beyond those that requests already in lookup and dispatch could take, so the pipeline never stops on a full waiter store. An UNLOCK or WRITE_UNLOCK that names no software entry is answered NOT_LOCKED in dispatch, so the unlock channel never waits for a software lock. One that releases an entry but conflicts with a read-modify-write entry waits with its software entry still held. A partial WRITE_UNLOCK then exchanges its software entry for a read-modify-write entry.
+
+The lookup compares the registered request against all entries and waiter slots in one cycle and registers the hit vector. Dispatch of the previous request, and any release or waiter dispatch in the same cycle, are applied to the compare, so a lock taken or released in the lookup cycle is seen by that lookup, and a request between lookup and its waiter slot misses no release.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+Each bank queue keeps its requests in arrival order. The pick stage takes, for each bank, the oldest request that can issue a command now, where a read may pass an older write only to another column. Its second stage picks one command for the vault: reads before writes outside a write batch, row hits first, then the oldest. A command is issued in every cycle in which one is legal.
+
+A request needs ACT if its row is not open, PRE first if another row is, and one column command for each 32-byte column that it covers. Banks are left open after the last column (open-page policy) and closed when a request for another row is picked or for refresh.
+
+Writes wait in their queues, and a write batch starts when 32 writes are pending, when any bank queue has fewer than 2 free entries, or when no read can issue. A batch issues every pending write and parked write-back, then reads resume. The bank queues hold only requests that can run, so every batch ends.
+
+A read-modify-write issues one RD for each of its columns. When the vault is idle (no other request queued and the data bus free) and the request has one column, its WR is issued RL + 6 - WL cycles after the RD, with the bank held open, and the result goes from the atomic pipeline straight to the pins. Otherwise the result of each column is parked in the write data buffer and the request's write-backs are issued in the next batch. The request's entry is released when its last write-back has been issued, or when ``atomic_unit`` reports that a column held an uncorrectable word, in which case no write-back is issued.
+
+Refresh is due every tREFI cycles. A due refresh closes every bank and issues REF as soon as the timing rules allow, and no ACT is issued in between.
+
+After reset the scheduler waits for the configuration copy, then WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC, and then signals the request channels to open.
+
+Read data and atomics
+~~~~~~~~~~~~~~~~~~~~~
+
+The read data pipeline has six registers from ``phy_rd_data`` to ``phy_wr_data``: pin register, syndrome, correction, operation, encode and output register. Beat 1 of a column is one cycle behind beat 0, so the operation stage of beat 0 already knows whether either beat holds an uncorrectable word. A READ writes the corrected beats of its own granules to its response slot. A read-modify-write operates on the corrected column, writes the old granule to its response slot (ADD and CAS), and re-encodes the column. If any word of the column is uncorrectable, it does no operation and passes the code words as read. A beat that the PHY does not deliver at RD + RL is replaced by a word that decodes as uncorrectable.
+
+The write data buffer and the operand buffer are read three and two cycles before the data cycle of the command that needs them (RD + RL for ``atomic_unit``, WR + WL for ``wr_path``). The timing rules keep these reads in distinct cycles, so one read port serves both users.
+
+Responses
+~~~~~~~~~
+
+``lock_table``, ``bank_sched`` and ``atomic_unit`` and ``rd_path`` report completions to ``rsp_path``, which writes them into the completion queue. ``rsp_path`` reads the head's descriptor and response slot, sends the header and data flits while it holds credits, and then frees the request slot and response slot. The descriptor memory's read port serves the datapath first, and ``rsp_path`` in the other cycles.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks every flip-flop but the APB register file, which is on ``apb_clk``. The configuration crosses to ``core_clk`` by a request and acknowledge handshake on two-stage synchronizers, with the data held until acknowledged. Status crosses back the same way. Each reset enters the data input of a two-stage synchronizer in its own domain, and every flip-flop has a synchronous reset, so a reset's assertion reaches every flop on the same edge and no command register can be half reset. ``scan_mode`` holds the synchronized resets off.
+
+Clock gates are ICGx1 cells with SE on ``scan_en``, behind the ``clock_gate`` wrapper, on register groups that share a load enable (bank queue entries, lock entries, waiter slots, the configuration copy). The SRAMs' clock pins are on the register tree.
+
+Scan is inserted after synthesis: plain flops are swapped for scan flops and stitched by location into eight chains, seven on ``core_clk`` and one on ``apb_clk``, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
