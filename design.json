@@ -8,6 +8,7 @@
     "rtl/sram_2p_64x64.v",
     "rtl/sram_array.v",
     "rtl/apb_regs.v",
+    "rtl/request_channel.v",
     "rtl/req_decode.v",
     "rtl/lock_table.v",
     "rtl/bank_sched.v",

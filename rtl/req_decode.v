@@ -59,27 +59,342 @@ module req_decode (
   input  [5:0]   done_id
 );
 
-  assign sw_req_ready = 0;
-  assign sw_req_unlock_ready = 0;
-  assign wbuf_wr_en = 0;
-  assign wbuf_wr_addr = 0;
-  assign wbuf_wr_data = 0;
-  assign opnd_wr_en = 0;
-  assign opnd_wr_addr = 0;
-  assign opnd_wr_data = 0;
-  assign desc_wr_en = 0;
-  assign desc_wr_addr = 0;
-  assign desc_wr_data = 0;
-  assign lk_valid = 0;
-  assign lk_id = 0;
-  assign lk_cmd = 0;
-  assign lk_status = 0;
-  assign lk_unlock_channel = 0;
-  assign lk_rmw = 0;
-  assign lk_bank = 0;
-  assign lk_row = 0;
-  assign lk_col = 0;
-  assign lk_ncol = 0;
-  assign lk_gmask = 0;
+  // address map from DENSITY, registered because it changes only while idle
+  reg  [2:0]  col_shift;
+  reg  [6:0]  col_mask;
+  reg  [3:0]  bank_offset;
+  reg  [15:0] row_low_mask;
+  reg  [11:0] capacity_mask;
+
+  wire [5:0] bank_gap = cfg_bank_lsb - 6'd5 - {3'd0, cfg_col_bits};
+  wire [5:0] capacity_bits = 6'd9 + {3'd0, cfg_col_bits} + {1'd0, cfg_row_bits};
+
+  always @(posedge clk) begin
+    col_shift <= cfg_col_bits - 3'd3;
+    col_mask <= ~(7'h7f << cfg_col_bits);
+    bank_offset <= bank_gap[3:0];
+  end
+
+  genvar map_index;
+  generate
+    for (map_index = 0; map_index < 16; map_index = map_index + 1) begin : g_row_low_mask
+      localparam [5:0] ROW_BIT = map_index;
+      always @(posedge clk) begin
+        row_low_mask[map_index] <= bank_gap > ROW_BIT;
+      end
+    end
+    for (map_index = 0; map_index < 12; map_index = map_index + 1) begin : g_capacity_mask
+      localparam [5:0] ADDRESS_BIT = 22 + map_index;
+      always @(posedge clk) begin
+        capacity_mask[map_index] <= capacity_bits <= ADDRESS_BIT;
+      end
+    end
+  endgenerate
+
+  // lowest set bit of a byte, whose top bit is implied when the others are clear
+  function [2:0] lowest_of_8;
+    input [6:0] bits;
+    reg   [2:0] half;
+    begin
+      lowest_of_8[2] = bits[3:0] == 4'd0;
+      half = lowest_of_8[2] ? bits[6:4] : bits[2:0];
+      lowest_of_8[1] = half[1:0] == 2'd0;
+      lowest_of_8[0] = lowest_of_8[1] ? !half[2] : !half[0];
+    end
+  endfunction
+
+  // request slots
+  reg  [63:0] slot_free;
+  reg  [6:0]  slot_count;
+  reg  [31:0] response_slot_free;
+  reg  [5:0]  response_slot_owner [0:31];
+  reg         done_pending;
+  reg  [5:0]  done_slot;
+
+  wire [6:0] slot_group_any;
+  wire [2:0] slot_group_low [0:7];
+  wire [3:0] response_slot_group_any;
+  wire [2:0] response_slot_group_low [0:3];
+
+  genvar group;
+  generate
+    for (group = 0; group < 8; group = group + 1) begin : g_slot_group
+      assign slot_group_low[group] = lowest_of_8(slot_free[8*group +: 7]);
+    end
+    for (group = 0; group < 7; group = group + 1) begin : g_slot_group_any
+      assign slot_group_any[group] = slot_free[8*group +: 8] != 8'd0;
+    end
+    for (group = 0; group < 4; group = group + 1) begin : g_response_slot_group
+      assign response_slot_group_any[group] = response_slot_free[8*group +: 8] != 8'd0;
+      assign response_slot_group_low[group] = lowest_of_8(response_slot_free[8*group +: 7]);
+    end
+  endgenerate
+
+  wire [2:0] slot_group = lowest_of_8(slot_group_any);
+  wire [5:0] slot_id = {slot_group, slot_group_low[slot_group]};
+  wire [1:0] response_slot_group;
+  assign response_slot_group[1] = response_slot_group_any[1:0] == 2'd0;
+  assign response_slot_group[0] = response_slot_group[1] ? !response_slot_group_any[2] : !response_slot_group_any[0];
+  wire [4:0] response_slot_id = {response_slot_group, response_slot_group_low[response_slot_group]};
+  wire       response_slot_available = response_slot_group_any != 4'd0;
+
+  // four slots are kept for the unlock channel
+  wire ordinary_slot_available = slot_count > 7'd4;
+  wire unlock_slot_available = slot_count != 7'd0;
+
+  // channels
+  wire         unlock_needs_response_slot;
+  wire         unlock_desc_request;
+  wire         unlock_header_accept;
+  wire [6:0]   unlock_desc_addr;
+  wire [63:0]  unlock_desc_data;
+  wire         unlock_stage_request;
+  wire         unlock_stage_operand;
+  wire [8:0]   unlock_stage_addr;
+  wire [127:0] unlock_head_flit;
+  wire         unlock_present;
+  wire [5:0]   unlock_lk_id;
+  wire [3:0]   unlock_lk_cmd;
+  wire         unlock_lk_bad;
+  wire         unlock_lk_rmw;
+  wire [3:0]   unlock_lk_bank;
+  wire [15:0]  unlock_lk_row;
+  wire [6:0]   unlock_lk_col;
+  wire [1:0]   unlock_lk_ncol;
+  wire [7:0]   unlock_lk_gmask;
+
+  wire         ordinary_needs_response_slot;
+  wire         ordinary_desc_request;
+  wire         ordinary_header_accept;
+  wire [6:0]   ordinary_desc_addr;
+  wire [63:0]  ordinary_desc_data;
+  wire         ordinary_stage_request;
+  wire         ordinary_stage_operand;
+  wire [8:0]   ordinary_stage_addr;
+  wire [127:0] ordinary_head_flit;
+  wire         ordinary_present;
+  wire [5:0]   ordinary_lk_id;
+  wire [3:0]   ordinary_lk_cmd;
+  wire         ordinary_lk_bad;
+  wire         ordinary_lk_rmw;
+  wire [3:0]   ordinary_lk_bank;
+  wire [15:0]  ordinary_lk_row;
+  wire [6:0]   ordinary_lk_col;
+  wire [1:0]   ordinary_lk_ncol;
+  wire [7:0]   ordinary_lk_gmask;
+
+  // the unlock channel goes first at every shared port
+  wire unlock_desc_grant = unlock_desc_request;
+  wire ordinary_desc_grant = ordinary_desc_request & !unlock_desc_request;
+
+  reg          stage_write;
+  reg          stage_operand;
+  reg          stage_unlock;
+  reg  [8:0]   stage_addr;
+  reg  [127:0] stage_data;
+  wire         stage_clk;
+
+  wire stage_hold = stage_write & park_valid;
+  wire unlock_stage_grant = unlock_stage_request & !stage_hold;
+  wire ordinary_stage_grant = ordinary_stage_request & !stage_hold & !unlock_stage_request;
+  wire stage_busy = stage_write | stage_operand;
+
+  wire unlock_take = unlock_present & lk_ready_unlock;
+  wire ordinary_take = ordinary_present & lk_ready_ordinary & !unlock_take;
+
+  request_channel #(
+    .UNLOCK_CHANNEL (1)
+  ) u_unlock_channel (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .init_done       (init_done),
+    .sw_valid        (sw_req_unlock_valid),
+    .sw_ready        (sw_req_unlock_ready),
+    .sw_flit         (sw_req_unlock_flit),
+    .col_shift       (col_shift),
+    .col_mask        (col_mask),
+    .bank_offset     (bank_offset),
+    .row_low_mask    (row_low_mask),
+    .capacity_mask   (capacity_mask),
+    .slot_available  (unlock_slot_available),
+    .slot_id         (slot_id),
+    .response_slot_available (response_slot_available),
+    .response_slot_id        (response_slot_id),
+    .needs_response_slot     (unlock_needs_response_slot),
+    .desc_request    (unlock_desc_request),
+    .desc_grant      (unlock_desc_grant),
+    .header_accept   (unlock_header_accept),
+    .desc_addr       (unlock_desc_addr),
+    .desc_data       (unlock_desc_data),
+    .stage_request   (unlock_stage_request),
+    .stage_grant     (unlock_stage_grant),
+    .stage_holds_own (stage_busy & stage_unlock),
+    .stage_operand   (unlock_stage_operand),
+    .stage_addr      (unlock_stage_addr),
+    .head_flit       (unlock_head_flit),
+    .present         (unlock_present),
+    .take            (unlock_take),
+    .lk_id           (unlock_lk_id),
+    .lk_cmd          (unlock_lk_cmd),
+    .lk_bad          (unlock_lk_bad),
+    .lk_rmw          (unlock_lk_rmw),
+    .lk_bank         (unlock_lk_bank),
+    .lk_row          (unlock_lk_row),
+    .lk_col          (unlock_lk_col),
+    .lk_ncol         (unlock_lk_ncol),
+    .lk_gmask        (unlock_lk_gmask)
+  );
+
+  request_channel #(
+    .UNLOCK_CHANNEL (0)
+  ) u_ordinary_channel (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .init_done       (init_done),
+    .sw_valid        (sw_req_valid),
+    .sw_ready        (sw_req_ready),
+    .sw_flit         (sw_req_flit),
+    .col_shift       (col_shift),
+    .col_mask        (col_mask),
+    .bank_offset     (bank_offset),
+    .row_low_mask    (row_low_mask),
+    .capacity_mask   (capacity_mask),
+    .slot_available  (ordinary_slot_available),
+    .slot_id         (slot_id),
+    .response_slot_available (response_slot_available),
+    .response_slot_id        (response_slot_id),
+    .needs_response_slot     (ordinary_needs_response_slot),
+    .desc_request    (ordinary_desc_request),
+    .desc_grant      (ordinary_desc_grant),
+    .header_accept   (ordinary_header_accept),
+    .desc_addr       (ordinary_desc_addr),
+    .desc_data       (ordinary_desc_data),
+    .stage_request   (ordinary_stage_request),
+    .stage_grant     (ordinary_stage_grant),
+    .stage_holds_own (stage_busy & !stage_unlock),
+    .stage_operand   (ordinary_stage_operand),
+    .stage_addr      (ordinary_stage_addr),
+    .head_flit       (ordinary_head_flit),
+    .present         (ordinary_present),
+    .take            (ordinary_take),
+    .lk_id           (ordinary_lk_id),
+    .lk_cmd          (ordinary_lk_cmd),
+    .lk_bad          (ordinary_lk_bad),
+    .lk_rmw          (ordinary_lk_rmw),
+    .lk_bank         (ordinary_lk_bank),
+    .lk_row          (ordinary_lk_row),
+    .lk_col          (ordinary_lk_col),
+    .lk_ncol         (ordinary_lk_ncol),
+    .lk_gmask        (ordinary_lk_gmask)
+  );
+
+  // slot allocation and return
+  wire slot_take = unlock_header_accept | ordinary_header_accept;
+  wire response_slot_take = (unlock_header_accept & unlock_needs_response_slot) | (ordinary_header_accept & ordinary_needs_response_slot);
+
+  wire [63:0] slot_taken = slot_take ? (64'd1 << slot_id) : 64'd0;
+  wire [63:0] slot_returned = done_pending ? (64'd1 << done_slot) : 64'd0;
+
+  reg [31:0] response_slot_returned;
+  integer response_slot_index;
+
+  always @(*) begin
+    for (response_slot_index = 0; response_slot_index < 32; response_slot_index = response_slot_index + 1)
+      response_slot_returned[response_slot_index] = done_pending & !response_slot_free[response_slot_index] & (response_slot_owner[response_slot_index] == done_slot);
+  end
+
+  wire [31:0] response_slot_taken = response_slot_take ? (32'd1 << response_slot_id) : 32'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free <= {64{1'b1}};
+      slot_count <= 7'd64;
+      response_slot_free <= {32{1'b1}};
+      done_pending <= 1'b0;
+    end else begin
+      slot_free <= (slot_free & ~slot_taken) | slot_returned;
+      slot_count <= slot_count + {6'd0, done_pending} - {6'd0, slot_take};
+      response_slot_free <= (response_slot_free & ~response_slot_taken) | response_slot_returned;
+      done_pending <= done_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    done_slot <= done_id;
+    if (response_slot_take)
+      response_slot_owner[response_slot_id] <= slot_id;
+  end
+
+  // descriptor port
+  reg        desc_enable;
+  reg [6:0]  desc_address;
+  reg [63:0] desc_word;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      desc_enable <= 1'b0;
+    else
+      desc_enable <= unlock_desc_request | ordinary_desc_request;
+  end
+
+  always @(posedge clk) begin
+    desc_address <= unlock_desc_request ? unlock_desc_addr : ordinary_desc_addr;
+    desc_word <= unlock_desc_request ? unlock_desc_data : ordinary_desc_data;
+  end
+
+  assign desc_wr_en = desc_enable;
+  assign desc_wr_addr = desc_address;
+  assign desc_wr_data = desc_word;
+
+  // buffer write stage, held while a parked result takes the write buffer
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_write <= 1'b0;
+      stage_operand <= 1'b0;
+      stage_unlock <= 1'b0;
+    end else if (!stage_hold) begin
+      stage_write <= (unlock_stage_grant & !unlock_stage_operand) | (ordinary_stage_grant & !ordinary_stage_operand);
+      stage_operand <= (unlock_stage_grant & unlock_stage_operand) | (ordinary_stage_grant & ordinary_stage_operand);
+      stage_unlock <= unlock_stage_request;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!stage_hold)
+      stage_addr <= unlock_stage_request ? unlock_stage_addr : ordinary_stage_addr;
+  end
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (!stage_hold),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage_data <= unlock_stage_request ? unlock_head_flit : ordinary_head_flit;
+  end
+
+  assign wbuf_wr_en = park_valid | stage_write;
+  assign wbuf_wr_addr = park_valid ? park_addr : stage_addr;
+  assign wbuf_wr_data = park_valid ? park_data : stage_data;
+  assign opnd_wr_en = stage_operand;
+  assign opnd_wr_addr = stage_addr[8:3];
+  assign opnd_wr_data = stage_data;
+
+  // lookup request
+  assign lk_valid = unlock_take | ordinary_take;
+  assign lk_unlock_channel = unlock_take;
+  assign lk_id = unlock_take ? unlock_lk_id : ordinary_lk_id;
+  assign lk_cmd = unlock_take ? unlock_lk_cmd : ordinary_lk_cmd;
+  assign lk_status = (unlock_take ? unlock_lk_bad : ordinary_lk_bad) ? 3'd4 : 3'd0;
+  assign lk_rmw = unlock_take ? unlock_lk_rmw : ordinary_lk_rmw;
+  assign lk_bank = unlock_take ? unlock_lk_bank : ordinary_lk_bank;
+  assign lk_row = unlock_take ? unlock_lk_row : ordinary_lk_row;
+  assign lk_col = unlock_take ? unlock_lk_col : ordinary_lk_col;
+  assign lk_ncol = unlock_take ? unlock_lk_ncol : ordinary_lk_ncol;
+  assign lk_gmask = unlock_take ? unlock_lk_gmask : ordinary_lk_gmask;
 
 endmodule
