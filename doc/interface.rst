@@ -227,7 +227,7 @@ The vault holds bytes at addresses of the vault's capacity. Writes change the by
 * WRITE_UNLOCK writes the bytes, and unlocks a READ_LOCK of the same address and length.
 * UNLOCK unlocks a READ_LOCK of the same address and length.
 
-Lock, unlock and bit-write follow the operations of the same names in "Design of an SRAM control interface module supporting heterogeneous parallel multiprocessors" (abstract), which lists read-lock, write-unlock, unlock and bit-write operations and capacity configured through control registers without a change of hardware.
+Lock, unlock and bit-write follow the operations of the same names in "SRAM Control Interface Supporting Heterogeneous Parallel Multiprocessors" (abstract), which lists read-lock, write-unlock, unlock and bit-write operations and capacity configured through control registers without a change of hardware.
 
 Locks
 ~~~~~
@@ -359,7 +359,7 @@ ACT needs its bank closed. RD and WR need it open. PRE of a closed bank is allow
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reserved bits read 0. An access to an unmapped address completes with ``apb_pslverr``. A write that sets a field outside its range completes with ``apb_pslverr`` and changes nothing.
+Registers are 32 bits wide at byte addresses. Reserved bits read 0. An access to an unmapped address completes with ``apb_pslverr``. A write that sets a field outside its range completes with ``apb_pslverr`` and changes nothing. A write to a read-only register changes nothing and completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ Registers are 32 bits wide at byte addresses. Reserved bits read 0. An access to
    * - 0x010
      - DENSITY
      - RW
-     - 3:0 COL_BITS, 3 to 7 (5); 11:8 ROW_BITS, 10 to 16 (14); 21:16 BANK_LSB, 5 + COL_BITS to 33 - ROW_BITS (10)
+     - 3:0 COL_BITS, 3 to 7 (5); 12:8 ROW_BITS, 10 to 16 (14); 21:16 BANK_LSB, 5 + COL_BITS to 33 - ROW_BITS (10)
    * - 0x020
      - TIMING0
      - RW
