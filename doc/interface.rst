@@ -238,6 +238,8 @@ At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one 
 
 A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other request to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write.
 
+The vault does not know which requester holds a lock. A holder may send other requests while it holds the lock and wait for their responses before it unlocks, with three exceptions, in which the request is held until the unlock and the holder must therefore not wait for it: a request that covers one of the holder's own locked granules, a request that overlaps an earlier request of another requester that waits for the holder's lock (unless both are READs), and any ordinary request while requests waiting for locks fill the waiter store (see Resource limits). The unlock itself is never held.
+
 Order
 ~~~~~
 
@@ -251,7 +253,7 @@ Every 64 bits in the DRAM are stored as a (72,64) code word. A single-bit error 
 Resource limits
 ~~~~~~~~~~~~~~~
 
-The vault holds up to 64 requests in flight, of which 4 are kept for the unlock channel. A channel's ready is low while the request it would take cannot be held. Ready then rises again without any action of the switch, except where responses wait for credits.
+The vault holds up to 64 requests in flight, of which 4 are kept for the unlock channel, and up to 16 requests that wait for locks, of which 2 are kept for the unlock channel. A channel's ready is low while the request it would take cannot be held. Ready then rises again without any action of the switch, except where responses wait for credits, or where the ordinary channel waits for a lock to be released because its waiter store is full.
 
 PHY interface
 -------------
