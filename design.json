@@ -12,6 +12,13 @@
     "rtl/req_decode.v",
     "rtl/lock_table.v",
     "rtl/bank_sched.v",
+    "rtl/issue_queue.v",
+    "rtl/secded_encode.v",
+    "rtl/secded_decode.v",
+    "rtl/secded_correct.v",
+    "rtl/rd_path.v",
+    "rtl/atomic_unit.v",
+    "rtl/wr_path.v",
     "rtl/datapath.v",
     "rtl/rsp_path.v",
     "rtl/vault_ctrl.v"

@@ -69,29 +69,133 @@ module datapath (
   output [29:0]  ecc_error_granule
 );
 
-  assign phy_wr_valid = 0;
-  assign phy_wr_data = 0;
-  assign dp_desc_rd_en = 0;
-  assign dp_desc_rd_addr = 0;
-  assign opnd_rd_en = 0;
-  assign opnd_rd_addr = 0;
-  assign wbuf_rd_en = 0;
-  assign wbuf_rd_addr = 0;
-  assign park_valid = 0;
-  assign park_addr = 0;
-  assign park_data = 0;
-  assign rbuf_wr_en = 0;
-  assign rbuf_wr_addr = 0;
-  assign rbuf_wr_data = 0;
-  assign rmw_done_valid = 0;
-  assign rmw_done_id = 0;
-  assign rmw_done_drop = 0;
-  assign dc_valid = 0;
-  assign dc_id = 0;
-  assign dc_status = 0;
-  assign ecc_corrected_inc = 0;
-  assign ecc_uncorrectable_inc = 0;
-  assign ecc_error_valid = 0;
-  assign ecc_error_granule = 0;
+  // read path to atomic unit
+  wire         fetch_start;
+  wire [5:0]   fetch_id;
+  wire [1:0]   fetch_col;
+  wire         fetch_rmw;
+  wire [5:0]   operand_id;
+  wire [5:0]   merge_id;
+  wire [1:0]   merge_col;
+  wire         merge_pinned;
+  wire [3:0]   merge_cmd;
+  wire [1:0]   merge_mask;
+  wire [127:0] syndrome_data;
+  wire [15:0]  syndrome_check;
+  wire [1:0]   syndrome_uncorrectable;
+  wire [127:0] corrected_data;
+  wire [1:0]   corrected_uncorrectable;
+  wire         rmw_response_write;
+  wire         compare_failed;
+
+  // atomic unit to write path
+  wire         buffer_read_en;
+  wire [8:0]   buffer_read_addr;
+  wire [127:0] buffer_data;
+  wire         pinned_valid;
+  wire [143:0] pinned_beat;
+
+  rd_path u_rd_path (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
+    .cfg_rl                  (cfg_rl),
+    .rdi_valid               (rdi_valid),
+    .rdi_id                  (rdi_id),
+    .rdi_col                 (rdi_col),
+    .rdi_rmw                 (rdi_rmw),
+    .rdi_last                (rdi_last),
+    .rdi_pinned              (rdi_pinned),
+    .phy_rd_valid            (phy_rd_valid),
+    .phy_rd_data             (phy_rd_data),
+    .dp_desc_rd_en           (dp_desc_rd_en),
+    .dp_desc_rd_addr         (dp_desc_rd_addr),
+    .desc_rd_data            (desc_rd_data),
+    .rbuf_wr_en              (rbuf_wr_en),
+    .rbuf_wr_addr            (rbuf_wr_addr),
+    .rbuf_wr_data            (rbuf_wr_data),
+    .fetch_start             (fetch_start),
+    .fetch_id                (fetch_id),
+    .fetch_col               (fetch_col),
+    .fetch_rmw               (fetch_rmw),
+    .operand_id              (operand_id),
+    .merge_id                (merge_id),
+    .merge_col               (merge_col),
+    .merge_pinned            (merge_pinned),
+    .merge_cmd               (merge_cmd),
+    .merge_mask              (merge_mask),
+    .syndrome_data           (syndrome_data),
+    .syndrome_check          (syndrome_check),
+    .syndrome_uncorrectable  (syndrome_uncorrectable),
+    .corrected_data          (corrected_data),
+    .corrected_uncorrectable (corrected_uncorrectable),
+    .rmw_response_write      (rmw_response_write),
+    .compare_failed          (compare_failed),
+    .dc_valid                (dc_valid),
+    .dc_id                   (dc_id),
+    .dc_status               (dc_status),
+    .ecc_corrected_inc       (ecc_corrected_inc),
+    .ecc_uncorrectable_inc   (ecc_uncorrectable_inc),
+    .ecc_error_valid         (ecc_error_valid),
+    .ecc_error_granule       (ecc_error_granule)
+  );
+
+  atomic_unit u_atomic_unit (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
+    .fetch_start             (fetch_start),
+    .fetch_id                (fetch_id),
+    .fetch_col               (fetch_col),
+    .fetch_rmw               (fetch_rmw),
+    .operand_id              (operand_id),
+    .merge_id                (merge_id),
+    .merge_col               (merge_col),
+    .merge_pinned            (merge_pinned),
+    .merge_cmd               (merge_cmd),
+    .merge_mask              (merge_mask),
+    .syndrome_data           (syndrome_data),
+    .syndrome_check          (syndrome_check),
+    .syndrome_uncorrectable  (syndrome_uncorrectable),
+    .corrected_data          (corrected_data),
+    .corrected_uncorrectable (corrected_uncorrectable),
+    .buffer_read_en          (buffer_read_en),
+    .buffer_read_addr        (buffer_read_addr),
+    .buffer_data             (buffer_data),
+    .opnd_rd_en              (opnd_rd_en),
+    .opnd_rd_addr            (opnd_rd_addr),
+    .opnd_rd_data            (opnd_rd_data),
+    .rmw_response_write      (rmw_response_write),
+    .compare_failed          (compare_failed),
+    .pinned_valid            (pinned_valid),
+    .pinned_beat             (pinned_beat),
+    .park_valid              (park_valid),
+    .park_addr               (park_addr),
+    .park_data               (park_data),
+    .rmw_done_valid          (rmw_done_valid),
+    .rmw_done_id             (rmw_done_id),
+    .rmw_done_drop           (rmw_done_drop)
+  );
+
+  wr_path u_wr_path (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_wl           (cfg_wl),
+    .wri_valid        (wri_valid),
+    .wri_id           (wri_id),
+    .wri_col          (wri_col),
+    .wri_pinned       (wri_pinned),
+    .buffer_read_en   (buffer_read_en),
+    .buffer_read_addr (buffer_read_addr),
+    .buffer_data      (buffer_data),
+    .wbuf_rd_en       (wbuf_rd_en),
+    .wbuf_rd_addr     (wbuf_rd_addr),
+    .wbuf_rd_data     (wbuf_rd_data),
+    .pinned_valid     (pinned_valid),
+    .pinned_beat      (pinned_beat),
+    .phy_wr_valid     (phy_wr_valid),
+    .phy_wr_data      (phy_wr_data)
+  );
 
 endmodule
