@@ -174,7 +174,9 @@ Read data and atomics
 
 The read data pipeline has six registers from ``phy_rd_data`` to ``phy_wr_data``: pin register, syndrome, correction, operation, encode and output register. Beat 1 of a column is one cycle behind beat 0, so the operation stage of beat 0 already knows whether either beat holds an uncorrectable word. A READ writes the corrected beats of its own granules to its response slot. A read-modify-write operates on the corrected column, writes the old granule to its response slot (ADD and CAS), and re-encodes the column. If any word of the column is uncorrectable, it does no operation and passes the code words as read. A beat that the PHY does not deliver at RD + RL is replaced by a word that decodes as uncorrectable.
 
-The write data buffer and the operand buffer are read three and two cycles before the data cycle of the command that needs them (RD + RL for ``atomic_unit``, WR + WL for ``wr_path``). The timing rules keep these reads in distinct cycles, so one read port serves both users.
+The write data buffer is read three and two cycles before the data cycle of the command that needs it (RD + RL for ``atomic_unit``, WR + WL for ``wr_path``). The timing rules keep these reads in distinct cycles, so one read port serves both users. The descriptor and the operand buffer, which only the datapath reads, are read in the cycle after the first read beat, in time for the operation stage.
+
+A read-modify-write counts all four code words of its column for its status and the error counters, because it rewrites the whole column. A READ counts only the code words of its own granules. The status is the first that applies of UNCORRECTABLE, COMPARE_FAILED, CORRECTED and OK. A CAS whose compare fails parks its column unchanged and writes it back like any other. A missing beat is replaced by data 0 with check bits 0x03, which decodes as uncorrectable.
 
 Responses
 ~~~~~~~~~
