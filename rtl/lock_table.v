@@ -47,6 +47,8 @@ module lock_table (
   localparam ENTRIES = 32;
   localparam WAITERS = 16;
 
+  localparam [3:0] CMD_READ = 4'd0;
+  localparam [3:0] CMD_WRITE = 4'd1;
   localparam [3:0] CMD_READ_LOCK = 4'd2;
   localparam [3:0] CMD_WRITE_UNLOCK = 4'd3;
   localparam [3:0] CMD_UNLOCK = 4'd4;
@@ -100,6 +102,38 @@ module lock_table (
     end
   endfunction
 
+  function at_least_two_of_32;
+    input [31:0] bits;
+    reg   [15:0] any_1;
+    reg   [15:0] two_1;
+    reg   [7:0]  any_2;
+    reg   [7:0]  two_2;
+    reg   [3:0]  any_3;
+    reg   [3:0]  two_3;
+    reg   [1:0]  any_4;
+    reg   [1:0]  two_4;
+    integer pair;
+    begin
+      for (pair = 0; pair < 16; pair = pair + 1) begin
+        any_1[pair] = bits[2*pair] | bits[2*pair+1];
+        two_1[pair] = bits[2*pair] & bits[2*pair+1];
+      end
+      for (pair = 0; pair < 8; pair = pair + 1) begin
+        any_2[pair] = any_1[2*pair] | any_1[2*pair+1];
+        two_2[pair] = two_1[2*pair] | two_1[2*pair+1] | (any_1[2*pair] & any_1[2*pair+1]);
+      end
+      for (pair = 0; pair < 4; pair = pair + 1) begin
+        any_3[pair] = any_2[2*pair] | any_2[2*pair+1];
+        two_3[pair] = two_2[2*pair] | two_2[2*pair+1] | (any_2[2*pair] & any_2[2*pair+1]);
+      end
+      for (pair = 0; pair < 2; pair = pair + 1) begin
+        any_4[pair] = any_3[2*pair] | any_3[2*pair+1];
+        two_4[pair] = two_3[2*pair] | two_3[2*pair+1] | (any_3[2*pair] & any_3[2*pair+1]);
+      end
+      at_least_two_of_32 = two_4[0] | two_4[1] | (any_4[0] & any_4[1]);
+    end
+  endfunction
+
   function [4:0] index_of_32;
     input [31:0] onehot;
     integer bit_index;
@@ -125,10 +159,9 @@ module lock_table (
   reg [7:0]  lookup_gmask;
 
   wire        lookup_bad = lookup_status != STATUS_OK;
+  wire        lookup_read = !lookup_bad & !lookup_unlock_channel & (lookup_cmd == CMD_READ);
   wire        lookup_write_unlock = lookup_unlock_channel & !lookup_bad & (lookup_cmd == CMD_WRITE_UNLOCK);
   wire [24:0] lookup_key = {lookup_bank, lookup_row, lookup_col[6:2]};
-  wire [7:0]  lookup_wide = whole_columns(lookup_gmask);
-  wire [7:0]  lookup_entry_mask = lookup_rmw ? lookup_wide : lookup_gmask;
 
   // dispatch stage
   reg                dispatch_valid;
@@ -150,12 +183,12 @@ module lock_table (
   wire        dispatch_bad = dispatch_status != STATUS_OK;
   wire        dispatch_unlock_kind = dispatch_unlock_channel & !dispatch_bad;
   wire        dispatch_write_unlock = dispatch_unlock_kind & (dispatch_cmd == CMD_WRITE_UNLOCK);
-  wire        dispatch_read_lock = !dispatch_bad & (dispatch_cmd == CMD_READ_LOCK);
+  wire        dispatch_read = !dispatch_bad & !dispatch_unlock_channel & (dispatch_cmd == CMD_READ);
+  wire        dispatch_read_lock = !dispatch_bad & !dispatch_unlock_channel & (dispatch_cmd == CMD_READ_LOCK);
   wire        dispatch_taker = !dispatch_bad & !dispatch_unlock_channel & (dispatch_read_lock | dispatch_rmw);
   wire [24:0] dispatch_key = {dispatch_bank, dispatch_row, dispatch_col[6:2]};
-  wire [7:0]  dispatch_wide = whole_columns(dispatch_gmask);
-  wire [7:0]  dispatch_entry_mask = dispatch_rmw ? dispatch_wide : dispatch_gmask;
-  wire [1:0]  dispatch_kind = dispatch_rmw ? KIND_RMW : ((dispatch_cmd == 4'd1) | dispatch_write_unlock) ? KIND_WRITE : KIND_READ;
+  wire [7:0]  dispatch_entry_mask = dispatch_rmw ? whole_columns(dispatch_gmask) : dispatch_gmask;
+  wire [1:0]  dispatch_kind = dispatch_rmw ? KIND_RMW : ((dispatch_cmd == CMD_WRITE) | dispatch_write_unlock) ? KIND_WRITE : KIND_READ;
 
   // entries
   reg  [ENTRIES-1:0] entry_valid;
@@ -163,23 +196,26 @@ module lock_table (
   reg  [ENTRIES-1:0] entry_claimed;
   reg  [5:0]         entries_used;
   reg  [5:0]         sw_held;
+  reg                table_full;
+  reg                quota_full;
 
   wire [ENTRIES-1:0] entry_lookup_hit;
   wire [ENTRIES-1:0] entry_lookup_named;
+  wire [ENTRIES-1:0] entry_recheck_hit;
 
-  wire       table_full = &entry_valid;
   wire [4:0] free_entry = lowest_of_32(~entry_valid[30:0]);
-  wire       quota_full = sw_held >= SW_QUOTA;
 
   // waiter slots
-  reg  [WAITERS-1:0] waiter_valid;
-  reg  [4:0]         waiters_free;
+  reg  [WAITERS-1:0]         waiter_valid;
+  reg  [4:0]                 waiters_free;
   wire [WAITERS*WAITERS-1:0] older_flat;
 
-  wire [WAITERS-1:0] waiter_lookup_hit;
-  wire [WAITERS-1:0] waiter_ready;
-  wire [WAITERS-1:0] waiter_unlock;
-  wire [WAITERS*4-1:0]  waiter_bank_flat;
+  wire [WAITERS-1:0]    waiter_lookup_hit;
+  wire [WAITERS-1:0]    waiter_ready;
+  wire [WAITERS-1:0]    waiter_unlock;
+  wire [WAITERS-1:0]    waiter_rmw;
+  wire [WAITERS-1:0]    waiter_read_lock;
+  wire [WAITERS*25-1:0] waiter_key_flat;
   wire [WAITERS*16-1:0] waiter_row_flat;
   wire [WAITERS*7-1:0]  waiter_col_flat;
   wire [WAITERS*2-1:0]  waiter_ncol_flat;
@@ -187,32 +223,151 @@ module lock_table (
   wire [WAITERS*6-1:0]  waiter_id_flat;
   wire [WAITERS*5-1:0]  waiter_named_flat;
   wire [WAITERS*2-1:0]  waiter_kind_flat;
-  wire [WAITERS-1:0]    waiter_rmw;
-  wire [WAITERS-1:0]    waiter_read_lock;
 
-  // outputs
-  reg        bq_pending;
-  reg [3:0]  bq_bank_q;
-  reg [15:0] bq_row_q;
-  reg [6:0]  bq_col_q;
-  reg [1:0]  bq_ncol_q;
-  reg [1:0]  bq_kind_q;
-  reg [5:0]  bq_id_q;
-  reg [4:0]  bq_entry_q;
+  // bank queue pushes wait in a queue of two, so that no decision depends on this cycle's bq_full
+  reg        push_head_valid;
+  reg [41:0] push_head;
+  reg        push_tail_valid;
+  reg [41:0] push_tail;
+  reg [15:0] bank_full_seen;
   reg        lc_pending;
   reg [5:0]  lc_id_q;
   reg [2:0]  lc_status_q;
 
-  wire bq_blocked = bq_full[bq_bank_q];
-  wire bq_free = !bq_pending | !bq_blocked;
-  wire lc_free = !lc_pending | lc_ready;
+  wire push_leaves = push_head_valid & !bq_full[push_head[41:38]];
+  wire push_room = !push_tail_valid;
+  wire lc_free = !lc_pending;
 
-  // dispatch decision
+  // oldest ready waiter, selected a cycle ahead of its dispatch
+  reg [WAITERS-1:0] chosen;
+  integer slot;
+
+  always @(*) begin
+    for (slot = 0; slot < WAITERS; slot = slot + 1)
+      chosen[slot] = waiter_ready[slot] & ((waiter_ready & older_flat[WAITERS*slot +: WAITERS]) == 16'd0);
+  end
+
+  reg [24:0] chosen_key;
+  reg [7:0]  chosen_gmask;
+  reg [4:0]  chosen_named;
+  reg        chosen_rmw;
+  reg        chosen_read_lock;
+  reg        chosen_unlock;
+
+  always @(*) begin
+    chosen_key = 25'd0;
+    chosen_gmask = 8'd0;
+    chosen_named = 5'd0;
+    chosen_rmw = 1'b0;
+    chosen_read_lock = 1'b0;
+    chosen_unlock = 1'b0;
+    for (slot = 0; slot < WAITERS; slot = slot + 1) begin
+      chosen_key = chosen_key | ({25{chosen[slot]}} & waiter_key_flat[25*slot +: 25]);
+      chosen_gmask = chosen_gmask | ({8{chosen[slot]}} & waiter_gmask_flat[8*slot +: 8]);
+      chosen_named = chosen_named | ({5{chosen[slot]}} & waiter_named_flat[5*slot +: 5]);
+      chosen_rmw = chosen_rmw | (chosen[slot] & waiter_rmw[slot]);
+      chosen_read_lock = chosen_read_lock | (chosen[slot] & waiter_read_lock[slot]);
+      chosen_unlock = chosen_unlock | (chosen[slot] & waiter_unlock[slot]);
+    end
+  end
+
+  // a selected waiter keeps an empty vector until it leaves, because only it can gain a bit
+  reg               selected_valid;
+  reg [WAITERS-1:0] selected;
+  reg [24:0]        selected_key;
+  reg [7:0]         selected_gmask;
+  reg [4:0]         selected_named;
+  reg               selected_rmw;
+  reg               selected_read_lock;
+  reg               selected_unlock;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      selected_valid <= 1'b0;
+    else
+      selected_valid <= waiter_ready != 16'd0;
+  end
+
+  always @(posedge clk) begin
+    selected <= chosen;
+    selected_key <= chosen_key;
+    selected_gmask <= chosen_gmask;
+    selected_named <= chosen_named;
+    selected_rmw <= chosen_rmw;
+    selected_read_lock <= chosen_read_lock;
+    selected_unlock <= chosen_unlock;
+  end
+
+  reg [15:0] selected_row;
+  reg [6:0]  selected_col;
+  reg [1:0]  selected_ncol;
+  reg [5:0]  selected_id;
+  reg [1:0]  selected_kind;
+
+  always @(*) begin
+    selected_row = 16'd0;
+    selected_col = 7'd0;
+    selected_ncol = 2'd0;
+    selected_id = 6'd0;
+    selected_kind = 2'd0;
+    for (slot = 0; slot < WAITERS; slot = slot + 1) begin
+      selected_row = selected_row | ({16{selected[slot]}} & waiter_row_flat[16*slot +: 16]);
+      selected_col = selected_col | ({7{selected[slot]}} & waiter_col_flat[7*slot +: 7]);
+      selected_ncol = selected_ncol | ({2{selected[slot]}} & waiter_ncol_flat[2*slot +: 2]);
+      selected_id = selected_id | ({6{selected[slot]}} & waiter_id_flat[6*slot +: 6]);
+      selected_kind = selected_kind | ({2{selected[slot]}} & waiter_kind_flat[2*slot +: 2]);
+    end
+  end
+
+  wire       selected_taker = !selected_unlock & (selected_read_lock | selected_rmw);
+  wire [7:0] selected_entry_mask = selected_rmw ? whole_columns(selected_gmask) : selected_gmask;
+
+  // a waiter that takes or widens an entry is compared again with the entries of its dispatch cycle;
+  // one that conflicts, or finds the table or the quota full, keeps its slot with that bit set
+  wire waiter_act = selected_valid & push_room;
+  wire waiter_conflict = (selected_taker | selected_unlock) & (entry_recheck_hit != 32'd0);
+  wire waiter_full = selected_taker & table_full;
+  wire waiter_over_quota = selected_read_lock & quota_full;
+  wire waiter_go = waiter_act & !waiter_conflict & !waiter_full & !waiter_over_quota;
+  wire waiter_stays = waiter_act & !waiter_go;
+
+  wire waiter_take = waiter_go & selected_taker;
+  wire waiter_swap = waiter_go & selected_unlock & selected_rmw;
+  wire waiter_wu_release = waiter_go & selected_unlock & !selected_rmw;
+
+  wire [WAITERS-1:0] waiter_leaving = waiter_go ? selected : {WAITERS{1'b0}};
+
+  // changes of the last cycle, applied to every stored vector in this one
+  reg [ENTRIES-1:0] released_last;
+  reg [WAITERS-1:0] left_last;
+  reg               moved_last;
+  reg [ENTRIES-1:0] moved_entry_last;
+  reg               sw_release_last;
+  reg               any_release_last;
+  reg               changed_last;
+  reg [24:0]        changed_key;
+  reg [7:0]         changed_mask;
+  reg               changed_rmw;
+  reg [4:0]         changed_index;
+
+  // the entry taken or widened in the last cycle, which the lookup of the request in dispatch did not see
+  wire dispatch_hits_change = changed_last & (changed_key == dispatch_key) & ((changed_mask & dispatch_gmask) != 8'd0) & (!dispatch_write_unlock | changed_rmw);
+
+  wire               dispatch_moved = moved_last & ((dispatch_waiter_hit & left_last) != 16'd0);
+  wire [ENTRIES-1:0] dispatch_entry_wait = (dispatch_entry_hit & ~released_last) | (dispatch_moved ? moved_entry_last : 32'd0) | (dispatch_hits_change ? (32'd1 << changed_index) : 32'd0);
+  wire [WAITERS-1:0] dispatch_waiter_wait = dispatch_waiter_hit & ~left_last;
+
+  // a waiter that left with an entry passes its bit on, so only one that left without an entry clears it
+  wire dispatch_entry_busy = ((dispatch_entry_hit & ~released_last) != 32'd0) | dispatch_hits_change;
+  wire dispatch_waiter_busy = (dispatch_waiter_hit & ~(left_last & {WAITERS{!moved_last}})) != 16'd0;
+
+  // dispatch decision: the selected waiter goes first, and a request that cannot reach its bank queue
+  // in this cycle waits in a slot with an empty vector
   wire dispatch_to_lc = dispatch_bad | (dispatch_unlock_kind & (!dispatch_found | (dispatch_cmd == CMD_UNLOCK)));
-  wire dispatch_conflict = (dispatch_entry_hit != 0) | (dispatch_waiter_hit != 0) | (dispatch_read_lock & quota_full) | (dispatch_taker & table_full);
+  wire dispatch_conflict = dispatch_entry_busy | dispatch_waiter_busy | (dispatch_read_lock & quota_full) | (dispatch_taker & table_full);
 
   wire dispatch_lc = dispatch_valid & dispatch_to_lc & lc_free;
-  wire dispatch_bank_go = dispatch_valid & !dispatch_to_lc & !dispatch_conflict & bq_free & !bq_full[dispatch_bank];
+  wire dispatch_bank_go = dispatch_valid & !dispatch_to_lc & !dispatch_conflict & push_room & !bank_full_seen[dispatch_bank] & !selected_valid;
   wire dispatch_insert = dispatch_valid & !dispatch_to_lc & !dispatch_bank_go;
   wire dispatch_leaves = dispatch_lc | dispatch_bank_go | dispatch_insert;
 
@@ -222,130 +377,109 @@ module lock_table (
   wire dispatch_unlock_release = dispatch_lc & dispatch_unlock_kind & dispatch_found & (dispatch_cmd == CMD_UNLOCK);
   wire dispatch_claim = dispatch_insert & dispatch_write_unlock;
 
-  // oldest ready waiter
-  reg [WAITERS-1:0] chosen;
-  integer slot;
-
-  always @(*) begin
-    for (slot = 0; slot < WAITERS; slot = slot + 1)
-      chosen[slot] = waiter_ready[slot] & ((waiter_ready & older_flat[WAITERS*slot +: WAITERS]) == 16'd0);
-  end
-
-  reg [3:0]  chosen_bank;
-  reg [15:0] chosen_row;
-  reg [6:0]  chosen_col;
-  reg [1:0]  chosen_ncol;
-  reg [7:0]  chosen_gmask;
-  reg [5:0]  chosen_id;
-  reg [4:0]  chosen_named;
-  reg [1:0]  chosen_kind;
-  reg        chosen_rmw;
-  reg        chosen_read_lock;
-  reg        chosen_unlock;
-
-  always @(*) begin
-    chosen_bank = 4'd0;
-    chosen_row = 16'd0;
-    chosen_col = 7'd0;
-    chosen_ncol = 2'd0;
-    chosen_gmask = 8'd0;
-    chosen_id = 6'd0;
-    chosen_named = 5'd0;
-    chosen_kind = 2'd0;
-    chosen_rmw = 1'b0;
-    chosen_read_lock = 1'b0;
-    chosen_unlock = 1'b0;
-    for (slot = 0; slot < WAITERS; slot = slot + 1) begin
-      chosen_bank = chosen_bank | ({4{chosen[slot]}} & waiter_bank_flat[4*slot +: 4]);
-      chosen_row = chosen_row | ({16{chosen[slot]}} & waiter_row_flat[16*slot +: 16]);
-      chosen_col = chosen_col | ({7{chosen[slot]}} & waiter_col_flat[7*slot +: 7]);
-      chosen_ncol = chosen_ncol | ({2{chosen[slot]}} & waiter_ncol_flat[2*slot +: 2]);
-      chosen_gmask = chosen_gmask | ({8{chosen[slot]}} & waiter_gmask_flat[8*slot +: 8]);
-      chosen_id = chosen_id | ({6{chosen[slot]}} & waiter_id_flat[6*slot +: 6]);
-      chosen_named = chosen_named | ({5{chosen[slot]}} & waiter_named_flat[5*slot +: 5]);
-      chosen_kind = chosen_kind | ({2{chosen[slot]}} & waiter_kind_flat[2*slot +: 2]);
-      chosen_rmw = chosen_rmw | (chosen[slot] & waiter_rmw[slot]);
-      chosen_read_lock = chosen_read_lock | (chosen[slot] & waiter_read_lock[slot]);
-      chosen_unlock = chosen_unlock | (chosen[slot] & waiter_unlock[slot]);
-    end
-  end
-
-  wire chosen_any = waiter_ready != 0;
-  wire chosen_taker = !chosen_unlock & (chosen_read_lock | chosen_rmw);
-
-  // a waiter that finds the table or the quota full keeps its slot and its place in age order
-  wire waiter_act = chosen_any & !dispatch_bank_go & bq_free;
-  wire waiter_full_set = waiter_act & chosen_taker & table_full;
-  wire waiter_quota_set = waiter_act & chosen_read_lock & quota_full & !table_full;
-  wire waiter_go = waiter_act & !waiter_full_set & !waiter_quota_set;
-
-  wire waiter_take = waiter_go & chosen_taker;
-  wire waiter_swap = waiter_go & chosen_unlock & chosen_rmw;
-  wire waiter_wu_release = waiter_go & chosen_unlock & !chosen_rmw;
-
-  wire [WAITERS-1:0] waiter_leaving = waiter_go ? chosen : {WAITERS{1'b0}};
-
   // entry changes of this cycle
-  wire       take = dispatch_take | waiter_take;
-  wire       take_sw = dispatch_take ? dispatch_read_lock : chosen_read_lock;
-  wire [7:0] take_mask = dispatch_take ? dispatch_entry_mask : (chosen_rmw ? whole_columns(chosen_gmask) : chosen_gmask);
-  wire [24:0] take_key = dispatch_take ? dispatch_key : {chosen_bank, chosen_row, chosen_col[6:2]};
+  wire        take = dispatch_take | waiter_take;
+  wire        take_sw = dispatch_take ? dispatch_read_lock : selected_read_lock;
+  wire [7:0]  take_mask = dispatch_take ? dispatch_entry_mask : selected_entry_mask;
+  wire [24:0] take_key = dispatch_take ? dispatch_key : selected_key;
 
   wire [ENTRIES-1:0] take_vector = take ? (32'd1 << free_entry) : 32'd0;
-  wire [ENTRIES-1:0] swap_vector = dispatch_swap ? (32'd1 << dispatch_named) : waiter_swap ? (32'd1 << chosen_named) : 32'd0;
+  wire [ENTRIES-1:0] swap_vector = dispatch_swap ? (32'd1 << dispatch_named) : waiter_swap ? (32'd1 << selected_named) : 32'd0;
   wire [ENTRIES-1:0] bank_release = rel_valid ? (32'd1 << rel_entry) : 32'd0;
   wire [ENTRIES-1:0] dispatch_release = (dispatch_unlock_release | dispatch_wu_release) ? (32'd1 << dispatch_named) : 32'd0;
-  wire [ENTRIES-1:0] waiter_release = waiter_wu_release ? (32'd1 << chosen_named) : 32'd0;
+  wire [ENTRIES-1:0] waiter_release = waiter_wu_release ? (32'd1 << selected_named) : 32'd0;
   wire [ENTRIES-1:0] released = bank_release | dispatch_release | waiter_release;
   wire [ENTRIES-1:0] claim_vector = dispatch_claim ? (32'd1 << dispatch_named) : 32'd0;
 
   wire sw_release = dispatch_unlock_release | dispatch_wu_release | dispatch_swap | waiter_wu_release | waiter_swap;
   wire any_release = rel_valid | dispatch_unlock_release | dispatch_wu_release | waiter_wu_release;
 
+  wire        change = take | dispatch_swap | waiter_swap;
+  wire [4:0]  change_index = take ? free_entry : dispatch_swap ? dispatch_named : selected_named;
+  wire [24:0] change_key = dispatch_bank_go ? dispatch_key : selected_key;
+  wire [7:0]  change_mask = dispatch_bank_go ? dispatch_entry_mask : selected_entry_mask;
+  wire        change_rmw = !(take & take_sw);
+
   // the entry that a leaving waiter holds from now on, for the waiters behind it
-  wire              waiter_new_entry = waiter_take | waiter_swap;
-  wire [4:0]        waiter_entry_index = waiter_take ? free_entry : chosen_named;
+  wire               waiter_new_entry = waiter_take | waiter_swap;
+  wire [4:0]         waiter_entry_index = waiter_take ? free_entry : selected_named;
   wire [ENTRIES-1:0] waiter_entry_vector = waiter_new_entry ? (32'd1 << waiter_entry_index) : 32'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      released_last <= {ENTRIES{1'b0}};
+      left_last <= {WAITERS{1'b0}};
+      moved_last <= 1'b0;
+      sw_release_last <= 1'b0;
+      any_release_last <= 1'b0;
+      changed_last <= 1'b0;
+    end else begin
+      released_last <= released;
+      left_last <= waiter_leaving;
+      moved_last <= waiter_new_entry;
+      sw_release_last <= sw_release;
+      any_release_last <= any_release;
+      changed_last <= change;
+    end
+  end
+
+  always @(posedge clk) begin
+    moved_entry_last <= waiter_entry_vector;
+    changed_key <= change_key;
+    changed_mask <= change_mask;
+    changed_rmw <= change_rmw;
+    changed_index <= change_index;
+  end
 
   // waiter insert
   wire [3:0]         insert_slot = lowest_of_16(~waiter_valid[14:0]);
   wire [WAITERS-1:0] insert_vector = dispatch_insert ? (16'd1 << insert_slot) : 16'd0;
 
-  wire               dispatch_transfer = waiter_new_entry & ((dispatch_waiter_hit & chosen) != 0);
-  wire [ENTRIES-1:0] insert_entry_wait = (dispatch_entry_hit & ~released) | (dispatch_transfer ? waiter_entry_vector : 32'd0);
-  wire [WAITERS-1:0] insert_waiter_wait = dispatch_waiter_hit & ~waiter_leaving;
-  wire               insert_quota = dispatch_read_lock & quota_full & !sw_release;
-  wire               insert_full = dispatch_taker & table_full & !any_release;
+  // lookup against the request in dispatch, which may take a waiter slot in this cycle; an entry taken
+  // or widened in this cycle, a release and a waiter move reach the looked-up request in dispatch
+  wire [4:0] dispatch_entry_index = dispatch_take ? free_entry : dispatch_named;
+  wire       lookup_hits_new_waiter = dispatch_insert & (dispatch_key == lookup_key) & ((lookup_gmask & dispatch_gmask) != 8'd0) & !(lookup_read & dispatch_read) & !lookup_write_unlock;
 
-  // lookup against the request in dispatch, which may take an entry or a waiter slot in this cycle
-  wire        dispatch_new_entry = dispatch_take | dispatch_swap;
-  wire        dispatch_new_sw = dispatch_take & dispatch_read_lock;
-  wire [4:0]  dispatch_entry_index = dispatch_take ? free_entry : dispatch_named;
-  wire        dispatch_key_match = dispatch_key == lookup_key;
-  wire        dispatch_waiter_overlap = (lookup_rmw | dispatch_rmw) ? ((lookup_wide & dispatch_wide) != 8'd0) : ((lookup_gmask & dispatch_gmask) != 8'd0);
-  wire        dispatch_entry_overlap = (lookup_entry_mask & dispatch_entry_mask) != 8'd0;
-  wire        lookup_hits_new_entry = dispatch_new_entry & dispatch_key_match & dispatch_entry_overlap & !(lookup_write_unlock & dispatch_new_sw);
-  wire        lookup_hits_new_waiter = dispatch_insert & dispatch_key_match & dispatch_waiter_overlap & (!lookup_write_unlock | dispatch_write_unlock);
+  wire [WAITERS-1:0] lookup_waiter_wait = waiter_lookup_hit | (lookup_hits_new_waiter ? insert_vector : 16'd0);
 
-  wire               lookup_transfer = waiter_new_entry & ((waiter_lookup_hit & chosen) != 0);
-  wire [ENTRIES-1:0] lookup_entry_wait = (entry_lookup_hit & ~released) | (lookup_transfer ? waiter_entry_vector : 32'd0) | (lookup_hits_new_entry ? (32'd1 << dispatch_entry_index) : 32'd0);
-  wire [WAITERS-1:0] lookup_waiter_wait = (waiter_lookup_hit & ~waiter_leaving) | (lookup_hits_new_waiter ? insert_vector : 16'd0);
-  wire [ENTRIES-1:0] lookup_named = entry_lookup_named & ~released & ~claim_vector & ~swap_vector;
+  // only the request in dispatch can release, claim or widen a software entry that a lookup can name
+  wire               dispatch_acts_on_named = dispatch_valid & dispatch_unlock_kind & dispatch_found & ((dispatch_cmd != CMD_UNLOCK) | lc_free);
+  wire [ENTRIES-1:0] lookup_named = entry_lookup_named & ~(dispatch_acts_on_named ? (32'd1 << dispatch_named) : 32'd0);
 
   // pipeline advance
   wire dispatch_done = !dispatch_to_lc | lc_free;
   wire lookup_advance = lookup_valid & (!dispatch_valid | dispatch_done);
   wire lookup_open = !lookup_valid | lookup_advance;
 
-  // every request in lookup and dispatch may still take a waiter slot
+  // every request in lookup and dispatch may still take a waiter slot; the last insert is not yet counted
+  reg        took_last;
+  reg        took_sw_last;
+  reg        inserted_last;
+  reg [2:0]  releases_last;
+  reg [2:0]  sw_releases_last;
+
+  wire [4:0] waiters_open = waiters_free - {4'd0, inserted_last};
   wire [4:0] waiters_claimable = {4'd0, lookup_valid} + {4'd0, dispatch_valid};
 
-  assign lk_ready_ordinary = lookup_open & (waiters_free > waiters_claimable + 5'd2);
-  assign lk_ready_unlock = lookup_open & (waiters_free > waiters_claimable);
+  assign lk_ready_ordinary = lookup_open & (waiters_open > waiters_claimable + 5'd2);
+  assign lk_ready_unlock = lookup_open & (waiters_open > waiters_claimable);
 
-  // counts
+  // full flags for the next cycle; the quota flag ignores this cycle's releases
+  wire [ENTRIES-1:0] entry_free = ~entry_valid;
+  wire               two_free = at_least_two_of_32(entry_free);
+  wire               table_full_next = !two_free & ((entry_free == 32'd0) | take) & !any_release;
+
+  wire [5:0] sw_held_next = sw_held + {5'd0, took_sw_last} - {3'd0, sw_releases_last};
+  wire       quota_full_next = (sw_held_next >= SW_QUOTA) | ((sw_held_next == SW_QUOTA - 6'd1) & take & take_sw);
+
+  // counts, from the changes of the last cycle
   wire [2:0] releases = {2'd0, rel_valid} + {2'd0, dispatch_unlock_release} + {2'd0, dispatch_wu_release} + {2'd0, waiter_wu_release};
   wire [2:0] sw_releases = {2'd0, dispatch_unlock_release} + {2'd0, dispatch_wu_release} + {2'd0, dispatch_swap} + {2'd0, waiter_wu_release} + {2'd0, waiter_swap};
+
+  // bank queue push
+  wire        push_new = dispatch_bank_go | waiter_go;
+  wire [41:0] push_data = waiter_go ? {selected_key[24:21], selected_row, selected_col, selected_ncol, selected_kind, selected_id, waiter_entry_index}
+                                    : {dispatch_bank, dispatch_row, dispatch_col, dispatch_ncol, dispatch_kind, dispatch_id, dispatch_entry_index};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -356,9 +490,17 @@ module lock_table (
       entry_claimed <= {ENTRIES{1'b0}};
       entries_used <= 6'd0;
       sw_held <= 6'd0;
+      table_full <= 1'b0;
+      quota_full <= 1'b0;
+      took_last <= 1'b0;
+      took_sw_last <= 1'b0;
+      inserted_last <= 1'b0;
+      releases_last <= 3'd0;
+      sw_releases_last <= 3'd0;
       waiter_valid <= {WAITERS{1'b0}};
       waiters_free <= 5'd16;
-      bq_pending <= 1'b0;
+      push_head_valid <= 1'b0;
+      push_tail_valid <= 1'b0;
       lc_pending <= 1'b0;
     end else begin
       lookup_valid <= lk_valid | (lookup_valid & !lookup_advance);
@@ -366,11 +508,19 @@ module lock_table (
       entry_valid <= (entry_valid & ~released) | take_vector;
       entry_sw <= (entry_sw & ~swap_vector & ~take_vector) | (take_sw ? take_vector : 32'd0);
       entry_claimed <= (entry_claimed | claim_vector) & ~released & ~swap_vector & ~take_vector;
-      entries_used <= entries_used + {5'd0, take} - {3'd0, releases};
-      sw_held <= sw_held + {5'd0, take & take_sw} - {3'd0, sw_releases};
+      took_last <= take;
+      took_sw_last <= take & take_sw;
+      inserted_last <= dispatch_insert;
+      releases_last <= releases;
+      sw_releases_last <= sw_releases;
+      entries_used <= entries_used + {5'd0, took_last} - {3'd0, releases_last};
+      sw_held <= sw_held_next;
+      table_full <= table_full_next;
+      quota_full <= quota_full_next;
       waiter_valid <= (waiter_valid & ~waiter_leaving) | insert_vector;
-      waiters_free <= waiters_free + {4'd0, waiter_go} - {4'd0, dispatch_insert};
-      bq_pending <= (bq_pending & bq_blocked) | dispatch_bank_go | waiter_go;
+      waiters_free <= waiters_free + {4'd0, left_last != 16'd0} - {4'd0, inserted_last};
+      push_head_valid <= (push_head_valid & !push_leaves) | push_tail_valid | push_new;
+      push_tail_valid <= (push_tail_valid | push_new & push_head_valid) & !push_leaves;
       lc_pending <= (lc_pending & !lc_ready) | dispatch_lc;
     end
   end
@@ -402,7 +552,7 @@ module lock_table (
       dispatch_col <= lookup_col;
       dispatch_ncol <= lookup_ncol;
       dispatch_gmask <= lookup_gmask;
-      dispatch_entry_hit <= lookup_entry_wait;
+      dispatch_entry_hit <= entry_lookup_hit;
       dispatch_waiter_hit <= lookup_waiter_wait;
       dispatch_found <= lookup_named != 32'd0;
       dispatch_named <= index_of_32(lookup_named);
@@ -411,35 +561,21 @@ module lock_table (
 
   // bank queue push, held while its bank is full
   always @(posedge clk) begin
-    if (bq_free) begin
-      if (dispatch_bank_go) begin
-        bq_bank_q <= dispatch_bank;
-        bq_row_q <= dispatch_row;
-        bq_col_q <= dispatch_col;
-        bq_ncol_q <= dispatch_ncol;
-        bq_kind_q <= dispatch_kind;
-        bq_id_q <= dispatch_id;
-        bq_entry_q <= dispatch_entry_index;
-      end else begin
-        bq_bank_q <= chosen_bank;
-        bq_row_q <= chosen_row;
-        bq_col_q <= chosen_col;
-        bq_ncol_q <= chosen_ncol;
-        bq_kind_q <= chosen_kind;
-        bq_id_q <= chosen_id;
-        bq_entry_q <= waiter_entry_index;
-      end
-    end
+    bank_full_seen <= bq_full;
+    if (!push_head_valid | push_leaves)
+      push_head <= push_tail_valid ? push_tail : push_data;
+    if (!push_tail_valid & push_head_valid & !push_leaves)
+      push_tail <= push_data;
   end
 
-  assign bq_valid = bq_pending & !bq_blocked;
-  assign bq_bank = bq_bank_q;
-  assign bq_row = bq_row_q;
-  assign bq_col = bq_col_q;
-  assign bq_ncol = bq_ncol_q;
-  assign bq_kind = bq_kind_q;
-  assign bq_id = bq_id_q;
-  assign bq_entry = bq_entry_q;
+  assign bq_valid = push_leaves;
+  assign bq_bank = push_head[41:38];
+  assign bq_row = push_head[37:22];
+  assign bq_col = push_head[21:15];
+  assign bq_ncol = push_head[14:13];
+  assign bq_kind = push_head[12:11];
+  assign bq_id = push_head[10:5];
+  assign bq_entry = push_head[4:0];
 
   // completion without a bank
   always @(posedge clk) begin
@@ -483,11 +619,11 @@ module lock_table (
           mask <= whole_columns(mask);
       end
 
-      wire key_match = key == lookup_key;
-
       // a WRITE_UNLOCK waits only for read-modify-write entries
-      assign entry_lookup_hit[index] = entry_valid[index] & key_match & ((mask & lookup_entry_mask) != 8'd0) & !(lookup_write_unlock & entry_sw[index]);
-      assign entry_lookup_named[index] = entry_valid[index] & entry_sw[index] & !entry_claimed[index] & key_match & (mask == lookup_gmask);
+      wire lookup_match = entry_valid[index] & (key == lookup_key);
+      assign entry_lookup_hit[index] = lookup_match & ((mask & lookup_gmask) != 8'd0) & !(lookup_write_unlock & entry_sw[index]);
+      assign entry_lookup_named[index] = lookup_match & entry_sw[index] & !entry_claimed[index] & (mask == lookup_gmask);
+      assign entry_recheck_hit[index] = entry_valid[index] & (key == selected_key) & ((mask & selected_gmask) != 8'd0) & !(selected_unlock & entry_sw[index]);
     end
   endgenerate
 
@@ -503,6 +639,7 @@ module lock_table (
       reg  [4:0]         named;
       reg  [1:0]         kind;
       reg                rmw;
+      reg                read;
       reg                read_lock;
       reg                write_unlock;
       reg  [ENTRIES-1:0] wait_entry;
@@ -528,40 +665,40 @@ module lock_table (
         named <= dispatch_named;
         kind <= dispatch_kind;
         rmw <= dispatch_rmw;
+        read <= dispatch_read;
         read_lock <= dispatch_read_lock;
         write_unlock <= dispatch_write_unlock;
       end
 
-      wire transfer = waiter_new_entry & ((wait_waiter & chosen) != 16'd0);
+      // a free slot follows the request in dispatch, so an insert needs no load enable
+      wire moved_in = moved_last & ((wait_waiter & left_last) != 16'd0);
+      wire stays = waiter_stays & selected[index];
 
       always @(posedge clk) begin
-        if (insert_vector[index]) begin
-          wait_entry <= insert_entry_wait;
-          wait_waiter <= insert_waiter_wait;
-          wait_quota <= insert_quota;
-          wait_full <= insert_full;
+        if (!waiter_valid[index]) begin
+          wait_entry <= dispatch_entry_wait;
+          wait_waiter <= dispatch_waiter_wait;
+          wait_quota <= dispatch_read_lock & quota_full;
+          wait_full <= dispatch_taker & table_full;
         end else begin
-          wait_entry <= (wait_entry & ~released) | (transfer ? waiter_entry_vector : 32'd0);
-          wait_waiter <= wait_waiter & ~waiter_leaving;
-          wait_quota <= (wait_quota | (waiter_quota_set & chosen[index])) & !sw_release;
-          wait_full <= (wait_full | (waiter_full_set & chosen[index])) & !any_release;
+          wait_entry <= (wait_entry & ~released_last) | (moved_in ? moved_entry_last : 32'd0) | (stays & waiter_conflict ? entry_recheck_hit : 32'd0);
+          wait_waiter <= wait_waiter & ~left_last;
+          wait_quota <= (wait_quota | (stays & waiter_over_quota)) & !sw_release_last;
+          wait_full <= (wait_full | (stays & waiter_full)) & !any_release_last;
         end
       end
 
       wire waits = (wait_entry != 32'd0) | (wait_waiter != 16'd0) | wait_quota | wait_full;
 
-      assign waiter_ready[index] = waiter_valid[index] & !waits & !bq_full[bank];
+      assign waiter_ready[index] = waiter_valid[index] & !waits & !bank_full_seen[bank] & !selected[index];
 
-      wire key_match = {bank, row, col[6:2]} == lookup_key;
-      wire overlap = (rmw | lookup_rmw) ? ((whole_columns(gmask) & lookup_wide) != 8'd0) : ((gmask & lookup_gmask) != 8'd0);
-
-      // a WRITE_UNLOCK waits only behind older WRITE_UNLOCKs, which never wait for a lock
-      assign waiter_lookup_hit[index] = waiter_valid[index] & key_match & overlap & (!lookup_write_unlock | write_unlock);
+      // two READs never order each other, and a WRITE_UNLOCK waits for no waiter
+      assign waiter_lookup_hit[index] = waiter_valid[index] & ({bank, row, col[6:2]} == lookup_key) & ((gmask & lookup_gmask) != 8'd0) & !(read & lookup_read) & !lookup_write_unlock;
 
       assign waiter_unlock[index] = write_unlock;
       assign waiter_rmw[index] = rmw;
       assign waiter_read_lock[index] = read_lock;
-      assign waiter_bank_flat[4*index +: 4] = bank;
+      assign waiter_key_flat[25*index +: 25] = {bank, row, col[6:2]};
       assign waiter_row_flat[16*index +: 16] = row;
       assign waiter_col_flat[7*index +: 7] = col;
       assign waiter_ncol_flat[2*index +: 2] = ncol;
@@ -572,7 +709,7 @@ module lock_table (
     end
   endgenerate
 
-  // age order of the waiter slots: first[i][j] for i < j says that slot i came first
+  // age order of the waiter slots: first says that the lower slot of the pair came first
   genvar younger;
   generate
     for (index = 0; index < WAITERS; index = index + 1) begin : g_age_row

@@ -149,17 +149,12 @@ module lock_table_tb;
     lock_mask = rmw_of(req_cmd[r], req_addr[r], req_len[r]) ? whole_columns(granules_of(req_addr[r], req_len[r])) : granules_of(req_addr[r], req_len[r]);
   endfunction
 
-  // the waiter overlap test, widened when either side is a read-modify-write
+  // overlapping granules order two requests, unless both are READs
   function conflicts(input integer a, input integer b);
-    reg wide;
     begin
-      wide = rmw_of(req_cmd[a], req_addr[a], req_len[a]) || rmw_of(req_cmd[b], req_addr[b], req_len[b]);
-      if (key_of(req_addr[a]) != key_of(req_addr[b]))
-        conflicts = 1'b0;
-      else if (wide)
-        conflicts = (whole_columns(granules_of(req_addr[a], req_len[a])) & whole_columns(granules_of(req_addr[b], req_len[b]))) != 8'd0;
-      else
-        conflicts = (granules_of(req_addr[a], req_len[a]) & granules_of(req_addr[b], req_len[b])) != 8'd0;
+      conflicts = key_of(req_addr[a]) == key_of(req_addr[b])
+                  && (granules_of(req_addr[a], req_len[a]) & granules_of(req_addr[b], req_len[b])) != 8'd0
+                  && !(req_cmd[a] == READ && req_cmd[b] == READ);
     end
   endfunction
 
@@ -238,6 +233,7 @@ module lock_table_tb;
   integer lock_holder [0:MAX_REQUESTS-1];
   int held_locks[$];
   integer rmw_owner [0:31];
+  integer rmw_time [0:31];
   integer max_locks = 0;
 
   // bank queues and entry releases
@@ -246,6 +242,7 @@ module lock_table_tb;
   int release_time[$];
   integer bank_percent = 30;
   integer release_delay = 12;
+  integer release_min = 0;
 
   task retire(input integer r);
     integer k;
@@ -276,14 +273,17 @@ module lock_table_tb;
         fail("bq address", r);
       if (bq_full[bq_bank])
         fail("push into a full bank queue", r);
-      // no held read-modify-write entry may overlap, except a read that came before a WRITE_UNLOCK
-      // widened its entry and that reads none of the granules it writes
+      // no held read-modify-write entry may overlap, except for a READ looked up before the entry was
+      // taken or widened, which only lock-takers check again, and that reads none of the granules written
       for (k = 0; k < 32; k = k + 1) begin
         other = rmw_owner[k];
-        if (other >= 0 && key_of(req_addr[other]) == key_of(req_addr[r]) && (lock_mask(other) & lock_mask(r)) != 8'd0
-            && !(req_seq[r] < req_seq[other] && (req_cmd[r] == READ || req_cmd[r] == READ_LOCK)
-                 && (granules_of(req_addr[other], req_len[other]) & granules_of(req_addr[r], req_len[r])) == 8'd0))
+        if (other >= 0 && key_of(req_addr[other]) == key_of(req_addr[r]) && (lock_mask(other) & granules_of(req_addr[r], req_len[r])) != 8'd0
+            && !(req_cmd[r] == READ && req_sent_time[r] < rmw_time[k]
+                 && (granules_of(req_addr[other], req_len[other]) & granules_of(req_addr[r], req_len[r])) == 8'd0)) begin
           fail("passes a read-modify-write in flight", r);
+          $display("  request %0d cmd %0d at %h, %0d granules, arrival %0d; holder %0d cmd %0d at %h, %0d granules, arrival %0d",
+                   r, req_cmd[r], req_addr[r], req_len[r] + 1, req_seq[r], other, req_cmd[other], req_addr[other], req_len[other] + 1, req_seq[other]);
+        end
       end
       // no younger request may touch a held software lock
       for (k = 0; k < held_locks.size(); k = k + 1) begin
@@ -303,6 +303,7 @@ module lock_table_tb;
         if (rmw_owner[bq_entry] >= 0)
           fail("entry given twice", r);
         rmw_owner[bq_entry] = r;
+        rmw_time[bq_entry] = cycle;
       end
       if (req_cmd[r] == READ_LOCK) begin
         held_locks.push_back(r);
@@ -395,7 +396,7 @@ module lock_table_tb;
           for (k = 0; k < 32; k = k + 1)
             if (rmw_owner[k] == r) begin
               release_queue.push_back(k);
-              release_time.push_back(cycle + 1 + ($urandom % release_delay));
+              release_time.push_back(cycle + 1 + release_min + ($urandom % release_delay));
             end
         end
       end
@@ -721,6 +722,77 @@ module lock_table_tb;
     n = add_request(ADD, 34'h0000_8000, 3'd1, DONE_BAD, -1);
     wait_all(500);
     $display("NOT_LOCKED and BAD_REQUEST: %0d errors", errors);
+
+    // a partial WRITE beside a lock is not held by it: ADD holds the column, READ_LOCK waits on it,
+    // a 32-byte WRITE at the next granule waits for the ADD only, and the partial WRITE_UNLOCK then
+    // waits for the WRITE's read-modify-write
+    release_min = 40;
+    a0 = plain(ADD, 34'h0000_9100, 3'd0);
+    a1 = lock(34'h0000_9100, 3'd0);
+    wait_cycles(20);
+    a2 = plain(WRITE, 34'h0000_9110, 3'd1);
+    wait_done(a1, 400);
+    wait_done(a2, 400);
+    if (!req_done[a2])
+      fail("partial WRITE held by a lock on the other granule", a2);
+    u0 = unlock(a1, 1'b1);
+    wait_all(1000);
+    release_min = 0;
+    $display("partial WRITE beside a lock: %0d errors", errors);
+
+    // a partial WRITE_UNLOCK is compared again when it leaves its slot: two ADDs of the other granule
+    // and the WRITE_UNLOCK wait on the first ADD, and the second ADD goes first
+    a0 = lock(34'h0000_b100, 3'd0);
+    wait_done(a0, 100);
+    release_min = 60;
+    a1 = plain(ADD, 34'h0000_b110, 3'd0);
+    wait_done(a1, 100);
+    a2 = plain(ADD, 34'h0000_b110, 3'd0);
+    wait_cycles(5);
+    u0 = unlock(a0, 1'b1);
+    wait_all(1000);
+    release_min = 0;
+    $display("WRITE_UNLOCK compared again at dispatch: %0d errors", errors);
+
+    // two READs never order each other: a READ that waits for a lock does not hold a READ of its other granule
+    a0 = lock(34'h0000_c100, 3'd0);
+    wait_done(a0, 100);
+    a1 = plain(READ, 34'h0000_c100, 3'd1);
+    wait_cycles(10);
+    a2 = plain(READ, 34'h0000_c110, 3'd0);
+    wait_done(a2, 100);
+    if (!req_done[a2] || req_done[a1])
+      fail("READ held behind a READ that waits for a lock", a2);
+    u0 = unlock(a0, 1'b0);
+    wait_all(500);
+    $display("two READs: %0d errors", errors);
+
+    // a woken lock-taker that finds the quota gone keeps its slot, and the READ behind it waits
+    for (k = 0; k < 23; k = k + 1)
+      locks[k] = lock(34'h0030_0000 + 34'h80 * k, 3'd0);
+    for (k = 0; k < 23; k = k + 1)
+      wait_done(locks[k], 200);
+    release_min = 200;
+    a0 = plain(WRITE, 34'h0000_a110, 3'd0);
+    wait_done(a0, 100);
+    a1 = lock(34'h0000_a100, 3'd0);
+    n = lock(34'h0000_a120, 3'd0);
+    wait_done(n, 100);
+    a2 = plain(READ, 34'h0000_a100, 3'd2);
+    wait_cycles(250);
+    if (req_done[a1] || req_done[a2])
+      fail("quota: lock or READ went ahead of the quota", a1);
+    u0 = unlock(n, 1'b0);
+    wait_done(a1, 200);
+    wait_cycles(30);
+    if (!req_done[a1] || req_done[a2])
+      fail("quota: grant order after the unlock", a2);
+    u0 = unlock(a1, 1'b0);
+    for (k = 0; k < 23; k = k + 1)
+      u0 = unlock(locks[k], 1'b0);
+    wait_all(2000);
+    release_min = 0;
+    $display("woken lock-taker over the quota: %0d errors", errors);
 
     // random traffic against the reference, with stalls on every output
     lc_percent = 70;
