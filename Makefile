@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS := 8
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+ORFS_NETLIST = $(SYNTH_DIR)/results/asap7/vault_ctrl/base/1_2_yosys.v
+NETLIST := $(SYNTH_DIR)/vault_ctrl.v
+SDC := constraints/vault_ctrl_func.sdc
+SIGNOFF := signoff/vault_ctrl.toml
+VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# the platform overwrites DONT_USE_CELLS, so the list goes on the command line; DFFHQx4 has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
+
+.PHONY: all synth units placed check check-cases timing image early clean FORCE
+all: placed check
+
+# a stamp changes date only when the content of its inputs changes, so that make follows content, not dates
+define stamp
+$(1): FORCE | $(2)
+	@mkdir -p $$(@D)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call stamp,$(SYNTH_DIR)/synth.stamp,$(VERILOG_FILES) flow/config.mk $(SDC)))
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR) clean_synth
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR) synth
+	cp $(ORFS_NETLIST) $@
+synth: $(NETLIST)
+
+# cells by unit, from a hierarchical run of its own
+units: $(SYNTH_DIR)/units/cells_by_unit.txt
+$(SYNTH_DIR)/units/cells_by_unit.txt: $(SYNTH_DIR)/synth.stamp
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/units SYNTH_HIERARCHICAL=1 clean_synth
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/units SYNTH_HIERARCHICAL=1 synth
+	INPUT=$(SYNTH_DIR)/units/results/asap7/vault_ctrl/base/1_synth.odb OUTPUT=$@ \
+	  $(OPENROAD) flow/cells_by_unit.tcl > $(SYNTH_DIR)/units/cells_by_unit.log 2>&1
+
+# stages from floorplan on, each reading the database of the one before
+define stage
+$(eval $(call stamp,$(FLOW_DIR)/$(1).stamp,flow/$(2).tcl flow/settings.tcl flow/util.tcl $(3) $(4)))
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_pins,pins,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_macros,macros,$(FLOW_DIR)/2_pins.odb))
+$(eval $(call stage,4_pdn,pdn,$(FLOW_DIR)/3_macros.odb))
+$(eval $(call stage,5_scan,scan,$(FLOW_DIR)/4_pdn.odb))
+$(eval $(call stage,6_place,place,$(FLOW_DIR)/5_scan.odb,$(SDC)))
+$(eval $(call stage,7_placed,spares,$(FLOW_DIR)/6_place.odb,$(SDC)))
+placed: $(FLOW_DIR)/7_placed.odb
+
+# floorplan and scan targets on the placed design, and the inputs on which the check must fail
+check: $(FLOW_DIR)/7_placed.odb
+	DB=$< SDC=$(SDC) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -v '^pass' $(FLOW_DIR)/check_floorplan.log | tail -20; exit 1; }
+	@grep -c '^pass' $(FLOW_DIR)/check_floorplan.log | xargs echo floorplan checks passed:
+check-cases: $(FLOW_DIR)/7_placed.odb
+	tests/cases/run_floorplan_cases.sh $< $(SDC) $(FLOW_DIR)/cases
+
+timing: $(FLOW_DIR)/reports/placed_timing.rpt
+$(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_DIR)/7_placed.odb flow/report_timing.tcl $(SDC)
+	@mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ SDC=$(SDC) $(OPENROAD) flow/report_timing.tcl > $(FLOW_DIR)/reports/placed_timing.log 2>&1
+
+image: runs/placed.png
+runs/placed.png: $(FLOW_DIR)/7_placed.odb flow/layout_boxes.tcl flow/layout_image.py
+	INPUT=$< OUTPUT=$(FLOW_DIR)/placed_boxes.txt $(OPENROAD) flow/layout_boxes.tcl > $(FLOW_DIR)/placed_boxes.log 2>&1
+	klayout -zz -rd boxes=$(FLOW_DIR)/placed_boxes.txt -rd image=$@ -r flow/layout_image.py
+
+early: $(FLOW_DIR)/7_placed.odb
+	signoff run $(SIGNOFF) --early $<
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,23 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+open_stage $::env(INPUT)
+read_constraints $::env(SDC)
+check_constraints
+
+# taps, with the same keep-out around the macros as the rows
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+connect_supplies
+check_supplies
+
+global_placement -timing_driven -density $place_density
+
+# slew, capacitance and fanout repair, then legal positions
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,49 @@
+set threads 8
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# floorplan
+set utilization 0.53
+set aspect_ratio 0.5
+set core_margin 1.08
+set site asap7sc7p5t
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# pins
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.192
+
+# macros
+set macro_halo 1.0
+set pair_gap 1.08
+set channel_width(wide) 9.0
+set channel_width(narrow) 7.0
+
+# power grid
+set supply_pin_layers {M8 M9}
+set rail_width 0.018
+set row_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 1.0}
+set m8_strap {1.6 1.6 21.6 2.0}
+set m9_strap {1.6 1.6 21.6 2.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+set tap_distance 25
+set place_density 0.62
+set spare_cells {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1 SDFHx1}
+set spare_cluster_sets 12
+set spare_spread_pitch 30.0
+
+# timing
+set setup_target -0.056
+
+# scan
+set scan_chains {core_clk 7 apb_clk 1}
