@@ -271,7 +271,7 @@ module lock_table (
     end
   end
 
-  // a selected waiter keeps an empty vector until it leaves, because only it can gain a bit
+  // a selected waiter keeps an empty vector until it leaves, because only the going waiter can gain a bit
   reg               selected_valid;
   reg [WAITERS-1:0] selected;
   reg [24:0]        selected_key;
@@ -298,57 +298,94 @@ module lock_table (
     selected_unlock <= chosen_unlock;
   end
 
-  reg [15:0] selected_row;
-  reg [6:0]  selected_col;
-  reg [1:0]  selected_ncol;
-  reg [5:0]  selected_id;
-  reg [1:0]  selected_kind;
+  // a waiter that takes or widens an entry is compared again with the entries, a cycle before it goes
+  wire selected_taker = !selected_unlock & (selected_read_lock | selected_rmw);
+
+  reg [ENTRIES-1:0] released_last;
+  reg               going_valid;
+  reg [WAITERS-1:0] going;
+  reg [24:0]        going_key;
+  reg [7:0]         going_gmask;
+  reg [4:0]         going_named;
+  reg               going_rmw;
+  reg               going_read_lock;
+  reg               going_unlock;
+  reg [ENTRIES-1:0] going_hits;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      going_valid <= 1'b0;
+    else
+      going_valid <= selected_valid;
+  end
+
+  always @(posedge clk) begin
+    going <= selected;
+    going_key <= selected_key;
+    going_gmask <= selected_gmask;
+    going_named <= selected_named;
+    going_rmw <= selected_rmw;
+    going_read_lock <= selected_read_lock;
+    going_unlock <= selected_unlock;
+    going_hits <= (selected_taker | selected_unlock) ? entry_recheck_hit : 32'd0;
+  end
+
+  reg [15:0] going_row;
+  reg [6:0]  going_col;
+  reg [1:0]  going_ncol;
+  reg [5:0]  going_id;
+  reg [1:0]  going_kind;
 
   always @(*) begin
-    selected_row = 16'd0;
-    selected_col = 7'd0;
-    selected_ncol = 2'd0;
-    selected_id = 6'd0;
-    selected_kind = 2'd0;
+    going_row = 16'd0;
+    going_col = 7'd0;
+    going_ncol = 2'd0;
+    going_id = 6'd0;
+    going_kind = 2'd0;
     for (slot = 0; slot < WAITERS; slot = slot + 1) begin
-      selected_row = selected_row | ({16{selected[slot]}} & waiter_row_flat[16*slot +: 16]);
-      selected_col = selected_col | ({7{selected[slot]}} & waiter_col_flat[7*slot +: 7]);
-      selected_ncol = selected_ncol | ({2{selected[slot]}} & waiter_ncol_flat[2*slot +: 2]);
-      selected_id = selected_id | ({6{selected[slot]}} & waiter_id_flat[6*slot +: 6]);
-      selected_kind = selected_kind | ({2{selected[slot]}} & waiter_kind_flat[2*slot +: 2]);
+      going_row = going_row | ({16{going[slot]}} & waiter_row_flat[16*slot +: 16]);
+      going_col = going_col | ({7{going[slot]}} & waiter_col_flat[7*slot +: 7]);
+      going_ncol = going_ncol | ({2{going[slot]}} & waiter_ncol_flat[2*slot +: 2]);
+      going_id = going_id | ({6{going[slot]}} & waiter_id_flat[6*slot +: 6]);
+      going_kind = going_kind | ({2{going[slot]}} & waiter_kind_flat[2*slot +: 2]);
     end
   end
 
-  wire       selected_taker = !selected_unlock & (selected_read_lock | selected_rmw);
-  wire [7:0] selected_entry_mask = selected_rmw ? whole_columns(selected_gmask) : selected_gmask;
+  wire       going_taker = !going_unlock & (going_read_lock | going_rmw);
+  wire [7:0] going_entry_mask = going_rmw ? whole_columns(going_gmask) : going_gmask;
 
-  // a waiter that takes or widens an entry is compared again with the entries of its dispatch cycle;
-  // one that conflicts, or finds the table or the quota full, keeps its slot with that bit set
-  wire waiter_act = selected_valid & push_room;
-  wire waiter_conflict = (selected_taker | selected_unlock) & (entry_recheck_hit != 32'd0);
-  wire waiter_full = selected_taker & table_full;
-  wire waiter_over_quota = selected_read_lock & quota_full;
-  wire waiter_go = waiter_act & !waiter_conflict & !waiter_full & !waiter_over_quota;
-  wire waiter_stays = waiter_act & !waiter_go;
-
-  wire waiter_take = waiter_go & selected_taker;
-  wire waiter_swap = waiter_go & selected_unlock & selected_rmw;
-  wire waiter_wu_release = waiter_go & selected_unlock & !selected_rmw;
-
-  wire [WAITERS-1:0] waiter_leaving = waiter_go ? selected : {WAITERS{1'b0}};
-
-  // changes of the last cycle, applied to every stored vector in this one
-  reg [ENTRIES-1:0] released_last;
-  reg [WAITERS-1:0] left_last;
-  reg               moved_last;
-  reg [ENTRIES-1:0] moved_entry_last;
-  reg               sw_release_last;
-  reg               any_release_last;
+  // an entry taken or widened in the compare cycle is checked here; a waiter that conflicts, or finds
+  // the table or the quota full, keeps its slot with that bit set
   reg               changed_last;
   reg [24:0]        changed_key;
   reg [7:0]         changed_mask;
   reg               changed_rmw;
   reg [4:0]         changed_index;
+
+  wire going_hits_change = (going_taker | going_unlock) & changed_last & (changed_key == going_key) & ((changed_mask & going_gmask) != 8'd0) & (!going_unlock | changed_rmw);
+
+  wire [ENTRIES-1:0] going_hits_held = going_hits & ~released_last;
+
+  wire waiter_act = going_valid & push_room;
+  wire waiter_conflict = (going_hits_held != 32'd0) | going_hits_change;
+  wire waiter_full = going_taker & table_full;
+  wire waiter_over_quota = going_read_lock & quota_full;
+  wire waiter_go = waiter_act & !waiter_conflict & !waiter_full & !waiter_over_quota;
+  wire waiter_stays = waiter_act & !waiter_go;
+
+  wire waiter_take = waiter_go & going_taker;
+  wire waiter_swap = waiter_go & going_unlock & going_rmw;
+  wire waiter_wu_release = waiter_go & going_unlock & !going_rmw;
+
+  wire [WAITERS-1:0] waiter_leaving = waiter_go ? going : {WAITERS{1'b0}};
+  wire [ENTRIES-1:0] waiter_conflicts = going_hits_held | (going_hits_change ? (32'd1 << changed_index) : 32'd0);
+
+  // changes of the last cycle, applied to every stored vector in this one
+  reg [WAITERS-1:0] left_last;
+  reg               moved_last;
+  reg [ENTRIES-1:0] moved_entry_last;
+  reg               sw_release_last;
+  reg               any_release_last;
 
   // the entry taken or widened in the last cycle, which the lookup of the request in dispatch did not see
   wire dispatch_hits_change = changed_last & (changed_key == dispatch_key) & ((changed_mask & dispatch_gmask) != 8'd0) & (!dispatch_write_unlock | changed_rmw);
@@ -361,13 +398,13 @@ module lock_table (
   wire dispatch_entry_busy = ((dispatch_entry_hit & ~released_last) != 32'd0) | dispatch_hits_change;
   wire dispatch_waiter_busy = (dispatch_waiter_hit & ~(left_last & {WAITERS{!moved_last}})) != 16'd0;
 
-  // dispatch decision: the selected waiter goes first, and a request that cannot reach its bank queue
+  // dispatch decision: the going waiter goes first, and a request that cannot reach its bank queue
   // in this cycle waits in a slot with an empty vector
   wire dispatch_to_lc = dispatch_bad | (dispatch_unlock_kind & (!dispatch_found | (dispatch_cmd == CMD_UNLOCK)));
   wire dispatch_conflict = dispatch_entry_busy | dispatch_waiter_busy | (dispatch_read_lock & quota_full) | (dispatch_taker & table_full);
 
   wire dispatch_lc = dispatch_valid & dispatch_to_lc & lc_free;
-  wire dispatch_bank_go = dispatch_valid & !dispatch_to_lc & !dispatch_conflict & push_room & !bank_full_seen[dispatch_bank] & !selected_valid;
+  wire dispatch_bank_go = dispatch_valid & !dispatch_to_lc & !dispatch_conflict & push_room & !bank_full_seen[dispatch_bank] & !going_valid;
   wire dispatch_insert = dispatch_valid & !dispatch_to_lc & !dispatch_bank_go;
   wire dispatch_leaves = dispatch_lc | dispatch_bank_go | dispatch_insert;
 
@@ -379,15 +416,15 @@ module lock_table (
 
   // entry changes of this cycle
   wire        take = dispatch_take | waiter_take;
-  wire        take_sw = dispatch_take ? dispatch_read_lock : selected_read_lock;
-  wire [7:0]  take_mask = dispatch_take ? dispatch_entry_mask : selected_entry_mask;
-  wire [24:0] take_key = dispatch_take ? dispatch_key : selected_key;
+  wire        take_sw = dispatch_take ? dispatch_read_lock : going_read_lock;
+  wire [7:0]  take_mask = dispatch_take ? dispatch_entry_mask : going_entry_mask;
+  wire [24:0] take_key = dispatch_take ? dispatch_key : going_key;
 
   wire [ENTRIES-1:0] take_vector = take ? (32'd1 << free_entry) : 32'd0;
-  wire [ENTRIES-1:0] swap_vector = dispatch_swap ? (32'd1 << dispatch_named) : waiter_swap ? (32'd1 << selected_named) : 32'd0;
+  wire [ENTRIES-1:0] swap_vector = dispatch_swap ? (32'd1 << dispatch_named) : waiter_swap ? (32'd1 << going_named) : 32'd0;
   wire [ENTRIES-1:0] bank_release = rel_valid ? (32'd1 << rel_entry) : 32'd0;
   wire [ENTRIES-1:0] dispatch_release = (dispatch_unlock_release | dispatch_wu_release) ? (32'd1 << dispatch_named) : 32'd0;
-  wire [ENTRIES-1:0] waiter_release = waiter_wu_release ? (32'd1 << selected_named) : 32'd0;
+  wire [ENTRIES-1:0] waiter_release = waiter_wu_release ? (32'd1 << going_named) : 32'd0;
   wire [ENTRIES-1:0] released = bank_release | dispatch_release | waiter_release;
   wire [ENTRIES-1:0] claim_vector = dispatch_claim ? (32'd1 << dispatch_named) : 32'd0;
 
@@ -395,14 +432,14 @@ module lock_table (
   wire any_release = rel_valid | dispatch_unlock_release | dispatch_wu_release | waiter_wu_release;
 
   wire        change = take | dispatch_swap | waiter_swap;
-  wire [4:0]  change_index = take ? free_entry : dispatch_swap ? dispatch_named : selected_named;
-  wire [24:0] change_key = dispatch_bank_go ? dispatch_key : selected_key;
-  wire [7:0]  change_mask = dispatch_bank_go ? dispatch_entry_mask : selected_entry_mask;
+  wire [4:0]  change_index = take ? free_entry : dispatch_swap ? dispatch_named : going_named;
+  wire [24:0] change_key = dispatch_bank_go ? dispatch_key : going_key;
+  wire [7:0]  change_mask = dispatch_bank_go ? dispatch_entry_mask : going_entry_mask;
   wire        change_rmw = !(take & take_sw);
 
   // the entry that a leaving waiter holds from now on, for the waiters behind it
   wire               waiter_new_entry = waiter_take | waiter_swap;
-  wire [4:0]         waiter_entry_index = waiter_take ? free_entry : selected_named;
+  wire [4:0]         waiter_entry_index = waiter_take ? free_entry : going_named;
   wire [ENTRIES-1:0] waiter_entry_vector = waiter_new_entry ? (32'd1 << waiter_entry_index) : 32'd0;
 
   always @(posedge clk) begin
@@ -478,7 +515,7 @@ module lock_table (
 
   // bank queue push
   wire        push_new = dispatch_bank_go | waiter_go;
-  wire [41:0] push_data = waiter_go ? {selected_key[24:21], selected_row, selected_col, selected_ncol, selected_kind, selected_id, waiter_entry_index}
+  wire [41:0] push_data = waiter_go ? {going_key[24:21], going_row, going_col, going_ncol, going_kind, going_id, waiter_entry_index}
                                     : {dispatch_bank, dispatch_row, dispatch_col, dispatch_ncol, dispatch_kind, dispatch_id, dispatch_entry_index};
 
   always @(posedge clk) begin
@@ -672,7 +709,7 @@ module lock_table (
 
       // a free slot follows the request in dispatch, so an insert needs no load enable
       wire moved_in = moved_last & ((wait_waiter & left_last) != 16'd0);
-      wire stays = waiter_stays & selected[index];
+      wire stays = waiter_stays & going[index];
 
       always @(posedge clk) begin
         if (!waiter_valid[index]) begin
@@ -681,7 +718,7 @@ module lock_table (
           wait_quota <= dispatch_read_lock & quota_full;
           wait_full <= dispatch_taker & table_full;
         end else begin
-          wait_entry <= (wait_entry & ~released_last) | (moved_in ? moved_entry_last : 32'd0) | (stays & waiter_conflict ? entry_recheck_hit : 32'd0);
+          wait_entry <= (wait_entry & ~released_last) | (moved_in ? moved_entry_last : 32'd0) | (stays & waiter_conflict ? waiter_conflicts : 32'd0);
           wait_waiter <= wait_waiter & ~left_last;
           wait_quota <= (wait_quota | (stays & waiter_over_quota)) & !sw_release_last;
           wait_full <= (wait_full | (stays & waiter_full)) & !any_release_last;
@@ -690,7 +727,7 @@ module lock_table (
 
       wire waits = (wait_entry != 32'd0) | (wait_waiter != 16'd0) | wait_quota | wait_full;
 
-      assign waiter_ready[index] = waiter_valid[index] & !waits & !bank_full_seen[bank] & !selected[index];
+      assign waiter_ready[index] = waiter_valid[index] & !waits & !bank_full_seen[bank] & !selected[index] & !going[index];
 
       // two READs never order each other, and a WRITE_UNLOCK waits for no waiter
       assign waiter_lookup_hit[index] = waiter_valid[index] & ({bank, row, col[6:2]} == lookup_key) & ((gmask & lookup_gmask) != 8'd0) & !(read & lookup_read) & !lookup_write_unlock;

@@ -587,6 +587,13 @@ module lock_table_tb;
     wait_cycles(60);
     if (req_done[n])
       fail("DR-1: request to a locked block went ahead", n);
+    // the ordinary channel fills the waiter store but the two kept slots
+    t = 0;
+    for (k = n - 16; k <= n; k = k + 1)
+      if (req_sent[k])
+        t = t + 1;
+    if (t != 14)
+      fail("DR-1: ordinary waiters other than 14", t);
     u0 = unlock(a0, 1'b1);
     wait_all(2000);
     $display("DR-1 waiters beyond a bank queue: %0d errors", errors);
@@ -766,6 +773,30 @@ module lock_table_tb;
     u0 = unlock(a0, 1'b0);
     wait_all(500);
     $display("two READs: %0d errors", errors);
+
+    // an entry released in the cycle in which a woken lock-taker is compared with the entries: the
+    // READ_LOCK waits on an older lock, an ADD of the other granule takes the column, then both end
+    bank_percent = 100;
+    release_delay = 1;
+    for (s = 0; s < 12; s = s + 1) begin
+      a0 = lock(34'h0000_d100 + 34'h80 * s, 3'd0);
+      wait_done(a0, 100);
+      a1 = lock(34'h0000_d100 + 34'h80 * s, 3'd0);
+      wait_cycles(10);
+      release_min = s;
+      a2 = plain(ADD, 34'h0000_d110 + 34'h80 * s, 3'd0);
+      wait_done(a2, 100);
+      u0 = unlock(a0, 1'b0);
+      wait_done(a1, 200);
+      if (!req_done[a1])
+        fail("READ_LOCK lost a release in its compare cycle", a1);
+      u0 = unlock(a1, 1'b0);
+      wait_all(500);
+    end
+    release_min = 0;
+    release_delay = 12;
+    bank_percent = 30;
+    $display("release in the compare cycle of a woken lock-taker: %0d errors", errors);
 
     // a woken lock-taker that finds the quota gone keeps its slot, and the READ behind it waits
     for (k = 0; k < 23; k = k + 1)
