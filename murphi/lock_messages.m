@@ -1,14 +1,16 @@
 const
   REQUESTERS : 3;
   ENTRIES : 2;
-  SLOTS : 3;
+  SLOTS : 4;
   RESERVE : 1;
   QUOTA : 1;
   REQUESTS : 4;
   VALUES : 4;
 
-  -- 1 lets a lock holder wait for ordinary requests of its own before it unlocks
-  HOLDER_ACCESS : 0;
+  -- 1 lets a lock holder wait for ordinary requests of its own before it unlocks,
+  -- and SOFTWARE_RULE 0 lets those requests break the rule of the interface
+  HOLDER_ACCESS : 1;
+  SOFTWARE_RULE : 1;
 
   -- injected faults, 0 for the real rules
   FAULT : 0;
@@ -16,6 +18,8 @@ const
   FAULT_FIRST_ENTRY_ONLY : 2;
   FAULT_NO_WIDENING : 3;
   FAULT_SHARED_UNLOCK : 4;
+  FAULT_WIDENED_REQUEST : 5;
+  FAULT_NO_RECHECK : 6;
 
 type
   requester : scalarset(REQUESTERS);
@@ -89,10 +93,15 @@ end;
 
 function lookup_mask(r : requester) : 0..15;
 begin
-  if request[r].rmw & FAULT != FAULT_NO_WIDENING then
+  if request[r].rmw & FAULT = FAULT_WIDENED_REQUEST then
     return columns_of(request[r].granules);
   end;
   return request[r].granules;
+end;
+
+function both_reads(a : command_kind; b : command_kind) : boolean;
+begin
+  return a = READ & b = READ;
 end;
 
 -- request menu
@@ -255,21 +264,69 @@ end;
 -- conflict test
 
 function entry_conflict(r : requester; e : entry_index) : boolean;
-var mask : 0..15;
 begin
   if isundefined(entry[e].kind) then return false; end;
-  mask := lookup_mask(r);
-  return overlaps(mask, entry[e].granules);
+  return overlaps(lookup_mask(r), entry[e].granules);
 end;
 
 function waiter_conflict(r : requester; s : requester) : boolean;
 begin
-  if request[r].rmw | request[s].rmw then
-    if FAULT != FAULT_NO_WIDENING then
-      return overlaps(columns_of(request[r].granules), columns_of(request[s].granules));
+  return overlaps(request[r].granules, request[s].granules) & !both_reads(request[r].command, request[s].command);
+end;
+
+function recheck_conflict(r : requester; e : entry_index) : boolean;
+begin
+  if !entry_conflict(r, e) then return false; end;
+  if request[r].command != WRITE_UNLOCK then return true; end;
+  return entry[e].kind = RMW;
+end;
+
+-- software rule of a holder
+
+function pending_ordinary(s : requester) : boolean;
+begin
+  if isundefined(request[s].stage) then return false; end;
+  return request[s].stage != RESPONSE & request[s].command != UNLOCK & request[s].command != WRITE_UNLOCK;
+end;
+
+function ordered(a : 0..15; a_command : command_kind; b : 0..15; b_command : command_kind) : boolean;
+begin
+  return overlaps(a, b) & !both_reads(a_command, b_command);
+end;
+
+-- the model ignores arrival order here, which makes the rule stricter than needed
+function holder_may_send(r : requester; m : menu_index) : boolean;
+var blocked : array[requester] of boolean;
+begin
+  if holds[r] = 0 | SOFTWARE_RULE = 0 | m = 11 then return true; end;
+
+  for s : requester do
+    blocked[s] := false;
+    if s != r & pending_ordinary(s) then
+      blocked[s] := overlaps(request[s].granules, holds[r]) | request[s].command = READ_LOCK;
     end;
   end;
-  return overlaps(request[r].granules, request[s].granules);
+
+  for pass : 2..REQUESTERS do
+    for s : requester do
+      if s != r & pending_ordinary(s) & !blocked[s] then
+        for o : requester do
+          if blocked[o] then
+            if ordered(request[s].granules, request[s].command, request[o].granules, request[o].command) then
+              blocked[s] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for s : requester do
+    if blocked[s] then
+      if ordered(request[s].granules, request[s].command, menu_granules(m), menu_command(m)) then return false; end;
+    end;
+  end;
+  return true;
 end;
 
 -- queues
@@ -329,7 +386,8 @@ begin
       if s != r & !isundefined(request[s].stage) then
         if request[s].stage != ORDINARY_CHANNEL & request[s].stage != UNLOCK_CHANNEL & request[s].stage != RESPONSE
            & request[s].command != UNLOCK & request[s].command != WRITE_UNLOCK
-           & overlaps(request[s].granules, request[r].granules) then
+           & overlaps(request[s].granules, request[r].granules)
+           & !both_reads(request[s].command, request[r].command) then
           request[r].ahead[s] := true;
         end;
       end;
@@ -438,7 +496,7 @@ begin
     conflict := false;
     for e : entry_index do
       if !isundefined(entry[e].kind) then
-        if entry[e].kind = RMW & overlaps(lookup_mask(r), entry[e].granules) then
+        if entry[e].kind = RMW & entry_conflict(r, e) then
           request[r].dependency_entry[e] := true;
           conflict := true;
         end;
@@ -482,6 +540,7 @@ ruleset r : requester; m : menu_index do
     & (holds[r] = 0 | HOLDER_ACCESS = 1)
     & !(holds[r] != 0 & menu_command(m) = READ_LOCK)
     & !overlaps(holds[r], menu_granules(m))
+    & holder_may_send(r, m)
   ==>
   begin
     if m = 11 then
@@ -581,14 +640,25 @@ begin
     end;
   end;
 
+  -- a request of the other granule of a column can take the column after the lookup
+  -- of this waiter, so a lock-taker compares again and keeps its slot on any hit
+  if (request[r].command = READ_LOCK | request[r].rmw) & FAULT != FAULT_NO_RECHECK then
+    for e : entry_index do
+      if recheck_conflict(r, e) then request[r].dependency_entry[e] := true; end;
+    end;
+  end;
+
   -- a second waiter woken by the same release can find the entry or the quota gone,
   -- and it must then keep its slot so that the waiters behind it stay behind it
   if (request[r].command = READ_LOCK | request[r].rmw) & request[r].command != WRITE_UNLOCK
      & !free_entry_exists() then
     request[r].dependency_full := true;
-  elsif request[r].command = READ_LOCK & sw_count() >= QUOTA then
+  end;
+  if request[r].command = READ_LOCK & sw_count() >= QUOTA then
     request[r].dependency_quota := true;
-  else
+  end;
+
+  if vector_empty(r) then
     for s : requester do
       dependent[s] := is_waiting(s) & request[s].dependency_waiter[r];
     end;
@@ -712,6 +782,16 @@ invariant "one read-modify-write in flight per column"
 
 invariant "software lock quota"
   sw_count() <= QUOTA;
+
+function holder_write_answered(r : requester) : boolean;
+begin
+  if holds[r] != 1 | isundefined(request[r].stage) then return false; end;
+  return request[r].stage = RESPONSE & request[r].command = WRITE & request[r].granules = 6;
+end;
+
+-- rumur skips the liveness check after a missed cover, so broken runs pass this one
+cover "holder of 0x100 answered on WRITE 0x110 of 32 bytes"
+  HOLDER_ACCESS = 0 | FAULT != 0 | exists r : requester do holder_write_answered(r) end;
 
 liveness "every request answered and every lock released"
   forall r : requester do

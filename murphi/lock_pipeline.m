@@ -15,6 +15,7 @@ const
   FAULT_NO_BYPASS : 1;
   FAULT_SINGLE_DEPENDENCY : 2;
   FAULT_THRESHOLD_BATCH : 3;
+  FAULT_NO_RECHECK : 4;
 
 type
   tag : 0..TAGS - 1;
@@ -129,6 +130,11 @@ function stage_is(t : tag; stage : request_stage) : boolean;
 begin
   if isundefined(request[t].stage) then return false; end;
   return request[t].stage = stage;
+end;
+
+function both_reads(a : tag; b : tag) : boolean;
+begin
+  return request[a].command = READ & request[b].command = READ;
 end;
 
 function is_lock_taker(t : tag) : boolean;
@@ -405,7 +411,7 @@ begin
       if s != t & !isundefined(request[s].stage) then
         if request[s].stage != CAPTURE & request[s].stage != DECODE & request[s].stage != LOOKUP & request[s].stage != WRITTEN
            & request[s].command != UNLOCK & request[s].command != WRITE_UNLOCK
-           & overlaps(request[s].granules, request[t].granules) then
+           & overlaps(request[s].granules, request[t].granules) & !both_reads(s, t) then
           request[t].ahead[s] := true;
         end;
       end;
@@ -418,11 +424,9 @@ end;
 function compare(t : tag) : conflict_vector;
 var result : conflict_vector;
 var mask : 0..15;
-var other : 0..15;
 begin
   result.any := false;
   mask := request[t].granules;
-  if request[t].rmw then mask := columns_of(mask); end;
   for e : entry_index do
     result.dependency_entry[e] := false;
     if !isundefined(entry[e].kind) then
@@ -437,14 +441,7 @@ begin
   for w : slot do
     result.dependency_slot[w] := false;
     if !isundefined(waiter[w].tag) then
-      other := request[waiter[w].tag].granules;
-      if request[t].rmw | request[waiter[w].tag].rmw then
-        other := columns_of(other);
-        mask := columns_of(request[t].granules);
-      else
-        mask := request[t].granules;
-      end;
-      if overlaps(mask, other) then
+      if overlaps(mask, request[waiter[w].tag].granules) & !both_reads(t, waiter[w].tag) then
         if !result.any | FAULT != FAULT_SINGLE_DEPENDENCY then
           result.dependency_slot[w] := true;
         end;
@@ -453,6 +450,14 @@ begin
     end;
   end;
   return result;
+end;
+
+function recheck_conflict(t : tag; e : entry_index) : boolean;
+begin
+  if isundefined(entry[e].kind) then return false; end;
+  if !overlaps(request[t].granules, entry[e].granules) then return false; end;
+  if request[t].command != WRITE_UNLOCK then return true; end;
+  return entry[e].kind = RMW;
 end;
 
 function sw_entry_named(t : tag) : 0..ENTRIES;
@@ -675,11 +680,22 @@ ruleset m : menu_index; u : 0..2; uncorrectable : boolean do
     end;
     if chosen & queue_room() then
       t := waiter[w].tag;
+
+      -- a request of the other granule of a column can take the column after the lookup
+      -- of this waiter, so a lock-taker compares again and keeps its slot on any hit
+      if (is_lock_taker(t) | request[t].command = WRITE_UNLOCK & request[t].rmw) & FAULT != FAULT_NO_RECHECK then
+        for e : entry_index do
+          if recheck_conflict(t, e) then waiter[w].dependency_entry[e] := true; end;
+        end;
+      end;
       if is_lock_taker(t) & !free_entry_exists() then
         waiter[w].full := true;
-      elsif request[t].command = READ_LOCK & sw_count() >= QUOTA then
+      end;
+      if request[t].command = READ_LOCK & sw_count() >= QUOTA then
         waiter[w].quota := true;
-      else
+      end;
+
+      if vector_empty(w) then
         for v : slot do
           dependent[v] := false;
           if !isundefined(waiter[v].tag) then dependent[v] := waiter[v].dependency_slot[w]; end;
@@ -721,7 +737,7 @@ ruleset m : menu_index; u : 0..2; uncorrectable : boolean do
           for e : entry_index do
             conflict.dependency_entry[e] := false;
             if !isundefined(entry[e].kind) then
-              if entry[e].kind = RMW & overlaps(columns_of(request[t].granules), entry[e].granules) then
+              if entry[e].kind = RMW & overlaps(request[t].granules, entry[e].granules) then
                 conflict.dependency_entry[e] := true;
               end;
             end;

@@ -45,5 +45,10 @@ if grep -q "liveness property .* violated" "$build/$name.log"; then
   echo "$name: error, $reason ($seconds s, log in $build/$name.log)"
   exit 1
 fi
+if grep -q "cover .* not hit" "$build/$name.log"; then
+  reason=$(grep -m1 "cover .* not hit" "$build/$name.log" | sed 's/^[[:space:]]*//')
+  echo "$name: error, $reason ($seconds s, log in $build/$name.log)"
+  exit 1
+fi
 echo "$name: no result in $build/$name.log (exit $status)"
 exit 2
