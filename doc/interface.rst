@@ -238,7 +238,13 @@ At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one 
 
 A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other request to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write.
 
-The vault does not know which requester holds a lock. A holder may send other requests while it holds the lock and wait for their responses before it unlocks, with three exceptions, in which the request is held until the unlock and the holder must therefore not wait for it: a request that covers one of the holder's own locked granules, a request that overlaps an earlier request of another requester that waits for the holder's lock (unless both are READs), and any ordinary request while requests waiting for locks fill the waiter store (see Resource limits). The unlock itself is never held.
+The vault does not know which requester holds a lock. A holder may send other requests while it holds the lock and wait for their responses before it unlocks, with three exceptions, in which the request is held until the unlock and the holder must therefore not wait for it:
+
+* a request that covers one of the holder's own locked granules,
+* a request that overlaps, unless both are READs, an earlier request that is waiting: one that covers a locked granule, a READ_LOCK beyond the quota, or one that overlaps such a request in turn,
+* any ordinary request while requests waiting for locks fill the waiter store (see Resource limits).
+
+The unlock itself is never held. Two READs of the same bytes may complete in either order.
 
 Order
 ~~~~~
