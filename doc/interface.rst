@@ -236,7 +236,7 @@ A READ_LOCK holds its granules until an UNLOCK or WRITE_UNLOCK with the same add
 
 At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one is released. UNLOCK and WRITE_UNLOCK are never held behind requests that wait for a lock or for a resource that such requests hold.
 
-A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other request to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write.
+A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other write to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write. A read of the other granule of the column may run meanwhile, because that granule is written back unchanged.
 
 The vault does not know which requester holds a lock. A holder may send other requests while it holds the lock and wait for their responses before it unlocks, with three exceptions, in which the request is held until the unlock and the holder must therefore not wait for it:
 

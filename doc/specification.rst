@@ -146,7 +146,7 @@ Each of the 32 entries holds a block key, an 8-bit mask and a kind. READ_LOCK ta
 
 A request conflicts with an entry when their block keys are equal and the request's own granules overlap the entry's mask. The request's mask is never widened for this test, so a partial WRITE at 0x110 does not hit a READ_LOCK of 0x100, while any writer of the column waits for a running read-modify-write of the column. UNLOCK and WRITE_UNLOCK do not conflict with the software entry that they release, which is the one with the same block key and mask. A request conflicts with an older waiter when their block keys are equal, their granules overlap and they are not both READs, so two reads never order each other.
 
-A request that conflicts with an entry or an older waiter takes a waiter slot. The slot records a dependency vector with one bit for each entry and each waiter slot that it conflicts with, a quota bit for a READ_LOCK beyond 24, and a full bit for a request that needs an entry when none is free. An entry's release, or a waiter's dispatch, clears its bit in every slot. A release of a software entry, and the exchange of one for a read-modify-write entry, clear every quota bit, and any release clears every full bit. One waiter with no bit left is dispatched in a cycle, the oldest first, and a dispatch goes ahead of a new lookup for the last free entry of a bank queue. A waiter that takes an entry, and a partial WRITE_UNLOCK before it turns its software entry into a read-modify-write entry, is compared again with the entries as they stand in its dispatch cycle (the WRITE_UNLOCK with read-modify-write entries only). Plain waiters need no such check, because a plain write covers whole columns and any read-modify-write of its column waits behind it. If it conflicts with an entry taken since its lookup, or finds no free entry or no quota, it keeps its slot with that bit set. When it takes an entry, the waiters that depended on its slot depend on that entry from the same cycle on. A waiter that takes no entry goes to its bank queue.
+A request that conflicts with an entry or an older waiter takes a waiter slot. The slot records a dependency vector with one bit for each entry and each waiter slot that it conflicts with, a quota bit for a READ_LOCK beyond 24, and a full bit for a request that needs an entry when none is free. An entry's release, or a waiter's dispatch, clears its bit in every slot. A release of a software entry, and the exchange of one for a read-modify-write entry, clear every quota bit, and any release clears every full bit. One waiter with no bit left is dispatched in a cycle, the oldest first, and a dispatch goes ahead of a new lookup for the last free entry of a bank queue. A waiter that takes an entry, and a partial WRITE_UNLOCK before it turns its software entry into a read-modify-write entry, is compared again with the entries as they stand in its dispatch cycle (the WRITE_UNLOCK with read-modify-write entries only). Plain waiters need no such check, because a plain write covers whole columns and any read-modify-write of its column waits behind it. If it conflicts with an entry taken since its lookup, or finds no free entry or no quota, it keeps its slot with that bit set. When it takes an entry, the waiters that depended on its slot depend on that entry from the same cycle on. A waiter that takes no entry goes to its bank queue. A request that finds no room in its bank queue takes a waiter slot with an empty vector and leaves it when its queue has room, so the unlock channel never waits behind it.
 
 Two waiter slots are kept for the unlock channel, which has its own capture and decode registers and goes first into lookup. An ordinary request enters lookup only while more than two waiter slots are free beyond those that requests already in lookup and dispatch could take, so the pipeline never stops on a full waiter store. An UNLOCK or WRITE_UNLOCK that names no software entry is answered NOT_LOCKED in dispatch, so the unlock channel never waits for a software lock. One that releases an entry but conflicts with a read-modify-write entry waits with its software entry still held. A plain WRITE_UNLOCK releases its entry when it enters its bank queue. A partial WRITE_UNLOCK turns its software entry into a read-modify-write entry in place.
 
