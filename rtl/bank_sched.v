@@ -92,6 +92,8 @@ module bank_sched #(
 
   localparam [7:0] BATCH_WRITES = 8'd32;
   localparam [4:0] BATCH_TAIL_BANKS = 5'd2;
+  localparam [7:0] READ_MIN = 8'd64;
+  localparam [7:0] WRITE_MIN = 8'd64;
 
   // timing, each less one
   reg  [7:0]   trcd_m1;
@@ -304,7 +306,9 @@ module bank_sched #(
   // ACT goes before PRE because tRRD leaves it few cycles, while a PRE can take any free one
   wire         ref_go = refresh_pending & (&bank_refresh_ready) & (ref_wait == 16'd0);
   wire         override = pin_write | ref_go | prea_go;
-  wire [15:0]  pick_set = (|col_req) ? col_req : ((|act_req) ? act_req : ((|pre_req) ? pre_req : prep_req));
+  wire [15:0]  pick_class = (|col_req) ? col_req : ((|act_req) ? act_req : ((|pre_req) ? pre_req : prep_req));
+  wire [15:0]  pick_full = pick_class & bank_full;
+  wire [15:0]  pick_set = (|pick_full) ? pick_full : pick_class;
   wire [15:0]  pick_high = pick_set & rr_mask;
   wire [15:0]  pick_from = (|pick_high) ? pick_high : pick_set;
   reg  [15:0]  pick_first;
@@ -394,8 +398,7 @@ module bank_sched #(
 
   // write batches
   reg  [9:0]   wait_count;
-  reg          read_seen;
-  reg  [4:0]   phase_age;
+  reg  [7:0]   phase_age;
 
   wire         read_work = |bank_read_work;
   wire         write_work = |bank_write_work;
@@ -414,13 +417,15 @@ module bank_sched #(
   end
 
   // the flags of the banks lag a phase change by two cycles
-  wire         phase_settled = phase_age >= 5'd2;
-  wire         turn_done = phase_settled & (~hit_work | (phase_age == 5'd31));
+  wire         phase_settled = phase_age >= 8'd2;
+  wire         turn_done = phase_settled & (~hit_work | (phase_age >= 8'd31));
 
   // the tail of a batch sits in few banks and cannot fill the bus, so reads take over
   wire         batch_tail = batch_banks <= BATCH_TAIL_BANKS;
-  assign       batch_start = (phase == PHASE_READ) & write_work & (~read_work | wait_limit | (read_seen & ((write_count >= BATCH_WRITES) | queue_pressure)));
-  wire         batch_stop = (phase == PHASE_WRITE) & phase_settled & (~batch_work | (read_work & (wait_limit | batch_tail | read_pressure)));
+  wire         read_min = phase_age >= READ_MIN;
+  wire         write_min = phase_age >= WRITE_MIN;
+  assign       batch_start = (phase == PHASE_READ) & write_work & (~read_work | wait_limit | (read_min & ((write_count >= BATCH_WRITES) | queue_pressure)));
+  wire         batch_stop = (phase == PHASE_WRITE) & phase_settled & (~batch_work | (read_work & (wait_limit | (write_min & (batch_tail | read_pressure)))));
   wire         turn_to_write = (phase == PHASE_TO_WRITE) & turn_done;
   wire         turn_to_read = (phase == PHASE_TO_READ) & turn_done;
   wire         phase_change = batch_start | batch_stop | turn_to_write | turn_to_read;
@@ -428,9 +433,8 @@ module bank_sched #(
   always @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_READ;
-      phase_age <= 5'd0;
+      phase_age <= 8'd0;
       wait_count <= 10'd0;
-      read_seen <= 1'b0;
     end else begin
       if (batch_start)
         phase <= PHASE_TO_WRITE;
@@ -442,19 +446,14 @@ module bank_sched #(
         phase <= PHASE_READ;
 
       if (phase_change)
-        phase_age <= 5'd0;
-      else if (phase_age != 5'd31)
-        phase_age <= phase_age + 5'd1;
+        phase_age <= 8'd0;
+      else if (phase_age != 8'd255)
+        phase_age <= phase_age + 8'd1;
 
       if (phase_change | ~other_work)
         wait_count <= 10'd0;
       else if (~wait_limit)
         wait_count <= wait_count + 10'd1;
-
-      if (batch_start)
-        read_seen <= 1'b0;
-      else if (grant_rd)
-        read_seen <= 1'b1;
     end
   end
 
