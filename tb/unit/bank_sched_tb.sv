@@ -18,6 +18,7 @@ module bank_sched_tb;
 
   localparam int NEVER = -1000000;
   localparam int SLOTS = 60;
+  localparam int HELD_SLOTS = 14;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -215,6 +216,7 @@ module bank_sched_tb;
   int  drop_percent = 0;
   request_t head;
   request_t waiting [$];
+  request_t held [$];
   bit  arriving = 0;
   int  flits_left = 0;
 
@@ -261,6 +263,7 @@ module bank_sched_tb;
     in_flight = 0;
     arriving = 0;
     waiting.delete();
+    held.delete();
     dram.delete();
     shadow.delete();
     locked.delete();
@@ -651,30 +654,28 @@ module bank_sched_tb;
       make_request();
     if (arriving && flits_left > 1)
       flits_left--;
-    else if (arriving && waiting.size() < 3 && in_flight + waiting.size() < SLOTS) begin
+    else if (arriving && waiting.size() < 3 && in_flight + waiting.size() + held.size() < SLOTS) begin
       waiting.push_back(head);
       arriving = 0;
     end
   endtask
 
-  // push the oldest decoded request when its bank, a slot and, for a read-modify-write, a lock entry are free
-  task automatic drive_push();
-    request_t next;
+  // a request whose bank queue is full waits in a waiter slot and lets later requests pass
+  function automatic bit bank_held(input int bank, input int first_after);
+    for (int i = 0; i < first_after; i++)
+      if (held[i].bank == bank)
+        return 1;
+    return 0;
+  endfunction
+
+  // hand a request to its bank queue when a slot and, for a read-modify-write, a lock entry are free
+  task automatic push_request(input request_t next, output bit done);
     int id;
     int entry;
-    bit blocked;
-    bq_valid <= 1'b0;
-    if (waiting.size() == 0 || !init_done)
-      return;
-    next = waiting[0];
-    if (bq_full[next.bank])
-      return;
-    blocked = 0;
+    done = 0;
     for (int c = next.col; c <= next.col + next.ncol; c++)
       if (locked.exists(column_key(next.bank, next.row, c)))
-        blocked = 1;
-    if (blocked)
-      return;
+        return;
     id = -1;
     for (int i = 0; i < 64; i++)
       if (id < 0 && !req[i].active && slot_free_at[i] <= cycle)
@@ -688,7 +689,6 @@ module bank_sched_tb;
     end
     if (id < 0 || entry < 0)
       return;
-    void'(waiting.pop_front());
     req[id] = next;
     req[id].active = 1;
     req[id].entry = entry;
@@ -721,6 +721,37 @@ module bank_sched_tb;
     bq_id <= id[5:0];
     bq_entry <= entry[4:0];
     pushed++;
+    done = 1;
+  endtask
+
+  // one push a cycle, the oldest waiter whose queue has room first
+  task automatic drive_push();
+    request_t next;
+    bit done;
+    bq_valid <= 1'b0;
+    if (!init_done)
+      return;
+    for (int i = 0; i < held.size(); i++) begin
+      if (!bq_full[held[i].bank] && !bank_held(held[i].bank, i)) begin
+        push_request(held[i], done);
+        if (done)
+          held.delete(i);
+        return;
+      end
+    end
+    if (waiting.size() == 0)
+      return;
+    next = waiting[0];
+    if (bq_full[next.bank] || bank_held(next.bank, held.size())) begin
+      if (held.size() < HELD_SLOTS) begin
+        held.push_back(next);
+        void'(waiting.pop_front());
+      end
+      return;
+    end
+    push_request(next, done);
+    if (done)
+      void'(waiting.pop_front());
   endtask
 
   always @(negedge clk) begin
@@ -758,9 +789,9 @@ module bank_sched_tb;
     int limit;
     gen_on = 0;
     limit = cycle + 20000;
-    while ((arriving || waiting.size() != 0 || active_count() != 0) && cycle < limit)
+    while ((arriving || waiting.size() != 0 || held.size() != 0 || active_count() != 0) && cycle < limit)
       wait_cycles(1);
-    if (arriving || waiting.size() != 0 || active_count() != 0) begin
+    if (arriving || waiting.size() != 0 || held.size() != 0 || active_count() != 0) begin
       fail($sformatf("%s: %0d requests never completed", name, active_count()));
       for (int i = 0; i < 64; i++)
         if (req[i].active)
@@ -789,7 +820,7 @@ module bank_sched_tb;
     head.col = col;
     head.ncol = ncol;
     waiting.push_back(head);
-    while (waiting.size() != 0)
+    while (waiting.size() != 0 || held.size() != 0)
       wait_cycles(1);
   endtask
 
