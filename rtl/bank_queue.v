@@ -17,7 +17,9 @@ module bank_queue #(
   input                 col_write,
   input                 row_write,
   input                 batch_start,
-  input                 refresh_pending,
+  input                 refresh_close,
+  input                 column_hold,
+  input                 precharge_hold,
 
   // occupancy
   input                 reserve,
@@ -35,7 +37,7 @@ module bank_queue #(
 
   // issue
   input                 grant,
-  input                 grant_pinned,
+  input                 pin_allowed,
   input                 pinned_write,
   input                 precharge_all,
 
@@ -69,64 +71,56 @@ module bank_queue #(
   localparam CMD_ACT = 2'd0;
   localparam CMD_PRE = 2'd1;
   localparam CMD_RD = 2'd2;
-  localparam CMD_WR = 2'd3;
 
   localparam KIND_READ = 2'd0;
   localparam KIND_WRITE = 2'd1;
-  localparam KIND_RMW = 2'd2;
 
   localparam READING = 2'd0;
   localparam WAITING = 2'd1;
   localparam WRITING = 2'd2;
   localparam PINNED = 2'd3;
 
-  localparam BYPASS_LIMIT = 3'd7;
-
   // bank state
-  reg                   open;
-  reg  [15:0]           open_row;
-  reg  [7:0]            col_wait;
-  reg  [7:0]            act_wait;
-  reg  [8:0]            pre_wait;
-  reg  [2:0]            bypass;
-  reg  [3:0]            count;
-  reg  [1:0]            removed;
-  reg  [DEPTH-1:0]      cand_slot;
+  reg                    open;
+  reg  [15:0]            open_row;
+  reg  [7:0]             col_wait;
+  reg  [7:0]             act_wait;
+  reg  [8:0]             pre_wait;
+  reg  [3:0]             count;
+  reg  [1:0]             removed;
+  reg  [DEPTH-1:0]       cand_slot;
 
   // entries, flattened by slot
-  wire [DEPTH-1:0]      valid;
-  wire [DEPTH-1:0]      hit;
-  wire [DEPTH-1:0]      reader;
-  wire [DEPTH-1:0]      writer;
-  wire [DEPTH-1:0]      batched;
-  wire [DEPTH-1:0]      blocked;
-  wire [DEPTH-1:0]      conflict;
-  wire [DEPTH-1:0]      load;
-  wire [DEPTH-1:0]      free_first;
-  wire [DEPTH-1:0]      remove;
-  wire [DEPTH-1:0]      release_slot;
-  wire [DEPTH-1:0]      writeback_slot;
-  wire [DEPTH*16-1:0]   row;
-  wire [DEPTH*7-1:0]    col;
-  wire [DEPTH*2-1:0]    ncol;
-  wire [DEPTH*2-1:0]    kind;
-  wire [DEPTH*6-1:0]    id;
-  wire [DEPTH*5-1:0]    entry;
-  wire [DEPTH*2-1:0]    issued;
+  wire [DEPTH-1:0]       valid;
+  wire [DEPTH-1:0]       reader;
+  wire [DEPTH-1:0]       writer;
+  wire [DEPTH-1:0]       batched;
+  wire [DEPTH-1:0]       blocked;
+  wire [DEPTH-1:0]       conflict;
+  wire [DEPTH-1:0]       load;
+  wire [DEPTH-1:0]       free_first;
+  wire [DEPTH-1:0]       remove;
+  wire [DEPTH-1:0]       release_slot;
+  wire [DEPTH-1:0]       writeback_slot;
+  wire [DEPTH-1:0]       atomic;
+  wire [DEPTH*16-1:0]    row;
+  wire [DEPTH*7-1:0]     col;
+  wire [DEPTH*2-1:0]     ncol;
+  wire [DEPTH*6-1:0]     id;
+  wire [DEPTH*5-1:0]     entry;
+  wire [DEPTH*2-1:0]     issued;
   wire [DEPTH*DEPTH-1:0] older;
 
-  wire                  grant_act = grant & (cand_cmd == CMD_ACT);
-  wire                  grant_pre = grant & (cand_cmd == CMD_PRE);
-  wire                  grant_rd = grant & (cand_cmd == CMD_RD);
-  wire                  grant_wr = grant & (cand_cmd == CMD_WR);
-  wire                  grant_col = grant & cand_cmd[1];
+  wire                   grant_act = grant & (cand_cmd == CMD_ACT);
+  wire                   grant_pre = grant & (cand_cmd == CMD_PRE);
+  wire                   grant_rd = grant & (cand_cmd == CMD_RD);
+  wire                   grant_col = grant & cand_cmd[1];
+  wire                   grant_wr = grant_col & cand_cmd[0];
 
   // column mask of the push in its block
-  wire [3:0]            push_span = (4'b0010 << push_ncol) - 4'd1;
-  wire [3:0]            push_mask = push_span << push_col[1:0];
-
-  // the pushed request sees the row that is open after this cycle
-  wire                  push_hit = (open & ~grant_pre & (push_row == open_row)) | (grant_act & (push_row == cand_addr));
+  wire [3:0]             push_span = (4'b0010 << push_ncol) - 4'd1;
+  wire [3:0]             push_mask = push_span << push_col[1:0];
+  wire                   push_writes = push_kind != KIND_READ;
 
   // first free slot
   genvar i;
@@ -167,7 +161,6 @@ module bank_queue #(
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
       reg                 entry_valid;
-      reg                 entry_hit;
       reg  [1:0]          entry_phase;
       reg  [1:0]          entry_issued;
       reg  [1:0]          entry_reported;
@@ -176,10 +169,10 @@ module bank_queue #(
       reg  [15:0]         entry_row;
       reg  [6:0]          entry_col;
       reg  [1:0]          entry_ncol;
-      reg  [1:0]          entry_kind;
+      reg                 entry_rmw;
       reg  [5:0]          entry_id;
       reg  [4:0]          entry_lock;
-      reg  [DEPTH-1:0]    entry_blockers;
+      reg                 entry_ordered;
       wire                entry_clk;
       wire [DEPTH-1:0]    older_than_me;
 
@@ -187,25 +180,26 @@ module bank_queue #(
         assign older_than_me[j] = older[j*DEPTH+i];
       end
 
-      // conflict of the push with this entry: same block, overlapping columns, one of them writes
+      // a push that may touch a column of this entry, one of the two writing, is ordered behind it
+      // only four row bits are compared, so a false match orders a request that could have passed
       wire [3:0] span = (4'b0010 << entry_ncol) - 4'd1;
       wire [3:0] mask = span << entry_col[1:0];
-      wire same_block = (entry_row == push_row) & (entry_col[6:2] == push_col[6:2]);
-      wire writes = (entry_kind != KIND_READ) | (push_kind != KIND_READ);
+      wire same_block = (entry_col[6:2] == push_col[6:2]) & (entry_row[3:0] == push_row[3:0]);
+      wire writes = entry_rmw | (entry_phase == WRITING) | push_writes;
       assign conflict[i] = entry_valid & same_block & (|(mask & push_mask)) & writes;
 
-      assign blocked[i] = |(entry_blockers & valid & older_than_me);
+      // an ordered request waits until it is the oldest of its bank
+      assign blocked[i] = entry_ordered & (|(valid & older_than_me));
 
       wire col_me = grant_col & cand_slot[i];
       wire last = entry_issued == entry_ncol;
-      wire rmw = entry_kind == KIND_RMW;
-      wire reported = report_valid & entry_valid & rmw & ~entry_phase[1] & (entry_id == report_id);
+      wire reported = report_valid & entry_valid & entry_rmw & ~entry_phase[1] & (entry_id == report_id);
       wire reported_last = reported & (entry_reported == entry_ncol);
       wire dropped = entry_dropped | report_drop;
 
       assign release_slot[i] = reported_last & dropped;
       assign writeback_slot[i] = reported_last & ~dropped;
-      assign remove[i] = (col_me & last & (cand_cmd[0] | ~rmw)) | (pinned_write & (entry_phase == PINNED)) | release_slot[i];
+      assign remove[i] = (col_me & last & (cand_cmd[0] | ~entry_rmw)) | (pinned_write & (entry_phase == PINNED)) | release_slot[i];
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -225,8 +219,8 @@ module bank_queue #(
             entry_valid <= 1'b0;
           if (col_me)
             entry_issued <= entry_issued + 2'd1;
-          if (col_me & last & rmw & ~cand_cmd[0])
-            entry_phase <= grant_pinned ? PINNED : WAITING;
+          if (col_me & last & entry_rmw & ~cand_cmd[0])
+            entry_phase <= (pin_allowed & cand_single) ? PINNED : WAITING;
           if (reported) begin
             entry_reported <= entry_reported + 2'd1;
             entry_dropped <= dropped;
@@ -238,7 +232,7 @@ module bank_queue #(
         end
       end
 
-      // a batch takes the writes pending at its start, so late arrivals cannot stretch it
+      // a batch ends on the writes pending at its start, so late arrivals cannot stretch it
       always @(posedge clk) begin
         if (!rst_n)
           entry_batched <= 1'b0;
@@ -246,17 +240,6 @@ module bank_queue #(
           entry_batched <= 1'b0;
         else if (batch_start)
           entry_batched <= writer[i];
-      end
-
-      always @(posedge clk) begin
-        if (!rst_n)
-          entry_hit <= 1'b0;
-        else if (load[i])
-          entry_hit <= push_hit;
-        else if (grant_act)
-          entry_hit <= entry_row == cand_addr;
-        else if (grant_pre | precharge_all)
-          entry_hit <= 1'b0;
       end
 
       // payload, written once per request
@@ -271,49 +254,43 @@ module bank_queue #(
         entry_row <= push_row;
         entry_col <= push_col;
         entry_ncol <= push_ncol;
-        entry_kind <= push_kind;
+        entry_rmw <= push_kind[1];
         entry_id <= push_id;
         entry_lock <= push_entry;
-        entry_blockers <= conflict;
+        entry_ordered <= |conflict;
       end
 
       assign valid[i] = entry_valid;
-      assign hit[i] = entry_hit;
       assign reader[i] = entry_valid & (entry_phase == READING);
       assign writer[i] = entry_valid & (entry_phase == WRITING);
       assign batched[i] = entry_batched;
+      assign atomic[i] = entry_rmw;
       assign row[i*16 +: 16] = entry_row;
       assign col[i*7 +: 7] = entry_col;
       assign ncol[i*2 +: 2] = entry_ncol;
-      assign kind[i*2 +: 2] = entry_kind;
       assign id[i*6 +: 6] = entry_id;
       assign entry[i*5 +: 5] = entry_lock;
       assign issued[i*2 +: 2] = entry_issued;
     end
   endgenerate
 
-  // work sets: column commands of one class, row commands of the same or the next class
+  // work sets: column commands of one class, row commands of the same or the coming class
   wire [DEPTH-1:0] col_set = col_write ? writer : reader;
   wire [DEPTH-1:0] row_set = row_write ? writer : reader;
-  wire [DEPTH-1:0] other_set = row_write ? reader : writer;
-  wire [DEPTH-1:0] col_hit = col_set & ~blocked & hit;
+  wire [DEPTH-1:0] other_set = (reader | writer) & ~row_set;
+  wire [DEPTH-1:0] col_ready = col_set & ~blocked;
   wire [DEPTH-1:0] row_ready = row_set & ~blocked;
-  wire [DEPTH-1:0] row_miss = row_ready & ~hit;
   wire [DEPTH-1:0] other_ready = other_set & ~blocked;
-  wire [DEPTH-1:0] other_hit = other_ready & hit;
 
-  wire any_col_hit = |col_hit;
+  wire any_col = |col_ready;
   wire any_row = |row_ready;
-  wire any_row_hit = |(row_ready & hit);
-  wire any_row_miss = |row_miss;
   wire any_other = |other_ready;
-  wire any_other_hit = |other_hit;
 
-  // a run of row hits may hold back an older miss only for a few column commands
-  wire force_close = (bypass == BYPASS_LIMIT) & any_row_miss;
-
-  // oldest request of the target set
-  wire [DEPTH-1:0] target = (any_col_hit & ~force_close) ? col_hit : (any_row ? row_ready : other_ready);
+  // one pick a bank: the column class while it still hits the open row, else the row class,
+  // else the other class, whose rows are opened only when the bank has nothing of its own
+  wire steady = col_write == row_write;
+  wire finishing = any_col & (steady | hit_work);
+  wire [DEPTH-1:0] target = finishing ? col_ready : (any_row ? row_ready : other_ready);
   wire [DEPTH-1:0] pick;
 
   generate
@@ -329,7 +306,7 @@ module bank_queue #(
   reg  [15:0] pick_row;
   reg  [6:0]  pick_col;
   reg  [1:0]  pick_ncol;
-  reg  [1:0]  pick_kind;
+  reg         pick_rmw;
   reg  [5:0]  pick_id;
   reg  [4:0]  pick_entry;
   reg  [1:0]  pick_issued;
@@ -339,7 +316,7 @@ module bank_queue #(
     pick_row = 16'd0;
     pick_col = 7'd0;
     pick_ncol = 2'd0;
-    pick_kind = 2'd0;
+    pick_rmw = 1'b0;
     pick_id = 6'd0;
     pick_entry = 5'd0;
     pick_issued = 2'd0;
@@ -347,7 +324,7 @@ module bank_queue #(
       pick_row = pick_row | ({16{pick[k]}} & row[k*16 +: 16]);
       pick_col = pick_col | ({7{pick[k]}} & col[k*7 +: 7]);
       pick_ncol = pick_ncol | ({2{pick[k]}} & ncol[k*2 +: 2]);
-      pick_kind = pick_kind | ({2{pick[k]}} & kind[k*2 +: 2]);
+      pick_rmw = pick_rmw | (pick[k] & atomic[k]);
       pick_id = pick_id | ({6{pick[k]}} & id[k*6 +: 6]);
       pick_entry = pick_entry | ({5{pick[k]}} & entry[k*5 +: 5]);
       pick_issued = pick_issued | ({2{pick[k]}} & issued[k*2 +: 2]);
@@ -355,10 +332,11 @@ module bank_queue #(
   end
 
   // next command of the bank
-  wire pre_ok = pre_wait <= 9'd1;
+  wire pick_hit = open & (pick_row == open_row);
+  wire col_hit = finishing & pick_hit;
+  wire pre_ok = (pre_wait <= 9'd1) & ~precharge_hold;
   wire act_ok = act_wait <= 8'd1;
-  wire col_ok = col_wait <= 8'd1;
-  wire [1:0] pick_column = pick_col[1:0] + pick_issued;
+  wire col_ok = (col_wait <= 8'd1) & ~column_hold;
 
   reg        next_valid;
   reg  [1:0] next_cmd;
@@ -368,19 +346,18 @@ module bank_queue #(
     next_valid = 1'b0;
     next_cmd = CMD_PRE;
     next_active = 1'b1;
-    if (refresh_pending) begin
+    if (refresh_close) begin
       next_valid = open & pre_ok;
-    end else if (any_col_hit & ~force_close) begin
+    end else if (finishing & pick_hit) begin
       next_valid = col_ok;
-      next_cmd = col_write ? CMD_WR : CMD_RD;
-    end else if (any_row) begin
-      // a hit of the coming class keeps its row until the bus turns
-      next_valid = (any_row_hit & ~force_close) ? 1'b0 : (open ? pre_ok : act_ok);
-      next_cmd = open ? CMD_PRE : CMD_ACT;
-    end else if (any_other & ~any_other_hit) begin
+      next_cmd = {1'b1, col_write};
+    end else if (finishing & steady) begin
       next_valid = open ? pre_ok : act_ok;
       next_cmd = open ? CMD_PRE : CMD_ACT;
-      next_active = 1'b0;
+    end else if (~finishing & (any_row | any_other) & ~pick_hit) begin
+      next_valid = open ? pre_ok : act_ok;
+      next_cmd = open ? CMD_PRE : CMD_ACT;
+      next_active = any_row;
     end
   end
 
@@ -398,7 +375,7 @@ module bank_queue #(
       cand_cmd <= next_cmd;
       cand_active <= next_active;
       cand_last <= pick_issued == pick_ncol;
-      cand_rmw <= pick_kind == KIND_RMW;
+      cand_rmw <= pick_rmw;
       cand_single <= pick_ncol == 2'd0;
       cand_slot <= pick;
     end
@@ -408,7 +385,7 @@ module bank_queue #(
     if (next_cmd == CMD_ACT)
       cand_addr <= pick_row;
     else if (next_cmd[1])
-      cand_addr <= {9'd0, pick_col[6:2], pick_column};
+      cand_addr <= {9'd0, pick_col[6:2], pick_col[1:0] + pick_issued};
     else
       cand_addr <= 16'd0;
     cand_id <= pick_id;
@@ -428,7 +405,6 @@ module bank_queue #(
       col_wait <= 8'd0;
       act_wait <= 8'd0;
       pre_wait <= 9'd0;
-      bypass <= 3'd0;
     end else begin
       if (grant_act)
         open <= 1'b1;
@@ -455,11 +431,6 @@ module bank_queue #(
         pre_wait <= twr_m1;
       else
         pre_wait <= pre_next;
-
-      if (grant_pre | ~any_row_miss)
-        bypass <= 3'd0;
-      else if (grant_col & (bypass != BYPASS_LIMIT))
-        bypass <= bypass + 3'd1;
     end
   end
 
@@ -490,7 +461,7 @@ module bank_queue #(
       read_work <= |(reader & ~blocked);
       write_work <= |(writer & ~blocked);
       batch_work <= |(writer & batched & ~blocked);
-      hit_work <= any_col_hit;
+      hit_work <= col_hit;
     end
   end
 

@@ -173,6 +173,7 @@ module bank_sched #(
   reg          init_done_q;
   reg  [1:0]   phase;
   reg          refresh_pending;
+  reg          refresh_soon;
   reg          col_busy;
   reg  [7:0]   rd_to_wr;
   reg  [8:0]   wr_to_rd;
@@ -189,11 +190,17 @@ module bank_sched #(
   reg  [5:0]   pin_id;
   reg  [4:0]   pin_entry;
 
-  wire         pin_write = pin_active & (pin_count == 8'd0);
+  reg          pin_write;
+  reg          rtw_clear;
+  reg          wtr_clear;
+  reg          rrd_clear;
+  reg          rfc_clear;
+  reg          refresh_ready;
+  reg          pin_allowed;
   wire         batch_start;
   wire         col_write = phase[1];
   wire         row_write = phase[0];
-  wire         prea_go = (init_state == INIT_WRITE) & (ref_wait == 16'd0);
+  wire         prea_go = (init_state == INIT_WRITE) & rfc_clear;
 
   // bank queues
   wire [15:0]  bank_full;
@@ -236,7 +243,9 @@ module bank_sched #(
         .col_write        (col_write),
         .row_write        (row_write),
         .batch_start      (batch_start),
-        .refresh_pending  (refresh_pending),
+        .refresh_close    (refresh_pending | refresh_soon),
+        .column_hold      (pin_active),
+        .precharge_hold   (pin_active & pin_bank[b]),
         .reserve          (bq_valid & (bq_bank == b)),
         .full             (bank_full[b]),
         .nearly_full      (bank_nearly_full[b]),
@@ -248,7 +257,7 @@ module bank_sched #(
         .push_id          (push_id),
         .push_entry       (push_entry),
         .grant            (grant[b]),
-        .grant_pinned     (pinned_rd),
+        .pin_allowed      (pin_allowed),
         .pinned_write     (pin_write & pin_bank[b]),
         .precharge_all    (prea_go),
         .report_valid     (report_valid),
@@ -277,10 +286,12 @@ module bank_sched #(
 
   assign bq_full = bank_full;
 
-  // legality against the vault timers; a bank issued last cycle has a stale candidate
-  wire         rd_ok = ~col_write & ~col_busy & (wr_to_rd == 9'd0) & ~pin_active & ~refresh_pending;
-  wire         wr_ok = col_write & ~col_busy & (rd_to_wr == 8'd0) & ~pin_active & ~refresh_pending;
-  wire         act_ok = (act_gap == 8'd0) & (ref_wait == 16'd0) & ~refresh_pending;
+  // legality against the vault timers, all registered; a bank issued last cycle has a stale candidate
+  // refresh, the pinned window and the bus direction act a cycle earlier in the banks, so they are not
+  // repeated here; a stale candidate of the other direction is still held to the turnaround timers
+  wire         rd_ok = ~col_busy & wtr_clear;
+  wire         wr_ok = ~col_busy & rtw_clear;
+  wire         act_ok = rrd_clear & rfc_clear;
 
   wire [15:0]  col_req;
   wire [15:0]  act_req;
@@ -294,7 +305,7 @@ module bank_sched #(
       // a write-back that releases its entry waits while a dropped result may be releasing one
       wire wr_legal = wr_ok & ~(cand_rmw[b] & cand_last[b] & report_valid);
       wire act_legal = (cmd == CMD_ACT) & act_ok;
-      wire pre_legal = (cmd == CMD_PRE) & ~(pin_active & pin_bank[b]);
+      wire pre_legal = cmd == CMD_PRE;
       assign col_req[b] = live & (((cmd == CMD_RD) & rd_ok) | ((cmd == CMD_WR) & wr_legal));
       assign act_req[b] = live & cand_active[b] & act_legal;
       assign pre_req[b] = live & cand_active[b] & pre_legal;
@@ -302,25 +313,53 @@ module bank_sched #(
     end
   endgenerate
 
-  // vault pick: column commands, then ACT and PRE of the current class, then the rest, round robin
-  // ACT goes before PRE because tRRD leaves it few cycles, while a PRE can take any free one
-  wire         ref_go = refresh_pending & (&bank_refresh_ready) & (ref_wait == 16'd0);
-  wire         override = pin_write | ref_go | prea_go;
-  wire [15:0]  pick_class = (|col_req) ? col_req : ((|act_req) ? act_req : ((|pre_req) ? pre_req : prep_req));
-  wire [15:0]  pick_full = pick_class & bank_full;
-  wire [15:0]  pick_set = (|pick_full) ? pick_full : pick_class;
-  wire [15:0]  pick_high = pick_set & rr_mask;
-  wire [15:0]  pick_from = (|pick_high) ? pick_high : pick_set;
+  // vault pick: column commands, then ACT and PRE of the current class, then the rest, full banks
+  // first in each, round robin. ACT goes before PRE because tRRD leaves it few cycles, while a PRE
+  // can take any free one. Every level is resolved at once and the highest that has a request wins.
+  wire [127:0] level_req = {prep_req, prep_req & bank_full, pre_req, pre_req & bank_full,
+                            act_req, act_req & bank_full, col_req, col_req & bank_full};
+  wire [7:0]   level_any;
+  wire [127:0] level_first;
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_level
+      wire [15:0] request = level_req[b*16 +: 16];
+      wire [15:0] after_last = request & rr_mask;
+      wire [15:0] from = (|after_last) ? after_last : request;
+      // prefix OR in four steps rather than a chain of fifteen
+      wire [15:0] below_1 = {from[14:0], 1'b0};
+      wire [15:0] below_2 = below_1 | {below_1[14:0], 1'b0};
+      wire [15:0] below_4 = below_2 | {below_2[13:0], 2'b0};
+      wire [15:0] below_8 = below_4 | {below_4[11:0], 4'b0};
+      wire [15:0] below = below_8 | {below_8[7:0], 8'b0};
+      assign level_any[b] = |request;
+      assign level_first[b*16 +: 16] = from & ~below;
+    end
+  endgenerate
+
+  wire [7:0]   level_win;
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_win
+      if (b == 0) begin : g_top
+        assign level_win[b] = level_any[b];
+      end else begin : g_lower
+        assign level_win[b] = level_any[b] & ~(|level_any[b-1:0]);
+      end
+    end
+  endgenerate
+
   reg  [15:0]  pick_first;
-  reg  [15:0]  pick_after;
   integer      n;
 
   always @(*) begin
-    pick_after[0] = 1'b0;
-    for (n = 1; n < 16; n = n + 1)
-      pick_after[n] = pick_after[n-1] | pick_from[n-1];
-    pick_first = pick_from & ~pick_after;
+    pick_first = 16'd0;
+    for (n = 0; n < 8; n = n + 1)
+      pick_first = pick_first | ({16{level_win[n]}} & level_first[n*16 +: 16]);
   end
+
+  wire         ref_go = refresh_pending & refresh_ready & rfc_clear;
+  wire         override = pin_write | ref_go | prea_go;
 
   assign grant = override ? 16'd0 : pick_first;
 
@@ -357,6 +396,9 @@ module bank_sched #(
       grant_single = grant_single | (grant[n] & cand_single[n]);
       release_entry = release_entry | bank_release_entry[n*5 +: 5];
     end
+  end
+
+  always @(*) begin
     grant_after[0] = 1'b0;
     for (n = 1; n < 16; n = n + 1)
       grant_after[n] = grant_after[n-1] | grant[n-1];
@@ -378,11 +420,12 @@ module bank_sched #(
 
   wire         pick_removed = (grant_rd & ~grant_rmw & grant_last) | (grant_wr & grant_last) | pin_write;
 
-  assign pinned_rd = grant_rd & grant_rmw & grant_single & (total == 8'd1);
+  assign pinned_rd = grant_rd & grant_rmw & grant_single & pin_allowed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       total <= 8'd0;
+      pin_allowed <= 1'b0;
       write_count <= 8'd0;
       total_removed <= 2'd0;
       writes_added <= 1'b0;
@@ -391,6 +434,7 @@ module bank_sched #(
       total <= total + {7'd0, bq_valid} - {6'd0, total_removed};
       write_count <= write_count + {7'd0, bq_valid & (bq_kind == KIND_WRITE)} + {7'd0, writes_added} - {7'd0, writes_removed};
       total_removed <= {1'b0, pick_removed} + {1'b0, report_release};
+      pin_allowed <= (total == 8'd1) & ~(|total_removed) & ~bq_valid & ~refresh_pending & ~pin_active & ~pinned_rd;
       writes_added <= |bank_writeback;
       writes_removed <= grant_wr & grant_last;
     end
@@ -463,8 +507,11 @@ module bank_sched #(
       init_state <= INIT_CONFIG;
       init_done_q <= 1'b0;
       refresh_pending <= 1'b0;
+      refresh_soon <= 1'b0;
       ref_wait <= 16'd0;
+      rfc_clear <= 1'b1;
       refi_count <= 16'd0;
+      refresh_ready <= 1'b0;
     end else begin
       case (init_state)
         INIT_CONFIG: begin
@@ -483,7 +530,7 @@ module bank_sched #(
             init_state <= INIT_REFRESH;
         end
         INIT_REFRESH: begin
-          if (ref_wait == 16'd0)
+          if (rfc_clear)
             init_state <= INIT_DONE;
         end
         default: begin
@@ -491,14 +538,21 @@ module bank_sched #(
         end
       endcase
 
-      init_done_q <= (init_state == INIT_REFRESH) & (ref_wait == 16'd0) | init_done_q;
+      init_done_q <= (init_state == INIT_REFRESH) & rfc_clear | init_done_q;
 
-      if (init_state == INIT_SETTLE)
+      if (init_state == INIT_SETTLE) begin
         ref_wait <= {7'd0, twr_m1};
-      else if (ref_go)
+        rfc_clear <= twr_m1 == 9'd0;
+      end else if (ref_go) begin
         ref_wait <= trfc_m1;
-      else if (ref_wait != 16'd0)
-        ref_wait <= ref_wait - 16'd1;
+        rfc_clear <= trfc_m1 == 16'd0;
+      end else begin
+        ref_wait <= ref_wait - {15'd0, ~rfc_clear};
+        rfc_clear <= ref_wait <= 16'd1;
+      end
+
+      // an ACT or PREA of this cycle has not reached the bank flags yet
+      refresh_ready <= (&bank_refresh_ready) & ~grant_act & ~prea_go;
 
       if (ref_go & (init_state == INIT_PRECHARGE))
         refi_count <= trefi_m1;
@@ -506,6 +560,9 @@ module bank_sched #(
         refi_count <= refi_count - 16'd1;
       else if (init_done_q)
         refi_count <= trefi_m1;
+
+      // the banks stop opening rows a cycle before the refresh is due
+      refresh_soon <= (refi_count == 16'd1) & init_done_q & cfg_refresh_en;
 
       if (prea_go | ((refi_count == 16'd0) & init_done_q & cfg_refresh_en))
         refresh_pending <= 1'b1;
@@ -516,32 +573,44 @@ module bank_sched #(
 
   assign init_done = init_done_q;
 
-  // vault timers and pick state
+  // vault timers; each clear flag is registered with its counter, so legality starts from flops
   always @(posedge clk) begin
     if (!rst_n) begin
       col_busy <= 1'b0;
       rd_to_wr <= 8'd0;
+      rtw_clear <= 1'b1;
       wr_to_rd <= 9'd0;
+      wtr_clear <= 1'b1;
       act_gap <= 8'd0;
+      rrd_clear <= 1'b1;
       picked <= 16'd0;
       rr_mask <= 16'd0;
     end else begin
       col_busy <= grant_rd | grant_wr | pin_write;
 
-      if (grant_rd)
+      if (grant_rd) begin
         rd_to_wr <= rtw_m1;
-      else if (rd_to_wr != 8'd0)
-        rd_to_wr <= rd_to_wr - 8'd1;
+        rtw_clear <= rtw_m1 == 8'd0;
+      end else begin
+        rd_to_wr <= rd_to_wr - {7'd0, ~rtw_clear};
+        rtw_clear <= rd_to_wr <= 8'd1;
+      end
 
-      if (grant_wr | pin_write)
+      if (grant_wr | pin_write) begin
         wr_to_rd <= wtr_m1;
-      else if (wr_to_rd != 9'd0)
-        wr_to_rd <= wr_to_rd - 9'd1;
+        wtr_clear <= wtr_m1 == 9'd0;
+      end else begin
+        wr_to_rd <= wr_to_rd - {8'd0, ~wtr_clear};
+        wtr_clear <= wr_to_rd <= 9'd1;
+      end
 
-      if (grant_act)
+      if (grant_act) begin
         act_gap <= trrd_m1;
-      else if (act_gap != 8'd0)
-        act_gap <= act_gap - 8'd1;
+        rrd_clear <= trrd_m1 == 8'd0;
+      end else begin
+        act_gap <= act_gap - {7'd0, ~rrd_clear};
+        rrd_clear <= act_gap <= 8'd1;
+      end
 
       picked <= grant | (pin_write ? pin_bank : 16'd0);
 
@@ -554,21 +623,26 @@ module bank_sched #(
   always @(posedge clk) begin
     if (!rst_n) begin
       pin_active <= 1'b0;
+      pin_write <= 1'b0;
       pin_count <= 8'd0;
       pin_bank <= 16'd0;
     end else if (pinned_rd) begin
       pin_active <= 1'b1;
+      pin_write <= 1'b0;
       pin_count <= pin_m1;
       pin_bank <= grant;
     end else if (pin_write) begin
       pin_active <= 1'b0;
+      pin_write <= 1'b0;
     end else if (pin_active) begin
+      pin_write <= pin_count == 8'd1;
       pin_count <= pin_count - 8'd1;
     end
   end
 
+  // the fields follow every grant until a pinned RD starts the window
   always @(posedge clk) begin
-    if (pinned_rd) begin
+    if (~pin_active) begin
       pin_bank_index <= grant_bank;
       pin_addr <= grant_addr[6:0];
       pin_id <= grant_id;
