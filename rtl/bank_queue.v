@@ -137,7 +137,7 @@ module bank_queue #(
 
   assign load = {DEPTH{push}} & free_first;
 
-  // age matrix: older[j*DEPTH+i] is set when slot j arrived before slot i
+  // age matrix, older[j*DEPTH+i] set when slot j arrived before slot i
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_age_row
       assign older[i*DEPTH+i] = 1'b0;
@@ -180,8 +180,8 @@ module bank_queue #(
         assign older_than_me[j] = older[j*DEPTH+i];
       end
 
-      // a push that may touch a column of this entry, one of the two writing, is ordered behind it
-      // only four row bits are compared, so a false match orders a request that could have passed
+      // A push that may share a column with this entry, one of the two writing, is ordered behind it.
+      // Only four row bits are compared, so a false match merely orders a request that could have passed.
       wire [3:0] span = (4'b0010 << entry_ncol) - 4'd1;
       wire [3:0] mask = span << entry_col[1:0];
       wire same_block = (entry_col[6:2] == push_col[6:2]) & (entry_row[3:0] == push_row[3:0]);
@@ -232,7 +232,7 @@ module bank_queue #(
         end
       end
 
-      // a batch ends on the writes pending at its start, so late arrivals cannot stretch it
+      // A batch ends on the writes pending at its start, so late arrivals cannot stretch it.
       always @(posedge clk) begin
         if (!rst_n)
           entry_batched <= 1'b0;
@@ -274,7 +274,8 @@ module bank_queue #(
     end
   endgenerate
 
-  // work sets: column commands of one class, row commands of the same or the coming class
+  // work sets
+  // Column commands serve one direction, and row commands the same one or, during a turn, the coming one.
   wire [DEPTH-1:0] col_set = col_write ? writer : reader;
   wire [DEPTH-1:0] row_set = row_write ? writer : reader;
   wire [DEPTH-1:0] other_set = (reader | writer) & ~row_set;
@@ -286,8 +287,9 @@ module bank_queue #(
   wire any_row = |row_ready;
   wire any_other = |other_ready;
 
-  // one pick a bank: the column class while it still hits the open row, else the row class,
-  // else the other class, whose rows are opened only when the bank has nothing of its own
+  // one pick a bank
+  // During a turn the bank finishes the hits of the leaving direction before it opens a row for the
+  // coming one. Rows for the other direction are opened only when the bank has nothing of its own.
   wire steady = col_write == row_write;
   wire finishing = any_col & (steady | hit_work);
   wire [DEPTH-1:0] target = finishing ? col_ready : (any_row ? row_ready : other_ready);
@@ -392,7 +394,7 @@ module bank_queue #(
     cand_entry <= pick_entry;
   end
 
-  // bank timers, loaded with the wait less one so that zero means the command is legal
+  // bank timers, loaded with the wait less one, so zero means legal
   wire [7:0] col_next = col_wait - {7'd0, |col_wait};
   wire [7:0] act_next = act_wait - {7'd0, |act_wait};
   wire [8:0] pre_next = pre_wait - {8'd0, |pre_wait};
@@ -439,7 +441,8 @@ module bank_queue #(
       open_row <= cand_addr;
   end
 
-  // occupancy; removals are counted a cycle late, which only holds full a cycle longer
+  // occupancy
+  // Removals are counted a cycle late, which only holds full for one more cycle.
   wire [1:0] removed_now = {1'b0, |(remove & ~release_slot)} + {1'b0, |release_slot};
   wire [3:0] count_next = count + {3'd0, reserve} - {2'd0, removed};
 

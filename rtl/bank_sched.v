@@ -286,9 +286,9 @@ module bank_sched #(
 
   assign bq_full = bank_full;
 
-  // legality against the vault timers, all registered; a bank issued last cycle has a stale candidate
-  // refresh, the pinned window and the bus direction act a cycle earlier in the banks, so they are not
-  // repeated here; a stale candidate of the other direction is still held to the turnaround timers
+  // vault legality
+  // A bank picked in the last cycle has a stale candidate and sits this cycle out. Refresh, the pinned
+  // window and the bus direction reach the banks a cycle early and are not checked again here.
   wire         rd_ok = ~col_busy & wtr_clear;
   wire         wr_ok = ~col_busy & rtw_clear;
   wire         act_ok = rrd_clear & rfc_clear;
@@ -313,9 +313,10 @@ module bank_sched #(
     end
   endgenerate
 
-  // vault pick: column commands, then ACT and PRE of the current class, then the rest, full banks
-  // first in each, round robin. ACT goes before PRE because tRRD leaves it few cycles, while a PRE
-  // can take any free one. Every level is resolved at once and the highest that has a request wins.
+  // vault pick
+  // Column commands go first, then ACT, then PRE, then the row commands that prepare the other
+  // direction. Full banks lead each level, and equals take turns. ACT ranks above PRE because tRRD
+  // leaves it few usable cycles. All levels are resolved in parallel to keep the grant shallow.
   wire [127:0] level_req = {prep_req, prep_req & bank_full, pre_req, pre_req & bank_full,
                             act_req, act_req & bank_full, col_req, col_req & bank_full};
   wire [7:0]   level_any;
@@ -411,7 +412,7 @@ module bank_sched #(
   wire         grant_writeback = grant_wr & grant_rmw & grant_last;
   wire         report_release = |bank_release;
 
-  // occupancy, with removals applied a cycle late
+  // occupancy, removals a cycle late
   reg  [7:0]   total;
   reg  [7:0]   write_count;
   reg  [1:0]   total_removed;
@@ -573,7 +574,7 @@ module bank_sched #(
 
   assign init_done = init_done_q;
 
-  // vault timers; each clear flag is registered with its counter, so legality starts from flops
+  // vault timers, each with a registered clear flag
   always @(posedge clk) begin
     if (!rst_n) begin
       col_busy <= 1'b0;

@@ -479,7 +479,9 @@ module bank_sched_tb;
         end
         check_gap(last_prea, t_rp, "tRP after PREA");
         check_gap(last_ref, t_rfc, "tRFC");
-        if (init_seen) begin
+        if (init_seen && !cfg_refresh_en)
+          fail("REF with refresh disabled");
+        else if (init_seen) begin
           if (cycle < refresh_due || cycle >= refresh_due + t_refi)
             fail($sformatf("REF at %0d, due at %0d", cycle, refresh_due));
           refresh_due += t_refi;
@@ -895,6 +897,15 @@ module bank_sched_tb;
     gen_on = 1;
     wait_cycles(cycles / 4);
     drain("second timing set, random");
+
+    // refresh off: the start-up REF only
+    gen_on = 1;
+    wait_cycles(200);
+    cfg_refresh_en = 1'b0;
+    start(3);
+    gen_on = 1;
+    wait_cycles(3 * t_refi);
+    drain("refresh off");
 
     if (errors == 0)
       $display("PASS bank_sched_tb depth %0d, %0d requests", BANK_QUEUE_DEPTH, completed);
