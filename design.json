@@ -54,6 +54,11 @@
   "bench": {
     "top": "vault_ctrl_tb",
     "files": [
+      "tb/vault_tb_pkg.sv",
+      "tb/vault_ref_model.sv",
+      "tb/vault_dram_model.sv",
+      "tb/vault_switch_model.sv",
+      "tb/vault_apb_driver.sv",
       "tb/vault_ctrl_tb.sv"
     ],
     "inc": [
@@ -62,7 +67,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=atomic",
+      "+test=locks",
+      "+test=columns",
+      "+test=batching",
+      "+test=ecc",
+      "+test=ecc +rd_delay=1",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

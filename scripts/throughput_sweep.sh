@@ -1,0 +1,54 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threshold=${1:-70}
+out=build/bench/sweep
+mkdir -p "$out"
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
+models="models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/unit/ICGx1_ASAP7_75t_R.sv"
+
+# the bench takes the depth from the parameter default of a copy, never from an override
+status=0
+for depth in 6 8 12; do
+  dir=$out/depth_$depth
+  mkdir -p "$dir"
+  sed -E "s/(parameter +BANK_QUEUE_DEPTH *= *)[0-9]+/\1$depth/" rtl/vault_ctrl.v > "$dir/vault_ctrl.v"
+  if ! grep -Eq "parameter +BANK_QUEUE_DEPTH *= *$depth\b" "$dir/vault_ctrl.v"; then
+    echo "depth $depth: no BANK_QUEUE_DEPTH default found in rtl/vault_ctrl.v"
+    status=1
+    continue
+  fi
+  sources=$(echo "$rtl" | sed "s#rtl/vault_ctrl.v#$dir/vault_ctrl.v#")
+
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module vault_ctrl_tb -Itb \
+    -Mdir "$dir/obj" -o vault_ctrl_tb $sources $models $bench > "$dir/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    echo "depth $depth: build failed, see $dir/build.log"
+    status=1
+    continue
+  fi
+
+  for run in workload locks batching; do
+    timeout 300 "$dir/obj/vault_ctrl_tb" +test=$run +queue_depth=$depth +period_ns=1.111 > "$dir/$run.log" 2>&1
+    verdict=$(grep -v '^- ' "$dir/$run.log" | grep -v '^$' | tail -1)
+    echo "depth $depth: $run: $verdict"
+    [ "$verdict" = "BENCH PASS" ] || status=1
+  done
+
+  figure=$(sed -n 's/^FIGURE bus_busy_pct //p' "$dir/workload.log")
+  if [ -z "$figure" ]; then
+    echo "depth $depth: no bus_busy_pct in $dir/workload.log"
+    status=1
+    continue
+  fi
+  echo "depth $depth: bus_busy_pct $figure"
+  if awk -v figure="$figure" -v limit="$threshold" 'BEGIN { exit !(figure < limit) }'; then
+    echo "depth $depth: bus_busy_pct $figure is below $threshold"
+    status=1
+  fi
+done
+
+exit $status
