@@ -19,6 +19,7 @@ module bank_sched_tb;
   localparam int NEVER = -1000000;
   localparam int SLOTS = 60;
   localparam int HELD_SLOTS = 14;
+  localparam int RESPONSE_SLOTS = 32;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -173,6 +174,7 @@ module bank_sched_tb;
   int       slot_free_at [64];
   bit       lock_used [32];
   int       in_flight = 0;
+  int       responses_held = 0;
   int       seq_next = 1;
 
   // column store of the DRAM and of the expected order
@@ -525,18 +527,18 @@ module bank_sched_tb;
             fail("no release with the pinned WR");
           release_explained = 1;
           lock_release(id);
-          complete(id, 4);
+          complete(id, 8);
         end else if (req[id].active && req[id].wr_next == req[id].ncol + 1) begin
           if (req[id].kind == KIND_WRITE) begin
             if (!wc_valid || int'(wc_id) != id)
               fail($sformatf("no write completion with the last WR of slot %0d", id));
-            complete(id, 4);
+            complete(id, 8);
           end else begin
             if (!rel_valid || int'(rel_entry) != req[id].entry)
               fail($sformatf("no release with the last write-back of slot %0d", id));
             release_explained = 1;
             lock_release(id);
-            complete(id, 4);
+            complete(id, 8);
           end
         end
         if (wc_valid && !(req[id].kind == KIND_WRITE && !req[id].active && int'(wc_id) == id))
@@ -554,7 +556,7 @@ module bank_sched_tb;
           if (!found && req[i].active && req[i].release_due && req[i].entry == int'(rel_entry)) begin
             found = 1;
             lock_release(i);
-            complete(i, 4);
+            complete(i, 8);
             dropped_count++;
           end
         end
@@ -565,7 +567,7 @@ module bank_sched_tb;
 
     // reads complete with their last RD
     if (rdi_valid && req[rdi_id].active && req[rdi_id].kind == KIND_READ && rdi_last)
-      complete(int'(rdi_id), t_rl + 10);
+      complete(int'(rdi_id), t_rl + 20);
 
     // data bus use
     if (measuring) begin
@@ -656,7 +658,8 @@ module bank_sched_tb;
       make_request();
     if (arriving && flits_left > 1)
       flits_left--;
-    else if (arriving && waiting.size() < 3 && in_flight + waiting.size() + held.size() < SLOTS) begin
+    else if (arriving && waiting.size() < 3 && in_flight + waiting.size() + held.size() < SLOTS &&
+             (head.kind == KIND_WRITE || responses_held < RESPONSE_SLOTS)) begin
       waiting.push_back(head);
       arriving = 0;
     end
@@ -758,10 +761,21 @@ module bank_sched_tb;
 
   always @(negedge clk) begin
     monitor();
+    // a request that returns data also holds one of the response slots until its slot is free
     in_flight = 0;
-    for (int i = 0; i < 64; i++)
+    responses_held = 0;
+    for (int i = 0; i < 64; i++) begin
       if (req[i].active || slot_free_at[i] > cycle)
         in_flight++;
+      if ((req[i].active || slot_free_at[i] > cycle) && req[i].kind != KIND_WRITE)
+        responses_held++;
+    end
+    foreach (waiting[i])
+      if (waiting[i].kind != KIND_WRITE)
+        responses_held++;
+    foreach (held[i])
+      if (held[i].kind != KIND_WRITE)
+        responses_held++;
     drive_reports();
     drive_push();
     drive_input();
