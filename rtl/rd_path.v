@@ -227,7 +227,18 @@ module rd_path (
   // syndrome stage
   // a beat that the PHY did not deliver becomes a zero word with check bits 0x03,
   // whose weight-2 syndrome always decodes as uncorrectable
-  wire        missing = !pin_present;
+  // beat 1 after a missing beat 0 is taken as missing too, because a valid beat in that
+  // cycle is the late beat 0 and must not be written back with good check bits
+  reg         first_missing;
+  wire        missing = !pin_present || first_missing;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      first_missing <= 1'b0;
+    else
+      first_missing <= phase[5] && !pin_present;
+  end
+
   wire [15:0] word_syndrome;
   wire [1:0]  word_corrected;
   wire [1:0]  word_uncorrectable;

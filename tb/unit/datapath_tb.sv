@@ -616,7 +616,8 @@ module datapath_tb;
       if (column_mask(id, col) == 0)
         continue;
       missing = {missing_beats1[col], missing_beats0[col]};
-      model_column(id, col, missing, flags);
+      // beat 1 after a missing beat 0 is taken as missing, whatever the PHY sends
+      model_column(id, col, {missing[1] | missing[0], missing[0]}, flags);
       done++;
       read_issue[cycle] = {6'(id), 2'(col), rmw, done == count, request_pinned[id]};
       for (int beat = 0; beat < 2; beat++) begin
@@ -892,9 +893,9 @@ module datapath_tb;
     cycle = issue_request(30, now + 4, 2, 4'b0000, 4'b0001);
     cycle = issue_request(31, cycle + cfg_rl + 4, 2, 4'b0100, 4'b0000);
     wait_until(cycle + cfg_rl + 12);
-    for (int beat = 0; beat < 2; beat++) begin
+    for (int beat = 0; beat < 4; beat++) begin
       bit [63:0] fixed;
-      if (classify(from_tsv(dram[8*57 + 4], beat), fixed) != 2)
+      if (classify(from_tsv(dram[8*57 + 4 + beat / 2], beat % 2), fixed) != 2)
         fail("missing beat written back as a good word");
     end
     check_results("missing read data");
