@@ -33,7 +33,7 @@ set groups {
   }
   middle {
     {u_operand_buffer,0,0 u_operand_buffer,0,1 wide}
-    {u_descriptor_ram,0,0 u_header_ram,0,0 wide}
+    {u_descriptor_ram,0,0 u_header_ram,0,0 narrow}
   }
   east {
     {u_rsp_buffer,0,0 u_rsp_buffer,1,0 narrow}
@@ -92,6 +92,8 @@ dict for {group pairs} $groups {
     set x [expr {$x + [um [[$macro($right) getMaster] getWidth]] + $pair_gap}]
   }
 }
+
+check_macros
 
 # keep-out around every macro; rows left too short for taps go too, which clears the channels
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14

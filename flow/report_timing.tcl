@@ -18,6 +18,22 @@ set report $::env(OUTPUT)
 set out [open $report w]
 puts $out [format "worst setup slack %.1f ps, total negative slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# cells and area without taps, and the share of each Vt
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+  dict incr vts $vt
+}
+puts $out [format "%d cells, %.1f um2 of cells without taps" $cells $area]
+dict for {vt count} $vts {
+  puts $out [format "Vt %s: %d cells, %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
 close $out
 foreach {name option query} $classes {
   set objects [eval $query]

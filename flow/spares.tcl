@@ -91,6 +91,7 @@ puts "[llength $spare_gates] spare gates placed"
 
 detailed_placement
 check_placement -verbose
+check_macros
 check_supplies
 estimate_parasitics -placement
 report_worst_slack -max

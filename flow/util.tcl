@@ -19,6 +19,10 @@ proc open_stage {odb} {
   read_db $odb
   read_libraries SS
   source $platform_dir/setRC.tcl
+  # the platform gives the mesh layers no resistance, which stops any drop analysis
+  global m8_resistance m9_resistance
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
@@ -147,4 +151,44 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# check_placement leaves fixed macros out, so they are held here: inside the core, on the manufacturing grid, apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "[$inst getName] off the manufacturing grid"
+    }
+    if {![$inst isFixed]} {
+      lappend faults "[$inst getName] not fixed"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {; }]"
+  }
+  puts "[llength $macros] macros legal"
 }

@@ -1,0 +1,337 @@
+Physical design
+===============
+
+The vault controller is one flat ASAP7 block. Its sixteen register files stand in one row along the
+north edge, every port but the APB and scan ports leaves through the south edge, and the standard
+cells fill the band between them. Timing figures that involve the register files rest on their
+typical-only Liberty and are estimates.
+
+Outline
+-------
+
+The outline follows from the synthesized cell area at 53% utilization, counted over the core with
+the macros, and from an aspect of 2:1 with the long edge south. The height is rounded to a pair of
+rows (0.54 um) and the width to 0.432 um, the common grid of sites (0.054 um) and of the M3, M4 and
+M5 tracks. The bottom margin is then raised by whole rows until the core top lies on the M4 grid
+(0.048 um), so that a macro flush with the core top has its pins on track. The other margins are
+1.08 um.
+
+.. list-table:: Outline of run 5
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area
+     - 11,310 um2 (78,536 cells)
+   * - Macro area
+     - 4,354 um2 (13 of 8.36 x 33.6 um, 3 of 8.36 x 28.0 um)
+   * - Core
+     - 243.216 x 121.500 um, 29,551 um2
+   * - Die
+     - 245.376 x 124.200 um
+   * - Utilization at floorplan
+     - 53.0%
+
+The plan assumed 7,000 um2 of cells and a core of 207 x 103 um. The outline is recomputed from
+every synthesis, so it follows the RTL until the outline is frozen.
+
+The macro row needs 197.2 um (see below), so a core narrower than that cannot hold it. At 53% and
+2:1 this sets a floor of 5,950 um2 of synthesized cells, below which the macro stage stops.
+
+Rows use the site asap7sc7p5t (0.054 x 0.27 um). The tracks are the platform's.
+
+Pins
+----
+
+Ports on the south edge use M5 and ports on the west edge use M4, the vertical and the horizontal
+layer next to the cells' own wiring. Each edge has one pitch, the widest multiple of its track pitch
+that fits the list into its span, and the list is centred in the span. Pins are 0.192 um deep.
+
+.. list-table:: Port edges
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span
+     - Pins
+     - Pitch
+   * - South, west to east
+     - M5
+     - core width
+     - 704
+     - 0.336 um
+   * - West, north to south
+     - M4
+     - core bottom to 1 um below the macro row
+     - 102
+     - 0.816 um
+
+The south edge holds, from west to east:
+
+#. switch request: ``sw_req_valid``, ``sw_req_ready``, ``sw_req_flit[0]`` to ``[127]``,
+   then the unlock channel in the same order;
+#. DRAM command: ``phy_cmd_code[0:2]``, ``phy_cmd_bank[0:3]``, ``phy_cmd_addr[0:15]``;
+#. the PHY field: ``phy_wr_valid`` and ``phy_rd_valid``, then TSV 0 to 71, each as
+   ``phy_wr_data[2t]``, ``phy_wr_data[2t+1]``, ``phy_rd_data[2t]``, ``phy_rd_data[2t+1]``,
+   with ``core_clk`` between TSV 35 and TSV 36;
+#. switch response: ``sw_rsp_valid``, ``sw_rsp_credit``, ``sw_rsp_flit[0]`` to ``[127]``.
+
+Bus bits go in ascending order from west to east, which is the order of the switch's and the PHY's
+own pins. The west edge holds, from north to south, the APB ports (``apb_psel``, ``apb_penable``,
+``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``),
+``apb_clk``, ``apb_rst_n``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in`` and
+``scan_out``.
+
+Macro row
+---------
+
+All sixteen register files stand in one row along the north edge, flush with the core top. Their
+pins are all on the left edge, on M4. They are placed in mirrored pairs: the west member is
+mirrored (MY), so that its pins face east, and the east member is not (R0), so that both pin edges
+face a shared routing channel. Back-to-back pairs are 1.08 um apart.
+
+.. list-table:: Pairs, west to east
+   :header-rows: 1
+
+   * - Group
+     - West member (MY)
+     - East member (R0)
+     - Nets
+     - Channel
+   * - write data, west edge of the core
+     - ``u_wr_buffer`` row 0, column 0
+     - row 1, column 0
+     - 211
+     - 7.0 um
+   * -
+     - row 2, column 0
+     - row 3, column 0
+     - 211
+     - 7.0 um
+   * -
+     - row 0, column 1
+     - row 1, column 1
+     - 211
+     - 7.0 um
+   * -
+     - row 2, column 1
+     - row 3, column 1
+     - 211
+     - 7.0 um
+   * - between the groups, centred
+     - ``u_operand_buffer`` column 0
+     - column 1
+     - 271
+     - 9.0 um
+   * -
+     - ``u_descriptor_ram``
+     - ``u_header_ram``
+     - 216
+     - 7.0 um
+   * - response data, east edge of the core
+     - ``u_rsp_buffer`` row 0, column 0
+     - row 1, column 0
+     - 211
+     - 7.0 um
+   * -
+     - row 0, column 1
+     - row 1, column 1
+     - 211
+     - 7.0 um
+
+A pair of the write or response buffer holds two rows of one column, so the write data and the
+addresses are shared and the row select of the read data can be made at the channel mouth. The
+write group sits over the request pins, the response group over the response pins, and the
+operand, descriptor and header macros over the scheduler.
+
+Channel width
+~~~~~~~~~~~~~
+
+Every net of a pair leaves through the south mouth of its channel, because the macros are flush
+with the core top. The channel carries these nets on the vertical layers M3, M5 and M7, whose
+pitches of 0.036, 0.048 and 0.064 um give 64.2 tracks per micron. Half of them are counted as
+usable, because the pins' M4 stubs, their vias and the M5 straps block the rest, so a channel
+carries 32 nets per micron. The nets of a pair are counted from the netlist: a 128x64 macro has
+210 signal pins (7 + 7 address, 2 enables, 2 clocks, 64 data in, 64 data out, 64 mask), and a pair
+in one column shares its write data, addresses, clock and tied mask, which leaves 211 nets. The
+operand pair shares only its addresses and enables (271 nets).
+
+.. list-table:: Channel widths
+   :header-rows: 1
+
+   * - Pairs
+     - Nets
+     - Nets / 32 per um
+     - Width
+   * - write, response, descriptor and header
+     - 211 to 216
+     - 6.6 to 6.8 um
+     - 7.0 um
+   * - operand
+     - 271
+     - 8.5 um
+     - 9.0 um
+
+The row is then 16 x 8.36 + 7 x 7.0 + 9.0 + 5 x 1.08 = 197.2 um, and the spare width of the core
+is split between the two gaps around the middle group.
+
+Keep-out and rows
+~~~~~~~~~~~~~~~~~
+
+Rows are cut 1.0 um around every macro, and row pieces shorter than 14 um are removed, because the
+tap cell command leaves them without taps. This clears the channels of rows, so no logic is
+placed in them and the hold buffers that the macro inputs will need (about 50 ps at every corner)
+stand at the channel mouths. The gaps between the groups are wide enough to keep their rows.
+
+Each macro is placed on the M4 grid: a 128x64 macro flush with the core top has its pins on
+track, and a 64x64 macro, 28.0 um tall, is lowered by 0.032 um to reach the next track.
+
+Power grid
+----------
+
+.. list-table:: Supply layers
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 5.4 um, and 2.7 um over each macro
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical straps
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh with the block's VDD and VSS pins
+     - 1.6 um
+     - 21.6 um
+
+The macros' supply rails run on M4 inside them. The M5 straps of the macro grid cross every macro
+at 2.7 um, three pairs over each 8.36 um macro, and connect to those rails and to M6. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
+because the default via arrays there break the cut spacing of the design rules. M8 and M9 have no
+resistance in the platform, so every stage that times the design sets them to the extraction rules'
+8.4e-3 and 8.9e-3 first. The static drop limit is 3% per rail. It is judged on the routed design.
+
+Clocks
+------
+
+``core_clk`` enters in the middle of the PHY field, next to the port registers of the read and
+write data. ``apb_clk`` enters on the west edge beside the APB ports. The clock tree is not built
+yet, so the placed timing uses ideal clocks. It is to be built after placement with clock wires
+estimated on M5, and the register files' clock pins are to be taken off the clock net before the
+tree is built and hung on the register tree after it, so that the macros are not clocked early on
+a tree of their own.
+
+Scan
+----
+
+Every flop is swapped for the scan flop of the same edge, drive and threshold voltage before
+placement (``DFFHQNx1`` to ``SDFHx1`` and so on), with its scan enable on ``scan_en``. Synthesis
+never maps to ``DFFHQx4``, which has no scan version. The scan flops have only an inverted output,
+so the chains invert. The chains are stitched by location after placement, in eight chains:
+seven on ``core_clk`` and one on ``apb_clk``, so that no chain mixes clocks. Until then the scan
+inputs are open, and the flow's check of unconstrained endpoints leaves out exactly those pins.
+
+Placement
+---------
+
+Tap cells stand every 25 um in a checkerboard, with end caps on every row. Global placement is
+timing driven at a target density of 0.62, with the slow-corner Liberty and the functional
+constraints. A density of 0.75 was slower (see the runs). Slew, capacitance and fanout are
+repaired after it, and the cells are then legalized.
+
+Setup is then repaired by sizing, threshold-voltage swaps and buffering, up to 80% utilization, and
+the cells are legalized again.
+
+Spare cells are added after global placement for the late change of ``atomic_unit`` and
+``rsp_path``: twelve sets around the centre of each of those units, found from the placed flops
+that keep the unit's name, and one set every 30 um over the rest of the rows. A set is one each
+of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, XOR2x1 and SDFHx1, with its own
+tie-low cell on every input. The gates are
+dont_touch, and the flop is not, so that the clock tree builder can pass it.
+
+Constraints
+-----------
+
+The constraints are written by mode, ``constraints/vault_ctrl_func.sdc`` and
+``constraints/vault_ctrl_shift.sdc``, in ps and fF. Every port budget is counted from the mean
+clock arrival at the registers, and every input is driven by BUFx4_ASAP7_75t_R.
+
+.. list-table:: Port budgets, input and output
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Shift
+     - Load
+   * - ``sw_req_*``, ``sw_rsp_*``
+     - core_clk
+     - 600 ps
+     - 4,000 ps
+     - 6 fF
+   * - ``phy_*``
+     - core_clk
+     - 400 ps
+     - 4,000 ps
+     - 3 fF
+   * - ``apb_*``
+     - apb_clk
+     - 4,500 ps
+     - 4,000 ps
+     - 4 fF
+   * - ``scan_*`` (chain 7 on apb_clk)
+     - core_clk
+     - 40% of the period
+     - 4,000 ps
+     - 4 fF
+
+Both modes carry 5% derates, early and late, on cells and nets, and 10% on the register files.
+The resets enter two-flop synchronizers through D, so each is bounded from its port by one period
+of its own clock with ``set_max_delay -ignore_clock_latency``, and has no hold check. The crossings
+between ``core_clk`` and ``apb_clk`` are request and acknowledge handshakes on two-flop
+synchronizers, with the data held until acknowledged. Each direction is bounded by one period of
+the destination clock, which keeps the data settled before the synchronized request samples it,
+and has no hold check. After the clock tree the SDC is read again with ``::clock_tree_built`` set,
+which propagates the clocks and adds the reference pins of the port budgets.
+
+Flow and checks
+---------------
+
+``make placed`` runs synthesis in OpenROAD-flow-scripts and then the project's own stages, each
+reading the database of the one before: ``1_floorplan``, ``2_pins``, ``3_macros``, ``4_pdn``,
+``5_scan``, ``6_place`` and ``7_placed``. A stage is rebuilt when the content of its script, its
+settings or its input changes. Every OpenROAD run uses 8 threads. The stages stop on a constraint
+that names nothing, on an endpoint without a constraint, on a supply pin without a net, on a
+supply net that is not joined to the grid, on a macro that is outside the core, off the
+manufacturing grid or over another macro (``check_placement`` leaves fixed macros out), and on an
+illegal placement of the cells.
+
+``make check`` runs ``scripts/check_floorplan.tcl`` on the placed design. It checks the settings
+(53%, 2:1, signals on M2 to M7, supply pins on M8 and M9), the utilization at floorplan, the
+aspect, the macros (count, inside the core, flush with the top, orientation, pins on track,
+mirrored pairs across a channel, write group west and response group east), the keep-outs, the
+side, layer and order of every port, the supply pins and mesh, and scan (every flop a scan flop
+on ``scan_en``, the chain count against the scan ports, and every flop in the chains of exactly one
+clock).
+
+``make check-cases`` runs it on two bad inputs, a setting that lets signals onto M8 and a placed
+design with one pin on the north edge, and runs the checks of the stages on four more: an SDC that
+names a missing port, an SDC without the PHY input delays, a macro moved onto its neighbour and a
+cell taken off VDD. Each must fail on the check that it breaks.
+
+``make early`` runs the sign-off command's early checks on the placed design, and ``make timing``
+writes the worst placed paths by class (ports, lock lookup, scheduler, atomic loop, SRAM reads and
+writes) to ``build/flow/reports/placed_timing.rpt``.
