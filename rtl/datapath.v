@@ -57,6 +57,14 @@ module datapath (
   output [5:0]   rmw_done_id,
   output         rmw_done_drop,
 
+  // parked write-backs, for the request slots
+  output         parked_valid,
+  output [5:0]   parked_id,
+  output [1:0]   parked_col,
+  output         write_read_valid,
+  output [5:0]   write_read_id,
+  output [1:0]   write_read_col,
+
   // completion
   output         dc_valid,
   output [5:0]   dc_id,
@@ -134,6 +142,9 @@ module datapath (
     .dc_valid                (dc_valid),
     .dc_id                   (dc_id),
     .dc_status               (dc_status),
+    .parked_valid            (parked_valid),
+    .parked_id               (parked_id),
+    .parked_col              (parked_col),
     .ecc_corrected_inc       (ecc_corrected_inc),
     .ecc_uncorrectable_inc   (ecc_uncorrectable_inc),
     .ecc_error_valid         (ecc_error_valid),
@@ -194,6 +205,9 @@ module datapath (
     .wbuf_rd_data     (wbuf_rd_data),
     .pinned_valid     (pinned_valid),
     .pinned_beat      (pinned_beat),
+    .write_read_valid (write_read_valid),
+    .write_read_id    (write_read_id),
+    .write_read_col   (write_read_col),
     .phy_wr_valid     (phy_wr_valid),
     .phy_wr_data      (phy_wr_data)
   );

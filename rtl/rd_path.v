@@ -60,6 +60,11 @@ module rd_path (
   output [5:0]   dc_id,
   output [2:0]   dc_status,
 
+  // last column of a read-modify-write parked for its write-back
+  output         parked_valid,
+  output [5:0]   parked_id,
+  output [1:0]   parked_col,
+
   // error counting
   output [1:0]   ecc_corrected_inc,
   output [1:0]   ecc_uncorrectable_inc,
@@ -373,7 +378,9 @@ module rd_path (
   reg       first_corrected;
   reg       first_uncorrectable;
   reg [5:0] column_id;
+  reg [1:0] column_col;
   reg       column_last;
+  reg       column_parked;
   reg       column_corrected;
   reg       column_uncorrectable;
 
@@ -384,7 +391,9 @@ module rd_path (
     end
     if (phase[8]) begin
       column_id <= d_id;
+      column_col <= d_col;
       column_last <= d_last;
+      column_parked <= d_rmw && !d_pinned;
       column_corrected <= first_corrected || (|counted_corrected);
       column_uncorrectable <= first_uncorrectable || (|counted_uncorrectable);
     end
@@ -436,5 +445,25 @@ module rd_path (
   assign dc_valid = done_valid;
   assign dc_id = done_id;
   assign dc_status = done_status;
+
+  // a parked request keeps its slot until its write-back has read the buffer
+  reg       parked_done;
+  reg [1:0] parked_last_col;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      parked_done <= 1'b0;
+    else
+      parked_done <= phase[9] && column_last && column_parked && !request_uncorrectable;
+  end
+
+  always @(posedge clk) begin
+    if (phase[9] && column_last)
+      parked_last_col <= column_col;
+  end
+
+  assign parked_valid = parked_done;
+  assign parked_id = done_id;
+  assign parked_col = parked_last_col;
 
 endmodule

@@ -56,7 +56,15 @@ module req_decode (
 
   // request slot return
   input          done_valid,
-  input  [5:0]   done_id
+  input  [5:0]   done_id,
+
+  // parked write-backs
+  input          parked_valid,
+  input  [5:0]   parked_id,
+  input  [1:0]   parked_col,
+  input          write_read_valid,
+  input  [5:0]   write_read_id,
+  input  [1:0]   write_read_col
 );
 
   // address map from DENSITY, registered because it changes only while idle
@@ -104,7 +112,11 @@ module req_decode (
   endfunction
 
   // request slots
+  // a slot whose parked result still waits for its write-back is answered but not yet free,
+  // because the next request in the slot would overwrite the parked beats
   reg  [63:0] slot_free;
+  reg  [63:0] slot_parked;
+  reg  [1:0]  slot_parked_col [0:63];
   reg  [6:0]  slot_count;
   reg  [31:0] response_slot_free;
   reg  [5:0]  response_slot_owner [0:31];
@@ -116,13 +128,15 @@ module req_decode (
   wire [3:0] response_slot_group_any;
   wire [2:0] response_slot_group_low [0:3];
 
+  wire [62:0] slot_open = slot_free[62:0] & ~slot_parked[62:0];
+
   genvar group;
   generate
     for (group = 0; group < 8; group = group + 1) begin : g_slot_group
-      assign slot_group_low[group] = lowest_of_8(slot_free[8*group +: 7]);
+      assign slot_group_low[group] = lowest_of_8(slot_open[8*group +: 7]);
     end
     for (group = 0; group < 7; group = group + 1) begin : g_slot_group_any
-      assign slot_group_any[group] = slot_free[8*group +: 8] != 8'd0;
+      assign slot_group_any[group] = slot_open[8*group +: 8] != 8'd0;
     end
     for (group = 0; group < 4; group = group + 1) begin : g_response_slot_group
       assign response_slot_group_any[group] = response_slot_free[8*group +: 8] != 8'd0;
@@ -297,6 +311,30 @@ module req_decode (
   wire [63:0] slot_taken = slot_take ? (64'd1 << slot_id) : 64'd0;
   wire [63:0] slot_returned = done_pending ? (64'd1 << done_slot) : 64'd0;
 
+  // parked slots
+  reg        write_back_read;
+  reg [5:0]  write_back_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      write_back_read <= 1'b0;
+    else
+      write_back_read <= write_read_valid && slot_parked[write_read_id] && slot_parked_col[write_read_id] == write_read_col;
+  end
+
+  always @(posedge clk) begin
+    write_back_slot <= write_read_id;
+    if (parked_valid)
+      slot_parked_col[parked_id] <= parked_col;
+  end
+
+  wire [63:0] slot_parked_set = parked_valid ? (64'd1 << parked_id) : 64'd0;
+  wire [63:0] slot_parked_clear = write_back_read ? (64'd1 << write_back_slot) : 64'd0;
+
+  // a slot opens on its response unless still parked, or on its write-back read once answered
+  wire done_opens = done_pending && (!slot_parked[done_slot] || (write_back_read && write_back_slot == done_slot));
+  wire read_opens = write_back_read && slot_free[write_back_slot];
+
   reg [31:0] response_slot_returned;
   integer response_slot_index;
 
@@ -310,12 +348,14 @@ module req_decode (
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_free <= {64{1'b1}};
+      slot_parked <= 64'd0;
       slot_count <= 7'd64;
       response_slot_free <= {32{1'b1}};
       done_pending <= 1'b0;
     end else begin
       slot_free <= (slot_free & ~slot_taken) | slot_returned;
-      slot_count <= slot_count + {6'd0, done_pending} - {6'd0, slot_take};
+      slot_parked <= (slot_parked & ~slot_parked_clear) | slot_parked_set;
+      slot_count <= slot_count + {6'd0, done_opens} + {6'd0, read_opens} - {6'd0, slot_take};
       response_slot_free <= (response_slot_free & ~response_slot_taken) | response_slot_returned;
       done_pending <= done_valid;
     end

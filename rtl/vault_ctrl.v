@@ -184,6 +184,12 @@ module vault_ctrl #(
   wire [2:0]   dc_status;
   wire         done_valid;
   wire [5:0]   done_id;
+  wire         parked_valid;
+  wire [5:0]   parked_id;
+  wire [1:0]   parked_col;
+  wire         write_read_valid;
+  wire [5:0]   write_read_id;
+  wire [1:0]   write_read_col;
 
   apb_regs u_apb_regs (
     .apb_clk               (apb_clk),
@@ -269,7 +275,13 @@ module vault_ctrl #(
     .lk_ncol             (lk_ncol),
     .lk_gmask            (lk_gmask),
     .done_valid          (done_valid),
-    .done_id             (done_id)
+    .done_id             (done_id),
+    .parked_valid        (parked_valid),
+    .parked_id           (parked_id),
+    .parked_col          (parked_col),
+    .write_read_valid    (write_read_valid),
+    .write_read_id       (write_read_id),
+    .write_read_col      (write_read_col)
   );
 
   lock_table u_lock_table (
@@ -398,6 +410,12 @@ module vault_ctrl #(
     .rmw_done_valid        (rmw_done_valid),
     .rmw_done_id           (rmw_done_id),
     .rmw_done_drop         (rmw_done_drop),
+    .parked_valid          (parked_valid),
+    .parked_id             (parked_id),
+    .parked_col            (parked_col),
+    .write_read_valid      (write_read_valid),
+    .write_read_id         (write_read_id),
+    .write_read_col        (write_read_col),
     .dc_valid              (dc_valid),
     .dc_id                 (dc_id),
     .dc_status             (dc_status),

@@ -25,6 +25,11 @@ module wr_path (
   input          pinned_valid,
   input  [143:0] pinned_beat,
 
+  // second buffer read of a WR
+  output         write_read_valid,
+  output [5:0]   write_read_id,
+  output [1:0]   write_read_col,
+
   // PHY write data
   output         phy_wr_valid,
   output [143:0] phy_wr_data
@@ -67,6 +72,10 @@ module wr_path (
   end
 
   wire write_read = issue_pop || second_read;
+
+  assign write_read_valid = second_read;
+  assign write_read_id = second_entry[7:2];
+  assign write_read_col = second_entry[1:0];
 
   assign wbuf_rd_en = write_read || buffer_read_en;
   assign wbuf_rd_addr = issue_pop ? {issue_entry, 1'b0} :

@@ -52,6 +52,12 @@ module req_decode_tb;
 
   reg          done_valid = 1'b0;
   reg  [5:0]   done_id = 6'd0;
+  reg          parked_valid = 1'b0;
+  reg  [5:0]   parked_id = 6'd0;
+  reg  [1:0]   parked_col = 2'd0;
+  reg          write_read_valid = 1'b0;
+  reg  [5:0]   write_read_id = 6'd0;
+  reg  [1:0]   write_read_col = 2'd0;
 
   req_decode dut (
     .clk                 (clk),
@@ -93,7 +99,13 @@ module req_decode_tb;
     .lk_ncol             (lk_ncol),
     .lk_gmask            (lk_gmask),
     .done_valid          (done_valid),
-    .done_id             (done_id)
+    .done_id             (done_id),
+    .parked_valid        (parked_valid),
+    .parked_id           (parked_id),
+    .parked_col          (parked_col),
+    .write_read_valid    (write_read_valid),
+    .write_read_id       (write_read_id),
+    .write_read_col      (write_read_col)
   );
 
   integer errors = 0;
@@ -435,6 +447,72 @@ module req_decode_tb;
   integer scan;
   integer found;
 
+  // Some completions are parked read-modify-writes: the slot is reported parked before its
+  // response and stays allocated until the buffer read of its last column, which may come
+  // before or after the response. Reads of other columns of a parked slot must not free it.
+  integer parked_percent = 25;
+  reg     parked_wait [0:63];
+  reg     parked_answered [0:63];
+  reg [1:0] parked_last [0:63];
+  integer write_back_time [0:63];
+  integer parked_count = 0;
+  integer write_backs = 0;
+
+  initial begin
+    for (i = 0; i < 64; i = i + 1) begin
+      parked_wait[i] = 1'b0;
+      parked_answered[i] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    parked_valid <= 1'b0;
+    if (rst_n && !hold_done) begin
+      found = -1;
+      for (scan = 0; scan < 64; scan = scan + 1)
+        if (found < 0 && slot_held[scan] && !parked_wait[scan] && done_time[scan] == cycle + 2)
+          found = scan;
+      if (found >= 0 && ($urandom % 100) < parked_percent) begin
+        parked_last[found] = $urandom % 4;
+        parked_valid <= 1'b1;
+        parked_id <= found;
+        parked_col <= parked_last[found];
+        parked_wait[found] = 1'b1;
+        parked_answered[found] = 1'b0;
+        write_back_time[found] = cycle + 2 + ($urandom % 40);
+        parked_count = parked_count + 1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    write_read_valid <= 1'b0;
+    if (rst_n) begin
+      found = -1;
+      for (scan = 0; scan < 64; scan = scan + 1)
+        if (found < 0 && parked_wait[scan] && write_back_time[scan] <= cycle)
+          found = scan;
+      if (found >= 0) begin
+        write_read_valid <= 1'b1;
+        write_read_id <= found;
+        if (($urandom % 3) == 0) begin
+          write_read_col <= parked_last[found] + 2'd1 + ($urandom % 3);
+        end else begin
+          write_read_col <= parked_last[found];
+          parked_wait[found] = 1'b0;
+          write_backs = write_backs + 1;
+          if (parked_answered[found])
+            slot_allocated[found] = 1'b0;
+        end
+      end else if (($urandom % 4) == 0) begin
+        scan = $urandom % 64;
+        write_read_valid <= 1'b1;
+        write_read_id <= scan;
+        write_read_col <= parked_wait[scan] ? parked_last[scan] + 2'd1 : $urandom % 4;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     done_valid <= 1'b0;
     if (rst_n && !hold_done) begin
@@ -446,7 +524,10 @@ module req_decode_tb;
         done_valid <= 1'b1;
         done_id <= found;
         slot_held[found] = 1'b0;
-        slot_allocated[found] = 1'b0;
+        if (parked_wait[found])
+          parked_answered[found] = 1'b1;
+        else
+          slot_allocated[found] = 1'b0;
         held_count = held_count - 1;
         for (scan = 0; scan < 32; scan = scan + 1)
           if (response_slot_owner[scan] == found)
@@ -647,6 +728,10 @@ module req_decode_tb;
     end
     wait_drained(40000);
     $display("random traffic, %0d ordinary and %0d unlock requests: %0d errors", req_checked[0], req_checked[1], errors);
+    wait_cycles(60);
+    if (parked_count == 0 || write_backs != parked_count)
+      fail("parked slots not all read back");
+    $display("parked slots, %0d of them read back: %0d errors", write_backs, errors);
 
     if (errors == 0)
       $display("PASS");
