@@ -6,6 +6,42 @@ north edge, every port but the APB and scan ports leaves through the south edge,
 cells fill the band between them. Timing figures that involve the register files rest on their
 typical-only Liberty and are estimates.
 
+Synthesis
+---------
+
+Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``) on the files of ``design.json``, mapped
+at the slow corner. The register files are black boxes with the kit's abstract and Liberty, and
+their behavioural models are never synthesised. The settings that differ from the platform's are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``CORNER``
+     - WC
+     - the platform maps at the fast corner otherwise
+   * - ``ASAP7_USE_VT``
+     - LVT RVT SLVT
+     - the first Vt gives the flops, ties and clock buffers, which LVT keeps fast at less leakage
+       than SLVT; SLVT is left to critical gates, 10.6% of the cells in run 5 against the
+       specification's 32%
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - the stock map builds ripple adders of FAx1 and HAxp5
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - leaves mapping to the single ABC pass with the speed script (``ABC_AREA`` 0)
+   * - ``DONT_USE_CELLS``
+     - the platform's list and ``DFFHQx4*``
+     - ``DFFHQx4`` has no scan version; the list goes on make's command line, because the
+       platform overwrites it
+
+The block is synthesised flat. ``make units`` synthesises it once more with the hierarchy kept
+(``SYNTH_HIERARCHICAL`` 1, ``SYNTH_MINIMUM_KEEP_SIZE`` 0) to count the cells of each unit. Register
+names survive flattening as ``unit.register$_DFF_P_`` and the like.
+
 Outline
 -------
 

@@ -72,3 +72,36 @@ Worst placed paths of run 5 by class (setup slack at SS, functional mode):
 The scheduler holds the worst paths, with no margin left for the clock tree. Its path from
 ``u_bank_sched.report_valid`` to ``pin_count`` runs through about 25 levels of logic. Clocks are
 still ideal, and hold, routing and the fast corner were not run.
+
+The hierarchical count of the run 5 RTL (``make units``, 85,398 cells kept in their units, against
+78,536 in the flat netlist) is still above the plan of 50,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan
+   * - ``u_bank_sched``
+     - 43,781
+     - 24,000
+   * - ``u_lock_table``
+     - 17,051
+     - 3,500
+   * - ``u_datapath``
+     - 10,230
+     - 10,000
+   * - ``u_req_decode``
+     - 8,760
+     - 3,000
+   * - ``u_apb_regs``
+     - 2,452
+     - 3,500
+   * - ``u_rsp_path``
+     - 1,779
+     - 3,000
+
+Fourteen flops of the flat netlist come out of synthesis without a register name (``_136023_`` to
+``_136036_``). In the hierarchical run the unnamed flops are four in each of the two
+``issue_queue`` instances and four in ``rsp_path``. Checks that match registers by name will see
+them.
