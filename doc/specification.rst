@@ -75,7 +75,7 @@ Units
 Request slots
 ~~~~~~~~~~~~~
 
-Every request in flight holds one of 64 request slots from decode until its response has been sent. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
+Every request in flight holds one of 64 request slots from decode until its response has been sent and, for a parked read-modify-write, until its last write-back has read its data from the write data buffer. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ The read data pipeline has six registers from ``phy_rd_data`` to ``phy_wr_data``
 
 The write data buffer is read three and two cycles before the data cycle of the command that needs it (RD + RL for ``atomic_unit``, WR + WL for ``wr_path``). The timing rules keep these reads in distinct cycles, so one read port serves both users. The descriptor and the operand buffer, which only the datapath reads, are read in the cycle after the first read beat, in time for the operation stage.
 
-A read-modify-write counts all four code words of its column for its status and the error counters, because it rewrites the whole column. A READ counts only the code words of its own granules. The status is the first that applies of UNCORRECTABLE, COMPARE_FAILED, CORRECTED and OK. A CAS whose compare fails parks its column unchanged and writes it back like any other. A missing beat is replaced by data 0 with check bits 0x03, which decodes as uncorrectable.
+A read-modify-write counts all four code words of its column for its status and the error counters, because it rewrites the whole column. A READ counts only the code words of its own granules. The status is the first that applies of UNCORRECTABLE, COMPARE_FAILED, CORRECTED and OK. A CAS whose compare fails parks its column unchanged and writes it back like any other. A missing beat is replaced by data 0 with check bits 0x03, which decodes as uncorrectable. When beat 0 of a column is missing, beat 1 is taken as missing too, because a late beat 0 would otherwise stand in for beat 1 with valid check bits.
 
 Responses
 ~~~~~~~~~
