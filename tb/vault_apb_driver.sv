@@ -13,8 +13,8 @@ module vault_apb_driver (
 );
 
   int timeout_cycles = 3000;
-  bit busy;
-  int transfers;
+  bit busy = 0;
+  int transfers = 0;
 
   initial begin
     psel = 1'b0;

@@ -116,8 +116,8 @@ module vault_ctrl_tb;
   longint   watchdog_limit = 150000;
   density_t density = DEFAULT_DENSITY;
   timing_t  timing = DEFAULT_TIMING;
-  bit       custom_config;
-  int       serial;
+  bit       custom_config = 0;
+  int       serial = 0;
 
   vault_ref_model model = new;
   vault_random    random;
@@ -137,10 +137,13 @@ module vault_ctrl_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // a netlist may start from any state, so its outputs count only once the reset held from time 0 has acted
+  always @(posedge core_clk) if (cycle == 4) outputs_settled <= 1'b1;
+
   // scoreboard
 
-  bit reset_pending;
-  bit trace;
+  bit reset_pending = 0;
+  bit trace = 0;
 
   always @(negedge core_clk) begin
     vault_request request;
@@ -175,11 +178,11 @@ module vault_ctrl_tb;
 
   // ports while the core is in reset and during start-up
 
-  longint fall_cycle;
+  longint fall_cycle = 0;
   longint rise_cycle = -1;
   bit     in_reset = 1'b1;
-  bit     channels_open;
-  bit [7:0] reported;
+  bit     channels_open = 0;
+  bit [7:0] reported = '0;
 
   function automatic void report_once(int index, string message);
     if (reported[index]) return;
@@ -215,7 +218,7 @@ module vault_ctrl_tb;
   end
 
   // cycles of the measurement window in which the switch had no request to offer
-  longint starved_cycles;
+  longint starved_cycles = 0;
 
   always @(posedge core_clk) if (u_dram.measure && u_switch.queued() == 0) starved_cycles++;
 
@@ -441,7 +444,7 @@ module vault_ctrl_tb;
 
   // random traffic over a set of blocks
 
-  bit traffic_stop;
+  bit traffic_stop = 0;
 
   function automatic vault_request make_malformed(logic [33:0] block, int kind);
     vault_request request;
@@ -630,8 +633,8 @@ module vault_ctrl_tb;
 
   // locks
 
-  int adds_at_quota;
-  int adds_answered;
+  int adds_at_quota = 0;
+  int adds_answered = 0;
 
   task automatic add_stream(logic [33:0] base);
     vault_request adds[$];
@@ -653,7 +656,7 @@ module vault_ctrl_tb;
     end
   endtask
 
-  int threads_running;
+  int threads_running = 0;
 
   task automatic lock_thread(logic [33:0] address, int bytes, int rounds);
     vault_request request;

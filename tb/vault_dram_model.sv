@@ -26,7 +26,7 @@ module vault_dram_model (
 
   timing_t  timing = DEFAULT_TIMING;
   density_t density = DEFAULT_DENSITY;
-  int       rd_delay;
+  int       rd_delay = 0;
 
   // four code words of 72 bits per column, word 0 lowest
   logic [287:0] columns[bit [31:0]];
@@ -47,19 +47,19 @@ module vault_dram_model (
   write_beat_t  write_beats[longint];
   bit [31:0]    cut_columns[$];
 
-  bit     refresh_started;
-  longint refresh_origin;
-  int     refresh_done;
-  bit     refresh_late;
+  bit     refresh_started = 0;
+  longint refresh_origin = 0;
+  int     refresh_done = 0;
+  bit     refresh_late = 0;
 
-  bit     measure;
-  longint busy_cycles;
-  longint window_cycles;
+  bit     measure = 0;
+  longint busy_cycles = 0;
+  longint window_cycles = 0;
 
-  bit     measure_turnaround;
+  bit     measure_turnaround = 0;
   longint read_beat0[bit [31:0]];
   int     turnaround_max = -1;
-  int     turnaround_count;
+  int     turnaround_count = 0;
 
   int     command_count[8];
 
@@ -89,6 +89,7 @@ module vault_dram_model (
   initial begin
     void'($value$plusargs("rd_delay=%d", rd_delay));
     clear();
+    foreach (command_count[code]) command_count[code] = 0;
     rd_valid = 1'b0;
     rd_data = '0;
   end
@@ -258,7 +259,7 @@ module vault_dram_model (
   bit trace = $test$plusargs("trace_dram");
 
   always @(posedge core_clk) begin
-    if (trace && cmd_code != DRAM_NOP)
+    if (trace && outputs_settled && cmd_code != DRAM_NOP)
       $display("%0d dram %s bank %0d addr 0x%0h", cycle, cmd_code == DRAM_ACT ? "ACT" : cmd_code == DRAM_RD ? "RD" :
                cmd_code == DRAM_WR ? "WR" : cmd_code == DRAM_PRE ? "PRE" : cmd_code == DRAM_PREA ? "PREA" : "REF",
                cmd_bank, cmd_addr);
@@ -271,9 +272,11 @@ module vault_dram_model (
       window_cycles++;
       if (rd_valid || wr_valid) busy_cycles++;
     end
-    write_beat();
-    command(cmd_code, int'(cmd_bank), cmd_addr);
-    check_refresh();
+    if (outputs_settled) begin
+      write_beat();
+      command(cmd_code, int'(cmd_bank), cmd_addr);
+      check_refresh();
+    end
     if (read_beats.exists(cycle + 1)) begin
       rd_valid <= 1'b1;
       rd_data <= read_beats[cycle + 1];

@@ -19,7 +19,7 @@ module vault_switch_model (
   int gap_percent = 10;
   int drain_percent = 70;
   int buffer_size = 16;
-  bit hold_drain;
+  bit hold_drain = 0;
   vault_random random = new(1);
 
   // channel 0 ordinary, channel 1 unlock
@@ -34,15 +34,15 @@ module vault_switch_model (
   vault_request  dropped[$];
   vault_response responses[$];
   vault_response assembling;
-  int            flits_to_come;
+  int            flits_to_come = 0;
 
-  int buffer_count;
-  int buffer_peak;
-  int credits_returned;
+  int buffer_count = 0;
+  int buffer_peak = 0;
+  int credits_returned = 0;
 
   // credits that the vault holds, counted from the CREDIT write until a core reset
-  bit credits_known;
-  int vault_credits;
+  bit credits_known = 0;
+  int vault_credits = 0;
 
   assign req_valid    = valid[0];
   assign req_flit     = flit[0];
@@ -52,6 +52,8 @@ module vault_switch_model (
   initial begin
     valid[0] = 1'b0;
     valid[1] = 1'b0;
+    next_flit[0] = 0;
+    next_flit[1] = 0;
     flit[0] = '0;
     flit[1] = '0;
     rsp_credit = 1'b0;
@@ -108,7 +110,7 @@ module vault_switch_model (
   // response buffer of the switch port, one credit back for each flit drained
   function automatic void response_side();
     if (!core_rst_n) credits_known = 1'b0;
-    if (rsp_valid) begin
+    if (rsp_valid && outputs_settled) begin
       if (buffer_count >= buffer_size)
         bench_fail($sformatf("switch response buffer overflow: flit 0x%h arrived with all %0d places full",
                              rsp_flit, buffer_size));

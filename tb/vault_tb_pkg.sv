@@ -331,10 +331,11 @@ package vault_tb_pkg;
   endfunction
 
   // failures and the recent request sequence
-  longint cycle;
-  int unsigned failures;
-  bit capture_failures;
-  int unsigned captured_failures;
+  longint cycle = 0;
+  bit outputs_settled = 0;
+  int unsigned failures = 0;
+  bit capture_failures = 0;
+  int unsigned captured_failures = 0;
   string captured_messages[$];
   string history[$];
 

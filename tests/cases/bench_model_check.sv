@@ -23,6 +23,7 @@ module bench_model_check;
 
   int passed;
   int failed;
+  int reported_messages;
 
   vault_dram_model u_dram (
     .core_clk   (clk),
@@ -40,13 +41,16 @@ module bench_model_check;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // a failed check shows what the models flagged since the previous check
   function automatic void result(bit ok, string name);
     if (ok) passed++;
     else begin
       failed++;
       $display("FAILED %s", name);
-      foreach (captured_messages[i]) $display("  flagged: %s", captured_messages[i]);
+      for (int i = reported_messages; i < captured_messages.size(); i++)
+        $display("  flagged: %s", captured_messages[i]);
     end
+    reported_messages = captured_messages.size();
   endfunction
 
   // command schedule: what the model samples in each cycle
@@ -81,6 +85,7 @@ module bench_model_check;
     seen_beats.delete();
     captured_failures = 0;
     captured_messages.delete();
+    reported_messages = 0;
     cursor = cycle + 4;
   endfunction
 
@@ -436,6 +441,7 @@ module bench_model_check;
     model = new;
     captured_failures = 0;
     captured_messages.delete();
+    reported_messages = 0;
 
     request = take(CMD_WRITE, 34'h1000, 32, '{{64'h1111_2222_3333_4444, 64'hFFFF_FFFF_FFFF_FFFF},
                                             {64'hAAAA_AAAA_AAAA_AAAA, 64'h5555_5555_5555_5555}});
@@ -574,6 +580,7 @@ module bench_model_check;
 
   initial begin
     capture_failures = 1'b1;
+    outputs_settled = 1'b1;
     code_checks();
     repeat (2) @(posedge clk);
     dram_checks();
