@@ -75,7 +75,7 @@ Units
 Request slots
 ~~~~~~~~~~~~~
 
-Every request in flight holds one of 64 request slots from decode until its response has been sent and, for a parked read-modify-write, until its last write-back has read its data from the write data buffer. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
+Every request in flight holds one of 64 request slots from decode until its response has been sent. A plain write, and a read-modify-write whose result is parked, also keep the slot until their last WR has read its data from the write data buffer (at WR + WL - 2), because the next request in the slot would overwrite those beats. The response of a plain write is sent at its last WR and does not wait for that read. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ A read-modify-write counts all four code words of its column for its status and 
 Responses
 ~~~~~~~~~
 
-``lock_table``, ``bank_sched`` and ``atomic_unit`` and ``rd_path`` report completions to ``rsp_path``, which writes them into the completion queue. ``rsp_path`` reads the head's descriptor and response slot, sends the header and data flits while it holds credits, and then frees the request slot and response slot. The descriptor memory's read port serves the datapath first, and ``rsp_path`` in the other cycles.
+``lock_table``, ``bank_sched`` and ``atomic_unit`` and ``rd_path`` report completions to ``rsp_path``, which writes them into the completion queue. ``rsp_path`` reads the head's descriptor and response slot, sends the header and data flits while it holds credits, and then returns the request slot and response slot to ``req_decode``. The descriptor memory's read port serves the datapath first, and ``rsp_path`` in the other cycles.
 
 Clocks and resets
 -----------------

@@ -58,6 +58,11 @@ module req_decode (
   input          done_valid,
   input  [5:0]   done_id,
 
+  // last WR of a plain write
+  input          write_done_valid,
+  input  [5:0]   write_done_id,
+  input  [1:0]   write_done_col,
+
   // parked write-backs
   input          parked_valid,
   input  [5:0]   parked_id,
@@ -112,11 +117,12 @@ module req_decode (
   endfunction
 
   // request slots
-  // a slot whose parked result still waits for its write-back is answered but not yet free,
-  // because the next request in the slot would overwrite the parked beats
+  // a slot whose last WR has still to read the write buffer (a plain write, or the write-back
+  // of a parked result) stays closed after its response, because the next request in the slot
+  // would overwrite those beats
   reg  [63:0] slot_free;
-  reg  [63:0] slot_parked;
-  reg  [1:0]  slot_parked_col [0:63];
+  reg  [63:0] slot_unread;
+  reg  [1:0]  slot_last_col [0:63];
   reg  [6:0]  slot_count;
   reg  [31:0] response_slot_free;
   reg  [5:0]  response_slot_owner [0:31];
@@ -128,7 +134,7 @@ module req_decode (
   wire [3:0] response_slot_group_any;
   wire [2:0] response_slot_group_low [0:3];
 
-  wire [62:0] slot_open = slot_free[62:0] & ~slot_parked[62:0];
+  wire [62:0] slot_open = slot_free[62:0] & ~slot_unread[62:0];
 
   genvar group;
   generate
@@ -311,29 +317,40 @@ module req_decode (
   wire [63:0] slot_taken = slot_take ? (64'd1 << slot_id) : 64'd0;
   wire [63:0] slot_returned = done_pending ? (64'd1 << done_slot) : 64'd0;
 
-  // parked slots
-  reg        write_back_read;
-  reg [5:0]  write_back_slot;
+  // unread slots
+  reg        write_done;
+  reg [5:0]  write_done_slot;
+  reg [1:0]  write_done_column;
+  reg        last_read;
+  reg [5:0]  last_read_slot;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      write_back_read <= 1'b0;
-    else
-      write_back_read <= write_read_valid && slot_parked[write_read_id] && slot_parked_col[write_read_id] == write_read_col;
+    if (!rst_n) begin
+      write_done <= 1'b0;
+      last_read <= 1'b0;
+    end else begin
+      write_done <= write_done_valid;
+      last_read <= write_read_valid && slot_unread[write_read_id] && slot_last_col[write_read_id] == write_read_col;
+    end
   end
 
   always @(posedge clk) begin
-    write_back_slot <= write_read_id;
+    write_done_slot <= write_done_id;
+    write_done_column <= write_done_col;
+    last_read_slot <= write_read_id;
     if (parked_valid)
-      slot_parked_col[parked_id] <= parked_col;
+      slot_last_col[parked_id] <= parked_col;
+    if (write_done)
+      slot_last_col[write_done_slot] <= write_done_column;
   end
 
   wire [63:0] slot_parked_set = parked_valid ? (64'd1 << parked_id) : 64'd0;
-  wire [63:0] slot_parked_clear = write_back_read ? (64'd1 << write_back_slot) : 64'd0;
+  wire [63:0] slot_written_set = write_done ? (64'd1 << write_done_slot) : 64'd0;
+  wire [63:0] slot_read_clear = last_read ? (64'd1 << last_read_slot) : 64'd0;
 
-  // a slot opens on its response unless still parked, or on its write-back read once answered
-  wire done_opens = done_pending && (!slot_parked[done_slot] || (write_back_read && write_back_slot == done_slot));
-  wire read_opens = write_back_read && slot_free[write_back_slot];
+  // a slot opens on its response unless still unread, or on its last read once answered
+  wire done_opens = done_pending && (!slot_unread[done_slot] || (last_read && last_read_slot == done_slot));
+  wire read_opens = last_read && slot_free[last_read_slot];
 
   reg [31:0] response_slot_returned;
   integer response_slot_index;
@@ -348,13 +365,13 @@ module req_decode (
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_free <= {64{1'b1}};
-      slot_parked <= 64'd0;
+      slot_unread <= 64'd0;
       slot_count <= 7'd64;
       response_slot_free <= {32{1'b1}};
       done_pending <= 1'b0;
     end else begin
       slot_free <= (slot_free & ~slot_taken) | slot_returned;
-      slot_parked <= (slot_parked & ~slot_parked_clear) | slot_parked_set;
+      slot_unread <= (slot_unread & ~slot_read_clear) | slot_parked_set | slot_written_set;
       slot_count <= slot_count + {6'd0, done_opens} + {6'd0, read_opens} - {6'd0, slot_take};
       response_slot_free <= (response_slot_free & ~response_slot_taken) | response_slot_returned;
       done_pending <= done_valid;

@@ -48,5 +48,27 @@ else
   check "req_decode four-state" "$out/req_decode_4state.log"
 fi
 
+# request slots of plain writes against the write path's buffer reads
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 -CFLAGS -O1 \
+  --top-module write_slot_tb -o write_slot_tb --Mdir "$out/write_slot" \
+  tb/unit/write_slot_tb.sv tb/unit/ICGx1_ASAP7_75t_R.sv rtl/clock_gate.v rtl/req_decode.v rtl/request_channel.v \
+  rtl/datapath.v rtl/rd_path.v rtl/atomic_unit.v rtl/wr_path.v rtl/issue_queue.v \
+  rtl/secded_encode.v rtl/secded_decode.v rtl/secded_correct.v \
+  rtl/sram_array.v rtl/sram_2p_128x64.v rtl/sram_2p_64x64.v \
+  models/fakeregfile_128x64.v models/fakeregfile_64x64.v \
+  > "$out/write_slot.build.log" 2>&1
+if [ $? -ne 0 ]; then
+  echo "write_slot: build failed, see $out/write_slot.build.log"
+  failed=$((failed + 1))
+else
+  for run in "9 8" "22 8" "4 1" "22 1"; do
+    set -- $run
+    log="$out/write_slot_wl$1_response$2.log"
+    timeout 60 "$out/write_slot/write_slot_tb" "+wl=$1" "+response=$2" > "$log" 2>&1
+    grep "errors$" "$log"
+    check "write_slot WL $1 response $2" "$log"
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
