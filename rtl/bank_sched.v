@@ -91,9 +91,9 @@ module bank_sched #(
   localparam INIT_DONE = 3'd5;
 
   localparam [7:0] BATCH_WRITES = 8'd32;
-  localparam [4:0] BATCH_TAIL_BANKS = 5'd2;
+  localparam [4:0] BATCH_TAIL_BANKS = 5'd6;
   localparam [7:0] READ_MIN = 8'd64;
-  localparam [7:0] WRITE_MIN = 8'd64;
+  localparam [7:0] WRITE_MIN = 8'd16;
 
   // timing, each less one
   reg  [7:0]   trcd_m1;
