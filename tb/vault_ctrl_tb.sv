@@ -611,7 +611,16 @@ module vault_ctrl_tb;
     clocks(40);
     targets.push_back(address);
 
-    for (int i = 0; i < 40; i++) begin
+    // more idle atomics per bank than a bank queue holds, so an entry kept after its write-back shows
+    for (int round = 0; round < 13; round++)
+      for (int bank = 0; bank < 16; bank++) begin
+        address = address_at(bank, 500 + 16 * round + bank, (2 * bank + round) % 32, 16 * ((bank + round) % 2));
+        send_wait(make_atomic(address));
+        if (round == 0) targets.push_back(address);
+        clocks(30);
+      end
+
+    for (int i = 0; i < 24; i++) begin
       address = random_granule();
       send_wait(make_atomic(address));
       targets.push_back(address);
@@ -636,11 +645,12 @@ module vault_ctrl_tb;
   int adds_at_quota = 0;
   int adds_answered = 0;
 
-  task automatic add_stream(logic [33:0] base);
+  // with 24 READ_LOCKs held, 12 ADDs in flight can take every lock entry
+  task automatic add_stream(logic [33:0] base, int most);
     vault_request adds[$];
     vault_request request;
     while (!traffic_stop || adds.size() > 0) begin
-      if (!traffic_stop && adds.size() < 6) begin
+      if (!traffic_stop && adds.size() < most) begin
         request = make_add(base + 34'(16 * random.below(64)), random.next());
         send(request);
         adds.push_back(request);
@@ -680,7 +690,7 @@ module vault_ctrl_tb;
     adds_answered = 0;
     traffic_stop = 1'b0;
     fork
-      add_stream(add_base);
+      add_stream(add_base, threads > LOCK_QUOTA ? 12 : 6);
     join_none
     threads_running = threads;
     for (int thread = 0; thread < threads; thread++) begin
@@ -1169,6 +1179,30 @@ module vault_ctrl_tb;
       send_wait(make(CMD_READ, granule), 3000);
     end
     drain();
+
+    $display("ecc: a single-bit error at every position of every code word of a column");
+    for (int word = 0; word < 4; word++)
+      for (int position = 0; position < 72; position++) begin
+        granule = address_at(position % 16, 1000 + 8 * word + position / 16, position % 32, 16 * (word / 2));
+        inject(granule, word % 2, 72'(1) << position);
+        send(make(CMD_READ, {granule[33:5], 5'd0}, 32));
+      end
+    drain();
+
+    $display("ecc: whole-column writes over uncorrectable columns");
+    for (int i = 0; i < 4; i++) begin
+      granule = address_at(9, 60 + i, 4 * i);
+      if (i < 2) begin
+        inject(granule, i, random_flip(2));
+        send_wait(make(CMD_WRITE, granule, 32 + 32 * i), 3000);
+      end else begin
+        send_wait(make(CMD_READ_LOCK, granule, 32), 3000);
+        inject(granule + 34'h10, i - 2, random_flip(2));
+        send_wait(make(CMD_WRITE_UNLOCK, granule, 32), 3000);
+      end
+      send_wait(make(CMD_READ, granule, 32), 3000);
+    end
+    drain();
   endtask
 
   // The interface takes read data missing at RD + RL as uncorrectable, so the late first beat must not be used as
@@ -1481,6 +1515,20 @@ module vault_ctrl_tb;
     send_wait(make(CMD_WRITE_UNLOCK, block, 32));
     wait_answer(request, 2000);
     send(make(CMD_READ, block, 128));
+    drain();
+
+    $display("registers: back-to-back bursts on both channels while no response can leave");
+    u_switch.gap_percent = 0;
+    u_switch.hold_drain = 1'b1;
+    block = address_at(12, 1212, 20);
+    for (int i = 0; i < 40; i++) begin
+      send(make(CMD_UNLOCK, block + 34'(16 * (i % 8))));
+      if (i % 2 == 0) send(make(CMD_WRITE_UNLOCK, block, 64));
+      send(make(i % 2 ? CMD_WRITE : CMD_READ, block + 34'h40, 32));
+    end
+    clocks(400);
+    u_switch.hold_drain = 1'b0;
+    u_switch.gap_percent = 10;
     drain();
 
     $display("registers: malformed requests on both channels");
