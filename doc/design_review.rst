@@ -94,3 +94,37 @@ Second review
      - high
      - CREDIT is never resent. After a core reset returned credits are ignored and no response is sent until software writes CREDIT.
      - ``core_reset``: the switch holds flits at the reset, CREDIT is written after it drains, and the switch model flags any overflow.
+
+Model checking
+--------------
+
+The Murphi models of the lock table (see Model checking of the lock table) found these cases in the rules as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The holder of READ_LOCK 0x100 sends a 32-byte WRITE at 0x110 and waits for it before it unlocks. The WRITE is a read-modify-write whose mask, widened to the column, hits the holder's own lock, and the vault hangs.
+     - high
+     - A request's own mask is never widened. Only read-modify-write entries are widened, so the WRITE proceeds and its entry holds back the holder's later WRITE_UNLOCK instead.
+     - ``locks``: the models' holder cases at full size. Message model, default run.
+   * - A holder's ADD at 0x110 waits behind another requester's earlier WRITE of 0x110 and 0x120, which waits for the holder's lock of 0x120.
+     - medium
+     - None in hardware: arrival order on overlapping bytes must hold. The interface states the software rule for lock holders.
+     - Message model, ``make -C murphi holder_hang`` (expected to fail).
+   * - A release that wakes two waiters of one column lets both take read-modify-write entries over it, so two read-modify-writes run on one column.
+     - high
+     - A waiter that takes an entry, and a partial WRITE_UNLOCK before it exchanges its entry, is compared again with the entries in its dispatch cycle.
+     - ``locks``. Pipeline model, and its run without the re-check (caught).
+   * - A waiter's dependency on a slot is dropped when the slot's request takes an entry, so a younger WRITE runs beside an older WRITE_UNLOCK of the same bytes.
+     - high
+     - When a lock-taker leaves its slot for an entry, the waiters' bits move from the slot to the entry in the same cycle.
+     - ``locks``. Both models.
+   * - A lock-taker woken when the quota is used up again leaves its slot, and a younger READ passes it.
+     - high
+     - A woken waiter that finds no free entry or no quota keeps its slot with that bit set.
+     - ``locks``. Message model.
