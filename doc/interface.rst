@@ -234,7 +234,7 @@ Locks
 
 A READ_LOCK holds its granules until an UNLOCK or WRITE_UNLOCK with the same address and length arrives on the unlock channel. Any other request that covers a locked granule waits until the lock is released, and then runs in arrival order among the requests that waited for that granule. A READ_LOCK of a locked granule waits in the same way and takes the lock when its turn comes. Requests to other granules, including the other half of the same 32-byte column, do not wait. The vault does not know which requester holds a lock: an UNLOCK from any requester releases it.
 
-At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one is released. UNLOCK and WRITE_UNLOCK are never held behind requests that wait for a lock or for a resource that such requests hold.
+At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one is released, and waiting READ_LOCKs are granted in arrival order. UNLOCK and WRITE_UNLOCK are never held behind requests that wait for a lock or for a resource that such requests hold.
 
 A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other write to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write. A read of the other granule of the column may run meanwhile, because that granule is written back unchanged.
 
@@ -255,6 +255,8 @@ Errors
 ~~~~~~
 
 Every 64 bits in the DRAM are stored as a (72,64) code word. A single-bit error is corrected in the data returned and counted in ECC_CORRECTED, and the status is CORRECTED. A code word with an uncorrectable error is counted in ECC_UNCORRECTABLE, its address is kept in ERROR_ADDRESS, and the status is UNCORRECTABLE. A READ then returns the data as read, uncorrected. A read-modify-write whose column holds any uncorrectable word does no operation and writes nothing new: its column keeps the code words as read, so a later READ still reports UNCORRECTABLE. Read data that the PHY does not deliver at RD + RL is taken as uncorrectable.
+
+A READ or READ_LOCK counts, for its status and for the error counters, only the code words of its own granules. A read-modify-write counts all four code words of its 32-byte column, because it rewrites the column. ADD and CAS return the granule as read when it holds an uncorrectable word. A READ_LOCK takes its lock whatever the status of its data, and a partial WRITE_UNLOCK whose column holds an uncorrectable word writes nothing but still releases its lock.
 
 Resource limits
 ~~~~~~~~~~~~~~~
@@ -430,7 +432,7 @@ Timing fields not given a range take 1 to their field's maximum. The default tim
 Address map
 ~~~~~~~~~~~
 
-DENSITY gives the capacity without a change of hardware. The byte address splits into a 5-bit offset in a 32-byte column (bits 4:0), a column of COL_BITS bits (from bit 5), a bank of 4 bits (from BANK_LSB), and a row of ROW_BITS bits taken from the remaining bits above bit 5 + COL_BITS in increasing order, skipping the bank field. Address bits above the row are the cube's and vault's own and must be zero, else the request is malformed. The capacity is 2\ :sup:`5 + COL_BITS + 4 + ROW_BITS` bytes. With the reset values, bits 9:5 are the column, 13:10 the bank and 27:14 the row.
+DENSITY gives the capacity without a change of hardware. The byte address splits into a 5-bit offset in a 32-byte column (bits 4:0), a column of COL_BITS bits (from bit 5), a bank of 4 bits (from BANK_LSB), and a row of ROW_BITS bits taken from the remaining bits above bit 5 + COL_BITS in increasing order, skipping the bank field. Address bits above the row are the cube's and vault's own and must be zero, else the request is malformed. The capacity is 2\ :sup:`5 + COL_BITS + 4 + ROW_BITS` bytes. With the reset values, bits 9:5 are the column, 13:10 the bank and 27:14 the row. Software sets BANK_LSB to at most 5 + COL_BITS + ROW_BITS, so that no address bit below the bank field is left out of the map.
 
 Register clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~
