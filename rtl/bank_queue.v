@@ -87,7 +87,7 @@ module bank_queue #(
   reg  [7:0]             act_wait;
   reg  [8:0]             pre_wait;
   reg  [3:0]             count;
-  reg  [1:0]             removed;
+  reg                    cand_removes;
   reg  [DEPTH-1:0]       cand_slot;
 
   // entries, flattened by slot
@@ -371,6 +371,7 @@ module bank_queue #(
       cand_last <= 1'b0;
       cand_rmw <= 1'b0;
       cand_single <= 1'b0;
+      cand_removes <= 1'b0;
       cand_slot <= {DEPTH{1'b0}};
     end else begin
       cand_valid <= next_valid;
@@ -379,6 +380,7 @@ module bank_queue #(
       cand_last <= pick_issued == pick_ncol;
       cand_rmw <= pick_rmw;
       cand_single <= pick_ncol == 2'd0;
+      cand_removes <= next_cmd[1] & (pick_issued == pick_ncol) & (col_write | ~pick_rmw);
       cand_slot <= pick;
     end
   end
@@ -442,14 +444,20 @@ module bank_queue #(
   end
 
   // occupancy
-  // Removals are counted a cycle late, which only holds full for one more cycle.
-  wire [1:0] removed_now = {1'b0, |(remove & ~release_slot)} + {1'b0, |release_slot};
-  wire [3:0] count_next = count + {3'd0, reserve} - {2'd0, removed};
+  // A granted candidate that ends its request was flagged a cycle ahead, so the late grant only picks
+  // between two counts that are already known.
+  wire       pinned_remove = pinned_write;
+  wire [3:0] count_base = count + {3'd0, reserve} - {3'd0, pinned_remove} - {3'd0, |release_slot};
+  wire       grant_remove = grant & cand_removes;
+  wire [3:0] count_next = count_base - {3'd0, grant_remove};
+  wire       full_base = {28'd0, count_base} == DEPTH;
+  wire       full_less = {28'd0, count_base} == DEPTH + 1;
+  wire       nearly_base = {28'd0, count_base} >= DEPTH - 1;
+  wire       nearly_less = {28'd0, count_base} >= DEPTH;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       count <= 4'd0;
-      removed <= 2'd0;
       full <= 1'b0;
       nearly_full <= 1'b0;
       read_work <= 1'b0;
@@ -458,9 +466,8 @@ module bank_queue #(
       hit_work <= 1'b0;
     end else begin
       count <= count_next;
-      removed <= removed_now;
-      full <= {28'd0, count_next} == DEPTH;
-      nearly_full <= {28'd0, count_next} >= DEPTH - 1;
+      full <= grant_remove ? full_less : full_base;
+      nearly_full <= grant_remove ? nearly_less : nearly_base;
       read_work <= |(reader & ~blocked);
       write_work <= |(writer & ~blocked);
       batch_work <= |(writer & batched & ~blocked);
