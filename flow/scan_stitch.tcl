@@ -1,0 +1,191 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+open_stage $::env(INPUT)
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# scan flops of each clock, spares left out
+proc clock_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+set domain_flops [dict create]
+dict for {clock count} $scan_chains {
+  dict set domain_flops $clock [clock_flops $clock]
+}
+
+# every scan flop must be on exactly one clock, or be a spare with its clock tied off
+set seen [dict create]
+dict for {clock flops} $domain_flops {
+  foreach inst $flops {
+    if {[dict exists $seen $inst]} {
+      error "[$inst getName] is clocked by both [dict get $seen $inst] and $clock"
+    }
+    dict set seen $inst $clock
+  }
+}
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $seen $inst]} continue
+  if {![string match spare_* [$inst getName]]} {
+    error "scan flop [$inst getName] has no clock"
+  }
+  incr spares
+}
+puts "$spares spare flops left out of the chains"
+
+# serpentine over rows, south to north, west to east on even rows
+proc serpentine {flops} {
+  set rows [dict create]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x $inst]
+  }
+  set order {}
+  set flip 0
+  foreach y [lsort -integer [dict keys $rows]] {
+    set row [lsort -integer -index 0 [dict get $rows $y]]
+    if {$flip} {
+      set row [lreverse $row]
+    }
+    foreach entry $row {
+      lappend order [lindex $entry 1]
+    }
+    set flip [expr {!$flip}]
+  }
+  return $order
+}
+
+# a synchronizer's first stage is moved back from the end, so that it never drives scan_out
+proc is_first_stage {inst} {
+  return [string match *sync*.stage1* [$inst getName]]
+}
+
+proc settle_tail {chain} {
+  set last [expr {[llength $chain] - 1}]
+  set index $last
+  while {$index > 0 && [is_first_stage [lindex $chain $index]]} {
+    incr index -1
+  }
+  if {$index == $last} {
+    return $chain
+  }
+  set keep [lindex $chain $index]
+  set chain [lreplace $chain $index $index]
+  return [linsert $chain end $keep]
+}
+
+# the core order is cut into bands of even length, so that an even chain passes data uninverted
+set chains {}
+set chain_clocks {}
+dict for {clock count} $scan_chains {
+  set order [serpentine [dict get $domain_flops $clock]]
+  set total [llength $order]
+  set length [expr {2 * ($total / (2 * $count))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $length}]
+    set last [expr {$index == $count - 1 ? $total - 1 : $first + $length - 1}]
+    lappend chains [settle_tail [lrange $order $first $last]]
+    lappend chain_clocks $clock
+  }
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch QN to SI, and take the scan_out buffer off its tie cell
+set record [open $::env(CHAINS) w]
+puts $record "chain\tposition\tinstance\tclock\tinverted"
+set scan_ins [bus_bits scan_in]
+set scan_outs [bus_bits scan_out]
+set dropped_ties 0
+foreach chain $chains clock $chain_clocks scan_in $scan_ins scan_out $scan_outs {
+  set number [lsearch -exact $scan_ins $scan_in]
+  set port [$block findBTerm $scan_in]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $scan_in]
+    $port connect $net
+  }
+  set position 0
+  foreach inst $chain {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      error "[$inst getName] has its scan enable off scan_en"
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    puts $record "$number\t$position\t[$inst getName]\t$clock\t[expr {$position % 2}]"
+    set net [output_net $inst]
+    incr position
+  }
+
+  set driver [lindex [[[$block findBTerm $scan_out] getNet] getITerms] 0]
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  if {$position % 2} {
+    $buffer swapMaster [$db findMaster INVx2_ASAP7_75t_L]
+  }
+  puts $record "$number\t$position\t$scan_out\t$clock\t0"
+  if {$tie_net ne "NULL"} {
+    puts "$scan_out was on [$tie_net getName], [llength [$tie_net getITerms]] pins left"
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+    incr dropped_ties
+  }
+  puts [format "chain %d on %s: %d flops, from %s to %s" $number $clock $position \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+close $record
+puts "$dropped_ties tie cells removed from scan_out"
+
+# nothing may end on a first stage, and every clocked scan flop is in exactly one chain
+foreach chain $chains {
+  if {[is_first_stage [lindex $chain end]]} {
+    error "a chain ends on [[lindex $chain end] getName]"
+  }
+}
+set stitched 0
+foreach chain $chains {
+  incr stitched [llength $chain]
+}
+if {$stitched != [dict size $seen]} {
+  error "$stitched flops stitched of [dict size $seen]"
+}
+
+# buffer scan_en and the chain hops
+# The functional constraints hold scan_en at 0, so placement never buffered its 17,000 loads. It is freed here.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(OUTPUT)
