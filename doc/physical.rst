@@ -25,7 +25,7 @@ their behavioural models are never synthesised. The settings that differ from th
    * - ``ASAP7_USE_VT``
      - LVT RVT SLVT
      - the first Vt gives the flops, ties and clock buffers, which LVT keeps fast at less leakage
-       than SLVT; SLVT is left to critical gates, 10.6% of the cells in run 5 against the
+       than SLVT; SLVT is left to critical gates, 12.2% of the cells in run 7 against the
        specification's 32%
    * - ``ADDER_MAP_FILE``
      - empty
@@ -52,19 +52,19 @@ M5 tracks. The bottom margin is then raised by whole rows until the core top lie
 (0.048 um), so that a macro flush with the core top has its pins on track. The other margins are
 1.08 um.
 
-.. list-table:: Outline of run 5
+.. list-table:: Outline of run 7
    :header-rows: 1
 
    * - Item
      - Value
    * - Synthesized cell area
-     - 11,310 um2 (78,536 cells)
+     - 11,329 um2 (78,587 cells)
    * - Macro area
      - 4,354 um2 (13 of 8.36 x 33.6 um, 3 of 8.36 x 28.0 um)
    * - Core
-     - 243.216 x 121.500 um, 29,551 um2
+     - 243.648 x 121.500 um, 29,603 um2
    * - Die
-     - 245.376 x 124.200 um
+     - 245.808 x 124.200 um
    * - Utilization at floorplan
      - 53.0%
 
@@ -288,15 +288,18 @@ timing driven at a target density of 0.62, with the slow-corner Liberty and the 
 constraints. A density of 0.75 was slower (see the runs). Slew, capacitance and fanout are
 repaired after it, and the cells are then legalized.
 
-Setup is then repaired by sizing, threshold-voltage swaps and buffering, up to 80% utilization, and
-the cells are legalized again.
-
 Spare cells are added after global placement for the late change of ``atomic_unit`` and
 ``rsp_path``: twelve sets around the centre of each of those units, found from the placed flops
 that keep the unit's name, and one set every 30 um over the rest of the rows. A set is one each
 of INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1, XOR2x1 and SDFHx1, with its own
 tie-low cell on every input. The gates are
 dont_touch, and the flop is not, so that the clock tree builder can pass it.
+
+Once the spares are in place, setup is repaired by sizing, threshold-voltage swaps and buffering,
+up to 80% utilization, to a slack of 50 ps, which is kept for the clock tree's skew and for
+routing. The cells are then legalized again. The repair comes last because legalizing the spares
+moves the cells around them, which cost 30 ps in run 6. The placed design of run 7 meets the
+clock at the slow corner with 50.5 ps to spare (runs/README.rst).
 
 Constraints
 -----------

@@ -12,14 +12,9 @@ check_supplies
 
 global_placement -timing_driven -density $place_density
 
-# slew, capacitance and fanout repair, legal positions, then setup repair by sizing, Vt and buffering
+# slew, capacitance and fanout repair, then legal positions
 estimate_parasitics -placement
 repair_design
-detailed_placement
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-repair_timing -setup -max_utilization $repair_utilization
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -39,6 +39,8 @@ set m9_resistance 8.9e-3
 set tap_distance 25
 set place_density 0.62
 set repair_utilization 80
+# ps kept for the clock tree's skew and for routing
+set repair_setup_margin 50
 set spare_cells {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1 SDFHx1}
 set spare_cluster_sets 12
 set spare_spread_pitch 30.0

@@ -90,6 +90,13 @@ foreach inst $spare_gates {
 puts "[llength $spare_gates] spare gates placed"
 
 detailed_placement
+
+# setup repair by sizing, Vt swaps and buffering, after the spares have taken their places
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_utilization
+detailed_placement
+connect_supplies
 check_placement -verbose
 check_macros
 check_supplies
