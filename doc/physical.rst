@@ -363,11 +363,11 @@ illegal placement of the cells.
 aspect, the macros (count, inside the core, flush with the top, orientation, pins on track,
 mirrored pairs across a channel, write group west and response group east), the keep-outs, the
 side, layer and order of every port, the supply pins and mesh, and scan (every flop a scan flop
-on ``scan_en``, the chain count against the scan ports, and every flop in the chains of exactly one
-clock).
+whose enable comes from ``scan_en`` through buffers at most, the chain count against the scan
+ports, and every flop in the chains of exactly one clock).
 
-``make check-cases`` runs it on two bad inputs, a setting that lets signals onto M8 and a placed
-design with one pin on the north edge, and runs the checks of the stages on four more: an SDC that
+``make check-cases`` runs it on three bad inputs, a setting that lets signals onto M8, a placed
+design with one pin on the north edge and one with a scan enable on a net of its own, and runs the checks of the stages on four more: an SDC that
 names a missing port, an SDC without the PHY input delays, a macro moved onto its neighbour and a
 cell taken off VDD. Each must fail on the check that it breaks.
 

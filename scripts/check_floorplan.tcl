@@ -169,8 +169,26 @@ foreach net_name {VDD VSS} {
   expect {"M8" in $strap_layers && "M9" in $strap_layers} "$net_name mesh on M8 and M9"
 }
 
-# scan: every flop is a scan flop on scan_en, and the chains match the scan ports
+# scan: every flop is a scan flop on scan_en, through buffers at most, and the chains match the scan ports
 set scan_enable [[$block findBTerm scan_en] getNet]
+proc buffered_from {net port_net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$net eq $port_net} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set plain {}
 set off_enable 0
 set flops 0
@@ -181,7 +199,7 @@ foreach inst [$block getInsts] {
   incr flops
   if {![string match SDF* [$master getName]]} {
     lappend plain [$inst getName]
-  } elseif {[[$inst findITerm SE] getNet] ne $scan_enable} {
+  } elseif {![buffered_from [[$inst findITerm SE] getNet] $scan_enable]} {
     incr off_enable
   }
 }
