@@ -16,11 +16,23 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci synth units placed check check-cases timing image early clean FORCE
+.PHONY: all ci function bench-models model synth units placed check check-cases timing image early clean FORCE
 all: placed check
 
-# what CI runs on every landing: the flow through placement, its checks, their bad inputs and the early sign-off
-ci: placed check check-cases early
+# what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
+# placement, its checks, their bad inputs and the early sign-off
+ci: function bench-models placed check check-cases early
+
+# sign-off's lock, design, bench, mutants and coverage checks, which need only the sources
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+bench-models:
+	scripts/check_bench_models.sh
+
+# the Murphi models of the lock table, outside CI
+model:
+	$(MAKE) -C murphi
 
 # a stamp changes date only when the content of its inputs changes, so that make follows content, not dates
 define stamp
