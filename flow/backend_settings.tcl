@@ -1,0 +1,17 @@
+# the synthesis list, so that repair picks no cell that synthesis was barred from
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set cts_setup_margin 20
+set hold_margin 10
+
+# routing
+set route_threads 8
+set setup_limit_share 0.05
+
+# finish
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# fill and streaming hardly use threads
+set finish_threads 2

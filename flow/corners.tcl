@@ -1,0 +1,40 @@
+set corner_libraries {slow SS fast FF}
+
+proc read_corner_libraries {} {
+  global platform_dir corner_libraries
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}[dict keys $corner_libraries]
+  dict for {corner process} $corner_libraries {
+    foreach vt {L R SL} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    }
+    # the register files have a typical view only, which both corners take
+    foreach size {128x64 64x64} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_$size.lib
+    }
+  }
+}
+
+proc open_corners {odb} {
+  global threads platform_dir min_routing_layer max_routing_layer min_clock_layer m8_resistance m9_resistance
+  set_thread_count $threads
+  read_db $odb
+  read_corner_libraries
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+}
+
+proc report_corners {title} {
+  puts "== $title"
+  foreach corner {slow fast} {
+    puts [format "%s setup worst %.1f ps, tns %.1f ps, hold worst %.1f ps, tns %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
