@@ -142,7 +142,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 report_corners "after repair"
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 3 -sort_by_slack -format full_clock_expanded
 
 write_db $::env(OUTPUT)
