@@ -12,6 +12,7 @@ set route_threads 8
 set setup_limit_share 0.05
 
 # finish
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill is given in every threshold voltage, because the fill placer fills each implant with its own (DPL-0050).
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 # fill and streaming hardly use threads
 set finish_threads 2

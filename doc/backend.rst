@@ -1,0 +1,154 @@
+Back end
+========
+
+The placed vault controller is taken through scan stitching, the clock tree, routing and fill to a
+GDS in four stages of its own. Each stage reads the database of the one before and writes its own
+under ``build/backend``. The placed database is copied there first, so that ``build/flow`` is
+only read.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+   * - scan chains
+     - ``flow/scan_stitch.tcl``
+     - ``7_placed.odb``
+     - ``8_stitched.odb``, ``scan_chains.tsv``
+   * - clock tree
+     - ``flow/cts.tcl``
+     - ``8_stitched.odb``
+     - ``9_cts.odb``
+   * - routing
+     - ``flow/route.tcl``
+     - ``9_cts.odb``
+     - ``10_global_route.odb``, ``10_route.odb``, ``reports/``
+   * - finish
+     - ``flow/finish.tcl``
+     - ``10_route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+
+Every script takes its database from ``INPUT`` and writes ``OUTPUT`` (the finish stage writes into
+``OUTPUT_DIR``). The scan stage also takes ``CHAINS``, and the routing stage ``GLOBAL_OUTPUT`` and
+``REPORTS``. The three stages that time the design take the functional constraints from ``SDC``
+and load the slow (SS) and fast (FF) Liberty as two corners. The register files have a typical
+view only, which both corners use. The settings of these stages are in
+``flow/backend_settings.tcl``, and the corners in ``flow/corners.tcl``.
+
+Scan chains
+-----------
+
+Every scan flop that a clock reaches is stitched into one of eight chains, by location. The flops
+of each clock are ordered in a serpentine over the rows, from south to north, west to east on the
+first row and back on the next. The order of ``core_clk`` is cut into seven bands, chains 0 to 6
+from south to north, and the flops of ``apb_clk`` form chain 7. No chain mixes clocks. Each chain
+runs from ``scan_in[n]`` through the SI pins and QN outputs to the buffer that drives
+``scan_out[n]``, which the RTL ties low. That buffer is moved from the tie net onto the last QN.
+
+.. list-table:: Chains of the first pass
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 5
+     - ``core_clk``
+     - 2,372
+   * - 6
+     - ``core_clk``
+     - 2,380
+   * - 7
+     - ``apb_clk``
+     - 219
+
+The 49 spare flops are left out, because their clock and every input are on a tie cell.
+
+SDFH has only an inverted output, so every hop inverts. A bit shifted in is held inverted by every
+odd position of the chain. The bands are cut to an even length, so that ``scan_out`` gives back
+the bits of ``scan_in`` uninverted. A chain of odd length (chain 7) has its ``scan_out`` buffer
+swapped for INVx2 to the same end.
+
+The first stage of a two-flop synchronizer (``stage1`` of ``sync_2ff``) is kept in its chain, so
+that it is shifted like every other flop, but it never ends a chain. A first stage that drives
+``scan_out`` would feed a port besides its second stage, which the crossing check does not allow.
+Inside a chain it feeds only SI pins, which do not count in functional mode because ``scan_en`` is
+held at 0 there. When the serpentine leaves a first stage at the end, it is moved to the end of the
+chain minus one place.
+
+``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement
+never buffered it. The scan stage frees it and runs ``repair_design``, which buffers it and the
+new hops, and then legalizes the cells.
+
+The chain order is written to ``build/backend/scan_chains.tsv``, one line for each flop, with a
+header line:
+
+.. list-table:: Columns of the chain file
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``
+     - chain number, the index of ``scan_in`` and ``scan_out``
+   * - ``position``
+     - place in the chain, 0 next to ``scan_in``
+   * - ``instance``
+     - instance name as in the database
+   * - ``clock``
+     - ``core_clk`` or ``apb_clk``
+   * - ``inverted``
+     - 1 where the flop holds the shifted bit inverted
+
+The last line of each chain names its ``scan_out`` port at the position after the last flop, with
+``inverted`` 0.
+
+The stage stops on a scan flop clocked by both clocks, on a scan flop without a clock that is not
+a spare, on a chain flop whose SE is not on ``scan_en``, on a chain that ends on a first stage, and
+when the chains do not hold every clocked scan flop.
+
+Clock tree
+----------
+
+The tree is built for ``core_clk`` and ``apb_clk`` with BUFx12 (LVT) at the root and in every
+level, with clock wires estimated on M5 (19 ohm/um, against the platform's default of 51) and
+sink clustering on. Dummy loads are left out, because the builder stopped on them with CTS-0118
+(no master for INVx3_ASAP7_75t_L).
+
+The register files' clock pins (``wclk`` and ``rclk``) are taken off their net before the tree is
+built, because the builder would otherwise give them a macro tree of their own and clock them well
+ahead of the flops. After the tree, each register file is given a BUFx12 of its own, placed at the
+mouth of its channel 2 um below the macro and fed from the parent net of the leaf that lies nearest
+to its clock pins. Its two clock pins are on that buffer's output. A leaf that drove the macro pins
+directly (25 fF each, about 40 um away) was 200 ps late.
+
+Once the tree is placed, the constraints are read again with ``::clock_tree_built`` set, which
+propagates the clocks and adds the reference pins of the port budgets. Setup is then repaired at
+the slow corner to a margin of 20 ps, with ``scan_en`` held at 0 as in functional mode. Hold is
+repaired at the fast corner to a margin of 10 ps with ``scan_en`` freed, so that the hops of the
+chains (QN to SI) get their hold buffers too. Both repairs stop at 80% utilization, and
+neither uses the cells that synthesis is barred from. The constraints are read once more for the
+final figures.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The
+global router derates every layer by 25%, as the platform does. The stage stops if global routing
+leaves any overflow, and it writes the globally routed database before it judges setup. Detailed
+routing is started only when the setup slack at the slow corner is within 5% of the
+``core_clk`` period (55.6 ps). It runs on 8 threads. The kit has no antenna rules, so
+``repair_antennas`` and ``check_antennas`` find nothing, and their reports are kept for the
+record. After the routed database is written, parasitics are extracted with the platform's rules
+for the final timing reports.
+
+Finish
+------
+
+Every free site is filled with FILLER and FILLERxp5 cells of the same threshold voltage as the
+implant around it. The tap cells stay in place. The stage writes ``final.odb``, ``final.def`` and
+the netlist ``final.v``, and streams ``final.gds`` with KLayout from the DEF and the kit's cell
+GDS. The technology file is a run-time copy of the platform's, written next to the DEF with
+absolute LEF paths, so that the vias are found wherever the DEF is streamed from. Its layer map is
+the platform's. The register files have no layout in the kit, so their cells are allowed to stay
+empty (``GDS_ALLOW_EMPTY`` set to ``fakeregfile.*``) and are checked as black boxes.
