@@ -103,6 +103,13 @@ header line:
 The last line of each chain names its ``scan_out`` port at the position after the last flop, with
 ``inverted`` 0.
 
+``scripts/check_scan_chains.tcl`` holds a database to the chain file (``DB`` and ``CHAINS``). It
+traces every SI pin and every ``scan_out`` port back through the buffers and inverters that repair
+may have added, and fails unless each flop is fed by the one before it (the first by its
+``scan_in``), each flop holds the bit with the polarity that the file gives, ``scan_out`` gives the
+bits uninverted, and no chain ends on a first stage. It passes on ``9_cts.odb``, whose hops carry
+hold buffers.
+
 The stage stops on a scan flop clocked by both clocks, on a scan flop without a clock that is not
 a spare, on a chain flop whose SE is not on ``scan_en``, on a chain that ends on a first stage, and
 when the chains do not hold every clocked scan flop.

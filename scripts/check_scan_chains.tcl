@@ -1,0 +1,110 @@
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+set chains [dict create]
+set file [open $::env(CHAINS)]
+gets $file header
+if {$header ne "chain\tposition\tinstance\tclock\tinverted"} {
+  error "unexpected header in $::env(CHAINS): $header"
+}
+while {[gets $file line] >= 0} {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 5} {
+    error "unparsed line in $::env(CHAINS): $line"
+  }
+  dict lappend chains [lindex $fields 0] [lrange $fields 1 end]
+}
+close $file
+if {[dict size $chains] != 8} {
+  error "[dict size $chains] chains in $::env(CHAINS), 8 expected"
+}
+
+# the driver of a net and the inversions on the way, through buffers and inverters that repair may have added
+proc trace_back {net} {
+  set inversions 0
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $bterm $inversions]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list NULL $inversions]
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^(BUF|HB\d)} [$master getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[regexp {^INV} [$master getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr inversions
+    } else {
+      return [list $driver $inversions]
+    }
+  }
+}
+
+set faults {}
+dict for {number entries} $chains {
+  set previous {}
+  set parity 0
+  set length [expr {[llength $entries] - 1}]
+  foreach entry $entries {
+    lassign $entry position name clock inverted
+    if {$position == $length} {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || $name ne "scan_out\[$number\]"} {
+        lappend faults "chain $number ends on $name, not on scan_out\[$number\]"
+        break
+      }
+      lassign [trace_back [$port getNet]] driver inversions
+      if {$driver eq "NULL" || ![string match *dbITerm $driver] || [$driver getInst] ne $previous} {
+        lappend faults "$name is not driven by the last flop of chain $number"
+      } elseif {($parity + 1 + $inversions) % 2} {
+        lappend faults "$name gives the shifted bits inverted"
+      }
+      if {[string match *sync*.stage1* [$previous getName]]} {
+        lappend faults "chain $number ends on the first stage [$previous getName]"
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name of chain $number is not in the database"
+      break
+    }
+    lassign [trace_back [[$inst findITerm SI] getNet]] driver inversions
+    if {$previous eq ""} {
+      if {$driver eq "NULL" || ![string match *dbBTerm $driver] || [$driver getName] ne "scan_in\[$number\]"} {
+        lappend faults "$name does not start chain $number at scan_in\[$number\]"
+      }
+      set parity [expr {$inversions % 2}]
+    } else {
+      if {$driver eq "NULL" || ![string match *dbITerm $driver] || [$driver getInst] ne $previous} {
+        lappend faults "$name at $position of chain $number is not fed by [$previous getName]"
+      }
+      set parity [expr {($parity + 1 + $inversions) % 2}]
+    }
+    if {$parity != $inverted} {
+      lappend faults "$name at $position of chain $number holds the bit with polarity $parity, the file says $inverted"
+    }
+    set previous $inst
+  }
+  if {[llength $faults]} {
+    break
+  }
+  puts "pass chain $number: $length flops"
+}
+
+if {[llength $faults]} {
+  puts [join [lrange $faults 0 9] "\n"]
+  error "[llength $faults] faults in the scan chains"
+}
