@@ -32,9 +32,10 @@ only read.
 
 Every script takes its database from ``INPUT`` and writes ``OUTPUT`` (the finish stage writes into
 ``OUTPUT_DIR``). The scan stage also takes ``CHAINS``, and the routing stage ``GLOBAL_OUTPUT`` and
-``REPORTS``. The three stages that time the design take the functional constraints from ``SDC``
-and load the slow (SS) and fast (FF) Liberty as two corners. The register files have a typical
-view only, which both corners use. The settings of these stages are in
+``REPORTS``. The stages that time the design take the functional constraints from ``SDC``. The
+scan stage loads the slow (SS) Liberty alone, and the clock tree and routing stages load the slow
+and the fast (FF) Liberty as two corners. The register files have a typical view only, which both
+corners use. The settings of these stages are in
 ``flow/backend_settings.tcl``, and the corners in ``flow/corners.tcl``.
 
 Scan chains

@@ -82,8 +82,17 @@ Timing
      - -32.0 (TNS -8,197)
 
 Setup repair reached -7.3 ps and stopped (RSZ-0062) on 18 endpoints in ``u_bank_sched``. Hold
-repair met most of the 9,066 violating endpoints and left those from ``sw_req_flit`` into the port
-registers of ``u_req_decode`` (RSZ-0064)::
+repair met most of the 9,066 violating endpoints. Its summary reads 600 buffers, but the database
+holds 14,485 of them (BUFx2 RVT, named ``hold*``), and the cells placed went from 81,292 to 95,805
+across the repair, for 5.9% more area::
+
+    [INFO RSZ-0032] Inserted 600 hold buffers.
+    Total cells:                   95805
+
+Where they went was not counted. The hops of the chains are the likely place, since neighbours in
+a serpentine often hang on different branches of a tree with 274 ps of skew. Ordering the chains
+by clock leaf as well as by row, and a better balanced tree, are the fixes to try. Repair left the
+paths from ``sw_req_flit`` into the port registers of ``u_req_decode`` failing (RSZ-0064)::
 
     Startpoint: sw_req_flit[34] (input port clocked by core_clk)
     Endpoint: u_req_decode.u_ordinary_channel.port_flit[34]$_DFF_P_
@@ -133,6 +142,35 @@ connected, and streamed a GDS in which only the register files are empty::
 
 That GDS has cells and the supply grid but no signal wires, so it says nothing about the routed
 layout.
+
+Row for the table of runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 8
+     - working tree of 09:46, after bbe4bf1
+     - scan chains, clock tree, global route, from the placed database of run 7
+     - detailed route started
+     - -16.8 at global route
+     - -169
+     - -32.0 ps (fast)
+     - 0 (global route)
+     - not run
+     - 95,805 placed after the tree
+     - not recorded
 
 Open
 ----
