@@ -89,8 +89,28 @@ across the repair, for 5.9% more area::
     [INFO RSZ-0032] Inserted 600 hold buffers.
     Total cells:                   95805
 
-Where they went was not counted. The hops of the chains are the likely place, since neighbours in
-a serpentine often hang on different branches of a tree with 274 ps of skew. Ordering the chains
+Each buffer was counted by what its output drives, in ``9_cts.odb``:
+
+.. list-table:: Loads of the hold buffers
+   :header-rows: 1
+
+   * - Load
+     - Buffers
+   * - SI pin of a scan flop
+     - 6,729
+   * - another hold buffer
+     - 4,946
+   * - logic
+     - 1,911
+   * - D pin of a flop
+     - 479
+   * - register file input
+     - 409
+   * - SE pin
+     - 11
+
+Most of the buffers are on the hops of the chains, since neighbours in a serpentine often hang on
+different branches of a tree with 274 ps of skew. Ordering the chains
 by clock leaf as well as by row, and a better balanced tree, are the fixes to try. Repair left the
 paths from ``sw_req_flit`` into the port registers of ``u_req_decode`` failing (RSZ-0064)::
 
