@@ -181,6 +181,7 @@ if {$stitched != [dict size $seen]} {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+connect_supplies
 detailed_placement
 check_placement -verbose
 read_constraints $::env(SDC)
