@@ -8,37 +8,40 @@ The design is **not signed off**. It is placed at full size; the clock tree, rou
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` and from the testbench at the commit named. Placed timing is at SS in functional mode with 5% OCV and 35 ps of setup uncertainty, with ideal clocks and placement parasitics; figures that rest on the register files' typical-only Liberty are estimates.
+Unless a row says otherwise, figures come from one run of the CI test command (`bash .ci/run`) on a clean checkout of commit bed7e9b: sign-off's function checks and the flow through placement. Placed timing is at SS in functional mode with 5% OCV and 35 ps of setup uncertainty, with ideal clocks and placement parasitics. Figures that rest on the register files' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack +20.3 ps placed (estimate) | runs/ run 6, RTL fbfc7a1 |
-| Placed timing mark | within 5% of the period | met | runs/ run 6 |
-| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | bench `+test=atomic`, 68b501f |
-| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 70.9% at depth 8 (bench); 66.6% at 6, 71.5% at 8, 73.0% at 12 (sweep) | `signoff --only bench` and `scripts/throughput_sweep.sh`, de2ae42 |
-| Lock lookup of a registered request | one cycle | one cycle, timed in the placed run | runs/ run 6 |
-| SLVT share of cells | at most 32% | 9.9% | runs/ run 6 |
-| Utilization | 53% at floorplan | 53% | runs/ run 6 |
-| Cells | about 50,000 | 78,428 placed at BANK_QUEUE_DEPTH 8 | runs/ run 6 |
+| core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack +50.5 ps placed, TNS 0 (estimate, ideal clocks) | CI run, bed7e9b |
+| Placed timing mark | worst slack no worse than -56 ps | met | CI run, bed7e9b |
+| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, CI run, bed7e9b |
+| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 71.7% at depth 8; 66.5% at 6 (miss), 73.1% at 12 | `+test=workload`, CI run, bed7e9b; `scripts/throughput_sweep.sh` at 68b501f |
+| Lock lookup of a registered request | one cycle | one cycle; lock table's worst placed slack +51.8 ps | runs/ run 7 |
+| SLVT share of cells | at most 32% | 12.2% | CI run, bed7e9b |
+| Utilization | 53% at floorplan | 52.98% | CI run, bed7e9b |
+| Cells | about 50,000 | 78,604 placed at BANK_QUEUE_DEPTH 8 (85,398 by unit in the hierarchical count) | CI run, bed7e9b; `make units` |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `signoff --only coverage`, CI run, bed7e9b |
+| Mutants | 85% of 30, 70% of 20 in control | both bars met, 8 survivors listed in the run's notes | `signoff --only mutants`, CI run, bed7e9b |
 | Static IR drop | at most 3% per rail | not run | |
-| Hold at FF, routing, DRC, LVS | clean | not run | |
+| Hold at FF, routing, DRC, LVS, power | clean | not run on a routed database | |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL of every unit, the self-checking testbench with its twelve runs, mutation testing, the constraints of both modes, synthesis, and the flow through global placement with its floorplan checks.
+Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL of every unit, the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, and the flow through global placement with its floorplan checks and their bad inputs, and the early sign-off of the placed database.
 
 Open:
 
-- Throughput at BANK_QUEUE_DEPTH 6 is 66.6%, below the 70% that the whole accepted range must hold.
-- The block has 78,000 cells, well above the planned 50,000, mostly in the bank queues and the lock table. The depth stays at 8 because depth 6 misses the throughput target.
-- Scan stitching, the clock tree, routing, GDS, the full sign-off run, the late change (ECO) and the hand-off views.
+- Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold (`signoff/pending`). The waiter store and the 32 response slots limit it.
+- The block has 78,604 cells, well above the planned 50,000. By unit, `bank_sched` has 43,781 cells against 24,000 planned, `lock_table` 17,051 against 3,500 (its waiter slots and dependency vectors came from the reviews and the model checking) and `req_decode` 8,760 against 3,000. The depth stays at the planned 8, because depth 6, the size nearest 50,000, misses the throughput target.
+- After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes (`signoff/pending`).
+- Scan stitching, the clock tree and routing have a first pass in `flow/scan_stitch.tcl`, `flow/cts.tcl`, `flow/route.tcl` and `flow/finish.tcl` (see `doc/backend.rst` and `runs/`), which is not yet part of `make` or of CI. The full sign-off run, the scan shift and four-state simulations, the late change (ECO) and the hand-off views are still to come. The checks that need a routed database are listed in `signoff/pending`.
 
 ## Layout
 
 | Item | Value |
 |---|---|
-| Die | 245.376 x 124.200 um |
-| Core | 243.216 x 121.500 um |
+| Die | 245.808 x 124.200 um |
+| Core | 243.648 x 121.500 um (2.0:1, long edge south) |
 | Macros | 13 fakeregfile_128x64, 3 fakeregfile_64x64, one row along the north edge in mirrored pairs |
 | Pins | switch, DRAM command and PHY data on the south edge in the neighbours' bit order; APB, resets and scan on the west edge |
 | Routing | signals on M2 to M7, supply mesh on M8 and M9 |
@@ -50,7 +53,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test command: installs what it needs, then `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutants checks, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database (about 31 minutes on this machine) |
 | `make placed` | synthesis and the stages up to the placed database, rebuilt when an input's content changes |
 | `make model` | the Murphi models of the lock table (outside CI) |
 | `scripts/throughput_sweep.sh` | bus busy at BANK_QUEUE_DEPTH 6, 8 and 12 |
