@@ -197,6 +197,12 @@ Open
 
 * The worst paths of the global route reports were listed by path group, not by slack, and the
   worst hold paths at that point were not read. The reports are sorted by slack from now on.
-* Detailed routing, antenna check, extraction, fill and the GDS of the routed design are covered
-  in the run's later records, if any. Nothing here was timed by sign-off.
+* Detailed routing was still in its first iteration when this record was written, 20 minutes in,
+  at 70% with 17,484 violations and 26.3 GB::
+
+      Completing 70% with 17484 violations.
+      elapsed time = 00:20:24, memory = 26331.26 (MB).
+
+  The antenna check, extraction, fill and the GDS of the routed design were not reached, and
+  nothing here was timed by sign-off.
 * Port skew, clock slew and the shift mode were not checked.
