@@ -34,7 +34,7 @@ Open:
 - Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold (`signoff/pending`). The waiter store and the 32 response slots limit it.
 - The block has 78,604 cells, well above the planned 50,000. By unit, `bank_sched` has 43,781 cells against 24,000 planned, `lock_table` 17,051 against 3,500 (its waiter slots and dependency vectors came from the reviews and the model checking) and `req_decode` 8,760 against 3,000. The depth stays at the planned 8, because depth 6, the size nearest 50,000, misses the throughput target.
 - After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes (`signoff/pending`).
-- Scan stitching, the clock tree and routing have a first pass in `flow/scan_stitch.tcl`, `flow/cts.tcl`, `flow/route.tcl` and `flow/finish.tcl` (see `doc/backend.rst` and `runs/`), which is not yet part of `make` or of CI. The full sign-off run, the scan shift and four-state simulations, the late change (ECO) and the hand-off views are still to come. The checks that need a routed database are listed in `signoff/pending`.
+- Scan stitching, the clock tree and routing have a first pass in `flow/scan_stitch.tcl`, `flow/cts.tcl`, `flow/route.tcl` and `flow/finish.tcl` (see `doc/backend.rst` and runs/ run 8), which is not yet part of `make` or of CI. It reached global route with zero overflow and -16.8 ps of setup slack, but the clock tree's 274 ps of skew on core_clk cost 14,485 hold buffers, mostly on scan chain links, and detailed routing was stopped in its first pass. The tree must be rebalanced and the chains ordered by clock leaf before the next pass. The full sign-off run, the scan shift and four-state simulations, the late change (ECO) and the hand-off views are still to come. The checks that need a routed database are listed in `signoff/pending`.
 
 ## Layout
 
