@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci function bench-models model synth units placed check check-cases timing image early clean FORCE
+.PHONY: all ci function bench-models model synth units placed routed final signoff check check-cases timing image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -62,7 +62,8 @@ $(SYNTH_DIR)/units/cells_by_unit.txt: $(SYNTH_DIR)/synth.stamp
 define stage
 $(eval $(call stamp,$(FLOW_DIR)/$(1).stamp,flow/$(2).tcl flow/settings.tcl flow/util.tcl $(3) $(4)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
-	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) CHAINS=$(FLOW_DIR)/scan_chains.tsv REPORTS=$(FLOW_DIR)/reports/$(1) \
+	  $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 	mv $$@.new $$@
 endef
@@ -74,6 +75,19 @@ $(eval $(call stage,5_scan,scan,$(FLOW_DIR)/4_pdn.odb))
 $(eval $(call stage,6_place,place,$(FLOW_DIR)/5_scan.odb,$(SDC)))
 $(eval $(call stage,7_placed,spares,$(FLOW_DIR)/6_place.odb,$(SDC)))
 placed: $(FLOW_DIR)/7_placed.odb
+
+# back end, timed at the slow and fast corners
+BACKEND := flow/backend_settings.tcl flow/corners.tcl $(SDC)
+$(eval $(call stage,8_stitched,scan_stitch,$(FLOW_DIR)/7_placed.odb,$(SDC)))
+$(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_stitched.odb,$(BACKEND)))
+$(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND)))
+$(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
+$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/11_route.odb))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
+	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
+routed: $(FLOW_DIR)/11_route.odb
+final: $(FLOW_DIR)/final.gds
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail
 check: $(FLOW_DIR)/7_placed.odb
@@ -95,6 +109,17 @@ runs/placed.png: $(FLOW_DIR)/7_placed.odb flow/layout_boxes.tcl flow/layout_imag
 
 early: $(FLOW_DIR)/7_placed.odb
 	signoff run $(SIGNOFF) --early $<
+
+# every level from the sources to the GDS, the whole sign-off run and the project's own scripts, outside CI
+# Each step runs even when one before it failed, so that every miss is known; the target fails if any did.
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF) --out build/signoff/vault_ctrl || status=1; \
+	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv || status=1; \
+	scripts/reset_x_sim.sh $(FLOW_DIR)/final.v || status=1; \
+	scripts/check_physical.sh $(FLOW_DIR)/final.odb || status=1; \
+	scripts/throughput_sweep.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,10 +1,10 @@
 Back end
 ========
 
-The placed vault controller is taken through scan stitching, the clock tree, routing and fill to a
-GDS in four stages of its own. Each stage reads the database of the one before and writes its own
-under ``build/backend``. The placed database is copied there first, so that ``build/flow`` is
-only read.
+The placed vault controller is taken through scan stitching, the clock tree, global and detailed
+routing and fill to a GDS in five stages of its own. Each stage reads the database of the one
+before from ``build/flow`` and writes its own there, and ``make`` reruns a stage only when the
+content of its script, its settings or its input database has changed.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -21,21 +21,26 @@ only read.
      - ``flow/cts.tcl``
      - ``8_stitched.odb``
      - ``9_cts.odb``
-   * - routing
-     - ``flow/route.tcl``
+   * - global route
+     - ``flow/global_route.tcl``
      - ``9_cts.odb``
-     - ``10_global_route.odb``, ``10_route.odb``, ``reports/``
+     - ``10_global_route.odb``
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - ``10_global_route.odb``
+     - ``11_route.odb``
    * - finish
      - ``flow/finish.tcl``
-     - ``10_route.odb``
+     - ``11_route.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
-Every script takes its database from ``INPUT`` and writes ``OUTPUT`` (the finish stage writes into
-``OUTPUT_DIR``). The scan stage also takes ``CHAINS``, and the routing stage ``GLOBAL_OUTPUT`` and
-``REPORTS``. The stages that time the design take the functional constraints from ``SDC``. The
-scan stage loads the slow (SS) Liberty alone, and the clock tree and routing stages load the slow
-and the fast (FF) Liberty as two corners. The register files have a typical view only, which both
-corners use. The settings of these stages are in
+``make routed`` builds the design to ``11_route.odb`` and ``make final`` to the GDS. Every script
+takes its database from ``INPUT`` and writes ``OUTPUT`` (the finish stage writes into
+``OUTPUT_DIR``). The scan stage also takes ``CHAINS``, and the routing stages ``REPORTS``
+(``build/flow/reports/<stage>``). The stages that time the design take the functional
+constraints from ``SDC``. The scan stage loads the slow (SS) Liberty alone, and the clock tree and
+routing stages load the slow and the fast (FF) Liberty as two corners. The register files have a
+typical view only, which both corners use. The settings of these stages are in
 ``flow/backend_settings.tcl``, and the corners in ``flow/corners.tcl``.
 
 Scan chains
@@ -80,9 +85,11 @@ chain minus one place.
 
 ``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement
 never buffered it. The scan stage frees it and runs ``repair_design``, which buffers it and the
-new hops, and then legalizes the cells.
+new hops, and then legalizes the cells. Before that, every load of a tie cell gets a tie cell of its
+own next to it (``repair_tie_fanout``), because synthesis left one TIEHI driving the 1,025 write
+mask pins of all the register files.
 
-The chain order is written to ``build/backend/scan_chains.tsv``, one line for each flop, with a
+The chain order is written to ``build/flow/scan_chains.tsv``, one line for each flop, with a
 header line:
 
 .. list-table:: Columns of the chain file
@@ -133,22 +140,25 @@ directly (25 fF each, about 40 um away) was 200 ps late.
 Once the tree is placed, the constraints are read again with ``::clock_tree_built`` set, which
 propagates the clocks and adds the reference pins of the port budgets. Setup is then repaired at
 the slow corner to a margin of 20 ps, with ``scan_en`` held at 0 as in functional mode. Hold is
-repaired at the fast corner to a margin of 10 ps with ``scan_en`` freed, so that the hops of the
+repaired at the fast corner to a margin of 5 ps with ``scan_en`` freed, so that the hops of the
 chains (QN to SI) get their hold buffers too. Both repairs stop at 80% utilization, and
-neither uses the cells that synthesis is barred from. The constraints are read once more for the
+neither uses the cells that synthesis is barred from, except that hold repair may use the delay
+cells HB1xp67 to HB4xp67. A hop from QN to SI at the fast corner needs 10 to 20 ps more than the
+flop's clock-to-output gives (12.8 ps of library hold time and 10 ps of clock uncertainty), which
+took chains of BUFx2 where a single delay cell serves. The constraints are read once more for the
 final figures.
 
 Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The
-global router derates every layer by 25%, as the platform does. The stage stops if global routing
-leaves any overflow, and it writes the globally routed database before it judges setup. Detailed
-routing is started only when the setup slack at the slow corner is within 5% of the
-``core_clk`` period (55.6 ps). It runs on 8 threads. The kit has no antenna rules, so
-``repair_antennas`` and ``check_antennas`` find nothing, and their reports are kept for the
-record. After the routed database is written, parasitics are extracted with the platform's rules
-for the final timing reports.
+global router derates every layer by 25%, as the platform does. The global route stage fails if
+global routing leaves any overflow. It writes the globally routed database and then fails if the
+setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
+detailed routing is started only on a design within reach of closure. Detailed routing runs on
+8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find
+nothing, and their reports are kept for the record. After the routed database is written,
+parasitics are extracted with the platform's rules for the stage's timing reports.
 
 Finish
 ------

@@ -129,7 +129,12 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_ut
 # scan_en is freed for this repair only, so that the QN to SI hops get their hold buffers too.
 unset_case_analysis [get_ports scan_en]
 report_corners "scan_en free"
+
+# delay cells for hold
+# Most hops need 10 to 20 ps more than a QN gives, which took chains of BUFx2 in the first pass.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+set_dont_use [get_lib_cells $hold_cells]
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -179,6 +179,11 @@ if {$stitched != [dict size $seen]} {
 # buffer scan_en and the chain hops
 # The functional constraints hold scan_en at 0, so placement never buffered its 17,000 loads. It is freed here.
 unset_case_analysis [get_ports scan_en]
+
+# tie cells next to their loads
+# A single TIEHI drove all 1,025 write-mask pins of the register files across the die.
+repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 estimate_parasitics -placement
 repair_design
 connect_supplies

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/corners.tcl
+open_corners $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# global route, signals on M2 to M7, the mesh alone above
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  error "global route left overflow ($message), see $reports/congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+report_corners "after global route"
+
+# repair on routed wires
+# Placement estimates missed long nets to the register files by up to 100 ps, where hold repair had put a
+# delay cell on a wire. Cells that repair adds or resizes are legalized and their nets routed again.
+global_route -start_incremental
+repair_design
+set route_setup_margin 10
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+set_dont_use [get_lib_cells $hold_cells]
+read_constraints $::env(SDC)
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+# no antenna rules in the kit, so this is expected to do nothing
+repair_antennas
+estimate_parasitics -global_routing
+report_clock_skew -setup
+report_corners "after repair on routed wires"
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/global_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/global_route_hold.rpt
+write_db $::env(OUTPUT)
+
+# detailed route only when setup is within reach of the router
+set period [get_property [get_clocks core_clk] period]
+set setup_slack [sta::worst_slack -max -corner slow]
+if {$setup_slack < -$setup_limit_share * $period} {
+  error [format "setup slack %.1f ps is beyond %.0f%% of the period, detailed route not started" \
+    $setup_slack [expr {100 * $setup_limit_share}]]
+}
