@@ -374,3 +374,131 @@ cell taken off VDD. Each must fail on the check that it breaks.
 ``make early`` runs the sign-off command's early checks on the placed design, and ``make timing``
 writes the worst placed paths by class (ports, lock lookup, scheduler, atomic loop, SRAM reads and
 writes) to ``build/flow/reports/placed_timing.rpt``.
+
+Physical targets
+----------------
+
+Three targets of the specification are measured on the final database by
+``scripts/check_physical.sh``, outside the sign-off command. Each corner (SS, TT and FF) is timed
+in an OpenROAD session of its own, because clock latencies are mixed between corners when several
+are loaded. The register files take their typical view at every corner. Parasitics are extracted
+from the routed layout with the platform's rules, the functional constraints are read with
+``::clock_tree_built`` set, so the clocks are propagated, and a driver with a load but no
+parasitics stops the check.
+
+.. list-table:: Bars
+   :header-rows: 1
+
+   * - Target
+     - Bar
+     - Corner
+   * - SLVT cells
+     - at most 32% of the logic cells
+     - any
+   * - Utilization
+     - reported, the check fails only if it cannot be computed
+     - any
+   * - Insertion delay of ``core_clk`` at its port registers
+     - at most 40% of the period (444 ps)
+     - SS
+
+The insertion delay bar is the project's own. The integrator budgets the block's clock latency, and
+a latency of 444 ps still leaves the port budgets of 600 ps meaningful.
+
+Logic cells are all standard cells except fill and decap (LEF class CORE SPACER), tap and end
+cells and antenna cells. Tie cells count as logic. A cell is SLVT when its master ends in
+``_ASAP7_75t_SL``.
+
+Utilization is the standard-cell area over the core less the macros and their 1.0 um halos, where
+the halos are clipped to the core and counted once where they overlap. It is given three times:
+with fill and taps, with taps but without fill, and for logic cells alone. The 53% of the outline
+has a different basis (synthesized cells and macros over the whole core), and the same basis is
+reported as a fourth figure to compare with it.
+
+The clock figures are the late arrivals of the rising clock edge at clock pins, the 5% late derate
+included. The insertion delay of a set of pins is its latest arrival, and its spread is the latest
+less the earliest. Spreads are reported, not judged. The sets are every register of each clock
+(the register files left out), the port registers of each group and of each clock, and the
+``wclk`` and ``rclk`` pins of the register files. A port register is one whose D is reached from
+an input of its group, or whose output reaches an output of its group, through combinational
+logic only. The groups take their ports from the functional constraints:
+
+.. list-table:: Port groups
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+     - Registers
+   * - switch request
+     - ``sw_req_valid``, ``sw_req_flit``, ``sw_req_unlock_valid``, ``sw_req_unlock_flit``,
+       ``sw_req_ready``, ``sw_req_unlock_ready``
+     - core_clk
+     - 260
+   * - switch response
+     - ``sw_rsp_credit``, ``sw_rsp_valid``, ``sw_rsp_flit``
+     - core_clk
+     - 130
+   * - PHY command
+     - ``phy_cmd_code``, ``phy_cmd_bank``, ``phy_cmd_addr``
+     - core_clk
+     - 23
+   * - PHY write data
+     - ``phy_wr_valid``, ``phy_wr_data``
+     - core_clk
+     - 145
+   * - PHY read data
+     - ``phy_rd_valid``, ``phy_rd_data``
+     - core_clk
+     - 145
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - apb_clk
+     - 79
+
+The register counts are those of the clock tree database of the first back-end pass. The resets,
+clocks and scan ports belong to no group.
+
+``scripts/check_physical.sh`` takes the database as its argument (``build/flow/final.odb`` by
+default), and ``-p placement`` for placement parasitics on a database that is not routed. It
+writes each corner's figures and log under ``build/physical``, collects the figures into
+``build/physical/figures.csv``, one line for each figure and one column for each corner, and ends
+on a line ``physical: PASS`` or ``physical: FAIL``. It fails on a missed bar, a missing file, a
+session that stops or runs out of time, and a figure that is missing or not a number.
+``tests/cases/run_physical_cases.sh`` makes two bad copies of a database and runs the check on
+them and on a missing database, which must fail on the target each breaks. One copy has logic
+cells swapped to SLVT until the share reaches 33%. The other has two HB4xp67 delay cells ahead of
+the leaf buffer of a PHY write data register.
+
+The clock tree database of the first pass, timed with placement parasitics, has 8.17% SLVT cells
+(7,830 of 95,805) and a utilization of 60.25% with its 2,620 taps and before fill. Its clock
+figures are:
+
+.. list-table:: Clock figures of the clock tree database, placement parasitics
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` port registers, insertion and spread
+     - 374.6 ps, 43.1 ps
+     - 276.0 ps, 34.7 ps
+     - 220.9 ps, 30.6 ps
+   * - ``core_clk`` registers, insertion and spread
+     - 389.9 ps, 66.9 ps
+     - 283.5 ps, 49.6 ps
+     - 225.7 ps, 40.8 ps
+   * - register file clock pins, insertion and spread
+     - 436.1 ps, 18.2 ps
+     - 331.3 ps, 13.1 ps
+     - 273.9 ps, 11.2 ps
+   * - ``apb_clk`` port registers, insertion and spread
+     - 145.6 ps, 4.4 ps
+     - 105.9 ps, 3.9 ps
+     - 84.4 ps, 3.6 ps
+   * - ``apb_clk`` registers, insertion and spread
+     - 162.1 ps, 21.0 ps
+     - 115.9 ps, 13.9 ps
+     - 90.5 ps, 9.7 ps
