@@ -396,7 +396,7 @@ parasitics stops the check.
      - at most 32% of the logic cells
      - any
    * - Utilization
-     - reported, the check fails only if it cannot be computed
+     - reported, the check fails only if it cannot be computed or exceeds 100%
      - any
    * - Insertion delay of ``core_clk`` at its port registers
      - at most 40% of the period (444 ps)

@@ -230,7 +230,7 @@ figure utilization_pct [format %.2f $utilization_pct]
 figure utilization_no_fill_pct [format %.2f $no_fill_pct]
 figure utilization_logic_pct [format %.2f $logic_pct]
 figure utilization_floorplan_basis_pct [format %.2f $floorplan_basis_pct]
-judge [expr {$utilization_pct > 0 && $utilization_pct <= 100.5}] [format "utilization %.2f%%, %.2f%% without fill" $utilization_pct $no_fill_pct]
+judge [expr {$utilization_pct > 0 && $utilization_pct <= 100.0}] [format "utilization %.2f%%, %.2f%% without fill" $utilization_pct $no_fill_pct]
 
 # registers of each clock
 # The register files are clocked elements to the timer too. They are left out here and reported on their own.
