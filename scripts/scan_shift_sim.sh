@@ -89,7 +89,7 @@ EOF
   "$0" --netlist "$bad_netlist" --chains "$bad_chains" --out "$case_dir/run" --timeout "$limit" \
     | tee "$case_dir/result.log"
   status=${PIPESTATUS[0]}
-  if (( status == 1 )) && grep -q "^chain $expect_chain .* FAIL" "$case_dir/result.log"; then
+  if (( status == 1 )) && grep -q "^chain $expect_chain FAIL " "$case_dir/result.log"; then
     echo "bad case $bad_case: caught (chain $expect_chain fails, exit 1)"
     exit 0
   fi
