@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci function bench-models model synth units placed routed final signoff check check-cases timing image early clean FORCE
+.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check physical physical-cases check check-cases timing image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -83,6 +83,7 @@ $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_stitched.odb,$(BACKEND)))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND)))
 $(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
 $(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/11_route.odb))
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
@@ -110,14 +111,43 @@ runs/placed.png: $(FLOW_DIR)/7_placed.odb flow/layout_boxes.tcl flow/layout_imag
 early: $(FLOW_DIR)/7_placed.odb
 	signoff run $(SIGNOFF) --early $<
 
+# hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
+# The timing models are written from the functional constraints without set_driving_cell, because the model
+# would otherwise count the port's driving cell into every arc.
+VIEWS_DIR := build/views
+views: $(VIEWS_DIR)/vault_ctrl_FF.lib
+$(VIEWS_DIR)/vault_ctrl_FF.lib: $(FLOW_DIR)/final.gds flow/views.tcl $(SDC) constraints/vault_ctrl_shift.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_DIR)/vault_ctrl_func_model.sdc
+	for corner in SS TT FF; do \
+	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner SDC=$(VIEWS_DIR)/vault_ctrl_func_model.sdc OUTPUT_DIR=$(VIEWS_DIR) \
+	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/vault_ctrl.gds
+	cp $(SDC) constraints/vault_ctrl_shift.sdc $(VIEWS_DIR)/
+
+# the chains in the final database against the chain file
+scan-check: $(FLOW_DIR)/final.odb
+	DB=$< CHAINS=$(FLOW_DIR)/scan_chains.tsv $(OPENROAD) scripts/check_scan_chains.tcl > $(FLOW_DIR)/check_scan_chains.log 2>&1 \
+	  || { tail -12 $(FLOW_DIR)/check_scan_chains.log; exit 1; }
+	@grep '^pass' $(FLOW_DIR)/check_scan_chains.log
+
+# the physical targets that sign-off does not measure, and the bad inputs on which that check must fail
+physical: $(FLOW_DIR)/final.odb
+	scripts/check_physical.sh $<
+physical-cases: $(FLOW_DIR)/9_cts.odb
+	tests/cases/run_physical_cases.sh $< build/physical/cases
+
 # every level from the sources to the GDS, the whole sign-off run and the project's own scripts, outside CI
 # Each step runs even when one before it failed, so that every miss is known; the target fails if any did.
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF) --out build/signoff/vault_ctrl || status=1; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv || status=1; \
 	scripts/reset_x_sim.sh $(FLOW_DIR)/final.v || status=1; \
 	scripts/check_physical.sh $(FLOW_DIR)/final.odb || status=1; \
+	tests/cases/run_physical_cases.sh $(FLOW_DIR)/9_cts.odb build/physical/cases || status=1; \
 	scripts/throughput_sweep.sh || status=1; \
 	exit $$status
 

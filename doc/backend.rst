@@ -73,8 +73,9 @@ The 49 spare flops are left out, because their clock and every input are on a ti
 
 SDFH has only an inverted output, so every hop inverts. A bit shifted in is held inverted by every
 odd position of the chain. The bands are cut to an even length, so that ``scan_out`` gives back
-the bits of ``scan_in`` uninverted. A chain of odd length (chain 7) has its ``scan_out`` buffer
-swapped for INVx2 to the same end.
+the bits of ``scan_in`` uninverted. In functional operation ``scan_out`` must stay at 0, so the
+last QN of each chain passes an AND2 with ``scan_en`` ahead of the port buffer. A chain of odd
+length (chain 7) has an INVx2 ahead of that gate, so that it too gives the bits uninverted.
 
 The first stage of a two-flop synchronizer (``stage1`` of ``sync_2ff``) is kept in its chain, so
 that it is shifted like every other flop, but it never ends a chain. A first stage that drives
@@ -113,10 +114,10 @@ The last line of each chain names its ``scan_out`` port at the position after th
 
 ``scripts/check_scan_chains.tcl`` holds a database to the chain file (``DB`` and ``CHAINS``). It
 traces every SI pin and every ``scan_out`` port back through the buffers and inverters that repair
-may have added, and fails unless each flop is fed by the one before it (the first by its
-``scan_in``), each flop holds the bit with the polarity that the file gives, ``scan_out`` gives the
-bits uninverted, and no chain ends on a first stage. It passes on ``9_cts.odb``, whose hops carry
-hold buffers.
+may have added, and through the gate with ``scan_en``. It fails unless each flop is fed by the one
+before it (the first by its ``scan_in``), each flop holds the bit with the polarity that the file
+gives, ``scan_out`` gives the bits uninverted and passes exactly one gate with ``scan_en``, and no
+chain ends on a first stage.
 
 The stage stops on a scan flop clocked by both clocks, on a scan flop without a clock that is not
 a spare, on a chain flop whose SE is not on ``scan_en``, on a chain that ends on a first stage, and

@@ -137,15 +137,31 @@ foreach chain $chains clock $chain_clocks scan_in $scan_ins scan_out $scan_outs 
     incr position
   }
 
+  # scan_out is held at 0 in functional operation by an AND with scan_en ahead of its port buffer
+  # A chain of odd length gives its bits inverted, so an inverter puts them right ahead of the gate.
   set driver [lindex [[[$block findBTerm $scan_out] getNet] getITerms] 0]
   set buffer [$driver getInst]
   set input [$buffer findITerm A]
   set tie_net [$input getNet]
-  $input disconnect
-  $input connect $net
+  lassign [$buffer getLocation] x y
   if {$position % 2} {
-    $buffer swapMaster [$db findMaster INVx2_ASAP7_75t_L]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] scan_out_invert_$number]
+    set inverted [odb::dbNet_create $block scan_out_inverted_$number]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set net $inverted
   }
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$number]
+  set gated [odb::dbNet_create $block scan_out_gated_$number]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $input disconnect
+  $input connect $gated
   puts $record "$number\t$position\t$scan_out\t$clock\t0"
   if {$tie_net ne "NULL"} {
     puts "$scan_out was on [$tie_net getName], [llength [$tie_net getITerms]] pins left"

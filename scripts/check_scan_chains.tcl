@@ -19,16 +19,21 @@ if {[dict size $chains] != 8} {
   error "[dict size $chains] chains in $::env(CHAINS), 8 expected"
 }
 
-# the driver of a net and the inversions on the way, through buffers and inverters that repair may have added
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# the driver of a net, the inversions on the way and the gates with scan_en passed, through buffers and
+# inverters that repair may have added
 proc trace_back {net} {
+  global scan_enable
   set inversions 0
+  set gates 0
   while {1} {
     if {$net eq "NULL"} {
-      return [list NULL $inversions]
+      return [list NULL $inversions $gates]
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list $bterm $inversions]
+        return [list $bterm $inversions $gates]
       }
     }
     set driver NULL
@@ -38,16 +43,20 @@ proc trace_back {net} {
       }
     }
     if {$driver eq "NULL"} {
-      return [list NULL $inversions]
+      return [list NULL $inversions $gates]
     }
-    set master [[$driver getInst] getMaster]
+    set inst [$driver getInst]
+    set master [$inst getMaster]
     if {[regexp {^(BUF|HB\d)} [$master getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
+      set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^INV} [$master getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
+      set net [[$inst findITerm A] getNet]
       incr inversions
+    } elseif {[regexp {^AND2} [$master getName]] && [[$inst findITerm B] getNet] eq $scan_enable} {
+      set net [[$inst findITerm A] getNet]
+      incr gates
     } else {
-      return [list $driver $inversions]
+      return [list $driver $inversions $gates]
     }
   }
 }
@@ -65,11 +74,14 @@ dict for {number entries} $chains {
         lappend faults "chain $number ends on $name, not on scan_out\[$number\]"
         break
       }
-      lassign [trace_back [$port getNet]] driver inversions
+      lassign [trace_back [$port getNet]] driver inversions gates
       if {$driver eq "NULL" || ![string match *dbITerm $driver] || [$driver getInst] ne $previous} {
         lappend faults "$name is not driven by the last flop of chain $number"
       } elseif {($parity + 1 + $inversions) % 2} {
         lappend faults "$name gives the shifted bits inverted"
+      }
+      if {$gates != 1} {
+        lappend faults "$name passes $gates gates with scan_en, so it is not held at 0 in functional operation"
       }
       if {[string match *sync*.stage1* [$previous getName]]} {
         lappend faults "chain $number ends on the first stage [$previous getName]"
@@ -81,7 +93,7 @@ dict for {number entries} $chains {
       lappend faults "$name of chain $number is not in the database"
       break
     }
-    lassign [trace_back [[$inst findITerm SI] getNet]] driver inversions
+    lassign [trace_back [[$inst findITerm SI] getNet]] driver inversions gates
     if {$previous eq ""} {
       if {$driver eq "NULL" || ![string match *dbBTerm $driver] || [$driver getName] ne "scan_in\[$number\]"} {
         lappend faults "$name does not start chain $number at scan_in\[$number\]"
