@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check physical physical-cases check check-cases timing image early clean FORCE
+.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -107,6 +107,10 @@ image: runs/placed.png
 runs/placed.png: $(FLOW_DIR)/7_placed.odb flow/layout_boxes.tcl flow/layout_image.py
 	INPUT=$< OUTPUT=$(FLOW_DIR)/placed_boxes.txt $(OPENROAD) flow/layout_boxes.tcl > $(FLOW_DIR)/placed_boxes.log 2>&1
 	klayout -zz -rd boxes=$(FLOW_DIR)/placed_boxes.txt -rd image=$@ -r flow/layout_image.py
+
+routed-image: runs/routed.png
+runs/routed.png: $(FLOW_DIR)/final.gds flow/routed_image.py
+	klayout -zz -rd gds=$< -rd image=$@ -r flow/routed_image.py
 
 early: $(FLOW_DIR)/7_placed.odb
 	signoff run $(SIGNOFF) --early $<
