@@ -171,3 +171,118 @@ GDS. The technology file is a run-time copy of the platform's, written next to t
 absolute LEF paths, so that the vias are found wherever the DEF is streamed from. Its layer map is
 the platform's. The register files have no layout in the kit, so their cells are allowed to stay
 empty (``GDS_ALLOW_EMPTY`` set to ``fakeregfile.*``) and are checked as black boxes.
+
+Scan shift and reset simulation
+-------------------------------
+
+Two simulations in Icarus check the netlist that the flow writes (``build/flow/final.v``) with
+the kit's Verilog cell models and the behavioural models of the register files. The cell models
+are run-time copies under ``build/scansim``, in which the LVT and SLVT cells take the models of
+their RVT counterparts and every flop and latch output is delayed by 10 ps. Without that delay a
+flop on a deeper branch of the zero-delay clock tree takes the bit that its neighbour has just
+shifted out.
+
+``scripts/scan_shift_sim.sh`` reads the netlist and its chain file (``NETLIST`` and ``CHAINS``,
+or ``--netlist`` and ``--chains``, by default ``build/flow/final.v`` and
+``build/flow/scan_chains.tsv``) and generates its testbench from the chain file with
+``scripts/scan_shift_tb.py``. ``scan_mode`` and ``scan_en`` are held at 1, as in the shift
+constraints. ``scan_en`` selects SI in every flop and opens every clock gate, and ``scan_mode``
+only holds the synchronized resets off. Both clocks run at 10 ns, ``apb_clk`` 3 ns behind
+``core_clk``, and each chain is shifted on its own clock. Every ``scan_in`` takes a pseudo-random
+pattern of its own, 200 bits longer than the longest chain, and each ``scan_out`` must give its
+pattern back uninverted after exactly the chain's length in shifts and on every shift after that.
+In each chain 12 flops (the first two, the middle one, the last two and seven drawn at random) are
+read by their instance names on each of the last 16 shifts. The flop at position p must hold the
+bit that entered p + 1 shifts earlier, inverted where the chain file says.
+
+``scripts/reset_x_sim.sh`` drives every input to 0 except the clocks and resets, with
+``scan_mode`` and ``scan_en`` at 0, and runs ``core_clk`` at 1.111 ns and ``apb_clk`` at 10 ns.
+Both resets are held low for 16 cycles of ``apb_clk`` (144 of ``core_clk``), which settles both
+synchronizers and every synchronously reset flop, and are released off the clock edges. From the
+release on, for 3,000 cycles of ``core_clk``, every change of a control output and every clock edge
+is sampled, and a single X or Z on a control output fails the check. The window covers start-up,
+so ``sw_req_ready`` rises in it (cycle 440). ``--rtl`` runs the same testbench on the files that
+``design.json`` lists.
+
+.. list-table:: Outputs of the reset check
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+     - Reason
+   * - ``sw_req_ready``, ``sw_req_unlock_ready``, ``sw_rsp_valid``, ``phy_wr_valid``,
+       ``phy_cmd_code``, ``apb_pready``, ``apb_pslverr``
+     - no X or Z in the window
+     - defined in and after reset (Vault controller interface, Resets)
+   * - ``scan_out``
+     - no X or Z in the window
+     - 0 in functional operation (Vault controller interface, Scan)
+   * - ``phy_cmd_bank``, ``phy_cmd_addr``
+     - reported
+     - qualified by ``phy_cmd_code``, which is NOP
+   * - ``sw_rsp_flit``, ``phy_wr_data``, ``apb_prdata``
+     - reported
+     - qualified by their valid or by ``apb_pready``
+
+The register files are not reset, and their read data is X until a word is written. So
+``sw_rsp_flit`` and ``phy_wr_data`` are X all through the window. Of the register files only the
+descriptor RAM reaches a control output (through flops, found by a fan-in trace of the RTL in
+yosys), and with idle inputs no X from it reaches one.
+
+Both scripts exit 1 on a miss and 2 when the check cannot run (a missing file or tool, a build
+failure, a time-out or output that does not parse). ``--bad-case`` builds a broken copy of the
+input under the output folder, runs the check on it and passes only when the check exits 1 on the
+expected chain or output.
+
+.. list-table:: Bad cases
+   :header-rows: 1
+
+   * - Case
+     - Copy
+     - Caught by
+   * - ``scan_shift_sim.sh --bad-case swap-si``
+     - netlist with the SI nets of chain 0 positions 100 and 200 swapped
+     - chain 0, 106 of 209 ``scan_out`` bits and 78 of 192 probe reads wrong
+   * - ``scan_shift_sim.sh --bad-case swap-lines``
+     - chain file with the instances of chain 3 positions 1 and 2 swapped
+     - chain 3, 7 of 192 probe reads wrong (position 1)
+   * - ``reset_x_sim.sh --rtl --bad-case no-reset``
+     - RTL with the reset of ``init_done_q`` in ``bank_sched`` removed
+     - both ready outputs X from 164 ns to the end of start-up (927 samples)
+
+The netlist of the first pass was written from ``9_cts.odb`` and checked with the chain file of
+the scan stage, on a machine shared with other runs.
+
+.. list-table:: Results on the first pass
+   :header-rows: 1
+
+   * - Check
+     - Build
+     - Run
+     - Result
+   * - scan shift, chains 0 to 5 (2,372 flops), 6 (2,380) and 7 (219), 2,580 shifts
+     - 19 s
+     - 728 s
+     - pass, no mismatch on scan_out or on the 96 probed flops
+   * - reset, netlist
+     - 15 s
+     - 111 s
+     - fail on ``scan_out[6:3]``, X through the window
+   * - reset, RTL
+     - 1 s
+     - 15 s
+     - pass
+
+``scan_out`` is on the last QN of each chain, so in functional operation it follows the last
+flop instead of being 0 as the interface requires. The last flops of chains 3 to 6
+(``open_row``, ``entry_id`` and ``col`` registers) have no reset, so those bits stay X. The
+reset check fails on the netlist until ``scan_out`` is gated in functional operation or the
+interface is changed.
+
+Neither check covers timing, since both run in zero delay (the hops' hold is left to the timing
+analysis), nor capture, and the order of a chain is read only at the probed positions. The reset
+check drives idle inputs only and does not reset the APB side alone.
+
+Verilator, which is two-state, was tried for the shift with the same models, their timing-check
+nets tied to the pins. Verilation took 5 minutes and the C++ build had not finished 13 minutes
+later on two jobs, so the shift stays in Icarus.
