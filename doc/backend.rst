@@ -250,34 +250,49 @@ expected chain or output.
      - RTL with the reset of ``init_done_q`` in ``bank_sched`` removed
      - both ready outputs X from 164 ns to the end of start-up (927 samples)
 
-The netlist of the first pass was written from ``9_cts.odb`` and checked with the chain file of
-the scan stage, on a machine shared with other runs.
+The netlists were written from ``9_cts.odb`` of the first pass and from ``8_stitched.odb`` of
+the current scan stage, each with its own chain file, and run on a machine shared with other
+runs. The first pass has chains 0 to 5 of 2,372 flops, chain 6 of 2,380 and chain 7 of 219,
+shifted 2,580 times. The current stage has chains 0 to 5 of 2,370, chain 6 of 2,376 and chain 7
+of 219, shifted 2,576 times, and no clock tree yet.
 
-.. list-table:: Results on the first pass
+.. list-table:: Results
    :header-rows: 1
 
    * - Check
+     - Netlist
      - Build
      - Run
      - Result
-   * - scan shift, chains 0 to 5 (2,372 flops), 6 (2,380) and 7 (219), 2,580 shifts
+   * - scan shift
+     - ``9_cts.odb``
      - 19 s
      - 728 s
-     - pass, no mismatch on scan_out or on the 96 probed flops
-   * - reset, netlist
+     - pass, no mismatch on ``scan_out`` or on the 96 probed flops
+   * - scan shift
+     - ``8_stitched.odb``
+     - 11 s
+     - 633 s
+     - pass, no mismatch on ``scan_out`` or on the 96 probed flops
+   * - reset
+     - ``9_cts.odb``
      - 15 s
      - 111 s
-     - fail on ``scan_out[6:3]``, X through the window
-   * - reset, RTL
+     - fail, ``scan_out[6:3]`` X through the window
+   * - reset
+     - ``8_stitched.odb``
+     - 12 s
+     - 92 s
+     - pass, ``scan_out`` at 0
+   * - reset
+     - RTL
      - 1 s
      - 15 s
      - pass
 
-``scan_out`` is on the last QN of each chain, so in functional operation it follows the last
-flop instead of being 0 as the interface requires. The last flops of chains 3 to 6
-(``open_row``, ``entry_id`` and ``col`` registers) have no reset, so those bits stay X. The
-reset check fails on the netlist until ``scan_out`` is gated in functional operation or the
-interface is changed.
+The first pass predates the gate of ``scan_out`` with ``scan_en``. Its ``scan_out`` follows the
+last flop of each chain in functional operation, and the last flops of chains 3 to 6
+(``open_row``, ``entry_id`` and ``col`` registers) have no reset, so those bits stay X.
 
 Neither check covers timing, since both run in zero delay (the hops' hold is left to the timing
 analysis), nor capture, and the order of a chain is read only at the probed positions. The reset
