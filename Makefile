@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -136,6 +136,21 @@ scan-check: $(FLOW_DIR)/final.odb
 	  || { tail -12 $(FLOW_DIR)/check_scan_chains.log; exit 1; }
 	@grep '^pass' $(FLOW_DIR)/check_scan_chains.log
 
+# gate-level scan shift through every chain and the four-state reset check, with their bad inputs
+scan-sim: $(FLOW_DIR)/final.v
+	scripts/scan_shift_sim.sh --netlist $< --chains $(FLOW_DIR)/scan_chains.tsv
+scan-sim-bad: scan-sim-bad-si scan-sim-bad-lines
+scan-sim-bad-si: $(FLOW_DIR)/final.v
+	scripts/scan_shift_sim.sh --netlist $< --chains $(FLOW_DIR)/scan_chains.tsv --bad-case swap-si
+scan-sim-bad-lines: $(FLOW_DIR)/final.v
+	scripts/scan_shift_sim.sh --netlist $< --chains $(FLOW_DIR)/scan_chains.tsv --bad-case swap-lines
+reset-x-sim: $(FLOW_DIR)/final.v
+	scripts/reset_x_sim.sh --netlist $<
+reset-x-rtl:
+	scripts/reset_x_sim.sh --rtl
+reset-x-bad:
+	scripts/reset_x_sim.sh --rtl --bad-case no-reset
+
 # the physical targets that sign-off does not measure, and the bad inputs on which that check must fail
 physical: $(FLOW_DIR)/final.odb
 	scripts/check_physical.sh $<
@@ -148,8 +163,8 @@ signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF) --out build/signoff/vault_ctrl || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
-	scripts/scan_shift_sim.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.tsv || status=1; \
-	scripts/reset_x_sim.sh $(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory -j 3 scan-sim reset-x-sim reset-x-rtl || status=1; \
+	$(MAKE) --no-print-directory -j 3 scan-sim-bad reset-x-bad || status=1; \
 	scripts/check_physical.sh $(FLOW_DIR)/final.odb || status=1; \
 	tests/cases/run_physical_cases.sh $(FLOW_DIR)/9_cts.odb build/physical/cases || status=1; \
 	scripts/throughput_sweep.sh || status=1; \
