@@ -264,11 +264,13 @@ Clocks
 ------
 
 ``core_clk`` enters in the middle of the PHY field, next to the port registers of the read and
-write data. ``apb_clk`` enters on the west edge beside the APB ports. The clock tree is not built
-yet, so the placed timing uses ideal clocks. It is to be built after placement with clock wires
-estimated on M5, and the register files' clock pins are to be taken off the clock net before the
-tree is built and hung on the register tree after it, so that the macros are not clocked early on
-a tree of their own.
+write data. ``apb_clk`` enters on the west edge beside the APB ports. Placement is timed with ideal
+clocks. Each clock gets one tree after placement, built of BUFx12 (LVT) with clock wires estimated
+on M5, and the 202 clock gates each drive a subtree of their own. The register files' clock pins
+are taken off the clock net before the tree is built and hung on the register tree after it, each
+macro on a BUFx12 of its own, so that the macros are not clocked early on a tree of their own.
+``doc/backend.rst`` describes the stage, and the section on physical targets below gives the
+insertion delay that the integrator must budget.
 
 Scan
 ----
@@ -277,8 +279,9 @@ Every flop is swapped for the scan flop of the same edge, drive and threshold vo
 placement (``DFFHQNx1`` to ``SDFHx1`` and so on), with its scan enable on ``scan_en``. Synthesis
 never maps to ``DFFHQx4``, which has no scan version. The scan flops have only an inverted output,
 so the chains invert. The chains are stitched by location after placement, in eight chains:
-seven on ``core_clk`` and one on ``apb_clk``, so that no chain mixes clocks. Until then the scan
-inputs are open, and the flow's check of unconstrained endpoints leaves out exactly those pins.
+seven on ``core_clk`` and one on ``apb_clk``, so that no chain mixes clocks (see
+``doc/backend.rst``). Until then the scan inputs are open, and the flow's check of unconstrained
+endpoints on the placed design leaves out exactly those pins.
 
 Placement
 ---------
