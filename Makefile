@@ -82,10 +82,11 @@ $(eval $(call stage,8_stitched,scan_stitch,$(FLOW_DIR)/7_placed.odb,$(SDC)))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_stitched.odb,$(BACKEND)))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND)))
 $(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
-$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/11_route.odb))
+$(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,$(BACKEND)))
+$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
-	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	INPUT=$(FLOW_DIR)/12_eco.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
 routed: $(FLOW_DIR)/11_route.odb
 final: $(FLOW_DIR)/final.gds

@@ -2,7 +2,7 @@ Back end
 ========
 
 The placed vault controller is taken through scan stitching, the clock tree, global and detailed
-routing and fill to a GDS in five stages of its own. Each stage reads the database of the one
+routing, a timing change on the routed database and fill to a GDS in six stages of its own. Each stage reads the database of the one
 before from ``build/flow`` and writes its own there, and ``make`` reruns a stage only when the
 content of its script, its settings or its input database has changed.
 
@@ -29,9 +29,13 @@ content of its script, its settings or its input database has changed.
      - ``flow/detail_route.tcl``
      - ``10_global_route.odb``
      - ``11_route.odb``
+   * - timing change
+     - ``flow/eco.tcl``
+     - ``11_route.odb``
+     - ``12_eco.odb``
    * - finish
      - ``flow/finish.tcl``
-     - ``11_route.odb``
+     - ``12_eco.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
 ``make routed`` builds the design to ``11_route.odb`` and ``make final`` to the GDS. Every script
@@ -160,6 +164,17 @@ detailed routing is started only on a design within reach of closure. Detailed r
 8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find
 nothing, and their reports are kept for the record. After the routed database is written,
 parasitics are extracted with the platform's rules for the stage's timing reports.
+
+Timing change on the routed database
+------------------------------------
+
+The last timing misses are mended on the routed database rather than by routing again. The stage
+extracts parasitics, repairs setup at the slow corner to a margin of 5 ps and hold at the fast
+corner to the margin of the clock tree stage (with ``scan_en`` freed and the delay cells allowed),
+and legalizes only the cells that repair added or resized, with every other cell locked in
+place. The wires of each net on such a cell are removed, the changed nets are routed globally
+and incrementally, and detailed routing then routes what is left open. Extracted timing after the
+change goes into the stage's reports.
 
 Finish
 ------
