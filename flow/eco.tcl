@@ -69,8 +69,11 @@ puts "$rerouted nets to route again"
 global_route -end_incremental
 check_placement -verbose
 
-set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# a database that needs no change is written as it is
+if {[llength $changed]} {
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
 write_db $::env(OUTPUT)
 
 # extracted timing after the change

@@ -1,5 +1,7 @@
 include = "signoff/vault_ctrl.limits.toml"
 design = "design.json"
+# about 90,000 cells and 300,000 fill cells flat, so every tool gets three times its usual time
+patience = 3
 
 # the folder of the final database, so that a trial database can be judged in a folder of its own
 [vars]
