@@ -38,3 +38,13 @@ proc report_corners {title} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+
+# extraction reaches the timer only through a SPEF, read for each corner
+proc read_extracted {spef} {
+  global platform_dir corner_libraries
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $spef
+  }
+}

@@ -15,7 +15,7 @@ write_db $::env(OUTPUT)
 
 # extracted timing, after the database is written because extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $reports/route.spef
 report_clock_skew -setup
 report_corners "after detailed route, extracted"
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/route_setup.rpt

@@ -17,11 +17,12 @@ read_sdc $::env(SDC)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/vault_ctrl_$corner.spef
+read_spef $out/vault_ctrl_$corner.spef
 write_timing_model -library_name vault_ctrl_$corner -cell_name vault_ctrl $out/vault_ctrl_$corner.lib
 
 # corner-free views, written once
 if {$corner eq "TT"} {
-  write_spef $out/vault_ctrl.spef
   write_abstract_lef -bloat_occupied_layers $out/vault_ctrl.lef
   write_verilog $out/vault_ctrl.v
 }

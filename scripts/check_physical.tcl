@@ -53,8 +53,12 @@ figure parasitics $parasitics
 
 # parasitics
 if {$parasitics eq "extracted"} {
+  # extraction reaches the timer only through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(OUTPUT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

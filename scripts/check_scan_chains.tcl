@@ -21,6 +21,24 @@ if {[dict size $chains] != 8} {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# whether a net is scan_en itself or reached from it through buffers, as repair buffers its 17,000 loads
+proc on_scan_enable {net} {
+  global scan_enable
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq $scan_enable}]
+}
+
 # the driver of a net, the inversions on the way and the gates with scan_en passed, through buffers and
 # inverters that repair may have added
 proc trace_back {net} {
@@ -52,7 +70,7 @@ proc trace_back {net} {
     } elseif {[regexp {^INV} [$master getName]]} {
       set net [[$inst findITerm A] getNet]
       incr inversions
-    } elseif {[regexp {^AND2} [$master getName]] && [[$inst findITerm B] getNet] eq $scan_enable} {
+    } elseif {[regexp {^AND2} [$master getName]] && [on_scan_enable [[$inst findITerm B] getNet]]} {
       set net [[$inst findITerm A] getNet]
       incr gates
     } else {
