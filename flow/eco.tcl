@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
 # Hold is repaired with scan_en freed, so that the chain hops keep their margin.
 global_route -start_incremental
 set eco_setup_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
+# Rebuffering needs global routes that the routed database no longer has (RSZ-0074), so setup is mended by
+# sizing and threshold voltage alone.
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

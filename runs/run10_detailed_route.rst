@@ -63,8 +63,8 @@ Detailed route
 --------------
 
 Pin access took 15 minutes and each of the first three passes of the router 37 to 45 minutes on
-8 threads, at 28 to 30 GB. The violations fell slowly, most of them end-of-line keep-out, spacing
-and shorts on M2::
+8 threads, at 28 to 30 GB, and the fourth and fifth 15 minutes together. The violations fell
+slowly, most of them end-of-line keep-out, spacing and shorts on M2::
 
     [INFO DRT-0199]   Number of violations = 41210.
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -72,6 +72,10 @@ and shorts on M2::
     eolKeepOut           0  12006      0   1819      0   1234      0    120      0     12      0      6
     [INFO DRT-0199]   Number of violations = 7112.
     [INFO DRT-0199]   Number of violations = 5539.
+    [INFO DRT-0199]   Number of violations = 182.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The router ended clean after its fifth pass, 2 hours and 42 minutes after it started (16:31).
 
 M2 holds the cells' pins and 54% of the global route's demand, while M5 to M7 are a quarter full
 or less. The global route derates every layer by the same 25%, so it has no reason to lift wires
@@ -110,6 +114,84 @@ with the derates of M2 to M7 set to 0.55, 0.4, 0.25, 0.15, 0.15 and 0.15:
 The graded derates take 37% of the wiring off M2 for longer routes above it, which repair makes good
 at global route. Whether detailed routing then converges faster was not run.
 
+Sign-off of the routed database
+-------------------------------
+
+The routed database was finished with ``flow/finish.tcl`` (308,222 fill cells, GDS streamed with the
+platform's layer map) into a folder of its own and judged by one whole run of
+``signoff run signoff/vault_ctrl.toml`` with ``layout`` pointed at that folder. The timing change
+stage did not take part (see below). Every check ran. Those that failed on more than their pending
+row:
+
+.. list-table:: Misses of the whole sign-off run
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -25.2 ps at SS in func (61 endpoints, -401 ps in all); hold -8.3 ps at FF in func and
+       shift (11 endpoints)
+     - repair last ran on the global route's wires; the hold misses are at the header RAM's write
+       address, whose clock comes late
+   * - electrical
+     - 157 pins over 0.32 ns of slew at SS, 34 at TT, 49 at FF; 43 input ports without a buffer
+     - design rules last repaired at global route; the flow inserts no port buffers
+   * - ir
+     - 9.0% on VDD and 8.2% on VSS
+     - 137 mW at TT on the sustained workload, more than the 18 bumps a rail and the grid carry
+       within 3%
+   * - rtl
+     - 205 register next states, 84 register file inputs and one output not paired with the RTL
+     - the synthesized netlist gives the same; 14 registers of synthesis have no name
+
+Routing, antennas, DRC (65 of the die's 325 windows, 41,899 markers in 17 rules that stock blocks
+break too), LVS, the grid, the macros, placement, power, the corners, parasitics, clocks at the
+port registers, the constraints and exceptions, the gate-level bench, equivalence, structure,
+crossings, coverage and mutants passed. The timing change stage, once it read its extraction
+through a SPEF, gave the same -25.2 ps and -8.3 ps as sign-off.
+
+Extraction was not reaching the timer
+-------------------------------------
+
+The routing stage's "extracted" report read +172 ps of setup and -32.6 ps of hold, and the
+physical check found every driver unannotated. ``extract_parasitics`` fills the database's
+parasitics but not the timer's; the flow now writes a SPEF and reads it for each corner, which
+gave sign-off's figures exactly. The routing stage's own reports of this run are therefore void.
+
+Timing change stage
+-------------------
+
+The first try stopped in its incremental global route::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The second, with congestion allowed, stopped in setup repair, because rebuffering needs global
+routes that the routed database no longer holds::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8789/Y' and net 'net8789'
+
+The third mends setup by sizing and threshold voltage alone and hold with delay cells. It changed
+266 cells and was still in detailed routing when this record was written.
+
+Project scripts on the routed design
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/check_scan_chains.tcl``
+     - pass, 8 chains (2,370 to 2,376 flops on core_clk, 219 on apb_clk)
+   * - ``scripts/scan_shift_sim.sh``
+     - pass, every chain, 791 s in Icarus
+   * - ``scripts/reset_x_sim.sh``
+     - pass, 8 control outputs known through 3,000 cycles
+   * - ``scripts/check_physical.sh``
+     - pass: SLVT 10.72%, utilization 58.74% without fill, core_clk insertion at the port registers
+       373.4 ps at SS (spread 35.1 ps)
+
 Row for the table of runs
 -------------------------
 
@@ -130,11 +212,11 @@ Row for the table of runs
    * - 10
      - 828845e
      - scan_out gated by scan_en
-     - detailed route, third pass
-     - +10.2 at global route
-     - 0
-     - -9.0 ps (fast, global route)
+     - routed, whole sign-off run
+     - -25.2 (sign-off, SS)
+     - -401
+     - -8.3 ps (sign-off, FF)
      - 0 (global route)
-     - 5,539 router violations after the third pass
-     - 89,997 after global route
-     - not recorded
+     - 0 router violations; DRC pass
+     - 89,997
+     - 14,176

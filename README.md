@@ -2,46 +2,50 @@
 
 `vault_ctrl` serves one of the 32 vaults of a stacked-DRAM cube from the cube's logic die. It takes 128-bit request flits from the die switch on two channels (ordinary requests, and UNLOCK and WRITE_UNLOCK), holds per-granule locks in a 32-entry lock table, orders requests in 16 bank queues with an open-page scheduler, drives the vault's DRAM through an abutted PHY of 72 TSVs with SEC-DED on every 64 bits, runs 64-bit add, compare-and-swap, bit-write and partial writes as read-modify-writes next to the memory, and returns tagged responses out of order under credits. It is a flat ASAP7 block timed at 900 MHz at the slow corner, with 16 two-port register files.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The design is **not signed off**. It is placed, scan-stitched, clock-tree built and globally routed at full size; detailed routing has not yet ended clean, so no GDS of the routed design and no whole sign-off run exist yet.
+The design is **not signed off**. It is routed at full size with no router violation, and sign-off's whole run on that layout (both modes, SS, TT and FF, extracted parasitics) leaves six checks open: setup and hold slack, slew and port buffers, static IR drop, the netlist-against-RTL proof, and the run record. The RTL is not yet frozen.
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from one run of the CI test command (`bash .ci/run`) on a clean checkout of commit bed7e9b: sign-off's function checks and the flow through placement. Placed timing is at SS in functional mode with 5% OCV and 35 ps of setup uncertainty, with ideal clocks and placement parasitics. Rows marked run 10 come from `make build/flow/11_route.odb` at commit 340787d (RTL 828845e), with propagated clocks and the global route's parasitics, setup at SS and hold at FF. Figures that rest on the register files' typical-only Liberty are estimates.
+Rows marked run 10 come from `make build/flow/11_route.odb` at commit 340787d (RTL 828845e), finished with `flow/finish.tcl` and judged by one whole `signoff run signoff/vault_ctrl.toml` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts. The timing change stage on the routed database did not take part in it. Rows marked CI come from the CI test command (`bash .ci/run`) on a clean checkout of bed7e9b. Figures that rest on the register files' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack +10.2 ps after the tree and global route, TNS 0 (estimate, no extraction); +50.5 ps placed with ideal clocks | runs/ run 10; CI run, bed7e9b |
-| Hold | no miss at FF | -9.0 ps, TNS -17.4 ps, at the write address of one register file, after global route (estimate) | runs/ run 10 |
-| Placed timing mark | worst slack no worse than -56 ps | met | CI run, bed7e9b |
+| core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack -25.2 ps in func at SS, 61 of 35,032 endpoints, TNS -401 ps (miss) | sign-off, run 10 |
+| Hold | no miss at any corner | -8.3 ps at FF in func and shift, 11 endpoints at the write address of one register file (miss) | sign-off, run 10 |
+| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass | sign-off, run 10 |
 | Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, CI run, bed7e9b |
 | Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 71.7% at depth 8; 66.5% at 6 (miss), 73.1% at 12 | `+test=workload`, CI run, bed7e9b; `scripts/throughput_sweep.sh` at 68b501f |
 | Lock lookup of a registered request | one cycle | one cycle; lock table's worst placed slack +51.8 ps | runs/ run 7 |
-| SLVT share of cells | at most 32% | 12.2% placed; 8.2% after the tree | CI run, bed7e9b; `scripts/check_physical.sh` on the tree of run 8 |
-| Utilization | 53% at floorplan | 52.98% | CI run, bed7e9b |
-| Cells | about 50,000 | 78,604 placed at BANK_QUEUE_DEPTH 8, 89,997 after the tree, scan and repair | CI run, bed7e9b; runs/ run 10 |
-| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 374.6 ps, spread 43.1 ps (placement parasitics) | `scripts/check_physical.sh` on the tree of run 8 |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `signoff --only coverage`, CI run, bed7e9b |
-| Mutants | 85% of 30, 70% of 20 in control | both bars met, 8 survivors listed in the run's notes | `signoff --only mutants`, CI run, bed7e9b |
-| Gate-level bench, equivalence, structure, crossings | pass | pass on the netlist of the globally routed database | sign-off, `--only` on run 10's netlist |
-| Netlist against RTL | proved equal | 205 register next states not paired (miss, caused in synthesis) | sign-off, `--only rtl` on run 10's and on the synthesized netlist |
-| Static IR drop | at most 3% per rail | not run | |
-| Routing, DRC, LVS, power, extracted timing | clean | not run: detailed routing had 5,539 router violations after its third pass | runs/ run 10 |
+| SLVT share of cells | at most 32% | 10.7% (9,644 of 89,997) | `scripts/check_physical.sh`, run 10 |
+| Utilization | 53% at floorplan | 52.98% at floorplan; 58.7% of the free core after the back end, fill left out | CI run, bed7e9b; `scripts/check_physical.sh`, run 10 |
+| Cells | about 50,000 | 78,604 placed at BANK_QUEUE_DEPTH 8, 89,997 after scan, the tree and repair | CI run, bed7e9b; run 10 |
+| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 373.4 ps, spread 35.1 ps (218.7 ps at FF) | `scripts/check_physical.sh`, run 10 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 157 pins over 0.32 ns at SS; 43 input ports without a buffer (miss) | sign-off, run 10 |
+| Static IR drop | at most 3% per rail | 9.0% on VDD, 8.2% on VSS at 137 mW (miss) | sign-off, run 10 |
+| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass (DRC on 65 of 325 windows, as sign-off draws them) | sign-off, run 10 |
+| Gate-level bench, equivalence, structure, crossings | pass | pass | sign-off, run 10 |
+| Netlist against RTL | proved equal | 205 register next states not paired (miss, caused in synthesis) | sign-off, run 10 |
+| Scan shift through every chain, four-state reset | pass | pass (8 chains, 2,576 shifts; no control output unknown in 3,000 cycles) | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh`, run 10 |
+| RTL coverage | 90% of lines and branches | pass, 99.4% of lines and 99.2% of branches at bed7e9b | sign-off, run 10; CI run, bed7e9b |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 8 survivors listed in the run's notes | sign-off, run 10 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL of every unit, the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through global placement with its floorplan checks and their bad inputs, the early sign-off of the placed database, and the back-end stages in `make` through detailed routing (scan stitching with `scan_out` held at 0 in functional operation, the clock tree with timing repair at both corners, global route with repair on its wires, detailed routing, a timing change stage on the routed database, fill and GDS). The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets and the scan chain trace exist, each seen to fail on its bad input.
+Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL of every unit, the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` through detailed routing: scan stitching with `scan_out` held at 0 in functional operation, the clock tree with timing repair at both corners, global route with repair on its wires, and detailed routing to zero router violations. The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets and the scan chain trace pass on the routed design, and each was seen to fail on a bad input.
 
-Open:
+Open (`signoff/pending` holds each with its figure):
 
-- Detailed routing of run 10 converges slowly (41,210 router violations after the first pass, 5,539 after the third), mostly on M2. Graded global-route derates took 37% of the wiring off M2 at global route with timing met after repair; that is the change for the next pass. No routed GDS, no whole sign-off run, no `runs/signoff.csv` and no picture of the routed layout exist yet, and the RTL is not yet declared frozen.
-- Sign-off's `rtl` check does not pair 14 unnamed registers and 5 renamed bits of the synthesized netlist with the RTL, so 205 register next states are left unproved; synthesis must keep register names (`signoff/pending`).
-- Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold (`signoff/pending`). The waiter store and the 32 response slots limit it.
+- Setup (-25.2 ps) and hold (-8.3 ps) at the end of routing. The timing change stage on the routed database (`flow/eco.tcl`) stopped first on an incremental global route that reported congestion (GRT-0116), then on rebuffering without global routes (RSZ-0074). It now routes with congestion allowed and mends setup by sizing and threshold voltage alone; that version was still routing when this README was written.
+- 157 pins over Liberty's slew limit after extraction, and 43 input ports without a buffer, because the flow inserts no port buffers.
+- Static IR drop of 9.0% and 8.2% against 3%: the block draws 137 mW on the sustained workload at TT, and the drop builds up over the whole block (13 mV under a bump, 63 mV at the register files of the north row), so both the 18 bumps a rail and the grid fall short of that current.
+- Sign-off's `rtl` check does not pair 14 unnamed registers and 5 renamed bits of the synthesized netlist with the RTL, so 205 register next states are left unproved; synthesis must keep register names.
+- Detailed routing took 2 hours and 42 minutes, slowed by M2. Graded global-route derates took 37% of the wiring off M2 at global route, with timing met after repair; that is the change for the next pass.
+- Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold. The waiter store and the 32 response slots limit it.
 - The block has 78,604 cells placed, well above the planned 50,000. By unit, `bank_sched` has 43,781 cells against 24,000 planned, `lock_table` 17,051 against 3,500 (its waiter slots and dependency vectors came from the reviews and the model checking) and `req_decode` 8,760 against 3,000. The depth stays at the planned 8, because depth 6, the size nearest 50,000, misses the throughput target.
-- After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes (`signoff/pending`).
-- The register files' clock buffers come out about 50 ps after the latest flops, which costs hold buffers on every macro input and leaves the one hold miss above.
-- The late change (ECO) and the hand-off views are still to come; `make views` is written but has not run.
+- After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes.
+- RTL freeze, `runs/signoff.csv` from a recorded run, the late change (ECO) and the hand-off views (`make views` is written but has not run).
 
 ## Layout
 
