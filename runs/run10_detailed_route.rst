@@ -139,8 +139,8 @@ row:
      - design rules last repaired at global route; the flow inserts no port buffers
    * - ir
      - 9.0% on VDD and 8.2% on VSS
-     - 137 mW at TT on the sustained workload, more than the 18 bumps a rail and the grid carry
-       within 3%
+     - 136.7 mW at TT on the sustained workload, of which 109.1 mW is the register files, whose
+       placeholder Liberty energy sign-off adds to the specification's 2.0 and 1.2 mW
    * - rtl
      - 205 register next states, 84 register file inputs and one output not paired with the RTL
      - the synthesized netlist gives the same; 14 registers of synthesis have no name

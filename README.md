@@ -14,7 +14,7 @@ Rows marked run 10 come from `make build/flow/11_route.odb` at commit 340787d (R
 |---|---|---|---|
 | core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack -25.2 ps in func at SS, 61 of 35,032 endpoints, TNS -401 ps (miss) | sign-off, run 10 |
 | Hold | no miss at any corner | -8.3 ps at FF in func and shift, 11 endpoints at the write address of one register file (miss) | sign-off, run 10 |
-| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass | sign-off, run 10 |
+| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass; port-register skew 23.4 ps, clock slew 58.8 ps | sign-off, run 10 |
 | Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, CI run, bed7e9b |
 | Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 71.7% at depth 8; 66.5% at 6 (miss), 73.1% at 12 | `+test=workload`, CI run, bed7e9b; `scripts/throughput_sweep.sh` at 68b501f |
 | Lock lookup of a registered request | one cycle | one cycle; lock table's worst placed slack +51.8 ps | runs/ run 7 |
@@ -23,13 +23,14 @@ Rows marked run 10 come from `make build/flow/11_route.odb` at commit 340787d (R
 | Cells | about 50,000 | 78,604 placed at BANK_QUEUE_DEPTH 8, 89,997 after scan, the tree and repair | CI run, bed7e9b; run 10 |
 | Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 373.4 ps, spread 35.1 ps (218.7 ps at FF) | `scripts/check_physical.sh`, run 10 |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 157 pins over 0.32 ns at SS; 43 input ports without a buffer (miss) | sign-off, run 10 |
-| Static IR drop | at most 3% per rail | 9.0% on VDD, 8.2% on VSS at 137 mW (miss) | sign-off, run 10 |
+| Static IR drop | at most 3% per rail | 9.0% on VDD, 8.2% on VSS at 136.7 mW, of which 109.1 mW register files (miss) | sign-off, run 10 |
+| Power, sustained workload | | 136.7 mW at TT (estimate: register files by their placeholder Liberty) | sign-off, run 10 |
 | Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass (DRC on 65 of 325 windows, as sign-off draws them) | sign-off, run 10 |
 | Gate-level bench, equivalence, structure, crossings | pass | pass | sign-off, run 10 |
 | Netlist against RTL | proved equal | 205 register next states not paired (miss, caused in synthesis) | sign-off, run 10 |
 | Scan shift through every chain, four-state reset | pass | pass (8 chains, 2,576 shifts; no control output unknown in 3,000 cycles) | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh`, run 10 |
-| RTL coverage | 90% of lines and branches | pass, 99.4% of lines and 99.2% of branches at bed7e9b | sign-off, run 10; CI run, bed7e9b |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 8 survivors listed in the run's notes | sign-off, run 10 |
+| RTL coverage | 90% of lines and branches | pass; 99.4% of lines and 99.2% of branches at bed7e9b | sign-off, run 10; CI run, bed7e9b |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 75%, 8 survivors listed in the run's notes | sign-off, run 10 |
 
 ## What is closed and what is open
 
@@ -39,7 +40,7 @@ Open (`signoff/pending` holds each with its figure):
 
 - Setup (-25.2 ps) and hold (-8.3 ps) at the end of routing. The timing change stage on the routed database (`flow/eco.tcl`) stopped first on an incremental global route that reported congestion (GRT-0116), then on rebuffering without global routes (RSZ-0074). It now routes with congestion allowed and mends setup by sizing and threshold voltage alone; that version was still routing when this README was written.
 - 157 pins over Liberty's slew limit after extraction, and 43 input ports without a buffer, because the flow inserts no port buffers.
-- Static IR drop of 9.0% and 8.2% against 3%: the block draws 137 mW on the sustained workload at TT, and the drop builds up over the whole block (13 mV under a bump, 63 mV at the register files of the north row), so both the 18 bumps a rail and the grid fall short of that current.
+- Static IR drop of 9.0% and 8.2% against 3%, worst at the register files of the north row. Of the 136.7 mW, 109.1 mW is the register files, because sign-off adds the kit's placeholder Liberty energy (1.345 pJ a clock edge) to the specification's 2.0 and 1.2 mW. A run-time Liberty of the register files without power tables is the fix to try first, then more bumps or grid.
 - Sign-off's `rtl` check does not pair 14 unnamed registers and 5 renamed bits of the synthesized netlist with the RTL, so 205 register next states are left unproved; synthesis must keep register names.
 - Detailed routing took 2 hours and 42 minutes, slowed by M2. Graded global-route derates took 37% of the wiring off M2 at global route, with timing met after repair; that is the change for the next pass.
 - Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold. The waiter store and the 32 response slots limit it.
