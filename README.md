@@ -46,7 +46,8 @@ Open (`signoff/pending` holds each with its figure):
 - Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold. The waiter store and the 32 response slots limit it.
 - The block has 78,604 cells placed, well above the planned 50,000. By unit, `bank_sched` has 43,781 cells against 24,000 planned, `lock_table` 17,051 against 3,500 (its waiter slots and dependency vectors came from the reviews and the model checking) and `req_decode` 8,760 against 3,000. The depth stays at the planned 8, because depth 6, the size nearest 50,000, misses the throughput target.
 - After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes.
-- RTL freeze, `runs/signoff.csv` from a recorded run, the late change (ECO) and the hand-off views (`make views` is written but has not run).
+- The RTL is not frozen: the throughput at depth 6 and the restart rule still call for RTL changes, and the one register that the `rtl` check finds different (`u_req_decode.write_done_column`, rather than merely unpaired) is not yet explained.
+- The late change (ECO) and the hand-off views (`make views` is written but has not run).
 
 ## Layout
 
