@@ -172,7 +172,9 @@ routes that the routed database no longer holds::
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8789/Y' and net 'net8789'
 
 The third mends setup by sizing and threshold voltage alone and hold with delay cells. It changed
-266 cells and was still in detailed routing when this record was written.
+266 cells and routed globally, but its detailed route began a first pass over the whole design,
+as on a fresh route (10% in 5 minutes, then slower beside the sign-off run), and it was stopped
+to leave the cores to sign-off. A detailed route held to the changed nets is the next step.
 
 Project scripts on the routed design
 ------------------------------------

@@ -38,7 +38,7 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each with its figure):
 
-- Setup (-25.2 ps) and hold (-8.3 ps) at the end of routing. The timing change stage on the routed database (`flow/eco.tcl`) stopped first on an incremental global route that reported congestion (GRT-0116), then on rebuffering without global routes (RSZ-0074). It now routes with congestion allowed and mends setup by sizing and threshold voltage alone; that version was still routing when this README was written.
+- Setup (-25.2 ps) and hold (-8.3 ps) at the end of routing. The timing change stage on the routed database (`flow/eco.tcl`) stopped first on an incremental global route that reported congestion (GRT-0116), then on rebuffering without global routes (RSZ-0074). It now routes with congestion allowed and mends setup by sizing and threshold voltage alone. That version changed 266 cells, but its detailed route started a pass over the whole design and was stopped; a detailed route held to the changed nets is the next step.
 - 157 pins over Liberty's slew limit after extraction, and 43 input ports without a buffer, because the flow inserts no port buffers.
 - Static IR drop of 9.0% and 8.2% against 3%, worst at the register files of the north row. Of the 136.7 mW, 109.1 mW is the register files, because sign-off adds the kit's placeholder Liberty energy (1.345 pJ a clock edge) to the specification's 2.0 and 1.2 mW. A run-time Liberty of the register files without power tables is the fix to try first, then more bumps or grid.
 - Sign-off's `rtl` check does not pair 14 unnamed registers and 5 renamed bits of the synthesized netlist with the RTL, so 205 register next states are left unproved; synthesis must keep register names.
