@@ -163,18 +163,23 @@ setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
 8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find
 nothing, and their reports are kept for the record. After the routed database is written,
-parasitics are extracted with the platform's rules for the stage's timing reports.
+parasitics are extracted with the platform's rules, written as a SPEF and read for each corner,
+for the stage's timing reports.
 
 Timing change on the routed database
 ------------------------------------
 
 The last timing misses are mended on the routed database rather than by routing again. The stage
-extracts parasitics, repairs setup at the slow corner to a margin of 5 ps and hold at the fast
-corner to the margin of the clock tree stage (with ``scan_en`` freed and the delay cells allowed),
-and legalizes only the cells that repair added or resized, with every other cell locked in
-place. The wires of each net on such a cell are removed, the changed nets are routed globally
-and incrementally, and detailed routing then routes what is left open. Extracted timing after the
-change goes into the stage's reports.
+extracts parasitics and reads them into the timer through a SPEF for each corner, because
+``extract_parasitics`` alone leaves the timer without wires. It repairs setup at the slow corner to
+a margin of 5 ps by sizing and threshold voltage alone, since rebuffering needs global routes that
+a routed database no longer holds (RSZ-0074), and hold at the fast corner to the margin of the
+clock tree stage (with ``scan_en`` freed and the delay cells allowed). Only the cells that repair
+added or resized are legalized, with every other cell locked in place. The changed nets are routed
+globally and incrementally, with congestion allowed because the detailed routes fill M2, and
+detailed routing then routes what is left open. A database that needs no change is written as it
+is. The stage has not yet completed on a routed database: its detailed route started a pass over
+the whole design (see runs/ run 10).
 
 Finish
 ------
