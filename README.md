@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed at full size with no router violation, and sign-off's whole run on that layout (both modes, SS, TT and FF, extracted parasitics) leaves six checks open: setup and hold slack, slew and port buffers, static IR drop, the netlist-against-RTL proof, and the run record. The RTL is not yet frozen.
+The design is **not signed off**. It is routed at full size with no router violation, and sign-off's whole run on that layout (both modes, SS, TT and FF, extracted parasitics) leaves four checks open: slack (setup and hold), electrical (slew and port buffers), static IR drop, and the netlist-against-RTL proof. Its main figures are recorded in `runs/signoff.csv`. The RTL is not yet frozen.
 
 ## Targets and results
 
