@@ -446,7 +446,7 @@ Each reset is asserted and released through a two-stage synchronizer of its own 
 
 While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
 
-When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
+When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits the longer of tRAS and WL + 2 + tWR cycles, so that a row opened or a column written just before the reset is closed legally, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
 
 A reset of the APB side alone sets the APB registers to their reset values, and the core keeps running on the copy that it holds. While ``apb_rst_n`` is low no APB transfer completes. After the APB reset the registers read their reset values until software writes them again.
 

@@ -169,7 +169,7 @@ The vault pick takes banks in round-robin order at each level, with full banks f
 
 Refresh is due every tREFI cycles. A due refresh closes every bank and issues REF as soon as the timing rules allow, and no ACT is issued in between.
 
-After reset the scheduler waits for the configuration copy, then WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC, and then signals the request channels to open.
+After reset the scheduler waits for the configuration copy, then the longer of tRAS and WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC, and then signals the request channels to open.
 
 Read data and atomics
 ~~~~~~~~~~~~~~~~~~~~~

@@ -103,6 +103,7 @@ module bank_sched #(
   reg  [7:0]   trtp_m1;
   reg  [7:0]   trrd_m1;
   reg  [8:0]   twr_m1;
+  reg  [8:0]   settle_m1;
   reg  [8:0]   wtr_m1;
   reg  [7:0]   rtw_m1;
   reg  [7:0]   pin_m1;
@@ -117,6 +118,7 @@ module bank_sched #(
     trtp_m1 <= cfg_trtp - 8'd1;
     trrd_m1 <= cfg_trrd - 8'd1;
     twr_m1 <= {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd1;
+    settle_m1 <= ({1'b0, cfg_tras} > {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd2) ? {1'b0, cfg_tras} - 9'd1 : {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd1;
     wtr_m1 <= {1'b0, cfg_wl} + {1'b0, cfg_twtr} + 9'd1;
     rtw_m1 <= cfg_rl + 8'd3 - cfg_wl;
     pin_m1 <= cfg_rl + 8'd5 - cfg_wl;
@@ -541,9 +543,10 @@ module bank_sched #(
 
       init_done_q <= (init_state == INIT_REFRESH) & rfc_clear | init_done_q;
 
+      // a row opened just before the reset may still need its tRAS, and a write its tWR
       if (init_state == INIT_SETTLE) begin
-        ref_wait <= {7'd0, twr_m1};
-        rfc_clear <= twr_m1 == 9'd0;
+        ref_wait <= {7'd0, settle_m1};
+        rfc_clear <= settle_m1 == 9'd0;
       end else if (ref_go) begin
         ref_wait <= trfc_m1;
         rfc_clear <= trfc_m1 == 16'd0;
