@@ -16,15 +16,22 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci function bench-models model synth units placed routed final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci regfile-libs function bench-models model synth units placed routed final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
 # placement, its checks, their bad inputs and the early sign-off
 ci: function bench-models placed check check-cases early
 
+# the register files' Liberty for sign-off, without the kit's placeholder energy
+REGFILE_LIBS := build/lib/fakeregfile_128x64.lib build/lib/fakeregfile_64x64.lib
+regfile-libs: $(REGFILE_LIBS)
+build/lib/%.lib: scripts/regfile_lib_without_power.py
+	@mkdir -p $(@D)
+	scripts/regfile_lib_without_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # sign-off's lock, design, bench, mutants and coverage checks, which need only the sources
-function:
+function: $(REGFILE_LIBS)
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench-models:
@@ -113,7 +120,7 @@ routed-image: runs/routed.png
 runs/routed.png: $(FLOW_DIR)/final.gds flow/routed_image.py
 	klayout -zz -rd gds=$< -rd image=$@ -r flow/routed_image.py
 
-early: $(FLOW_DIR)/7_placed.odb
+early: $(FLOW_DIR)/7_placed.odb $(REGFILE_LIBS)
 	signoff run $(SIGNOFF) --early $<
 
 # hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
@@ -160,7 +167,7 @@ physical-cases: $(FLOW_DIR)/9_cts.odb
 
 # every level from the sources to the GDS, the whole sign-off run and the project's own scripts, outside CI
 # Each step runs even when one before it failed, so that every miss is known; the target fails if any did.
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(REGFILE_LIBS)
 	@status=0; \
 	signoff run $(SIGNOFF) --out build/signoff/vault_ctrl || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \

@@ -260,6 +260,19 @@ because the default via arrays there break the cut spacing of the design rules. 
 resistance in the platform, so every stage that times the design sets them to the extraction rules'
 8.4e-3 and 8.9e-3 first. The static drop limit is 3% per rail. It is judged on the routed design.
 
+The block is fed from supply bumps on an array of 43.2 um by 42 um, three rows at y = 20, 62 and
+104 um and six columns a rail. Each bump sits on an M9 strap of its rail (VDD at x = 6.28 um and
+every 43.2 um on, VSS 18.4 um east of it). A bump's pad is taken as 16 um long on its strap, and
+sign-off feeds each one at five points 4 um apart along the strap, because M9 is thin and a single
+point spreads the current over only a few microns of strap. With one point a bump, run 10 read
+3.2% on VDD, and 1.6% with the pad's five points (see runs/ run 11).
+
+The register files are powered at the specification's 2.0 mW for a 128x64 and 1.2 mW for a 64x64.
+The kit's Liberty of both adds a placeholder energy of 1.345 pJ on every edge of either clock, which
+at 900 MHz would add about 5 mW a macro on top. Sign-off therefore reads a run-time copy of that
+Liberty without its internal power and leakage (``make regfile-libs``, from
+``scripts/regfile_lib_without_power.py``), with the same timing.
+
 Clocks
 ------
 
