@@ -20,8 +20,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # the stock adder map (FAx1, HAxp5) and the generic ABC pass give slow carry chains
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nordff
 export ABC_AREA ?= 0
+
+# Sign-off pairs the flops of the netlist with those of the RTL by name. -nordff above stops yosys from
+# moving the read address flop of a small memory into its port, which leaves an unnamed copy, and the
+# script keeps apart the flops that equal another one.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 
 # unit counts come from a hierarchical run, the block itself is flat
 export SYNTH_HIERARCHICAL ?= 0

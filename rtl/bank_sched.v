@@ -317,10 +317,11 @@ module bank_sched #(
 
   // vault pick
   // Column commands go first, then ACT, then PRE, then the row commands that prepare the other
-  // direction. Full banks lead each level, and equals take turns. ACT ranks above PRE because tRRD
+  // direction. Banks with fewer than two free entries lead each level, so that they drain before they
+  // fill and send requests to the waiter store, and equals take turns. ACT ranks above PRE because tRRD
   // leaves it few usable cycles. All levels are resolved in parallel to keep the grant shallow.
-  wire [127:0] level_req = {prep_req, prep_req & bank_full, pre_req, pre_req & bank_full,
-                            act_req, act_req & bank_full, col_req, col_req & bank_full};
+  wire [127:0] level_req = {prep_req, prep_req & bank_nearly_full, pre_req, pre_req & bank_nearly_full,
+                            act_req, act_req & bank_nearly_full, col_req, col_req & bank_nearly_full};
   wire [7:0]   level_any;
   wire [127:0] level_first;
 
@@ -452,7 +453,7 @@ module bank_sched #(
   wire         batch_work = |bank_batch_work;
   wire         hit_work = |bank_hit_work;
   wire         queue_pressure = |(bank_nearly_full & bank_write_work & ~bank_read_work);
-  wire         read_pressure = |(bank_nearly_full & bank_read_work & ~bank_batch_work);
+  wire         read_pressure = |(bank_full & bank_read_work & ~bank_batch_work);
   wire         wait_limit = wait_count[9];
   wire         other_work = col_write ? read_work : write_work;
   reg  [4:0]   batch_banks;
@@ -467,8 +468,10 @@ module bank_sched #(
   wire         phase_settled = phase_age >= 8'd2;
   wire         turn_done = phase_settled & (~hit_work | (phase_age >= 8'd31));
 
-  // the tail of a batch sits in few banks and cannot fill the bus, so reads take over
-  wire         batch_tail = batch_banks <= BATCH_TAIL_BANKS;
+  // the tail of a batch sits in few banks and cannot fill the bus, so reads take over, but not while
+  // a full bank still holds batched writes: it would stay full through the read phase, and every
+  // request for it would wait in the waiter store until that fills and stops the ordinary channel
+  wire         batch_tail = (batch_banks <= BATCH_TAIL_BANKS) & ~(|(bank_full & bank_batch_work));
   wire         read_min = phase_age >= READ_MIN;
   wire         write_min = phase_age >= WRITE_MIN;
   assign       batch_start = (phase == PHASE_READ) & write_work & (~read_work | wait_limit | (read_min & ((write_count >= BATCH_WRITES) | queue_pressure)));
@@ -666,10 +669,8 @@ module bank_sched #(
   reg          rd_pinned;
   reg          wr_valid;
   reg  [5:0]   wr_id;
-  reg  [1:0]   wr_col;
   reg          wr_pinned;
   reg          done_valid;
-  reg  [5:0]   done_id;
   reg          rel_valid_q;
   reg  [4:0]   rel_entry_q;
 
@@ -688,10 +689,8 @@ module bank_sched #(
       rd_pinned <= 1'b0;
       wr_valid <= 1'b0;
       wr_id <= 6'd0;
-      wr_col <= 2'd0;
       wr_pinned <= 1'b0;
       done_valid <= 1'b0;
-      done_id <= 6'd0;
       rel_valid_q <= 1'b0;
       rel_entry_q <= 5'd0;
     end else begin
@@ -717,11 +716,9 @@ module bank_sched #(
 
       wr_valid <= grant_wr | pin_write;
       wr_id <= pin_write ? pin_id : grant_id;
-      wr_col <= pin_write ? pin_addr[1:0] : grant_addr[1:0];
       wr_pinned <= pin_write;
 
       done_valid <= grant_wr & ~grant_rmw & grant_last;
-      done_id <= grant_id;
 
       rel_valid_q <= pin_write | grant_writeback | report_release;
       if (pin_write)
@@ -744,10 +741,11 @@ module bank_sched #(
   assign rdi_pinned = rd_pinned;
   assign wri_valid = wr_valid;
   assign wri_id = wr_id;
-  assign wri_col = wr_col;
+  // cmd_addr and rd_id are loaded on every grant, so the write side and the completion read them too
+  assign wri_col = cmd_addr[1:0];
   assign wri_pinned = wr_pinned;
   assign wc_valid = done_valid;
-  assign wc_id = done_id;
+  assign wc_id = rd_id;
   assign rel_valid = rel_valid_q;
   assign rel_entry = rel_entry_q;
 

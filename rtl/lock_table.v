@@ -675,7 +675,6 @@ module lock_table (
       reg  [5:0]         id;
       reg  [4:0]         named;
       reg  [1:0]         kind;
-      reg                rmw;
       reg                read;
       reg                read_lock;
       reg                write_unlock;
@@ -701,7 +700,6 @@ module lock_table (
         id <= dispatch_id;
         named <= dispatch_named;
         kind <= dispatch_kind;
-        rmw <= dispatch_rmw;
         read <= dispatch_read;
         read_lock <= dispatch_read_lock;
         write_unlock <= dispatch_write_unlock;
@@ -733,7 +731,8 @@ module lock_table (
       assign waiter_lookup_hit[index] = waiter_valid[index] & ({bank, row, col[6:2]} == lookup_key) & ((gmask & lookup_gmask) != 8'd0) & !(read & lookup_read) & !lookup_write_unlock;
 
       assign waiter_unlock[index] = write_unlock;
-      assign waiter_rmw[index] = rmw;
+      // only KIND_RMW sets bit 1 of the kind, so no separate flag is stored
+      assign waiter_rmw[index] = kind[1];
       assign waiter_read_lock[index] = read_lock;
       assign waiter_key_flat[25*index +: 25] = {bank, row, col[6:2]};
       assign waiter_row_flat[16*index +: 16] = row;
