@@ -70,6 +70,7 @@ define stage
 $(eval $(call stamp,$(FLOW_DIR)/$(1).stamp,flow/$(2).tcl flow/settings.tcl flow/util.tcl $(3) $(4)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) CHAINS=$(FLOW_DIR)/scan_chains.tsv REPORTS=$(FLOW_DIR)/reports/$(1) \
+	  SPEF=$(basename $(3)).spef \
 	  $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 	mv $$@.new $$@
@@ -89,7 +90,13 @@ $(eval $(call stage,8_stitched,scan_stitch,$(FLOW_DIR)/7_placed.odb,$(SDC)))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_stitched.odb,$(BACKEND)))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND)))
 $(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
-$(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,$(BACKEND)))
+# parasitics of the routed database, extracted in a session of their own
+$(eval $(call stamp,$(FLOW_DIR)/11_route_spef.stamp,flow/extract.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/11_route.odb))
+$(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
+	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/11_route_spef.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/11_route_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,$(BACKEND) $(FLOW_DIR)/11_route.spef))
 $(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp

@@ -157,8 +157,15 @@ Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The
-global router derates every layer by 25%, as the platform does. The global route stage fails if
-global routing leaves any overflow. It writes the globally routed database and then fails if the
+global router derates M2 by 55%, M3 by 40%, M4 by 25% and M5 to M7 by 15%. M2 holds the cells' pins
+and most short wires, and with the platform's flat 25% the detailed router of run 10 spent most of
+its 2 hours and 42 minutes on M2 spacing. On the clock tree database of that run, the graded
+derates cut the global demand on M2 by 37%, with no overflow. The global route stage fails if
+global routing leaves any overflow. On the global routes, slew and capacitance are repaired with a
+slew margin of 10%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
+stage. The setup margin covers the 35 ps by which extraction read run 10 worse than its global
+routes. The cells that repair adds or resizes are legalized and their nets routed again
+incrementally. The stage writes the globally routed database and then fails if the
 setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
 8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find

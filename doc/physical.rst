@@ -301,8 +301,11 @@ Placement
 
 Tap cells stand every 25 um in a checkerboard, with end caps on every row. Global placement is
 timing driven at a target density of 0.62, with the slow-corner Liberty and the functional
-constraints. A density of 0.75 was slower (see the runs). Slew, capacitance and fanout are
-repaired after it, and the cells are then legalized.
+constraints. A density of 0.75 was slower (see the runs). Every input port except the clocks then
+gets a BUFx2 of its own (``buffer_ports``), so that an integrator sees one known load on each pin.
+``buffer_ports`` passes over inputs under case analysis, so ``scan_en`` and ``scan_mode`` are freed
+for it. Slew, capacitance and fanout are repaired after it, and the cells are then legalized. Every
+stage repairs with the cells that synthesis may use.
 
 Spare cells are added after global placement for the late change of ``atomic_unit`` and
 ``rsp_path``: twelve sets around the centre of each of those units, found from the placed flops

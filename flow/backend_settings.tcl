@@ -1,6 +1,3 @@
-# the synthesis list, so that repair picks no cell that synthesis was barred from
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
 # clock tree
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -10,9 +7,17 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # routing
 set route_threads 8
-# the platform derates every routing layer by a quarter
-set route_adjustment 0.25
+# M2 carries the cells' pins and most short wires, so it is derated most, and the upper layers least
+set route_adjustments {M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# setup margin at global route, over the 35 ps by which extraction read run 10 worse than the global routes
+set route_setup_margin 40
+set route_slew_margin 10
 set setup_limit_share 0.05
+
+# extraction
+# The technology LEF gives cuts no resistance, and extraction takes the cut layers' own, so they get the
+# platform's via values (ohm a cut).
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # finish
 # Fill is given in every threshold voltage, because the fill placer fills each implant with its own (DPL-0050).

@@ -41,9 +41,17 @@ proc report_corners {title} {
 
 # extraction reaches the timer only through a SPEF, read for each corner
 proc read_extracted {spef} {
-  global platform_dir corner_libraries
+  global platform_dir cut_resistance
+  dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  read_corner_spef $spef
+}
+
+proc read_corner_spef {spef} {
+  global corner_libraries
   foreach corner [dict keys $corner_libraries] {
     read_spef -corner $corner $spef
   }

@@ -10,8 +10,9 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # extracted timing of the routed design
-define_process_corner -ext_model_index 0 X
-read_extracted $reports/routed.spef
+# The parasitics come from a session of their own, because extract_parasitics drops the router's patches
+# from the database, and the detailed route below then found over a million violations.
+read_corner_spef $::env(SPEF)
 report_corners "routed, extracted"
 
 # every cell as routed
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
 # repair against the extracted wires
 # Hold is repaired with scan_en freed, so that the chain hops keep their margin.
 global_route -start_incremental
+repair_design
 set eco_setup_margin 5
 # Rebuffering needs global routes that the routed database no longer has (RSZ-0074), so setup is mended by
 # sizing and threshold voltage alone.
@@ -83,6 +85,7 @@ if {[llength $changed]} {
 write_db $::env(OUTPUT)
 
 # extracted timing after the change
+define_process_corner -ext_model_index 0 X
 read_extracted $reports/eco.spef
 report_corners "after the change, extracted"
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/eco_setup.rpt

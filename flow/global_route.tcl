@@ -9,7 +9,9 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 # global route, signals on M2 to M7, the mesh alone above
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   error "global route left overflow ($message), see $reports/congestion.rpt"
@@ -22,8 +24,7 @@ report_corners "after global route"
 # Placement estimates missed long nets to the register files by up to 100 ps, where hold repair had put a
 # delay cell on a wire. Cells that repair adds or resizes are legalized and their nets routed again.
 global_route -start_incremental
-repair_design
-set route_setup_margin 10
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
@@ -34,6 +35,21 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+# hold once more, on the global routes of the cells just added
+# The round above timed its own delay cells on estimated wires, and their routes to the register files'
+# pins left 11 hold misses of up to 9 ps in run 10.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+set_dont_use [get_lib_cells $hold_cells]
+read_constraints $::env(SDC)
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 
 # no antenna rules in the kit, so this is expected to do nothing
 repair_antennas

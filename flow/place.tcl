@@ -12,6 +12,12 @@ check_supplies
 
 global_placement -timing_driven -density $place_density
 
+# a buffer at every input port
+# buffer_ports passes over inputs under case analysis, so the scan controls are freed for it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs
+read_constraints $::env(SDC)
+
 # slew, capacitance and fanout repair, then legal positions
 estimate_parasitics -placement
 repair_design

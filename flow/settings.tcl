@@ -36,6 +36,8 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # placement
+# the synthesis list, so that repair picks no cell that synthesis was barred from
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_distance 25
 set place_density 0.62
 set repair_utilization 80

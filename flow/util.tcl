@@ -24,6 +24,8 @@ proc open_stage {odb} {
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  global dont_use_cells
+  set_dont_use $dont_use_cells
 }
 
 proc um {dbu} {
