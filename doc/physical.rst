@@ -303,8 +303,8 @@ Tap cells stand every 25 um in a checkerboard, with end caps on every row. Globa
 timing driven at a target density of 0.62, with the slow-corner Liberty and the functional
 constraints. A density of 0.75 was slower (see the runs). Every input port except the clocks then
 gets a BUFx2 of its own (``buffer_ports``), so that an integrator sees one known load on each pin.
-``buffer_ports`` passes over inputs under case analysis, so ``scan_en`` and ``scan_mode`` are freed
-for it. Slew, capacitance and fanout are repaired after it, and the cells are then legalized. Every
+``buffer_ports`` passes over inputs under case analysis, so ``scan_mode`` is freed for it.
+``scan_en`` gets its buffer tree in the scan stage, which stitches the chains on the port's own net. Slew, capacitance and fanout are repaired after it, and the cells are then legalized. Every
 stage repairs with the cells that synthesis may use.
 
 Spare cells are added after global placement for the late change of ``atomic_unit`` and

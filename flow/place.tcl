@@ -13,8 +13,9 @@ check_supplies
 global_placement -timing_driven -density $place_density
 
 # a buffer at every input port
-# buffer_ports passes over inputs under case analysis, so the scan controls are freed for it.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# buffer_ports passes over inputs under case analysis, so scan_mode is freed for it. scan_en gets its
+# buffer tree in the scan stage, which stitches the chains on the port's own net.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs
 read_constraints $::env(SDC)
 
