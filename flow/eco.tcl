@@ -21,41 +21,74 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair against the extracted wires
-# Hold is repaired with scan_en freed, so that the chain hops keep their margin.
+# slew and capacitance on the extracted wires
+# The global router follows every change from here on, and a swap without it crashes (signal 11).
+# repair_design builds its trees from global routes, which it no longer finds once swaps have marked
+# their nets (RSZ-0074), so it goes first.
 global_route -start_incremental
 repair_design
+
+# setup by threshold voltage first
+# A cell of another threshold voltage has the same footprint and pins, so its routes stand as they are.
 set eco_setup_margin 5
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
+report_corners "after threshold voltage swaps"
+
+# what is left needs new cells or sizes, and so new routes
 # Rebuffering needs global routes that the routed database no longer has (RSZ-0074), so setup is mended by
-# sizing and threshold voltage alone.
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
+# sizing alone. Hold is repaired with scan_en freed, so that the chain hops keep their margin, and only
+# where it fails, because each change costs a detailed route of the whole design.
+if {[sta::worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+}
 unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-set_dont_use [get_lib_cells $hold_cells]
+if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set eco_hold_margin 2
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+  set_dont_use [get_lib_cells $hold_cells]
+}
 read_constraints $::env(SDC)
 
-# only new and resized cells move
+# new cells and new footprints, and the threshold voltage swaps that keep their routes
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
 set locked {}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $routed $name]} {
     lappend changed $inst
+    continue
+  }
+  set before [lindex [dict get $routed $name] 0]
+  if {$before ne $master} {
+    if {[footprint $before] ne [footprint $master]} {
+      lappend changed $inst
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+puts "$swapped cells swapped to another threshold voltage, [llength $changed] cells added or resized"
+
+# only new and resized cells move
 connect_supplies
-detailed_placement
+if {[llength $changed]} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "[llength $changed] cells added or resized"
 
 # wires of every net on a changed cell are routed again
 set rerouted 0
