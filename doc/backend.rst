@@ -177,16 +177,23 @@ Timing change on the routed database
 ------------------------------------
 
 The last timing misses are mended on the routed database rather than by routing again. The stage
-extracts parasitics and reads them into the timer through a SPEF for each corner, because
-``extract_parasitics`` alone leaves the timer without wires. It repairs setup at the slow corner to
-a margin of 5 ps by sizing and threshold voltage alone, since rebuffering needs global routes that
-a routed database no longer holds (RSZ-0074), and hold at the fast corner to the margin of the
-clock tree stage (with ``scan_en`` freed and the delay cells allowed). Only the cells that repair
-added or resized are legalized, with every other cell locked in place. The changed nets are routed
-globally and incrementally, with congestion allowed because the detailed routes fill M2, and
-detailed routing then routes what is left open. A database that needs no change is written as it
-is. The stage has not yet completed on a routed database: its detailed route started a pass over
-the whole design (see runs/ run 10).
+reads a SPEF of the routed database, written by ``flow/extract.tcl`` in a session of its own
+(``make build/flow/11_route.spef``), because ``extract_parasitics`` drops the router's patches
+from the database in memory, and a detailed route after it found over a million violations. Before
+extracting, every flow script sets the platform's via resistance on the cut layers (17.2 ohm a cut
+on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above), which the technology LEF leaves out.
+With it, the flow's extracted timing of run 10 equals sign-off's.
+
+The stage first repairs slew and capacitance, then setup at the slow corner to a margin of 5 ps by
+threshold-voltage swaps alone. The kit's cells of the three threshold voltages share footprint and
+pins, so a swap keeps its routes. Only where setup is still negative are cells resized (rebuffering
+needs global routes that a routed database no longer holds, RSZ-0074), and only where hold fails
+at either corner are delay cells added, to a margin of 2 ps, with ``scan_en`` freed. The cells that
+were added or took another footprint are legalized with every other cell locked in place, the
+wires of their nets are removed, the changed nets are routed globally and incrementally, with
+congestion allowed because the detailed routes fill M2, and detailed routing routes what is left
+open. A detailed route costs over half an hour a pass at this size however small the change (see
+runs/ run 11), so a database whose only changes are swaps is written without one.
 
 Finish
 ------

@@ -145,6 +145,17 @@ figures of run 10 are sign-off's on the extracted layout. Cells and area leave o
      - 0 router violations; DRC pass
      - 89,997
      - 14,176
+   * - 11
+     - 828845e
+     - trials on the layout of run 10: extraction with via resistance, IR drop, timing change stage
+     - no new layout; the timing change's detailed route stopped
+     - -25.2 (flow extraction, now equal to sign-off)
+     - -401
+     - -8.3 (fast)
+     - not run
+     - not run
+     - 89,997
+     - 14,176
 
 Records:
 
@@ -161,6 +172,9 @@ Records:
 * ``run10_detailed_route.rst``: the scan_out gate; global route met after repair, detailed routing
   clean after 2 h 42 min, slowed by M2; the first whole sign-off run; extraction that never reached
   the timer; the timing change stage; graded global-route derates judged for the next pass.
+* ``run11_extraction_ir_eco.rst``: the flow's extraction lacked via resistance; the IR drop came
+  from the register files' placeholder energy and single feed points; the timing change stage's
+  detailed route lost the router's patches, then took over half an hour a pass.
 
 The CI row is the run of the CI test command that the README's figures come from.
 
