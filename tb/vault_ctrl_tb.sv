@@ -145,6 +145,15 @@ module vault_ctrl_tb;
   bit reset_pending = 0;
   bit trace = 0;
 
+  // bank and row of every request taken since the last core reset
+  bit rows_asked[bit [19:0]];
+
+  function automatic void note_row(vault_request request);
+    dram_address_t mapped;
+    mapped = map_address(request.address, model.density);
+    rows_asked[{mapped.bank, mapped.row}] = 1'b1;
+  endfunction
+
   always @(negedge core_clk) begin
     vault_request request;
     vault_response response;
@@ -155,6 +164,7 @@ module vault_ctrl_tb;
         $display("%0d taken %s", request.accept_cycle, request.describe());
         foreach (request.data[k]) $display("    data %0d 0x%h", k, request.data[k]);
       end
+      note_row(request);
       model.arrive(request);
     end
     while (u_switch.responses.size() > 0) begin
@@ -168,7 +178,10 @@ module vault_ctrl_tb;
     end
     while (u_dram.cut_columns.size() > 0) model.mark_column_unknown(u_dram.cut_columns.pop_front());
     u_switch.dropped.delete();
-    if (!core_rst_n) reset_pending = 1'b1;
+    if (!core_rst_n) begin
+      reset_pending = 1'b1;
+      rows_asked.delete();
+    end
     else if (reset_pending) begin
       reset_pending = 1'b0;
       model.core_reset();
@@ -201,6 +214,7 @@ module vault_ctrl_tb;
     end else if (in_reset) begin
       in_reset = 1'b0;
       rise_cycle = cycle;
+      if (trace) $display("%0d core reset released", cycle);
     end
     if ((in_reset && cycle >= fall_cycle + 4) || (!in_reset && cycle <= rise_cycle + 1)) begin
       if (sw_req_ready || sw_req_unlock_ready) report_once(0, "a request channel is ready while the core is in reset");
@@ -215,6 +229,11 @@ module vault_ctrl_tb;
                                  cycle, u_dram.last_ref));
     end
     if (!in_reset && channels_open && scan_out != 8'd0) report_once(5, "scan_out is not 0 in functional operation");
+
+    // open-page policy: a row is opened only for a request
+    if (outputs_settled && !in_reset && phy_cmd_code == DRAM_ACT && !rows_asked.exists({phy_cmd_bank, phy_cmd_addr}))
+      report_once(6, $sformatf("ACT to bank %0d row 0x%0h in cycle %0d, which no request taken since the reset needs",
+                               phy_cmd_bank, phy_cmd_addr, cycle));
   end
 
   // cycles of the measurement window in which the switch had no request to offer
@@ -618,6 +637,27 @@ module vault_ctrl_tb;
         send_wait(make_atomic(address));
         if (round == 0) targets.push_back(address);
         clocks(30);
+      end
+
+    // an idle atomic behind reads of another row, so that its pinned write-back leaves from a later queue entry
+    for (int depth = 1; depth < 8; depth++)
+      for (int bank = 0; bank < 16; bank++) begin
+        vault_request add, read;
+        vault_request reads[$];
+        for (int i = 0; i < depth; i++) begin
+          read = make(CMD_READ, address_at(bank, 1700 + 2 * depth, 4 * i), 32);
+          send(read);
+          reads.push_back(read);
+        end
+        address = address_at(bank, 1701 + 2 * depth, 4 * depth + 2, 16 * (bank % 2));
+        add = make_add(address, 64'(bank + 1));
+        send(add);
+        wait_answer(add, 3000);
+        foreach (reads[i]) wait_answer(reads[i], 3000);
+        clocks(30);
+        read = make(CMD_READ, address);
+        send(read);
+        wait_answer(read, 2000, $sformatf("after the write-back of an atomic from entry %0d of its bank queue", depth));
       end
 
     for (int i = 0; i < 24; i++) begin
@@ -1473,6 +1513,38 @@ module vault_ctrl_tb;
     load_credits(16);
     register_expect(REG_CREDIT, 32'd16);
     register_expect(REG_STATUS, 32'h3);
+
+    // The switch returns no credit, so once the vault's credits are spent every response waits and each request
+    // keeps its slot. A held READ_LOCK and 56 waiting WRITEs leave 8 slots, 4 of them kept for the unlock channel.
+    $display("registers: UNLOCK with 56 request slots held by responses that wait for credits");
+    begin
+      vault_request held[$];
+      int spare;
+      block = address_at(7, 1414, 8);
+      send_wait(make(CMD_READ_LOCK, block));
+      while (u_switch.buffer_count > 0) @(posedge core_clk);
+      clocks(20);
+      u_switch.hold_drain = 1'b1;
+      register_read(REG_CREDIT, value);
+      spare = int'(value[7:0]);
+      for (int i = 0; i < spare + 56; i++) begin
+        request = make(CMD_WRITE, address_at(i % 16, 1500 + i / 16, 4 * (i % 8)), 32);
+        send(request);
+        held.push_back(request);
+      end
+      foreach (held[i]) while (!held[i].accepted) @(posedge core_clk);
+      clocks(400);
+      register_expect(REG_LOCK_STATUS, 32'h0000_0101, 32'h0000_3F3F);
+      send(make(CMD_UNLOCK, block));
+      for (int poll = 0; poll < 20; poll++) begin
+        register_read(REG_LOCK_STATUS, value);
+        if (value[13:8] == 6'd0) break;
+      end
+      if (value[13:8] != 6'd0)
+        bench_fail("an UNLOCK did not release its READ_LOCK while 56 request slots were held");
+      u_switch.hold_drain = 1'b0;
+      drain();
+    end
 
     $display("registers: error counters and error address");
     for (int i = 0; i < 3; i++) begin
