@@ -157,10 +157,12 @@ Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The
-global router derates M2 by 55%, M3 by 40%, M4 by 25% and M5 to M7 by 15%. M2 holds the cells' pins
+global router derates M2 by 45%, M3 by 35%, M4 by 20% and M5 to M7 by 10%. M2 holds the cells' pins
 and most short wires, and with the platform's flat 25% the detailed router of run 10 spent most of
-its 2 hours and 42 minutes on M2 spacing. On the clock tree database of that run, the graded
-derates cut the global demand on M2 by 37%, with no overflow. The global route stage fails if
+its 2 hours and 42 minutes on M2 spacing. On the clock tree database of run 12, with a buffer at
+every input, 55% on M2 (40%, 25% and 15% above) and the flat 25% both still had overflow after 30
+of the router's extra iterations, while these derates converged after 11, with 16% less demand on
+M2 than run 10. The global route stage fails if
 global routing leaves any overflow. On the global routes, slew and capacitance are repaired with a
 slew margin of 10%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
 stage. The setup margin covers the 35 ps by which extraction read run 10 worse than its global

@@ -7,8 +7,10 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 
 # routing
 set route_threads 8
-# M2 carries the cells' pins and most short wires, so it is derated most, and the upper layers least
-set route_adjustments {M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# M2 carries the cells' pins and most short wires, so it is derated most, and the upper layers least.
+# With a buffer at every input, 0.55 on M2 and the platform's flat 0.25 both left overflow after 30 of the
+# router's extra iterations, and these converged after 11.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 # setup margin at global route, over the 35 ps by which extraction read run 10 worse than the global routes
 set route_setup_margin 40
 set route_slew_margin 10
