@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/util.tcl
+source [file dirname [info script]]/backend_settings.tcl
 set corner $::env(CORNER)
 set out $::env(OUTPUT_DIR)
 file mkdir $out
@@ -15,6 +16,10 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# the technology LEF gives cuts no resistance
+dict for {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/vault_ctrl_$corner.spef
