@@ -668,6 +668,30 @@ module vault_ctrl_tb;
     end
     u_dram.measure_turnaround = 1'b0;
 
+    // a READ or WRITE taken just behind an idle ADD, on both sides of the choice between a pinned and a parked
+    // write-back
+    u_switch.gap_percent = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 12; offset++) begin
+        vault_request add, other;
+        address = address_at(2, 700, 3, 16 * (offset % 2));
+        add = make_add(address, 64'(offset + 1));
+        case (kind)
+          0: other = make(CMD_READ, address_at(9, 300, 5), 32);
+          1: other = make(CMD_READ, address_at(2, 701, 9), 32);
+          default: other = make(CMD_WRITE, address_at(9, 300, 6), 32);
+        endcase
+        send(add);
+        while (!add.accepted) @(posedge core_clk);
+        clocks(offset);
+        send(other);
+        wait_answer(add, 2000);
+        wait_answer(other, 2000);
+        clocks(60);
+        send_wait(make(CMD_READ, {address[33:5], 5'd0}, 32));
+      end
+    u_switch.gap_percent = 10;
+
     foreach (targets[i]) send(make(CMD_READ, {targets[i][33:5], 5'd0}, 32));
     drain();
     if (u_dram.turnaround_count == 0) bench_fail("atomic: no write-back followed the read of an atomic's column");
@@ -892,6 +916,92 @@ module vault_ctrl_tb;
     // the quota of READ_LOCKs beside a stream of ADDs
     lock_threads(25, 3);
     lock_threads(40, 2);
+
+    unlock_stream(48, 0);
+    unlock_stream(24, 32);
+    unlock_stream(16, 128);
+    last_free_pair();
+  endtask
+
+  // Decode takes a flit a cycle and one more cycle a request to hand its header to lookup, so a stream with every
+  // resource free must be taken at that rate. UNLOCKs and WRITE_UNLOCKs that name no READ_LOCK have no effect.
+  task automatic unlock_stream(int count, int bytes);
+    vault_request unlocks[$];
+    vault_request request;
+    longint span;
+    int flits;
+    u_switch.gap_percent = 0;
+    u_switch.drain_percent = 100;
+    for (int i = 0; i < count; i++) begin
+      if (bytes == 0) request = make(CMD_UNLOCK, address_at(12, 4300, 4 * (i % 8), 16 * (i % 2)));
+      else request = make(CMD_WRITE_UNLOCK, address_at(12, 4300, 4 * (i % 8)), bytes);
+      send(request);
+      unlocks.push_back(request);
+    end
+    flits = 1 + request.data.size();
+    foreach (unlocks[i]) while (!unlocks[i].accepted) @(posedge core_clk);
+    span = unlocks[count - 1].accept_cycle - unlocks[0].accept_cycle;
+    $display("locks: %0d back-to-back %s requests of %0d flit%s taken in %0d cycles", count,
+             command_name(request.command), flits, flits == 1 ? "" : "s", span);
+    if (span > (count - 1) * (flits + 1) + 2)
+      bench_fail($sformatf("the unlock channel took %0d requests of %0d flits in %0d cycles, more than %0d a request",
+                           count, flits, span, flits + 1));
+    drain();
+    u_switch.gap_percent = 10;
+    u_switch.drain_percent = 70;
+  endtask
+
+  // Entries are taken lowest first. Twenty-four READ_LOCKs hold entries 0 to 23 and eight ADDs queued in one
+  // bank, each on a row of its own, hold 24 to 31 for some hundreds of cycles. Unlocking the sixth READ_LOCK and
+  // then the fifth leaves entries 4 and 5 free, and two ADDs that waited for the fifth take one each.
+  task automatic last_free_pair();
+    vault_request locks[$];
+    vault_request lock, holder, first, second, write_unlock;
+    logic [33:0] block;
+    logic [31:0] value;
+
+    $display("locks: two ADDs woken together take the last two free entries");
+    clocks(300);
+    register_expect(REG_LOCK_STATUS, 32'h0, 32'h0000_3F3F);
+
+    // entries 0 to 23
+    block = address_at(6, 4100, 8);
+    for (int i = 0; i < LOCK_QUOTA; i++) begin
+      if (i == 4) lock = make(CMD_READ_LOCK, block, 64);
+      else lock = make(CMD_READ_LOCK, address_at(13, 4000 + i / 8, 4 * (i % 8)));
+      send_wait(lock);
+      locks.push_back(lock);
+    end
+
+    // waiters in two columns of the fifth lock
+    first = make_add(block, 64'd3);
+    second = make_add(block + 34'h20, 64'd5);
+    send(first);
+    send(second);
+
+    // entries 24 to 31
+    for (int i = 0; i < 8; i++) begin
+      holder = make_add(address_at(1, 4200 + i, 8), 64'(i + 1));
+      send(holder);
+    end
+    while (!holder.accepted) @(posedge core_clk);
+    clocks(10);
+
+    // free 5, then 4
+    send(make(CMD_UNLOCK, locks[5].address));
+    write_unlock = make(CMD_WRITE_UNLOCK, block, 64);
+    send(write_unlock);
+    while (!write_unlock.accepted) @(posedge core_clk);
+    clocks(20);
+    register_read(REG_LOCK_STATUS, value);
+    if (value[5:0] != 6'd32 || value[13:8] != 6'd22)
+      bench_fail($sformatf("LOCK_STATUS reads %0d entries in use and %0d READ_LOCKs held once two ADDs were woken %s",
+                           value[5:0], value[13:8], "with two entries free, expected 32 and 22"));
+    drain();
+
+    foreach (locks[i]) if (i != 4 && i != 5) send_wait(make(CMD_UNLOCK, locks[i].address));
+    clocks(200);
+    register_expect(REG_LOCK_STATUS, 32'h0, 32'h0000_3F3F);
   endtask
 
   // columns and partial writes
@@ -1380,6 +1490,56 @@ module vault_ctrl_tb;
     traffic_stop = 1'b0;
     random_traffic(scratch, 400, 30, 40, 40, 20);
     drain();
+
+    reset_after_act(written[0]);
+  endtask
+
+  // At the nominal clocks the resend of the copied registers after a core reset takes longer than the largest
+  // tRAS, so no reset there tells the start-up wait from none. This one runs core_clk at a quarter of the APB
+  // rate, where the resend is short, and resets the core right after an ACT with tRAS at its maximum.
+  task automatic reset_after_act(logic [33:0] written_block);
+    vault_request request;
+    logic [33:0] address;
+    real nominal;
+    real slow;
+    longint act_cycle;
+    int acts;
+    int credits;
+    credits = u_switch.buffer_size;
+    slow = 40.0;
+
+    $display("core_reset: a row opened just before a reset, tRAS 255, core_clk at %0.1f ns", slow);
+    clocks(300);
+    timing.tras = 255;
+    timing.trc = 255;
+    register_write(REG_TIMING1, timing1_value(timing));
+    use_config();
+
+    nominal = core_period;
+    core_period = slow;
+    clocks(4);
+
+    // open a row and reset
+    u_switch.gap_percent = 0;
+    address = address_at(7, 2500, 3);
+    request = make(CMD_READ, address, 32);
+    acts = u_dram.command_count[DRAM_ACT];
+    send(request);
+    while (u_dram.command_count[DRAM_ACT] == acts) @(posedge core_clk);
+    act_cycle = u_dram.last_act[7];
+    core_rst_n <= 1'b0;
+    clocks(6);
+    core_rst_n <= 1'b1;
+    clocks(4);
+    wait_ready();
+    $display("core_reset: ACT in cycle %0d, PREA %0d cycles later", act_cycle, u_dram.last_pre[7] - act_cycle);
+    load_credits(credits);
+
+    // back to speed
+    core_period = nominal;
+    u_switch.gap_percent = 10;
+    send_wait(make(CMD_READ, address, 32));
+    send_wait(make(CMD_READ, written_block, 64));
   endtask
 
   // APB reset alone in mid-traffic
