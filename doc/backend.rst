@@ -162,7 +162,8 @@ and most short wires, and with the platform's flat 25% the detailed router of ru
 its 2 hours and 42 minutes on M2 spacing. On the clock tree database of run 12, with a buffer at
 every input, 55% on M2 (40%, 25% and 15% above) and the flat 25% both still had overflow after 30
 of the router's extra iterations, while these derates converged after 11, with 16% less demand on
-M2 than run 10. The global route stage fails if
+M2 than run 10. The detailed router of run 12 still took 2 hours and 48 minutes, with a shorter
+first pass but long second and third ones. The global route stage fails if
 global routing leaves any overflow. On the global routes, slew and capacitance are repaired with a
 slew margin of 10%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
 stage. The setup margin covers the 35 ps by which extraction read run 10 worse than its global
@@ -196,6 +197,12 @@ wires of their nets are removed, the changed nets are routed globally and increm
 congestion allowed because the detailed routes fill M2, and detailed routing routes what is left
 open. A detailed route costs over half an hour a pass at this size however small the change (see
 runs/ run 11), so a database whose only changes are swaps is written without one.
+
+On run 12 that detailed route stopped 21 minutes into its first pass with DRT-1231, a scan enable
+pin without an access point on a net that the stage had not changed. The changes that need new
+routes (slew repair, sizing and hold cells) are therefore switched off (``eco_route_changes`` in
+``flow/eco.tcl``), and the stage makes threshold voltage swaps alone until the router's failure is
+mended. The hold and slew misses that the routed database carries stay open.
 
 Finish
 ------

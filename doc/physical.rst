@@ -52,24 +52,24 @@ M5 tracks. The bottom margin is then raised by whole rows until the core top lie
 (0.048 um), so that a macro flush with the core top has its pins on track. The other margins are
 1.08 um.
 
-.. list-table:: Outline of run 7
+.. list-table:: Outline of run 12, the frozen RTL
    :header-rows: 1
 
    * - Item
      - Value
    * - Synthesized cell area
-     - 11,329 um2 (78,587 cells)
+     - 11,230 um2 (77,669 cells)
    * - Macro area
      - 4,354 um2 (13 of 8.36 x 33.6 um, 3 of 8.36 x 28.0 um)
    * - Core
-     - 243.648 x 121.500 um, 29,603 um2
+     - 241.920 x 121.500 um, 29,393 um2
    * - Die
-     - 245.808 x 124.200 um
+     - 244.080 x 124.200 um
    * - Utilization at floorplan
      - 53.0%
 
 The plan assumed 7,000 um2 of cells and a core of 207 x 103 um. The outline is recomputed from
-every synthesis, so it follows the RTL until the outline is frozen.
+every synthesis, so it follows the RTL, and it is fixed with the RTL at freeze.
 
 The macro row needs 197.2 um (see below), so a core narrower than that cannot hold it. At 53% and
 2:1 this sets a floor of 5,950 um2 of synthesized cells, below which the macro stage stops.

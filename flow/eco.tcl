@@ -21,12 +21,20 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# changes that need new routes
+# The detailed route after them stopped on run 12 with DRT-1231 (a scan enable pin, on a net that the
+# stage had not touched, left without an access point), 21 minutes into its first pass. Until that is
+# mended, the stage makes only threshold voltage swaps, and slew, hold and sizing stay as routed.
+set eco_route_changes 0
+
 # slew and capacitance on the extracted wires
 # The global router follows every change from here on, and a swap without it crashes (signal 11).
 # repair_design builds its trees from global routes, which it no longer finds once swaps have marked
 # their nets (RSZ-0074), so it goes first.
 global_route -start_incremental
-repair_design
+if {$eco_route_changes} {
+  repair_design
+}
 
 # setup by threshold voltage first
 # A cell of another threshold voltage has the same footprint and pins, so its routes stand as they are.
@@ -38,12 +46,12 @@ report_corners "after threshold voltage swaps"
 # Rebuffering needs global routes that the routed database no longer has (RSZ-0074), so setup is mended by
 # sizing alone. Hold is repaired with scan_en freed, so that the chain hops keep their margin, and only
 # where it fails, because each change costs a detailed route of the whole design.
-if {[sta::worst_slack -max -corner slow] < 0} {
+if {$eco_route_changes && [sta::worst_slack -max -corner slow] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0} {
+if {$eco_route_changes && ([sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0)} {
   unset_dont_use [get_lib_cells $hold_cells]
   set eco_hold_margin 2
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
