@@ -118,11 +118,29 @@ puts "$rerouted nets to route again"
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# a database that needs no change is written as it is
-if {[llength $changed]} {
-  set_thread_count $route_threads
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# swaps alone go onto a fresh copy of the routed database
+# The incremental global route takes the detailed wires off every net of a swapped cell (44 nets on run 12),
+# so the database in this session is left unwritten. A swap keeps footprint and pins, so the routes stand.
+if {![llength $changed]} {
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $::env(INPUT)
+  set fresh_block [[$fresh getChip] getBlock]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lindex [dict get $routed $name] 0] ne $master} {
+      [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+      incr count
+    }
+  }
+  puts "$count threshold voltage swaps written onto the routed database"
+  odb::write_db $fresh $::env(OUTPUT)
+  exit
 }
+
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 write_db $::env(OUTPUT)
 
 # extracted timing after the change
