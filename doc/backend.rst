@@ -202,7 +202,10 @@ On run 12 that detailed route stopped 21 minutes into its first pass with DRT-12
 pin without an access point on a net that the stage had not changed. The changes that need new
 routes (slew repair, sizing and hold cells) are therefore switched off (``eco_route_changes`` in
 ``flow/eco.tcl``), and the stage makes threshold voltage swaps alone until the router's failure is
-mended. The hold and slew misses that the routed database carries stay open.
+mended. The hold and slew misses that the routed database carries stay open. The incremental global
+route that the swaps need takes the detailed wires off the nets of every swapped cell, so the stage
+leaves its own database unwritten and applies the swaps with ``swapMaster`` to a fresh copy of the
+routed database, whose routes a swap keeps.
 
 Finish
 ------

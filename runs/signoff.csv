@@ -1,16 +1,16 @@
 name,figure,value
 vault_ctrl,bench_atomic_turnaround_cycles,6
-vault_ctrl,bench_bus_busy_pct,71.7
-vault_ctrl,cell_area_um2,14176.4
-vault_ctrl,core_area_um2,29603.2
-vault_ctrl,die_area_um2,30529.4
+vault_ctrl,bench_bus_busy_pct,72.2
+vault_ctrl,cell_area_um2,14177.4
+vault_ctrl,core_area_um2,29393.3
+vault_ctrl,die_area_um2,30314.7
 vault_ctrl,excepted_endpoints,1100
 vault_ctrl,exceptions,20
-vault_ctrl,hold_slack_ns,-0.008328
+vault_ctrl,hold_slack_ns,-0.008371
 vault_ctrl,max_delays_ns,11.111
 vault_ctrl,period_ns,1.111
-vault_ctrl,power_mw,136.682
-vault_ctrl,setup_slack_ns,-0.025191
-vault_ctrl,synth_cells,78571
-vault_ctrl,timed_endpoints,70738
-vault_ctrl,wire_length_um,783457
+vault_ctrl,power_mw,57.8657
+vault_ctrl,setup_slack_ns,0.007007
+vault_ctrl,synth_cells,77653
+vault_ctrl,timed_endpoints,70730
+vault_ctrl,wire_length_um,860193

@@ -4,57 +4,67 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed at full size with no router violation, and sign-off's whole run on that layout (both modes, SS, TT and FF, extracted parasitics) leaves four checks open: slack (setup and hold), electrical (slew and port buffers), static IR drop, and the netlist-against-RTL proof. Its main figures are recorded in `runs/signoff.csv`. The RTL is not yet frozen.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. Sign-off's whole run on that layout (run 12: both modes, SS, TT and FF, extracted parasitics) ends SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`.
+
+## RTL freeze
+
+The RTL was frozen at commit 8ccce63, once run 12's reports called for no further RTL change. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it.
+
+| Item | Value |
+|---|---|
+| Die | 244.080 x 124.200 um |
+| Core | 241.920 x 121.500 um, 53.0% utilization at floorplan |
+| Cells | 77,669 synthesized (77,653 as sign-off counts them), 78,389 placed, 89,851 after scan, the clock tree and repair, tap and fill cells left out |
+
+Coverage is part of the CI test command.
 
 ## Targets and results
 
-Rows marked run 10 come from `make build/flow/11_route.odb` at commit 340787d (RTL 828845e), finished with `flow/finish.tcl` and judged by one whole `signoff run signoff/vault_ctrl.toml` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts. The timing change stage on the routed database did not take part in it. Rows marked CI come from the CI test command (`bash .ci/run`) on a clean checkout of bed7e9b. Figures that rest on the register files' typical-only Liberty are estimates.
+Rows marked run 12 come from `make final` on a clean build folder (RTL 8ccce63, flow at 134f9cf), judged by one whole `signoff run signoff/vault_ctrl.toml --record` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts on the same files. Figures that rest on the register files' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 900 MHz at SS, 0.63 V, 100 C | worst setup slack -25.2 ps in func at SS, 61 of 35,032 endpoints, TNS -401 ps (miss) | sign-off, run 10 |
-| Hold | no miss at any corner | -8.3 ps at FF in func and shift, 11 endpoints at the write address of one register file (miss) | sign-off, run 10 |
-| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass; port-register skew 23.4 ps, clock slew 58.8 ps | sign-off, run 10 |
-| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, CI run, bed7e9b |
-| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 71.7% at depth 8; 66.5% at 6 (miss), 73.1% at 12 | `+test=workload`, CI run, bed7e9b; `scripts/throughput_sweep.sh` at 68b501f |
+| core_clk | 900 MHz at SS, 0.63 V, 100 C | setup met at SS, TT and FF in both modes | sign-off, run 12 |
+| Hold | no miss at any corner | -8.4 ps at SS (5 endpoints), -1.8 ps at TT (4), -2.2 ps at FF (7), in func and shift, at scan data inputs of chain hops (miss) | sign-off, run 12 |
+| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | port budgets, exceptions and constraints pass; core_clk port-register skew 41.5 ps at SS (at most 55.6); clock slew 86.6 ps at TT on 2 of 16,813 clock pins, against 60 ps (miss) | sign-off, run 12 |
+| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 12 |
+| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 70.2% at depth 6, 72.2% at 8, 72.9% at 12 | `scripts/throughput_sweep.sh` at 8ccce63 (the frozen RTL) |
 | Lock lookup of a registered request | one cycle | one cycle; lock table's worst placed slack +51.8 ps | runs/ run 7 |
-| SLVT share of cells | at most 32% | 10.7% (9,644 of 89,997) | `scripts/check_physical.sh`, run 10 |
-| Utilization | 53% at floorplan | 52.98% at floorplan; 58.7% of the free core after the back end, fill left out | CI run, bed7e9b; `scripts/check_physical.sh`, run 10 |
-| Cells | about 50,000 | 78,604 placed at BANK_QUEUE_DEPTH 8, 89,997 after scan, the tree and repair | CI run, bed7e9b; run 10 |
-| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 373.4 ps, spread 35.1 ps (218.7 ps at FF) | `scripts/check_physical.sh`, run 10 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 157 pins over 0.32 ns at SS; 43 input ports without a buffer (miss) | sign-off, run 10 |
-| Static IR drop | at most 3% per rail | 9.0% on VDD, 8.2% on VSS at 136.7 mW, of which 109.1 mW register files (miss) | sign-off, run 10 |
-| Power, sustained workload | | 136.7 mW at TT (estimate: register files by their placeholder Liberty) | sign-off, run 10 |
-| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass (DRC on 65 of 325 windows, as sign-off draws them) | sign-off, run 10 |
-| Gate-level bench, equivalence, structure, crossings | pass | pass | sign-off, run 10 |
-| Netlist against RTL | proved equal | 205 register next states not paired (miss, caused in synthesis) | sign-off, run 10 |
-| Scan shift through every chain, four-state reset | pass | pass (8 chains, 2,576 shifts; no control output unknown in 3,000 cycles) | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh`, run 10 |
-| RTL coverage | 90% of lines and branches | pass; 99.4% of lines and 99.2% of branches at bed7e9b | sign-off, run 10; CI run, bed7e9b |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 75%, 8 survivors listed in the run's notes | sign-off, run 10 |
+| SLVT share of cells | at most 32% | 10.6% (9,556 of 89,851) | `scripts/check_physical.sh`, run 12 |
+| Utilization | 53% at floorplan | 53.0% at floorplan; 59.3% of the free core after the back end, fill left out | run 12 |
+| Cells | about 50,000 | 77,669 synthesized, 89,851 after scan, the tree and repair (over the plan) | run 12 |
+| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 378.1 ps, spread 55.0 ps (227.5 ps at FF) | `scripts/check_physical.sh`, run 12 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 79 pins over 0.32 ns at SS in both modes, worst 0.464 ns (miss); every input port buffered | sign-off, run 12 |
+| Static IR drop | at most 3% per rail | 1.58% on VDD (11.0 mV), 1.22% on VSS (8.6 mV) at 57.9 mW | sign-off, run 12 (estimate) |
+| Power, sustained workload | | 57.9 mW at TT, the register files at the specification's 2.0 and 1.2 mW | sign-off, run 12 (estimate) |
+| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; the DRC deck ran 258 rules with 0 violations; antennas not applicable, the kit has no antenna rules | sign-off, run 12 |
+| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs) | sign-off, run 12 |
+| Netlist against RTL | proved equal | pass; 25 of 53,007 compare points rest on 20,000 random cycles rather than a proof (bits of `u_datapath.u_atomic_unit.e_beat`) | sign-off, run 12 |
+| Scan shift through every chain, four-state reset | pass | pass (8 chains; no control output unknown in 3,000 core cycles, netlist and RTL) | `make scan-sim reset-x-sim reset-x-rtl`, run 12 |
+| Scan chain trace | 8 chains, no clock mixed | pass | `make scan-check`, run 12 |
+| RTL coverage | 90% of lines and branches | pass | sign-off, run 12 |
+| Mutants | 85% of 30, 70% of 20 in control | pass; 29 of 30 and 19 of 20 in control caught, 2 survivors listed below | sign-off, run 12 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL of every unit, the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` through detailed routing: scan stitching with `scan_out` held at 0 in functional operation, the clock tree with timing repair at both corners, global route with repair on its wires, and detailed routing to zero router violations. The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets and the scan chain trace pass on the routed design, and each was seen to fail on a bad input.
+Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL (frozen), the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` to the GDS: scan stitching, the clock tree with timing repair at both corners, global route with repair on its wires and no overflow, detailed routing to zero router violations, threshold voltage swaps on the routed database, and fill. The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets, the scan chain trace and the throughput at depths 6, 8 and 12 pass on run 12, and each was seen to fail on a bad input.
 
-Open (`signoff/pending` holds each with its figure):
+Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Setup (-25.2 ps) and hold (-8.3 ps) at the end of routing. The timing change stage on the routed database (`flow/eco.tcl`) stopped first on an incremental global route that reported congestion (GRT-0116), then on rebuffering without global routes (RSZ-0074). It now routes with congestion allowed and mends setup by sizing and threshold voltage alone. That version changed 266 cells, but its detailed route started a pass over the whole design and was stopped; a detailed route held to the changed nets is the next step.
-- 157 pins over Liberty's slew limit after extraction, and 43 input ports without a buffer, because the flow inserts no port buffers.
-- Static IR drop of 9.0% and 8.2% against 3%, worst at the register files of the north row. Of the 136.7 mW, 109.1 mW is the register files, because sign-off adds the kit's placeholder Liberty energy (1.345 pJ a clock edge) to the specification's 2.0 and 1.2 mW. A run-time Liberty of the register files without power tables is the fix to try first, then more bumps or grid.
-- Sign-off's `rtl` check does not pair 14 unnamed registers and 5 renamed bits of the synthesized netlist with the RTL, so 205 register next states are left unproved; synthesis must keep register names.
-- Detailed routing took 2 hours and 42 minutes, slowed by M2. Graded global-route derates took 37% of the wiring off M2 at global route, with timing met after repair; that is the change for the next pass.
-- Throughput at BANK_QUEUE_DEPTH 6 is 66.5%, below the 70% that the whole accepted range must hold. The waiter store and the 32 response slots limit it.
-- The block has 78,604 cells placed, well above the planned 50,000. By unit, `bank_sched` has 43,781 cells against 24,000 planned, `lock_table` 17,051 against 3,500 (its waiter slots and dependency vectors came from the reviews and the model checking) and `req_decode` 8,760 against 3,000. The depth stays at the planned 8, because depth 6, the size nearest 50,000, misses the throughput target.
-- After a core reset the scheduler waits WL + 2 + tWR before its PREA, which covers a row's tRAS only through the time that the configuration resend takes.
-- The RTL is not frozen: the throughput at depth 6 and the restart rule still call for RTL changes, and the one register that the `rtl` check finds different (`u_req_decode.write_done_column`, rather than merely unpaired) is not yet explained.
-- The late change (ECO) and the hand-off views (`make views` is written but has not run).
+- Hold (-8.4 ps) and slew (79 pins) on the routed database. The timing change stage repairs both on run 12's extraction (38 delay cells, 24 buffers), but its detailed route stopped with DRT-1231, a scan enable pin left without an access point on a net that the stage had not changed. The stage therefore makes threshold voltage swaps alone (11 cells, setup from -19.5 ps to met). The next step is to remove the wires of the nets that the router names and route again, or to mend the hold and slew misses at global route with more margin.
+- Clock slew of 86.6 ps at TT, against 60 ps, at 2 of 16,813 clock pins. Both are on a leaf of a queue entry's gated clock whose 8 flops the placer spread over 57 um, driven by one BUFx12. A limit on the tree's cluster diameter is the change to try.
+- Detailed routing took 2 hours and 48 minutes. The graded global-route derates shortened the first pass but not the whole.
+- The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000. By unit, `bank_sched` and `lock_table` are the largest. The depth stays at the planned 8.
+- Throughput at BANK_QUEUE_DEPTH 6 is 70.2%, within 0.2 points of the bar, and seed-sensitive (69.4% to 73.8% over bench seeds 1 to 6).
+- Two surviving mutants have no test that kills them: the write buffer's inverted write clock (no entry is read in the cycle that it is written, so the mutant is equivalent at the ports) and the pinned write-back window (`~bq_valid` in `pin_allowed`, which only delays a second request by a cycle, and no stated rule judges that). The core-reset test that kills the start-up wait mutant runs core_clk at 40 ns, below the specified 900 MHz, because at the nominal clocks the configuration resend outlasts the largest tRAS.
+- The late change (ECO) is not started. The hand-off views (`make views`) were written for run 12 but are not judged by sign-off.
 
 ## Layout
 
 | Item | Value |
 |---|---|
-| Die | 245.808 x 124.200 um |
-| Core | 243.648 x 121.500 um (2.0:1, long edge south) |
+| Die | 244.080 x 124.200 um |
+| Core | 241.920 x 121.500 um (2.0:1, long edge south) |
 | Macros | 13 fakeregfile_128x64, 3 fakeregfile_64x64, one row along the north edge in mirrored pairs |
 | Pins | switch, DRAM command and PHY data on the south edge in the neighbours' bit order; APB, resets and scan on the west edge |
 | Routing | signals on M2 to M7, supply mesh on M8 and M9 |
