@@ -55,7 +55,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - Clock slew of 86.6 ps at TT, against 60 ps, at 2 of 16,813 clock pins. Both are on a leaf of a queue entry's gated clock whose 8 flops the placer spread over 57 um, driven by one BUFx12. A limit on the tree's cluster diameter is the change to try.
 - Detailed routing took 2 hours and 48 minutes. The graded global-route derates shortened the first pass but not the whole.
 - The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000. By unit, `bank_sched` and `lock_table` are the largest. The depth stays at the planned 8.
-- Throughput at BANK_QUEUE_DEPTH 6 is 70.2%, within 0.2 points of the bar, and seed-sensitive (69.4% to 73.8% over bench seeds 1 to 6).
+- Throughput at BANK_QUEUE_DEPTH 6 is 70.2%, within 0.2 points of the bar, and seed-sensitive (69.4% to 73.8% over bench seeds 1 to 6 at 8ccce63, so some seeds fall below it).
 - Two surviving mutants have no test that kills them: the write buffer's inverted write clock (no entry is read in the cycle that it is written, so the mutant is equivalent at the ports) and the pinned write-back window (`~bq_valid` in `pin_allowed`, which only delays a second request by a cycle, and no stated rule judges that). The core-reset test that kills the start-up wait mutant runs core_clk at 40 ns, below the specified 900 MHz, because at the nominal clocks the configuration resend outlasts the largest tRAS.
 - The late change (ECO) is not started. The hand-off views (`make views`) were written for run 12 but are not judged by sign-off.
 
