@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells are planned; this is a ceiling at twice that
+# about 50,000 cells were planned and the frozen RTL synthesizes to about 78,000; this is a ceiling
 cells = 100000
 
 [limits]
@@ -91,3 +91,8 @@ min = 70
 [[goal]]
 figure = "bench_max_atomic_turnaround_cycles"
 max = 6
+
+# the outline of the frozen RTL at 53% utilization: die 244.080 x 124.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 30315
