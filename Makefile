@@ -70,7 +70,7 @@ define stage
 $(eval $(call stamp,$(FLOW_DIR)/$(1).stamp,flow/$(2).tcl flow/settings.tcl flow/util.tcl $(3) $(4)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) CHAINS=$(FLOW_DIR)/scan_chains.tsv REPORTS=$(FLOW_DIR)/reports/$(1) \
-	  SPEF=$(basename $(3)).spef \
+	  SPEF=$(basename $(3)).spef LOG=$(FLOW_DIR)/$(1).log \
 	  $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 	mv $$@.new $$@

@@ -3,17 +3,26 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 20
 set hold_margin 5
+# largest Manhattan distance between two sinks of one clock leaf (um); the free leaves that the tree
+# builder clusters stay under it
+set clock_leaf_limit 25
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set route_threads 8
 # M2 carries the cells' pins and most short wires, so it is derated most, and the upper layers least.
-# With a buffer at every input, 0.55 on M2 and the platform's flat 0.25 both left overflow after 30 of the
-# router's extra iterations, and these converged after 11.
-set route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+# Run 12 (0.45 on M2, 0.35 on M3) began detailed routing with 36,502 violations, mostly on M2 and M3, and
+# took 2 h 40 min. With 0.55 and 0.45 its placement routed globally without overflow after 15 extra
+# iterations, with 18% less demand on M2, 9% less on M3, and 4% more wire.
+set route_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.1 M6 0.1 M7 0.1}
 # setup margin at global route, over the 35 ps by which extraction read run 10 worse than the global routes
 set route_setup_margin 40
-set route_slew_margin 10
+# hold at global route: run 12 read +5.0 ps there and -8.4 ps once extracted, so the margin covers those
+# 13 ps and the 5 ps kept before
+set route_hold_margin 20
+# slew at global route, in percent: run 12 left 79 pins up to 45% over after detailed routing, on delay
+# cells and flop outputs that drive 25 to 110 um
+set route_slew_margin 20
 set setup_limit_share 0.05
 
 # extraction

@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/util.tcl
 source [file dirname [info script]]/backend_settings.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_leaves.tcl
 open_corners $::env(INPUT)
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
@@ -109,6 +110,9 @@ dict for {macro entries} $macro_pins {
   puts [format "%s on %s from %s" [$macro getName] [$buffer getName] [$parent getName]]
   incr number
 }
+
+# no leaf wider than the bound, so that clock slew does not rest on where the placer put a gate's flops
+split_clock_leaves $clock_leaf_limit
 connect_supplies
 
 detailed_placement

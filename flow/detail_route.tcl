@@ -8,8 +8,10 @@ read_constraints $::env(SDC)
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# the violations of every pass are kept, so that the record can say where the router spent its time
 set_thread_count $route_threads
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 1 \
+  -verbose 1
 check_antennas -report_file $reports/antennas.rpt
 write_db $::env(OUTPUT)
 

@@ -21,43 +21,36 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# changes that need new routes
-# The detailed route after them stopped on run 12 with DRT-1231 (a scan enable pin, on a net that the
-# stage had not touched, left without an access point), 21 minutes into its first pass. Until that is
-# mended, the stage makes only threshold voltage swaps, and slew, hold and sizing stay as routed.
-set eco_route_changes 0
-
 # slew and capacitance on the extracted wires
 # The global router follows every change from here on, and a swap without it crashes (signal 11).
 # repair_design builds its trees from global routes, which it no longer finds once swaps have marked
 # their nets (RSZ-0074), so it goes first.
 global_route -start_incremental
-if {$eco_route_changes} {
-  repair_design
-}
+repair_design
+report_corners "after slew repair"
 
 # setup by threshold voltage first
 # A cell of another threshold voltage has the same footprint and pins, so its routes stand as they are.
 set eco_setup_margin 5
+set eco_hold_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
 report_corners "after threshold voltage swaps"
 
-# what is left needs new cells or sizes, and so new routes
-# Rebuffering needs global routes that the routed database no longer has (RSZ-0074), so setup is mended by
-# sizing alone. Hold is repaired with scan_en freed, so that the chain hops keep their margin, and only
-# where it fails, because each change costs a detailed route of the whole design.
-if {$eco_route_changes && [sta::worst_slack -max -corner slow] < 0} {
+# what is left is mended by sizing alone, since rebuffering needs global routes that the routed
+# database no longer has (RSZ-0074). Hold is repaired with scan_en freed, so that the chain hops keep
+# their margin.
+if {[sta::worst_slack -max -corner slow] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
-if {$eco_route_changes && ([sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0)} {
+if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
   unset_dont_use [get_lib_cells $hold_cells]
-  set eco_hold_margin 2
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
   set_dont_use [get_lib_cells $hold_cells]
 }
 read_constraints $::env(SDC)
+report_corners "after repair on extracted wires"
 
 # new cells and new footprints, and the threshold voltage swaps that keep their routes
 proc footprint {master} {
@@ -112,37 +105,86 @@ foreach inst $changed {
   }
 }
 puts "$rerouted nets to route again"
+# a cell beside a new or moved one can lose the access points of its pins: the detailed route of run 12
+# stopped with DRT-1231 on the scan enable pin of an unchanged flop. The wires of every net on a cell in the
+# same row within a micron of a changed cell, or in the rows just above and below, are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [dbu $row_pitch]
+set reach [dbu 1.0]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && [lsearch -exact $changed $other] < 0} {
+        dict set neighbours $other 1
+      }
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr neighbour_nets
+    }
+  }
+}
+puts "[dict size $neighbours] cells beside changed ones, wires of $neighbour_nets of their nets removed"
+
 # The guides of some routed nets do not cover their pins once cells are resized (GRT-0304), and the
 # incremental global route then reports congestion on a design whose detailed routes fill M2. The
 # detailed router resolves what is left.
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# swaps alone go onto a fresh copy of the routed database
-# The incremental global route takes the detailed wires off every net of a swapped cell (44 nets on run 12),
-# so the database in this session is left unwritten. A swap keeps footprint and pins, so the routes stand.
-if {![llength $changed]} {
-  set fresh [odb::dbDatabase_create]
-  odb::read_db $fresh $::env(INPUT)
-  set fresh_block [[$fresh getChip] getBlock]
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[lindex [dict get $routed $name] 0] ne $master} {
-      [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
-      incr count
-    }
-  }
-  puts "$count threshold voltage swaps written onto the routed database"
-  odb::write_db $fresh $::env(OUTPUT)
-  exit
-}
-
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# A pin that the router still finds without an access point stops it (DRT-1231); the wires of that pin's
+# net are then removed and the route run again, at most three times.
+set attempt 0
+while {1} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
+  incr attempt
+  # the router names the pin in the stage's log, and the error itself only by its number
+  flush stdout
+  set logged $message
+  if {[info exists ::env(LOG)] && [file exists $::env(LOG)]} {
+    set stream [open $::env(LOG)]
+    set logged [read $stream]
+    close $stream
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $logged]
+  if {$attempt > 3 || ![llength $pins]} {
+    error "detailed route of the change stopped: $message"
+  }
+  set pin_name [lindex $pins end]
+  regsub -all {\\} $pin_name {} plain
+  set slash [string last / $plain]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $plain 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string range $plain 0 [expr {$slash - 1}]]]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed route of the change stopped on $pin_name, whose cell is not found: $message"
+  }
+  set net [[$inst findITerm [string range $plain [expr {$slash + 1}] end]] getNet]
+  puts "DRT-1231 on $pin_name: wires of [$net getName] removed, route again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 write_db $::env(OUTPUT)
-
 # extracted timing after the change
 define_process_corner -ext_model_index 0 X
 read_extracted $reports/eco.spef

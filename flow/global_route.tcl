@@ -28,7 +28,7 @@ repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies
@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies

@@ -44,26 +44,101 @@ foreach inst [$block getInsts] {
 }
 puts "$spares spare flops left out of the chains"
 
-# serpentine over rows, south to north, west to east on even rows
-proc serpentine {flops} {
-  set rows [dict create]
+# order of the hops by clock leaf
+# Run 12 stitched a serpentine over rows, so that neighbouring hops sat on different gated leaves and saw
+# their skew: 5,554 of its 6,836 delay cells were on the way to a scan data input. Here the flops of each
+# clock gate follow one another, nearest first, and the gates and the free flops are ordered by tiles of
+# about a leaf's size (serpentine over rows of tiles, south to north), each gate at the centre of its flops.
+set scan_tile 20.0
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan flop [$inst getName] has no clock net"
+  }
+  return [$net getName]
+}
+
+# from the point where the chain stands, each next flop the nearest one left
+proc nearest_first {flops x y} {
+  set left {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    dict lappend rows $y [list $x $inst]
+    lassign [$inst getLocation] fx fy
+    lappend left [list $fx $fy $inst]
   }
   set order {}
-  set flip 0
-  foreach y [lsort -integer [dict keys $rows]] {
-    set row [lsort -integer -index 0 [dict get $rows $y]]
-    if {$flip} {
-      set row [lreverse $row]
+  while {[llength $left]} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
     }
-    foreach entry $row {
-      lappend order [lindex $entry 1]
-    }
-    set flip [expr {!$flip}]
+    lassign [lindex $left $best] x y inst
+    lappend order $inst
+    set left [lreplace $left $best $best]
   }
   return $order
+}
+
+proc leaf_order {flops root} {
+  global scan_tile
+  set tile [dbu $scan_tile]
+  # items: a free flop, or a clock gate's flops at their centre
+  set groups [dict create]
+  foreach inst $flops {
+    set net [clock_net_name $inst]
+    if {$net eq $root} {
+      dict lappend groups "free [$inst getName]" $inst
+    } else {
+      dict lappend groups $net $inst
+    }
+  }
+  set items {}
+  dict for {key members} $groups {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $members]}]
+    set y [expr {$sy / [llength $members]}]
+    set row [expr {$y / $tile}]
+    set column [expr {$x / $tile}]
+    # serpentine over rows of tiles, and over rows of cells inside a tile
+    set column_key [expr {$row % 2 ? -$column : $column}]
+    set inner_key [expr {$column % 2 ? -$y : $y}]
+    set x_key [expr {(($y / [dbu 0.27]) % 2) ? -$x : $x}]
+    lappend items [list $row $column_key $inner_key $x_key $key]
+  }
+  set items [lsort -integer -index 3 $items]
+  set items [lsort -integer -index 2 $items]
+  set items [lsort -integer -index 1 $items]
+  set items [lsort -integer -index 0 $items]
+  set order {}
+  set x 0
+  set y 0
+  foreach item $items {
+    set members [dict get $groups [lindex $item 4]]
+    if {[llength $members] > 1} {
+      set members [nearest_first $members $x $y]
+    }
+    lappend order {*}$members
+    lassign [[lindex $members end] getLocation] x y
+  }
+  return $order
+}
+
+# the net at the clock port, which reaches the free flops before the tree is built
+proc clock_root {clock} {
+  set port [[ord::get_db_block] findBTerm $clock]
+  return [[$port getNet] getName]
 }
 
 # a synchronizer's first stage is moved back from the end, so that it never drives scan_out
@@ -89,7 +164,7 @@ proc settle_tail {chain} {
 set chains {}
 set chain_clocks {}
 dict for {clock count} $scan_chains {
-  set order [serpentine [dict get $domain_flops $clock]]
+  set order [leaf_order [dict get $domain_flops $clock] [clock_root $clock]]
   set total [llength $order]
   set length [expr {2 * ($total / (2 * $count))}]
   for {set index 0} {$index < $count} {incr index} {
