@@ -124,8 +124,10 @@ runs/placed.png: $(FLOW_DIR)/7_placed.odb flow/layout_boxes.tcl flow/layout_imag
 	klayout -zz -rd boxes=$(FLOW_DIR)/placed_boxes.txt -rd image=$@ -r flow/layout_image.py
 
 routed-image: runs/routed.png
-runs/routed.png: $(FLOW_DIR)/final.gds flow/routed_image.py
-	klayout -zz -rd gds=$< -rd image=$@ -r flow/routed_image.py
+runs/routed.png: $(FLOW_DIR)/final.odb flow/layout_picture.tcl flow/layout_picture.py
+	INPUT=$< OUTPUT=$(FLOW_DIR)/routed_boxes.txt $(OPENROAD) flow/layout_picture.tcl > $(FLOW_DIR)/routed_boxes.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_boxes.log; exit 1; }
+	klayout -zz -rd boxes=$(FLOW_DIR)/routed_boxes.txt -rd image=$@ -r flow/layout_picture.py
 
 early: $(FLOW_DIR)/7_placed.odb $(REGFILE_LIBS)
 	signoff run $(SIGNOFF) --early $<

@@ -1,5 +1,4 @@
-# klayout -zz -rd boxes=FILE.txt -rd image=FILE.png -r flow/layout_picture.py
-# draws the dump of flow/layout_picture.tcl: cells by unit, macros, ports and supply straps
+# klayout -zz -rd boxes=FILE.txt -rd image=FILE.png -r flow/layout_picture.py, on the dump of flow/layout_picture.tcl
 import re
 import pya
 
@@ -63,8 +62,8 @@ def short_macro_name(name, macros_of_unit):
     return label
 
 
+# interface prefix: sw_req_, phy_, apb_
 def interface(name):
-    # first word, with the next one while it is shorter than three letters: sw_req_, phy_, apb_
     words = name.split("_")
     prefix = words[0]
     for word in words[1:]:
@@ -84,6 +83,8 @@ block = source = ""
 cells, macros, pins, straps = [], [], [], []
 with open(boxes) as listing:
     for line in listing:
+        if line.startswith("#"):
+            continue
         kind, *fields = line.split()
         if kind == "block":
             block = fields[0]
@@ -100,9 +101,8 @@ with open(boxes) as listing:
         elif kind == "strap":
             straps.append(pya.DBox(*map(float, fields[2:])))
 
-# page in um, from a fixed width in pixels
-margin_left, margin_right, margin_top, margin_bottom = 160, 24, 48, 200
-# advance of the bitmap font at the size set for the view below, for laying out the labels
+# page geometry
+margin_left, margin_right, margin_top, margin_bottom = 160, 24, 48, 212
 char_width = 13.5
 scale = (width - margin_left - margin_right) / die.width()
 height = round(margin_top + margin_bottom + die.height() * scale)
@@ -142,48 +142,49 @@ for name, master, box in cells:
     members[key].append(box)
 colors = {key: value[1] for key, value in list(neutrals.items()) + list(units.items())}
 
-# layers from the bottom; the straps have no alpha in the viewer, so each surface under them gets a
-# copy of the strap area in the blended colour
+# drawing layers, bottom first
+# the viewer has no alpha, so over each surface the straps are drawn again in the blended colour
 straps_region = region(straps).merged()
-surfaces = [(region([die]) - region([core]), margin_tone, 2), (region([core]), background, 1)]
-surfaces += [(region(members[key]), colors[key], 0) for key in counts]
-surface_shapes = []
-for shapes, color, line in surfaces:
-    layer(color, 0x303030 if line == 2 else 0xa0a0a0 if line == 1 else color, 0, max(line, 1)).insert(shapes)
-    surface_shapes.append(shapes)
-for shapes, color, _ in surfaces:
-    layer(blend(color, strap_tone, strap_alpha), None, 0, 0).insert(shapes & straps_region)
+surfaces = [(region([die]) - region([core]), margin_tone, 0x303030, 2), (region([core]), background, 0xa0a0a0, 1)]
+surfaces += [(region(members[key]), colors[key], colors[key], 1) for key in counts]
+for shapes, fill, frame, line in surfaces:
+    layer(fill, frame, 0, line).insert(shapes)
+for shapes, fill, _, _ in surfaces:
+    layer(blend(fill, strap_tone, strap_alpha), None, 0, 0).insert(shapes & straps_region)
 macro_shapes = layer(macro_fill, 0x20262e, 0, 1)
-macro_labels = layer(0xffffff)
+macro_labels = layer(0xffffff, None, 0, 0)
 pin_shapes = layer(pin_tone, None, 0, 0)
 bracket_shapes = layer(0x505050, None, 0, 0)
-labels = layer(text_dark)
+labels = layer(text_dark, None, 0, 0)
 
-# macros, labelled along their long side in a stroke font, since the bitmap font does not turn
+# macros
+# labels run along the long side in a stroke font, since the bitmap font does not turn; the stroke
+# font advances about four fifths of its size, and its thin strokes are drawn twice a little apart
 macros_of_unit = {}
 for name, _, _ in macros:
     macros_of_unit[levels(name)[0]] = macros_of_unit.get(levels(name)[0], 0) + 1
 for name, _, box in macros:
     macro_shapes.insert(box)
     string = short_macro_name(name, macros_of_unit)
-    # the stroke font advances about four fifths of its size; a name that would shrink too far on
-    # one line is split before its indices into two lines side by side
+    upright = box.height() >= box.width()
+    length = max(box.height(), box.width())
     lines = [string]
-    if 1.1 * box.height() / len(string) < 12 * pixel:
+    if length / len(string) < 12 * pixel:
         lines = re.split(r"(?=\[)", string, maxsplit=1)
-    size = min(15 * pixel, 1.1 * box.height() / max(map(len, lines)))
+    size = min(15 * pixel, length / max(map(len, lines)))
     for number, line in enumerate(lines):
         offset = (number - (len(lines) - 1) / 2) * 1.9 * size
-        # a second pass a fraction of a pixel aside makes the thin strokes bolder
         for shift in (0, 0.4 * pixel):
-            label = pya.DText(line, pya.DTrans(1, False, box.center().x + offset + shift, box.center().y + shift))
+            x, y = (box.center().x + offset + shift, box.center().y + shift) if upright else \
+                (box.center().x + shift, box.center().y - offset + shift)
+            label = pya.DText(line, pya.DTrans(1 if upright else 0, False, x, y))
             label.halign = 1
             label.valign = 1
             label.font = 2
             label.size = size
             macro_labels.insert(label)
 
-# ports: a tick outside the die edge, and under each interface a bracket with its prefix
+# port ticks
 tick = 8 * pixel
 edges = {"south": [], "north": [], "west": [], "east": []}
 for name, box in pins:
@@ -202,8 +203,8 @@ for name, box in pins:
     else:
         pin_shapes.insert(pya.DBox(die.right, along - half, die.right + tick, along + half))
 
-# a lone port (a clock or a reset) sits among the groups, so its name goes one row further out on a
-# leader, and a group label that would cover the leader moves aside
+# interface labels
+# a lone port (a clock or a reset) sits among the groups, so its name goes further out on a leader
 for edge, marks in edges.items():
     groups = {}
     for along, name in marks:
@@ -242,13 +243,13 @@ for edge, marks in edges.items():
 # title
 title = (f"{block} routed: die {die.width():.3f} x {die.height():.3f} um, {len(cells):,} cells, "
          f"{len(macros)} register files ({source})")
-text(labels, title, die.left, page.top - 20 * pixel, 0, 1)
+text(labels, title, page.left + 16 * pixel, page.top - 20 * pixel, 0, 1)
 
-# legend: units, then the rest
+# legend
 row_height = 24 * pixel
 swatch = 14 * pixel
 legend_top = die.bottom - 72 * pixel
-frames = layer(0xffffff, 0x606060, 1, 1)
+swatches = []
 sections = [
     [(units[key][0], colors[key], counts[key]) for key in units],
     [(neutrals[key][0], colors[key], counts[key]) for key in neutrals]
@@ -266,9 +267,10 @@ for entries, columns in zip(sections, (4, 3)):
         top_edge = y - (position // columns) * row_height
         box = pya.DBox(x, top_edge - swatch, x + swatch, top_edge)
         layer(color, color, 0, 0).insert(box)
-        frames.insert(box)
+        swatches.append(box)
         text(labels, label if count is None else f"{label} ({count:,})", x + swatch + 8 * pixel, top_edge - swatch / 2, 0, 1)
     y -= ((len(entries) + columns - 1) // columns) * row_height + 8 * pixel
+layer(0xffffff, 0x606060, 1, 1).insert(region(swatches))
 note = "unit colours mark registers and clock gates, the only cells that keep hierarchical names; no signal wires"
 text(labels, note, page.left + 16 * pixel, y - 8 * pixel, 0, 1)
 
