@@ -5,7 +5,7 @@ set -u
 views=$(realpath -m "${1:-build/views}")
 db=$(realpath -m "${2:-build/flow/final.odb}")
 sdc=$(realpath -m "${3:-constraints/vault_ctrl_func.sdc}")
-work=$(realpath -m "${4:-build/views_helper/cases}")
+work=$(realpath -m "${4:-build/views_check/cases}")
 cd "$(dirname "$0")/../.."
 cell=vault_ctrl
 mkdir -p "$work"
