@@ -50,12 +50,21 @@ typical view only, which both corners use. The settings of these stages are in
 Scan chains
 -----------
 
-Every scan flop that a clock reaches is stitched into one of eight chains, by location. The flops
-of each clock are ordered in a serpentine over the rows, from south to north, west to east on the
-first row and back on the next. The order of ``core_clk`` is cut into seven bands, chains 0 to 6
-from south to north, and the flops of ``apb_clk`` form chain 7. No chain mixes clocks. Each chain
-runs from ``scan_in[n]`` through the SI pins and QN outputs to the buffer that drives
-``scan_out[n]``, which the RTL ties low. That buffer is moved from the tie net onto the last QN.
+Every scan flop that a clock reaches is stitched into one of eight chains. The order follows the
+clock tree that will be built, so that neighbouring hops share a leaf and see little skew. Before the
+tree, a flop's clock net is either the clock port's own net (a free flop) or the output of a clock
+gate. The flops of each clock gate follow one another, each the nearest one left to the last,
+starting from the one nearest to where the chain stands. The free flops and the clock gates (each
+at the centre of its flops) are ordered by tiles of 20 um, about the size of a free leaf, in a
+serpentine over the rows of tiles from south to north, and over the rows of cells inside a tile. The
+order of ``core_clk`` is cut into seven bands, chains 0 to 6, and the flops of ``apb_clk`` form
+chain 7. No chain mixes clocks. Each chain runs from ``scan_in[n]`` through the SI pins and QN
+outputs to the buffer that drives ``scan_out[n]``, which the RTL ties low. That buffer is moved
+from the tie net onto the last QN.
+
+Run 12 stitched a serpentine over the rows, which put 9,532 of the 16,805 hops between flops on
+different clock nets, and 5,554 of its 6,836 delay cells on the way to a scan data input. On the
+same placement the order by clock gate has 287 such hops, and 78.3 mm of hop wire against 86.1.
 
 .. list-table:: Chains of the first pass
    :header-rows: 1
@@ -85,7 +94,7 @@ The first stage of a two-flop synchronizer (``stage1`` of ``sync_2ff``) is kept 
 that it is shifted like every other flop, but it never ends a chain. A first stage that drives
 ``scan_out`` would feed a port besides its second stage, which the crossing check does not allow.
 Inside a chain it feeds only SI pins, which do not count in functional mode because ``scan_en`` is
-held at 0 there. When the serpentine leaves a first stage at the end, it is moved to the end of the
+held at 0 there. When the order leaves a first stage at the end, it is moved to the end of the
 chain minus one place.
 
 ``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement
@@ -141,6 +150,17 @@ ahead of the flops. After the tree, each register file is given a BUFx12 of its 
 mouth of its channel 2 um below the macro and fed from the parent net of the leaf that lies nearest
 to its clock pins. Its two clock pins are on that buffer's output. A leaf that drove the macro pins
 directly (25 fF each, about 40 um away) was 200 ps late.
+
+Under a clock gate the builder makes a small H-tree whose leaves take whatever sinks fall in their
+quadrant, however far apart. In run 12 the flops of one bank queue entry lay up to 150 um apart,
+172 gated leaves had sinks more than 30 um apart, and one leaf of 8 flops over 57 um on one BUFx12
+gave 86.6 ps of clock slew at TT against the specification's 60 ps. After the tree, every leaf whose
+sinks lie more than 25 um apart (Manhattan) is cut along the longer side of its sinks' box at the
+median until each part is within 25 um (``flow/clock_leaves.tcl``). The first part keeps the leaf's
+buffer, moved to its centre, and every other part gets a buffer of the same master at its centre,
+fed from the same parent net, so that every sink keeps its depth in the tree. The free leaves that
+the builder clusters stay under the bound. ``scripts/report_closure.tcl`` gives the spread of every
+leaf of a database.
 
 Once the tree is placed, the constraints are read again with ``::clock_tree_built`` set, which
 propagates the clocks and adds the reference pins of the port budgets. Setup is then repaired at

@@ -82,10 +82,39 @@ foreach inst [$block getInsts] {
 }
 puts "$swapped cells swapped to another threshold voltage, [llength $changed] cells added or resized"
 
-# only new and resized cells move
+# the stage's own list of what it changed
+set listing [open $reports/eco_changes.tsv w]
+puts $listing "instance\tchange\tbefore\tafter"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $routed $name]} {
+    puts $listing "$name\tadded\t\t$master"
+  } elseif {[lindex [dict get $routed $name] 0] ne $master} {
+    set before [lindex [dict get $routed $name] 0]
+    puts $listing "$name\t[expr {[footprint $before] eq [footprint $master] ? "swapped" : "resized"}]\t$before\t$master"
+  }
+}
+foreach name [dict keys $routed] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $listing "$name\tremoved\t[lindex [dict get $routed $name] 0]\t"
+  }
+}
+close $listing
+
+# only new and resized cells move, and never onto a site next to another cell
+# Run 12's route after this stage stopped with DRT-1231 on the scan enable pin of an unchanged flop, once
+# in a first try and again with the wires of 5,705 nets around the changed cells removed: a delay cell
+# that abuts a flop can leave the flop's pins no access point in the router's pin patterns of the row.
 connect_supplies
 if {[llength $changed]} {
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -105,44 +134,6 @@ foreach inst $changed {
   }
 }
 puts "$rerouted nets to route again"
-# a cell beside a new or moved one can lose the access points of its pins: the detailed route of run 12
-# stopped with DRT-1231 on the scan enable pin of an unchanged flop. The wires of every net on a cell in the
-# same row within a micron of a changed cell, or in the rows just above and below, are routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set row_height [dbu $row_pitch]
-set reach [dbu 1.0]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && [lsearch -exact $changed $other] < 0} {
-        dict set neighbours $other 1
-      }
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [dict keys $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr neighbour_nets
-    }
-  }
-}
-puts "[dict size $neighbours] cells beside changed ones, wires of $neighbour_nets of their nets removed"
-
 # The guides of some routed nets do not cover their pins once cells are resized (GRT-0304), and the
 # incremental global route then reports congestion on a design whose detailed routes fill M2. The
 # detailed router resolves what is left.
@@ -150,40 +141,7 @@ global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 set_thread_count $route_threads
-# A pin that the router still finds without an access point stops it (DRT-1231); the wires of that pin's
-# net are then removed and the route run again, at most three times.
-set attempt 0
-while {1} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
-  incr attempt
-  # the router names the pin in the stage's log, and the error itself only by its number
-  flush stdout
-  set logged $message
-  if {[info exists ::env(LOG)] && [file exists $::env(LOG)]} {
-    set stream [open $::env(LOG)]
-    set logged [read $stream]
-    close $stream
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $logged]
-  if {$attempt > 3 || ![llength $pins]} {
-    error "detailed route of the change stopped: $message"
-  }
-  set pin_name [lindex $pins end]
-  regsub -all {\\} $pin_name {} plain
-  set slash [string last / $plain]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $plain 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string range $plain 0 [expr {$slash - 1}]]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed route of the change stopped on $pin_name, whose cell is not found: $message"
-  }
-  set net [[$inst findITerm [string range $plain [expr {$slash + 1}] end]] getNet]
-  puts "DRT-1231 on $pin_name: wires of [$net getName] removed, route again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $::env(OUTPUT)
 # extracted timing after the change
 define_process_corner -ext_model_index 0 X

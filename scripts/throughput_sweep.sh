@@ -3,6 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threshold=${1:-70}
+# long runs, outside CI: REQUESTS=40000 SEEDS="1 2 3 4" gives each depth's mean and worst over the seeds
+requests=${REQUESTS:-}
+seeds=${SEEDS:-}
 out=build/bench/sweep
 mkdir -p "$out"
 
@@ -37,6 +40,27 @@ for depth in 6 8 12; do
     echo "depth $depth: $run: $verdict"
     [ "$verdict" = "BENCH PASS" ] || status=1
   done
+
+  if [ -n "$requests" ]; then
+    figures=()
+    for seed in ${seeds:-1}; do
+      log=$dir/long_${requests}_$seed.log
+      timeout 3000 "$dir/obj/vault_ctrl_tb" +test=workload +queue_depth=$depth +period_ns=1.111 +seed=$seed \
+        +requests=$requests +watchdog=10000000 > "$log" 2>&1
+      verdict=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+      value=$(sed -n 's/^FIGURE bus_busy_pct //p' "$log")
+      if [ "$verdict" != "BENCH PASS" ] || [ -z "$value" ]; then
+        echo "depth $depth: long run, seed $seed: $verdict, no figure"
+        status=1
+        continue
+      fi
+      figures+=("$value")
+    done
+    [ ${#figures[@]} -gt 0 ] && printf '%s\n' "${figures[@]}" | awk -v depth=$depth -v requests=$requests -v limit=$threshold '
+      { sum += $1; if (NR == 1 || $1 < worst) worst = $1 }
+      END { printf "depth %d: %d long runs of %d requests, bus_busy_pct mean %.2f, worst %.1f\n", depth, NR, requests, sum / NR, worst
+            exit worst < limit }' || status=1
+  fi
 
   figure=$(sed -n 's/^FIGURE bus_busy_pct //p' "$dir/workload.log")
   if [ -z "$figure" ]; then

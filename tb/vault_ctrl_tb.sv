@@ -952,7 +952,7 @@ module vault_ctrl_tb;
   endtask
 
   // Entries are taken lowest first. Twenty-four READ_LOCKs hold entries 0 to 23 and eight ADDs queued in one
-  // bank, each on a row of its own, hold 24 to 31 for some hundreds of cycles. Unlocking the sixth READ_LOCK and
+  // bank (two banks below a queue depth of 8), each on a row of its own, hold 24 to 31 for some hundreds of cycles. Unlocking the sixth READ_LOCK and
   // then the fifth leaves entries 4 and 5 free, and two ADDs that waited for the fifth take one each.
   task automatic last_free_pair();
     vault_request locks[$];
@@ -979,9 +979,9 @@ module vault_ctrl_tb;
     send(first);
     send(second);
 
-    // entries 24 to 31
+    // entries 24 to 31, in bank 1 as far as its queue holds them and in bank 2 after that
     for (int i = 0; i < 8; i++) begin
-      holder = make_add(address_at(1, 4200 + i, 8), 64'(i + 1));
+      holder = make_add(address_at(i < queue_depth ? 1 : 2, 4200 + i, 8), 64'(i + 1));
       send(holder);
     end
     while (!holder.accepted) @(posedge core_clk);
