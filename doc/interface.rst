@@ -204,6 +204,8 @@ Every request gets exactly one response: a header flit, then the data flits of i
 
 READ and READ_LOCK return their bytes in ``length + 1`` data flits, in address order. ADD and CAS return one flit: the 16 bytes of the granule before the operation. WRITE, WRITE_UNLOCK, UNLOCK and BIT_WRITE return no data. A BAD_REQUEST or NOT_LOCKED response has no data flits.
 
+The late change gives BIT_WRITE one data flit as well (see Late change to BIT_WRITE).
+
 Responses leave in the order in which their requests complete, which is not the order of arrival. The flits of one response leave in order and are never interleaved with those of another. Each flit needs one credit. After a core reset the vault holds no credits and ignores ``sw_rsp_credit`` until software writes the CREDIT register, which loads the count. From then on each cycle with ``sw_rsp_credit`` high adds one credit, and each flit sent uses one. CREDIT is written once after each core reset, when the switch port holds none of the vault's flits, with the number of flits that the port can hold (at most 255). Requests are accepted before the write, and their responses wait for it.
 
 A request completes:
@@ -454,3 +456,65 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high, every flip-flop is in one of eight chains from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 on ``core_clk``, chain 7 on ``apb_clk``, both clocks at 10 ns. ``scan_mode`` holds both resets off. In functional operation ``scan_en`` and ``scan_mode`` are 0 and ``scan_out`` is 0.
+
+Late change to BIT_WRITE
+------------------------
+
+After the first full sign-off run, BIT_WRITE was changed to return its granule as ADD and CAS do. The change is made as an ECO on the frozen design. The sections above describe the frozen design, and this section gives everything that the ECO changes.
+
+.. list-table:: BIT_WRITE response
+   :header-rows: 1
+
+   * - Item
+     - Frozen design
+     - With the late change
+   * - data flits (header bits 7:4)
+     - 0
+     - 1
+   * - data flit
+     - none
+     - the 16 bytes of the granule before the write, the byte at the lowest address in bits 7:0
+   * - flits of the response, and credits used
+     - 1
+     - 2
+
+A BAD_REQUEST response to a BIT_WRITE still has no data flit.
+
+Status and errors
+~~~~~~~~~~~~~~~~~
+
+The status does not change with the ECO. A BIT_WRITE counts all four code words of its 32-byte column, as any read-modify-write does, and its status is the first that applies of UNCORRECTABLE, CORRECTED and OK. The data flit follows the rule for ADD and CAS in Errors.
+
+.. list-table:: BIT_WRITE status and data
+   :header-rows: 1
+
+   * - Column as read
+     - Status
+     - Data flit
+     - Granule afterwards
+   * - no error
+     - OK
+     - the granule before the write
+     - written
+   * - a single-bit error, no uncorrectable word
+     - CORRECTED
+     - the granule before the write, corrected
+     - written, with every code word of the column encoded anew
+   * - an uncorrectable word in the granule or in the other granule of the column
+     - UNCORRECTABLE
+     - the granule as read
+     - unchanged, so a later READ still reports UNCORRECTABLE
+
+Read data that the PHY does not deliver at RD + RL is taken as uncorrectable, as for every read-modify-write.
+
+Order
+~~~~~
+
+A BIT_WRITE is still a read-modify-write and keeps the rules of Locks and Order. It excludes every other write to its column from its read to its write-back, and requests whose bytes overlap take effect in their order of arrival. Its data flit therefore shows the effect of every overlapping request that arrived before it on the ordinary channel and of none that arrived after it. After an ADD, CAS or WRITE of the granule, a BIT_WRITE returns the bytes that they left, and of two BIT_WRITEs to one granule the second returns the granule as the first left it. A BIT_WRITE completes, as before, when the read data of its column has been operated on.
+
+Credits and resources
+~~~~~~~~~~~~~~~~~~~~~
+
+The header and the data flit form one response and are never interleaved with another. Each flit needs one credit, so a BIT_WRITE response uses two credits where the frozen design used one. When the credits run out after the header, the data flit waits for the next credit. CREDIT keeps its meaning, the number of flits that the switch port can hold.
+
+The vault already kept room for the data of every BIT_WRITE from its decode on, so a BIT_WRITE holds no resource that it did not hold before, and the limits of Resource limits do not change.

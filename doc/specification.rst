@@ -176,6 +176,8 @@ Read data and atomics
 
 The read data pipeline has six registers from ``phy_rd_data`` to ``phy_wr_data``: pin register, syndrome, correction, operation, encode and output register. Beat 1 of a column is one cycle behind beat 0, so the operation stage of beat 0 already knows whether either beat holds an uncorrectable word. A READ writes the corrected beats of its own granules to its response slot. A read-modify-write operates on the corrected column, writes the old granule to its response slot (ADD and CAS), and re-encodes the column. If any word of the column is uncorrectable, it does no operation and passes the code words as read. A beat that the PHY does not deliver at RD + RL is replaced by a word that decodes as uncorrectable.
 
+The late change adds BIT_WRITE to the requests that write their old granule to the response slot (see Late change to BIT_WRITE).
+
 The write data buffer is read three and two cycles before the data cycle of the command that needs it (RD + RL for ``atomic_unit``, WR + WL for ``wr_path``). The timing rules keep these reads in distinct cycles, so one read port serves both users. The descriptor and the operand buffer, which only the datapath reads, are read in the cycle after the first read beat, in time for the operation stage.
 
 A read-modify-write counts all four code words of its column for its status and the error counters, because it rewrites the whole column. A READ counts only the code words of its own granules. The status is the first that applies of UNCORRECTABLE, COMPARE_FAILED, CORRECTED and OK. A CAS whose compare fails parks its column unchanged and writes it back like any other. A missing beat is replaced by data 0 with check bits 0x03, which decodes as uncorrectable. When beat 0 of a column is missing, beat 1 is taken as missing too, because a late beat 0 would otherwise stand in for beat 1 with valid check bits.
@@ -193,3 +195,25 @@ Clocks and resets
 Clock gates are ICGx1 cells with SE on ``scan_en``, behind the ``clock_gate`` wrapper, on register groups that share a load enable (bank queue entries, lock entries, waiter slots, the configuration copy). The SRAMs' clock pins are on the register tree.
 
 Scan is inserted after synthesis: plain flops are swapped for scan flops and stitched by location into eight chains, seven on ``core_clk`` and one on ``apb_clk``, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
+
+Late change to BIT_WRITE
+------------------------
+
+The late change makes BIT_WRITE return the granule as it was before the write, as given in the section Late change to BIT_WRITE of the Vault controller interface. It is an ECO on the frozen RTL and touches two units. Decode already allocates a response slot to every BIT_WRITE and writes it into both descriptor words, and a BIT_WRITE always has length field 0, so no other unit changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Signal
+     - Change
+   * - ``atomic_unit``
+     - ``rmw_response_write``
+     - also high in the target beat of a BIT_WRITE, so ``rd_path`` writes that beat of the correction stage to beat 0 of the response slot, before the merge
+   * - ``rsp_path``
+     - ``head_atomic``
+     - also true for BIT_WRITE, so the header counts one data flit, the sender reads beat 0 of the response slot after the header, and the request slot returns with the data flit
+
+Each change adds one term to a command decode that the unit already makes. No register is added or removed, and no port or width changes. In ``atomic_unit`` only the write enable of the response data buffer changes. In ``rsp_path`` the next-state logic changes for the registers that depend on ``head_has_data``, directly or through ``pop``. These are the sender's ``in_data``, ``beat`` and ``table_head``, the count in ``stage_bits``, the header memory read (``queue_head``, ``table_issue``, ``header_returned``) and the slot return's ``pop_stage`` and ``pop_stage_id``.
+
+The beat written is the one that the ADD and CAS paths already write. A single-bit error in it is corrected, a word with an uncorrectable error is passed as read, and a beat that the PHY did not deliver is the replacement word with data 0. The column status in ``rd_path`` is unchanged. The write happens in the operation stage, and the completion reaches ``rsp_path`` at least two cycles later, so the sender never reads the slot before it has been written.
