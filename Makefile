@@ -96,7 +96,20 @@ $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/11_route_spef.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/11_route_spef.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,$(BACKEND) $(FLOW_DIR)/11_route.spef))
+# the timing change stage starts again, at most three times, when the router names a pin without access point
+$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
+	@mkdir -p $(FLOW_DIR)/reports/12_eco
+	rm -f $(FLOW_DIR)/reports/12_eco/reroute_nets.txt
+	@for attempt in 1 2 3 4; do \
+	  INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
+	    SPEF=$(FLOW_DIR)/11_route.spef LOG=$(FLOW_DIR)/12_eco.log $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/12_eco.log 2>&1; \
+	  status=$$?; cp $(FLOW_DIR)/12_eco.log $(FLOW_DIR)/12_eco.attempt$$attempt.log; \
+	  [ $$status -eq 3 ] && [ $$attempt -lt 4 ] && { echo "12_eco: attempt $$attempt stopped on DRT-1231"; continue; }; \
+	  [ $$status -eq 0 ] || { tail -30 $(FLOW_DIR)/12_eco.log; exit 1; }; \
+	  break; \
+	done
+	mv $@.new $@
 $(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp

@@ -134,14 +134,54 @@ foreach inst $changed {
   }
 }
 puts "$rerouted nets to route again"
+
+# nets that an earlier attempt's router found a pin without access point on (DRT-1231)
+set reroute_file $reports/reroute_nets.txt
+set named 0
+if {[file exists $reroute_file]} {
+  set stream [open $reroute_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr named
+    }
+  }
+  close $stream
+}
+puts "$named nets named by earlier attempts to route again"
 # The guides of some routed nets do not cover their pins once cells are resized (GRT-0304), and the
 # incremental global route then reports congestion on a design whose detailed routes fill M2. The
 # detailed router resolves what is left.
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
+# The router can stop with DRT-1231, a pin without access point on a net whose wires were kept. Its
+# state is then lost, so the net is added to the list and the stage exits with 3, for make to start it
+# again from the routed database with that net's wires removed as well.
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
+  flush stdout
+  set stream [open $::env(LOG)]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins]} {
+    error "detailed route of the change stopped: $message"
+  }
+  set pin_name [string map {\\ {}} [lindex $pins end]]
+  set slash [string last / $pin_name]
+  set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "detailed route stopped on $pin_name, whose cell is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set stream [open $reroute_file a]
+  puts $stream [$net getName]
+  close $stream
+  puts "DRT-1231 on $pin_name, net [$net getName] added to $reroute_file"
+  exit 3
+}
 write_db $::env(OUTPUT)
 # extracted timing after the change
 define_process_corner -ext_model_index 0 X
