@@ -1,0 +1,594 @@
+Vault controller integration
+============================
+
+The vault controller (``vault_ctrl``) is a flat ASAP7 hard block on the cube's logic die that serves
+one of the cube's 32 vaults. It is timed at 900 MHz at the slow corner (SS, 0.63 V, 100 C). Its switch and
+PHY ports leave through the south edge in the bit order of those neighbours' own pins, and its APB,
+reset and scan ports leave through the west edge. The figures below are those of run 12, which took
+the frozen RTL (commit 8ccce63) through the flow at commit 134f9cf to the GDS and the hand-off views.
+The block is not signed off, and the items that keep it open are listed under Open items. Figures that
+rest on the register files' typical-only Liberty are marked as estimates.
+
+Block
+-----
+
+Coordinates are in microns from the lower left corner of the die.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 244.080 x 124.200 um (30,314.7 um2, within the specification's limit of 30,315 um2)
+   * - Core
+     - 241.920 x 121.500 um, from (1.080, 1.620) to (243.000, 123.120)
+   * - Signal pins
+     - 704 on the south edge (M5), 102 on the west edge (M4), none on the north and east edges
+   * - Supply pins
+     - ``VDD`` and ``VSS``, straps on M8 and M9 over the whole core (see Supplies)
+   * - Routing inside the block
+     - signals on M2 to M7, clocks on M4 to M7, M8 and M9 for the supply mesh only
+   * - Cells
+     - 89,851 after scan, the clock tree and repair, tap and fill cells left out
+   * - Macros
+     - 16 two-port register files in one row along the north edge
+
+The abstract obstructs M1 to M9 from (0, 0) to (243.000, 123.539), so no top-level signal is routed
+across the block.
+
+The register files stand flush with the core top in mirrored pairs. The west member of each pair is
+mirrored (MY) and the east member is not (R0), so that both face a shared routing channel. Their pins
+are on M4 on the edge that faces the channel. The kit has no layout of either register file, so their
+cells are empty in the GDS and are checked as black boxes (see Back end, Finish).
+
+.. list-table:: Register files, west to east
+   :header-rows: 1
+
+   * - Store
+     - Master
+     - Count
+     - x extent
+   * - write data buffer ``u_wr_buffer``
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 8
+     - 1.080 to 99.200
+   * - operand buffer ``u_operand_buffer``
+     - fakeregfile_64x64 (8.36 x 28.0 um)
+     - 2
+     - 121.580 to 147.300
+   * - descriptor memory ``u_descriptor_ram``
+     - fakeregfile_128x64
+     - 1
+     - 148.380 to 156.740
+   * - header memory ``u_header_ram``
+     - fakeregfile_64x64
+     - 1
+     - 163.740 to 172.100
+   * - response data buffer ``u_rsp_buffer``
+     - fakeregfile_128x64
+     - 4
+     - 194.480 to 243.000
+
+The 128x64 macros span y = 89.520 to 123.120, and the 64x64 macros y = 95.088 to 123.088.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.192 um deep, on the die edge. South pins are on M5 at a pitch
+of 0.336 um, and west pins are on M4 at a pitch of 0.816 um. Bus bits run in ascending order, from
+west to east on the south edge and from north to south on the west edge. The positions are pin
+centres, read from run 12's final database, which the LEF abstract of the views matches pin for pin.
+
+.. list-table:: South edge (M5), west to east, x of the pin centre
+   :header-rows: 1
+
+   * - Group
+     - Pins in order
+     - x from
+     - x to
+   * - switch request
+     - ``sw_req_valid``, ``sw_req_ready``, ``sw_req_flit[0]`` to ``[127]``
+     - 3.948
+     - 47.292
+   * - switch unlock request
+     - ``sw_req_unlock_valid``, ``sw_req_unlock_ready``, ``sw_req_unlock_flit[0]`` to ``[127]``
+     - 47.628
+     - 90.972
+   * - DRAM command
+     - ``phy_cmd_code[0]`` to ``[2]``, ``phy_cmd_bank[0]`` to ``[3]``, ``phy_cmd_addr[0]`` to ``[15]``
+     - 91.308
+     - 98.700
+   * - PHY valids
+     - ``phy_wr_valid``, ``phy_rd_valid``
+     - 99.036
+     - 99.372
+   * - PHY data, TSV 0 to 35
+     - for each TSV ``t``: ``phy_wr_data[2t]``, ``phy_wr_data[2t+1]``, ``phy_rd_data[2t]``, ``phy_rd_data[2t+1]``
+     - 99.708
+     - 147.756
+   * - core clock
+     - ``core_clk``
+     - 148.092
+     - 148.092
+   * - PHY data, TSV 36 to 71
+     - as for TSV 0 to 35
+     - 148.428
+     - 196.476
+   * - switch response
+     - ``sw_rsp_valid``, ``sw_rsp_credit``, ``sw_rsp_flit[0]`` to ``[127]``
+     - 196.812
+     - 240.156
+
+The four pins of TSV ``t`` start at x = 99.708 + 1.344 t for TSV 0 to 35 and at
+x = 148.428 + 1.344 (t - 36) for TSV 36 to 71. The TSV order of the data bits is given in Vault
+controller interface, PHY interface.
+
+.. list-table:: West edge (M4), north to south, y of the pin centre
+   :header-rows: 1
+
+   * - Group
+     - Pins in order
+     - y from
+     - y to
+   * - APB control
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 86.268
+     - 84.636
+   * - APB address and write data
+     - ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``
+     - 83.820
+     - 48.732
+   * - APB read data and reply
+     - ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - 47.916
+     - 20.988
+   * - register clock and resets
+     - ``apb_clk``, ``apb_rst_n``, ``core_rst_n``
+     - 20.172
+     - 18.540
+   * - scan control
+     - ``scan_en``, ``scan_mode``
+     - 17.724
+     - 16.908
+   * - scan chains
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 16.092
+     - 3.852
+
+.. list-table:: Clock and reset pins
+   :header-rows: 1
+
+   * - Pin
+     - Kind
+     - Edge, layer
+     - Position
+   * - ``core_clk``
+     - clock, 900 MHz
+     - south, M5
+     - x = 148.092, between TSV 35 and TSV 36
+   * - ``apb_clk``
+     - clock, 100 MHz
+     - west, M4
+     - y = 20.172
+   * - ``apb_rst_n``
+     - reset of the APB side, active low
+     - west, M4
+     - y = 19.356
+   * - ``core_rst_n``
+     - reset of the core, active low
+     - west, M4
+     - y = 18.540
+
+Every input but the two clocks and ``scan_en`` drives a BUFx2 of its own, and ``scan_en`` drives the
+buffer tree of the scan enables. The pin capacitances are those of the Liberty models.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional
+     - Shift
+     - Registers
+   * - ``core_clk``
+     - the PHY, half the TSV rate
+     - 900 MHz (1.111 ns)
+     - 10 ns
+     - every flop but the APB register file, and the register files
+   * - ``apb_clk``
+     - register clock, source not given by the interface
+     - 100 MHz (10 ns)
+     - 10 ns
+     - the APB register file
+
+The two clocks are asynchronous. Configuration and status cross between them by a request and
+acknowledge handshake on two-stage synchronizers, with the data held until it is acknowledged. The
+constraints carry 35 ps of setup and 10 ps of hold uncertainty on both clocks in both modes.
+
+Each clock has one tree of BUFx12 (LVT) inside the block, and each of the 202 clock gates drives a
+subtree of its own. The register files hang on the register tree, each on a BUFx12 of its own. The
+late arrival of the rising ``core_clk`` edge at the port registers, the 5% late derate included, was
+measured on run 12 by the project's physical check:
+
+.. list-table:: ``core_clk`` at the port registers, run 12
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Insertion delay at SS (latest arrival)
+     - 378.1 ps, against the project's bar of 444 ps (40% of the period)
+   * - Spread at SS (latest less earliest)
+     - 55.0 ps
+   * - Insertion delay at FF
+     - 227.5 ps
+   * - Port-register skew at SS, by sign-off
+     - 41.5 ps, against the specification's limit of 55.6 ps
+
+The port budgets of the constraints are counted from the mean clock arrival at the block's registers
+(the register files left out), not from the clock pin. The integrator therefore treats the block's
+``core_clk`` and ``apb_clk`` pins as sinks with the block's own insertion delay, and balances the top
+tree so that the port registers of the switch, the PHY and the APB master are clocked at the block's
+mean register arrival. Any skew between them and that mean comes out of the port budgets below. The
+Liberty models are different in this respect, since each of their arcs starts at the block's clock pin
+and already holds the block's tree.
+
+Resets
+------
+
+Each reset is asserted and released through a two-stage synchronizer of its own clock, so it takes
+effect two to three cycles of that clock after the pin changes. Each clock must run while its reset is
+low. Both resets are asynchronous, and ``scan_mode`` holds both synchronized resets off.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - After release
+   * - ``core_rst_n``
+     - ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are
+       low, and ``phy_cmd_code`` is NOP, so no command is issued, refresh included. ``sw_rsp_credit``
+       and the read data are ignored, and an APB access to a core register completes with
+       ``apb_pslverr``. Requests in flight are lost without a response. A column whose WR was issued
+       less than WL + 2 cycles before the reset took effect holds undefined data, and every other
+       column keeps its data.
+     - The core has the APB side send every copied register again and waits for them. It then waits
+       the longer of tRAS and WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC,
+       raises both ready signals and sets STATUS bit 0. It holds no response credits until CREDIT is
+       written.
+   * - ``apb_rst_n``
+     - No APB transfer completes. The APB registers take their reset values, and the core keeps
+       running on the copy that it holds.
+     - The APB registers read their reset values until software writes them again. The core takes
+       whatever they hold at its next core reset, so software writes them again with the values in
+       use.
+
+The start-up after a core reset runs on ``core_clk`` and waits for the APB side's resend, so
+``apb_clk`` must run through it. The project's four-state reset check holds both resets low for 16
+cycles of ``apb_clk`` (144 of ``core_clk``) at the nominal clock rates and releases them off the clock
+edges. With the reset values of the timing registers, ``sw_req_ready`` rises in cycle 440 after the
+release, and no control output may be unknown in the 3,000 ``core_clk`` cycles that the check watches
+(see Back end, Scan shift and reset simulation). Run 12's netlist passes it.
+
+Response credits
+----------------
+
+After every core reset the vault holds no response credits and ignores ``sw_rsp_credit`` until
+software writes CREDIT (0x030, bits 7:0), which loads the count. The start-up does not restore the
+count. Software writes CREDIT once after each core reset, after ``core_rst_n`` has been released,
+because an access to a core register while the core is in reset completes with ``apb_pslverr``. The
+value is the number of flits that the switch port can hold, at most 255, and it is written while that
+port holds none of the vault's flits. From then on each cycle with ``sw_rsp_credit`` high returns one
+credit, and each response flit uses one. Requests are accepted before the write, and their responses
+wait for it. STATUS bit 1 shows that credits are loaded, and a read of CREDIT gives the credits held
+at that moment. CREDIT is held on ``core_clk``, so a reset of the APB side alone leaves the count.
+
+Port timing
+-----------
+
+The constraints give every port budget as an input or output delay against a reference register of
+its clock, the one whose clock arrival is nearest to the mean of that clock's registers at every
+corner (the sign-off command's ``at_mean_arrival``). An input delay is thus the time after the clock
+edge reaches the block's registers at which the input settles at the pin. An output delay is the time
+that the outside needs before the next such edge. Every minimum delay is 0, so hold is counted from
+the same point. Every input is driven by BUFx4_ASAP7_75t_R.
+
+.. list-table:: Budgets by interface and mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional, maximum in and out
+     - Shift, maximum in and out
+     - Output load
+   * - ``sw_req_valid``, ``sw_req_flit``, ``sw_req_unlock_valid``, ``sw_req_unlock_flit``,
+       ``sw_rsp_credit`` in, ``sw_req_ready``, ``sw_req_unlock_ready``, ``sw_rsp_valid``,
+       ``sw_rsp_flit`` out
+     - core_clk
+     - 600 ps
+     - 4.0 ns (40%)
+     - 6 fF
+   * - ``phy_rd_valid``, ``phy_rd_data`` in, ``phy_cmd_code``, ``phy_cmd_bank``, ``phy_cmd_addr``,
+       ``phy_wr_valid``, ``phy_wr_data`` out
+     - core_clk
+     - 400 ps
+     - 4.0 ns (40%)
+     - 3 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` in,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - apb_clk
+     - 4.5 ns
+     - 4.0 ns (40%)
+     - 4 fF
+   * - ``scan_in[0]`` to ``[6]`` in, ``scan_out[0]`` to ``[6]`` out
+     - core_clk
+     - 40% of the period (444.4 ps)
+     - 4.0 ns (40%)
+     - 4 fF
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - apb_clk
+     - 40% of the period (4.0 ns)
+     - 4.0 ns (40%)
+     - 4 fF
+   * - ``scan_en``, ``scan_mode``
+     - core_clk
+     - held at 0
+     - held at 1
+     -
+
+Both modes carry derates of 5%, early and late, on cells and nets, and of 10% on the register files.
+The resets and the crossings are timed by bounds of their own, without hold checks. A top that times
+the block flat carries these exceptions into its own constraints.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - Path
+     - Functional
+     - Shift
+   * - from ``core_rst_n``
+     - at most 1.111 ns from the pin, clock latency ignored, input delay 0 against ``core_clk``
+     - at most 10 ns, input delay 40% against the mean arrival
+   * - from ``apb_rst_n``
+     - at most 10 ns from the pin, clock latency ignored, input delay 0 against ``apb_clk``
+     - at most 10 ns, input delay 40% against the mean arrival
+   * - ``apb_clk`` to ``core_clk``
+     - at most 1.111 ns, clock latency ignored
+     - at most 10 ns
+   * - ``core_clk`` to ``apb_clk``
+     - at most 10 ns, clock latency ignored
+     - at most 10 ns
+
+Sign-off found the port budgets, the exceptions and the constraints met on run 12 in both modes at
+SS, TT and FF.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the straps of its top mesh. The
+straps are 1.6 um wide, and each rail repeats at 21.6 um.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Extent
+     - ``VDD`` centres
+     - ``VSS`` centres
+   * - M9
+     - vertical
+     - y = 1.611 to 123.129
+     - 11 straps, x = 6.28 + 21.6 k
+     - 12 straps, x = 3.08 + 21.6 k
+   * - M8
+     - horizontal
+     - x = 1.080 to 243.000
+     - 6 straps, y = 6.82 + 21.6 k
+     - 6 straps, y = 3.62 + 21.6 k
+
+The static drop was analysed with the supply fed from bumps on an array of 43.2 um by 42 um, in three
+rows at y = 20, 62 and 104 um with six columns for each rail. The ``VDD`` bumps sit at x = 6.28,
+49.48, 92.68, 135.88, 179.08 and 222.28 um, and the ``VSS`` bumps 18.4 um east of them (x = 24.68
+to 240.68 um). Each bump is taken as a 16 um pad along an M9 strap of its rail and is fed at five
+points 4 um apart along that strap (y = 12 to 28 um for the row at 20 um). A top that feeds the block
+elsewhere needs the analysis again.
+
+.. list-table:: Power and static drop, run 12 (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at TT, sustained workload
+     - 57.9 mW
+   * - Register files
+     - the specification's 2.0 mW for each 128x64 and 1.2 mW for each 64x64
+   * - Static drop on ``VDD``
+     - 1.58% (11.0 mV), against the specification's limit of 3%
+   * - Static drop on ``VSS``
+     - 1.22% (8.6 mV), against the specification's limit of 3%
+
+The kit's Liberty of the register files adds a placeholder energy of 1.345 pJ on every edge of either
+clock, about 5 mW a macro at 900 MHz. The figures above come from a copy of that Liberty without its
+internal power and leakage, and a power analysis at the top should use the same copy (see Physical
+design, Power grid).
+
+Scan
+----
+
+With ``scan_mode`` and ``scan_en`` high, every flop but the 49 spare flops is in one of eight chains
+from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks.
+
+.. list-table:: Chains of run 12
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 5
+     - ``core_clk``
+     - 2,370
+   * - 6
+     - ``core_clk``
+     - 2,374
+   * - 7
+     - ``apb_clk``
+     - 219
+
+To shift, ``scan_mode`` is held at 1, which holds both synchronized resets off, and ``scan_en`` at 1,
+which selects the scan input of every flop and opens every clock gate. Both clocks run at 10 ns, and
+each chain shifts on its own clock. Every hop inverts, but the chains are built so that ``scan_out[n]``
+gives back the bits of ``scan_in[n]`` uninverted after exactly the chain's length in shifts. Which
+flops hold the shifted bit inverted is given in the chain file of the scan stage (see Back end, Scan
+chains), which is not among the hand-off views.
+
+In functional operation ``scan_mode`` and ``scan_en`` are held at 0. Each ``scan_out`` passes an AND2
+with ``scan_en`` ahead of its port buffer, so it is held at 0.
+
+The project's gate-level shift through all eight chains of run 12's netlist passes. That simulation
+runs without delays, so the hold of the chain hops rests on the timing analysis, which has misses
+open (see Open items). A capture mode is neither constrained nor simulated.
+
+Hand-off views
+--------------
+
+The views are written from the final database of run 12. Each Liberty model is written in an
+OpenROAD session of its own, from the functional constraints and the parasitics that the same session
+extracts. The constraints' ``set_driving_cell`` is left out, so that the driver of a port is not
+counted into every arc. The register files take their typical view at every corner, so the SS and FF
+models are estimates wherever a register file is on the path.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner or mode
+   * - ``vault_ctrl.gds``
+     - layout, the register file cells empty
+     - all
+   * - ``vault_ctrl.lef``
+     - abstract with size, pins and obstructions
+     - all
+   * - ``vault_ctrl.v``
+     - netlist
+     - all
+   * - ``vault_ctrl_SS.lib``
+     - timing model
+     - SS (0.63 V, 100 C), functional mode
+   * - ``vault_ctrl_TT.lib``
+     - timing model
+     - TT (0.70 V, 25 C), functional mode
+   * - ``vault_ctrl_FF.lib``
+     - timing model
+     - FF (0.77 V, 0 C), functional mode
+   * - ``vault_ctrl_SS.spef``, ``vault_ctrl_TT.spef``, ``vault_ctrl_FF.spef``
+     - parasitics, extracted with the platform's rules and via resistance
+     - one for each corner
+   * - ``vault_ctrl_func.sdc``, ``vault_ctrl_shift.sdc``
+     - constraints of the block
+     - functional and shift
+
+The three SPEF files are extracted with the same rules and differ only in their header date. The
+corner is set by the Liberty. Each corner is timed in a session of its own, because with several
+corners loaded the fast view took the slow clock-to-output and hid hold misses at the top. The
+constraint files source the sign-off command's SDC helper for ``at_mean_arrival``, and their budgets
+name reference registers inside the block, so they serve for timing the block flat from its netlist
+and SPEF, not for the models. A session sets ``::clock_tree_built`` to 1 before it reads them, which
+propagates the clocks and adds the reference pins.
+
+Sign-off does not judge the views. The project's view check compares the LEF with the database, the
+Liberty ports and arcs with the netlist, and the port slacks of each model in a wrapper with the
+block's own timing at a tolerance of 10 ps. On run 12's views it failed 35 of its 102 lines. The LEF,
+the Liberty ports, the clock pins and the input setup and hold arcs pass. The failures come from four
+limits of the models:
+
+.. list-table:: Limits of the timing models of run 12
+   :header-rows: 1
+
+   * - Limit
+     - Effect
+     - What the integrator does
+   * - The models carry no OCV derate.
+     - Port setup slacks are optimistic by up to 49 ps at SS (36 ps at TT, 29 ps at FF). Without the
+       derates the worst setup slack of each port group agrees with the block's within 2 ps.
+     - Apply derates of 5%, early and late, to the ``vault_ctrl`` instance at the top.
+   * - Output hold arcs take the late delay.
+     - The earliest change at an output is seen as late as the latest one, so hold at the receiving
+       registers is optimistic (by up to 20 ps on single outputs at SS before any derate).
+     - Time the hold of paths that leave the block with the netlist and SPEF of the corner, not with
+       the model.
+   * - The reset budgets appear as plain setup arcs.
+     - The bound of one period of the reset's clock from the pin, clock latency ignored, becomes an
+       ordinary setup arc to the clock pin, and the model reads 306 ps more slack on ``core_rst_n`` at
+       SS than the block (193 ps at FF).
+     - Time each reset from its source to the synchronizer inputs against the bound of the
+       Exceptions table, with the netlist and SPEF, and without a hold check.
+   * - ``scan_out`` has no arc.
+     - The models are written in functional mode, where ``scan_out`` is held at 0, so no shift timing
+       is modelled.
+     - Time shift mode with the netlist, the SPEF and the shift constraints.
+
+Late change to BIT_WRITE
+------------------------
+
+The late change makes BIT_WRITE return the 16 bytes of its granule as they were before the write, as
+ADD and CAS do. It is made as an ECO on the frozen design and has not been started, so every view
+above is of the frozen design. The change adds no pin and changes no port or width, so the pins and
+budgets above stay, and the specification's limits are the same for it. At the ports only the
+response differs:
+
+.. list-table:: BIT_WRITE response at the ports
+   :header-rows: 1
+
+   * - Item
+     - Frozen design
+     - With the late change
+   * - data flits (header bits 7:4)
+     - 0
+     - 1
+   * - data flit
+     - none
+     - the granule before the write, the byte at the lowest address in bits 7:0
+   * - flits of the response, and credits used
+     - 1
+     - 2
+
+A BAD_REQUEST response to a BIT_WRITE still has no data flit, and the status rules do not change.
+When the credits run out after the header, the data flit waits for the next credit. CREDIT keeps its
+meaning, the number of flits that the switch port can hold (see Vault controller interface, Late
+change to BIT_WRITE).
+
+Open items
+----------
+
+Sign-off's whole run on run 12 (both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN.
+The block is not signed off until the project's overview says so (see cranesbill-vc, What is closed
+and what is open). These items are open:
+
+* Hold misses at the scan data inputs of chain hops, the same in both modes, of -8.4 ps at SS (5 of
+  35,022 endpoints, -15.2 ps in all), -1.8 ps at TT (4) and -2.2 ps at FF (7). The worst runs from
+  ``u_bank_sched.g_bank[11].u_queue.g_entry[2].entry_valid`` to ``g_entry[5].entry_rmw``. Setup is met
+  at every corner.
+* Slew over the Liberty's limit of 0.32 ns on 79 pins at SS in both modes, the worst 0.464 ns. Every input port
+  is buffered.
+* Clock slew of 86.6 ps at TT against the specification's 60 ps, on 2 of 16,813 clock pins. Both are
+  on a leaf of a bank queue entry's gated clock whose 8 flops lie over 57 um, driven by one BUFx12.
+  SS and FF pass.
+* In run 12 the timing change stage, which repairs hold and slew on the routed database, stopped in its
+  detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
+  changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed.
+* Detailed routing takes 2 hours and 48 minutes.
+* The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
+* Throughput at a bank queue depth of 6 is 70.2%, within 0.2 points of the bar and below it for some
+  bench seeds. The block uses depth 8 (72.2%).
+* Two mutants survive without a test that kills them (the write buffer's inverted write clock and the
+  pinned write-back window), and the core-reset test that kills the start-up wait mutant runs
+  ``core_clk`` at 40 ns rather than at 900 MHz.
+* The late change to BIT_WRITE is not started.
+* The hand-off views are not judged by sign-off, and the project's view check fails on them for the
+  limits given under Hand-off views.
