@@ -17,9 +17,11 @@ set route_threads 8
 set route_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.1 M6 0.1 M7 0.1}
 # setup margin at global route, over the 35 ps by which extraction read run 10 worse than the global routes
 set route_setup_margin 40
-# hold at global route: run 12 read +5.0 ps there and -8.4 ps once extracted, so the margin covers those
-# 13 ps and the 5 ps kept before
-set route_hold_margin 20
+# hold at global route, as after the tree. Run 12 read +5.0 ps there and -8.4 ps once extracted, but a
+# margin of 20 ps put 11,846 endpoints under repair, nearly every chain hop, and was stopped after 50
+# minutes, and one of 10 ps put delay cells of 120 to 160 ps on paths to the register files' write data
+# and left setup at -138.8 ps. The timing change stage repairs what extraction finds.
+set route_hold_margin 5
 # slew at global route, in percent: run 12 left 79 pins up to 45% over after detailed routing, on delay
 # cells and flop outputs that drive 25 to 110 um
 set route_slew_margin 20
