@@ -446,7 +446,7 @@ Resets
 
 Each reset is asserted and released through a two-stage synchronizer of its own clock, so it takes effect two to three cycles after the pin changes, and each clock must run while its reset is low.
 
-While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
+While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response, and a response cut by the reset can leave the switch holding a header whose data flits never come. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
 
 When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits the longer of tRAS and WL + 2 + tWR cycles, so that a row opened or a column written just before the reset is closed legally, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
 
@@ -505,12 +505,12 @@ The status does not change with the ECO. A BIT_WRITE counts all four code words 
      - the granule as read
      - unchanged, so a later READ still reports UNCORRECTABLE
 
-Read data that the PHY does not deliver at RD + RL is taken as uncorrectable, as for every read-modify-write.
+Read data that the PHY does not deliver at RD + RL is taken as uncorrectable, as for every read-modify-write. In the granule as read, a single-bit error in its other word is corrected and a beat that the PHY did not deliver reads as zeros, as for ADD and CAS.
 
 Order
 ~~~~~
 
-A BIT_WRITE is still a read-modify-write and keeps the rules of Locks and Order. It excludes every other write to its column from its read to its write-back, and requests whose bytes overlap take effect in their order of arrival. Its data flit therefore shows the effect of every overlapping request that arrived before it on the ordinary channel and of none that arrived after it. After an ADD, CAS or WRITE of the granule, a BIT_WRITE returns the bytes that they left, and of two BIT_WRITEs to one granule the second returns the granule as the first left it. A BIT_WRITE completes, as before, when the read data of its column has been operated on.
+A BIT_WRITE is still a read-modify-write and keeps the rules of Locks and Order. It excludes every other write to its column from its read to its write-back, and requests whose bytes overlap take effect in their order of arrival. Its data flit therefore shows the effect of every overlapping request that arrived before it on the ordinary channel and of none that arrived after it there. A WRITE_UNLOCK on the unlock channel that releases a software lock that the BIT_WRITE waits for takes effect first, and the data flit shows it. After an ADD, CAS or WRITE of the granule, a BIT_WRITE returns the bytes that they left, and of two BIT_WRITEs to one granule the second returns the granule as the first left it. A BIT_WRITE completes, as before, when the read data of its column has been operated on.
 
 Credits and resources
 ~~~~~~~~~~~~~~~~~~~~~

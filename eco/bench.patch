@@ -58,10 +58,10 @@ index f11b0a5..a650b10 100644
          current_id = -1;
        end else if (done_valid !== 1'b0) begin
 diff --git a/tb/vault_ctrl_tb.sv b/tb/vault_ctrl_tb.sv
-index 9de1ae5..9da31f3 100644
+index ad1fdf3..614b4f7 100644
 --- a/tb/vault_ctrl_tb.sv
 +++ b/tb/vault_ctrl_tb.sv
-@@ -1398,6 +1398,198 @@ module vault_ctrl_tb;
+@@ -1398,6 +1398,243 @@ module vault_ctrl_tb;
      drain();
    endtask
  
@@ -210,6 +210,51 @@ index 9de1ae5..9da31f3 100644
 +    send(second);
 +    expect_return(first, value, ST_CORRECTED);
 +    expect_return(second, bit_written(value, first));
++
++    granule = address_at(10, row + 15, 18, 16);
++    value = granule_value(granule);
++    inject(granule ^ 34'h10, 0, random_flip(1, 64));
++    first = make_bit_write(granule, random.flit(), random.flit());
++    send(first);
++    expect_return(first, value, ST_CORRECTED);
++
++    // a BIT_WRITE that waits for a READ_LOCK returns the bytes that the release left
++    $display("bit_write_return: BIT_WRITE behind a READ_LOCK, released by WRITE_UNLOCK or UNLOCK");
++    granule = address_at(10, row + 11, 14, 16);
++    send_wait(make(CMD_READ_LOCK, granule));
++    first = make_bit_write(granule, random.flit(), random.flit());
++    send(first);
++    expect_waiting(first, 200, "its granule is locked");
++    second = make(CMD_WRITE_UNLOCK, granule);
++    send(second);
++    expect_return(first, second.data[0]);
++
++    granule = address_at(10, row + 12, 15);
++    send_wait(make(CMD_READ_LOCK, granule, 32));
++    first = make_bit_write(granule + 34'h10, random.flit(), random.flit());
++    send(first);
++    expect_waiting(first, 200, "its granule is locked");
++    second = make(CMD_WRITE_UNLOCK, granule, 32);
++    send(second);
++    expect_return(first, second.data[1]);
++
++    granule = address_at(10, row + 13, 16);
++    value = granule_value(granule);
++    send_wait(make(CMD_READ_LOCK, granule));
++    first = make_bit_write(granule, random.flit(), random.flit());
++    send(first);
++    expect_waiting(first, 200, "its granule is locked");
++    send(make(CMD_UNLOCK, granule));
++    expect_return(first, value);
++
++    $display("bit_write_return: whole-column WRITE right behind a BIT_WRITE");
++    granule = address_at(10, row + 14, 17);
++    value = granule_value(granule);
++    first = make_bit_write(granule, random.flit(), random.flit());
++    send(first);
++    send(make(CMD_WRITE, granule, 32));
++    expect_return(first, value);
++    send(make(CMD_READ, granule, 32));
 +  endtask
 +
 +  // An odd credit count leaves one response's data flit waiting for a credit after its header has gone. More
@@ -260,7 +305,7 @@ index 9de1ae5..9da31f3 100644
    // core reset alone in mid-traffic
  
    task automatic core_reset_in_traffic(logic [33:0] written[$], logic [33:0] scratch[$]);
-@@ -1888,6 +2080,7 @@ module vault_ctrl_tb;
+@@ -1888,6 +2125,7 @@ module vault_ctrl_tb;
        "columns":    test_columns();
        "batching":   test_batching();
        "ecc":        if (u_dram.rd_delay > 0) test_late_data(); else test_ecc();
