@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. Sign-off's whole run on that layout (run 12: both modes, SS, TT and FF, extracted parasitics) ends SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Run 13 takes the same placement through a back end changed for those three misses (`runs/run13_closure.rst`); its state is given under What is closed and what is open.
 
 ## RTL freeze
 
@@ -28,8 +28,8 @@ Rows marked run 12 come from `make final` on a clean build folder (RTL 8ccce63, 
 | Hold | no miss at any corner | -8.4 ps at SS (5 endpoints), -1.8 ps at TT (4), -2.2 ps at FF (7), in func and shift, at scan data inputs of chain hops (miss) | sign-off, run 12 |
 | Port budgets, clocks at port registers, exceptions, constraints | as the limits file | port budgets, exceptions and constraints pass; core_clk port-register skew 41.5 ps at SS (at most 55.6); clock slew 86.6 ps at TT on 2 of 16,813 clock pins, against 60 ps (miss) | sign-off, run 12 |
 | Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 12 |
-| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 70.2% at depth 6, 72.2% at 8, 72.9% at 12 | `scripts/throughput_sweep.sh` at 8ccce63 (the frozen RTL) |
-| Lock lookup of a registered request | one cycle | one cycle; lock table's worst placed slack +51.8 ps | runs/ run 7 |
+| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 70.2% at depth 6, 72.2% at 8, 72.9% at 12 (4,000 requests); over eight runs of 40,000 requests (seeds 1 to 8), mean 71.05% and worst 70.6% at depth 6, 72.88% and 72.4% at 8, 73.41% and 73.2% at 12 | `scripts/throughput_sweep.sh` and `REQUESTS=40000 SEEDS="1 2 3 4 5 6 7 8" scripts/throughput_sweep.sh` at b7265a6 (the frozen RTL) |
+| Lock lookup of a registered request | one cycle | one cycle; at SS in sign-off's extraction the lookup's hit vector has +10.4 ps of setup on its waiter bits (`dispatch_waiter_hit[12]`, the lock table's worst endpoint) and +208.7 ps on its entry bits (`dispatch_entry_hit[29]`) | sign-off, run 12 |
 | SLVT share of cells | at most 32% | 10.6% (9,556 of 89,851) | `scripts/check_physical.sh`, run 12 |
 | Utilization | 53% at floorplan | 53.0% at floorplan; 59.3% of the free core after the back end, fill left out | run 12 |
 | Cells | about 50,000 | 77,669 synthesized, 89,851 after scan, the tree and repair (over the plan) | run 12 |
@@ -51,13 +51,14 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold (-8.4 ps) and slew (79 pins) on the routed database. The timing change stage repairs both on run 12's extraction (38 delay cells, 24 buffers), but its detailed route stopped with DRT-1231, a scan enable pin left without an access point on a net that the stage had not changed. The stage therefore makes threshold voltage swaps alone (11 cells, setup from -19.5 ps to met). The next step is to remove the wires of the nets that the router names and route again, or to mend the hold and slew misses at global route with more margin.
-- Clock slew of 86.6 ps at TT, against 60 ps, at 2 of 16,813 clock pins. Both are on a leaf of a queue entry's gated clock whose 8 flops the placer spread over 57 um, driven by one BUFx12. A limit on the tree's cluster diameter is the change to try.
-- Detailed routing took 2 hours and 48 minutes. The graded global-route derates shortened the first pass but not the whole.
-- The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000. By unit, `bank_sched` and `lock_table` are the largest. The depth stays at the planned 8.
-- Throughput at BANK_QUEUE_DEPTH 6 is 70.2%, within 0.2 points of the bar, and seed-sensitive (69.4% to 73.8% over bench seeds 1 to 6 at 8ccce63, so some seeds fall below it).
-- Two surviving mutants have no test that kills them: the write buffer's inverted write clock (no entry is read in the cycle that it is written, so the mutant is equivalent at the ports) and the pinned write-back window (`~bq_valid` in `pin_allowed`, which only delays a second request by a cycle, and no stated rule judges that). The core-reset test that kills the start-up wait mutant runs core_clk at 40 ns, below the specified 900 MHz, because at the nominal clocks the configuration resend outlasts the largest tRAS.
-- The late change (ECO) is not started. The hand-off views (`make views`) were written for run 12 but are not judged by sign-off.
+- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 (`runs/run13_closure.rst`) orders the chain hops by clock gate (delay cells 6,836 to 2,127), cuts every clock leaf to 25 um (no leaf over 28 um, against 27 gated leaves over 60 um) and routes with 0 violations, but its extraction reads setup -77.7 ps at SS and hold -2.0 ps at FF, and it has no final database or sign-off run.
+- The timing change stage cannot yet route what it adds. Its detailed route stops with DRT-1231 on a scan enable pin of an unchanged flop: three tries on run 12's database (in-session retry, neighbour nets removed, new cells kept a site apart) and the swaps-only stage on run 13 all stopped so. The stage now restarts from the routed database with the named net removed (at most three times), which has not been run to its end.
+- Detailed routing still takes 2 h 43 min: the extra M2 and M3 derates cut the first pass only from 36,502 to 33,779 violations, mostly M2 pin access.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and all 13 bench runs pass on the patched copy, but the ECO stage on the database, its sign-off configuration and its sign-off run are not done. Scripts for the logic part (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_change_check.sh`) are committed untried by the flow.
+- The hand-off view check (`scripts/check_views.sh`) fails 35 of 102 lines on run 12's views: the timing models carry no OCV derate, output hold arcs take the late delay, reset budgets become plain setup arcs, and scan_out has no arc (see `doc/integration.rst`, Views).
+- Two surviving mutants: the write buffer's inverted write clock (equivalent at the ports) and the pinned write-back window (`~bq_valid` in `pin_allowed`), which delays a READ behind an idle ADD by 28 cycles; no stated rule says when a request counts as arriving, so no test judges it. A check written for it assumed a rule that the documents do not state, failed on both the design and the mutant, and was not kept.
+- Cells: 85,607 at global route in run 13, against the planned 50,000.
+- CI took 22.8 minutes on a clean clone of f4bea00 with a detailed route running beside it (placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5), against an aim of 20.
 
 ## Layout
 
@@ -76,7 +77,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test command: installs what it needs, then `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database (about 31 minutes on this machine) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database (about 23 minutes on this machine) |
 | `make placed` | synthesis and the stages up to the placed database, rebuilt when an input's content changes |
 | `make routed`, `make final` | the back end to the routed database, and to the final database and GDS |
 | `make signoff` | the whole sign-off run and the project's own scripts on the final database (hours, outside CI) |
@@ -93,5 +94,6 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 - `doc/physical.rst`: synthesis settings, outline, pins, macros, power grid, placement, clocks, physical targets
 - `doc/backend.rst`: scan stitching, clock tree, routing, the timing change stage, finish, and the scan and reset simulations
 - `doc/model_checking.rst`: the Murphi models, what they check and what they found
-- `doc/design_review.rst`: the cases of both reviews and of the model checking, with their fixes and tests
+- `doc/design_review.rst`: the cases of both reviews, of the model checking and of the late change, with their fixes and tests
+- `doc/integration.rst`: integration notes for the chip integrator
 - `runs/`: the table of runs and a record of each run that decided something
