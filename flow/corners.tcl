@@ -28,6 +28,9 @@ proc open_corners {odb} {
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  # every legalization keeps the padding; the timing change stage overrides it for its new cells
+  global cell_padding
+  set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc report_corners {title} {

@@ -129,14 +129,16 @@ report_corners "after the tree"
 # setup at the slow corner in functional mode
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_utilization
 
-# hold at the fast corner, shift paths included
-# scan_en is freed for this repair only, so that the QN to SI hops get their hold buffers too.
-unset_case_analysis [get_ports scan_en]
-report_corners "scan_en free"
-
-# delay cells for hold
+# hold at the fast corner, functional paths first
+# With scan_en free the scan enable tree reads about -2 ns of setup, and hold repair no longer kept the
+# setup of other paths: run 13 put 200 ps delay cells on the register files' write pins and left -37.7 ps.
+# Functional hold is therefore repaired with scan_en held, and only the chain hops with it free.
 # Most hops need 10 to 20 ps more than a QN gives, which took chains of BUFx2 in the first pass.
 unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+report_corners "after functional hold repair"
+unset_case_analysis [get_ports scan_en]
+report_corners "scan_en free"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
 connect_supplies

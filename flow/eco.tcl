@@ -15,10 +15,16 @@ set block [ord::get_db_block]
 read_corner_spef $::env(SPEF)
 report_corners "routed, extracted"
 
-# every cell as routed
+# every cell and wire as routed
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set wired [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
 }
 
 # slew and capacitance on the extracted wires
@@ -37,18 +43,21 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_util
 report_corners "after threshold voltage swaps"
 
 # what is left is mended by sizing alone, since rebuffering needs global routes that the routed
-# database no longer has (RSZ-0074). Hold is repaired with scan_en freed, so that the chain hops keep
-# their margin.
+# database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en free
+# for the chain hops.
 if {[sta::worst_slack -max -corner slow] < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
 }
+unset_dont_use [get_lib_cells $hold_cells]
+if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+}
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
-  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-  set_dont_use [get_lib_cells $hold_cells]
 }
+set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 report_corners "after repair on extracted wires"
 
@@ -113,7 +122,7 @@ if {[llength $changed]} {
   }
   detailed_placement
   foreach inst $changed {
-    dpl::set_padding_inst $inst 0 0
+    dpl::set_padding_inst $inst $cell_padding $cell_padding
   }
 }
 foreach inst $locked {
@@ -156,10 +165,115 @@ puts "$named nets named by earlier attempts to route again"
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# The router can stop with DRT-1231, a pin without access point on a net whose wires were kept. Its
-# state is then lost, so the net is added to the list and the stage exits with 3, for make to start it
-# again from the routed database with that net's wires removed as well.
+# wires beside every pin that is routed again
+# The router's pin access sees the kept wires, and the scan enable pins of rerouted scan_en branches
+# lost every access point to them (DRT-1231). The nets of the cells within a micron of such a pin, in
+# its row, are routed again too. Clock nets keep their wires.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 1.0]
+set cleared 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+    lappend unrouted $net
+  }
+}
+foreach net $unrouted {
+  foreach iterm [$net getITerms] {
+    if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} continue
+    set box [[$iterm getInst] getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry left right inst
+      if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+      if {![string match CORE* [[$inst getMaster] getType]]} continue
+      foreach other [$inst getITerms] {
+        set neighbour [$other getNet]
+        if {$neighbour eq "NULL" || [$neighbour isSpecial] || [$neighbour getSigType] eq "CLOCK"} continue
+        if {[$neighbour getWire] ne "NULL"} {
+          odb::dbWire_destroy [$neighbour getWire]
+          incr cleared
+        }
+      }
+    }
+  }
+}
+puts "[llength $unrouted] nets without wire after the global route, $cleared nets beside their pins cleared"
+
+# pins without access point, found before the route
+# The router stopped about twenty minutes into its first pass with DRT-1231, a pin without access point,
+# on an unchanged flop. pin_access finds such pins in minutes, and changed cells near one are placed
+# again further from their neighbours.
 set_thread_count $route_threads
+proc pins_without_access {block} {
+  set missing {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {![llength [$iterm getPrefAccessPoints]]} {
+        lappend missing $iterm
+      }
+    }
+  }
+  return $missing
+}
+set access_padding 1
+for {set round 1} {$round <= 3} {incr round} {
+  pin_access
+  set missing [pins_without_access $block]
+  puts "pin access round $round: [llength $missing] pins without access point"
+  if {![llength $missing]} break
+  set crowding {}
+  foreach iterm $missing {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    puts "  [$inst getName]/[[$iterm getMTerm] getName] at ([um [$box xMin]], [um [$box yMin]])"
+    foreach other $changed {
+      set near [$other getBBox]
+      if {abs([$near yMin] - [$box yMin]) <= [dbu 0.27] && [$near xMax] >= [$box xMin] - [dbu 2.0] \
+          && [$near xMin] <= [$box xMax] + [dbu 2.0] && [lsearch -exact $crowding $other] < 0} {
+        lappend crowding $other
+      }
+    }
+  }
+  if {![llength $crowding] || $round == 3} break
+  incr access_padding 2
+  puts "  [llength $crowding] changed cells placed again, [expr {$access_padding}] sites from their neighbours"
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $crowding $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $crowding {
+    dpl::set_padding_inst $inst $access_padding $access_padding
+  }
+  detailed_placement
+  foreach inst $crowding {
+    dpl::set_padding_inst $inst $cell_padding $cell_padding
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
+# the stage exits with 3, for make to start it again from the routed database with that net's wires
+# removed as well.
 if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
   flush stdout
   set stream [open $::env(LOG)]

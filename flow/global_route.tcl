@@ -21,13 +21,16 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # repair on routed wires
+# Hold is repaired in functional mode first and then with scan_en free for the chain hops, as after the
+# tree, so that the first round keeps the setup of functional paths.
 # Placement estimates missed long nets to the register files by up to 100 ps, where hold repair had put a
 # delay cell on a wire. Cells that repair adds or resizes are legalized and their nets routed again.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
-unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
@@ -41,8 +44,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_increm
 # pins left 11 hold misses of up to 9 ps in run 10.
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)

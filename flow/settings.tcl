@@ -40,6 +40,9 @@ set m9_resistance 8.9e-3
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_distance 25
 set place_density 0.62
+# sites kept free on each side of every cell at legalization, for pin access on M1 and M2 in the
+# densest bins (run 13: 79% cell area and 25 pins per um2 under the register files and in the queues)
+set cell_padding 1
 set repair_utilization 80
 # ps kept for the clock tree's skew and for routing
 set repair_setup_margin 50

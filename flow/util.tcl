@@ -26,6 +26,9 @@ proc open_stage {odb} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   global dont_use_cells
   set_dont_use $dont_use_cells
+  # every legalization keeps the padding; the timing change stage overrides it for its new cells
+  global cell_padding
+  set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc um {dbu} {

@@ -168,6 +168,18 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations; DRC pass
      - 89,851
      - 14,177
+   * - 13
+     - 8ccce63
+     - chain hops ordered by clock gate, clock leaves cut to 25 um, M2 and M3 derated further, from the
+       placement of run 12
+     - routed; the timing change stage stopped with DRT-1231
+     - -77.7 (flow extraction, SS)
+     - not recorded
+     - -2.0 (flow extraction, FF)
+     - 0 (global route)
+     - 0 router violations; DRC not run
+     - 85,607 (global route)
+     - not recorded
 
 Records:
 
@@ -190,6 +202,9 @@ Records:
 * ``run12_frozen_rtl.rst``: the frozen RTL from a clean build to GDS; setup met after threshold
   voltage swaps on the routed database, whose detailed route for hold cells stopped with DRT-1231;
   the whole sign-off run leaves hold, slew and clock slew open.
+* ``run13_closure.rst``: hops ordered by clock gate cut the delay cells from 6,836 to 2,127 and
+  bounded leaves end the wide clock leaves, but extra derates leave detailed routing at 2 h 43 min,
+  and the timing change stage still stops with DRT-1231.
 
 The CI row is the run of the CI test command that the README's figures come from.
 
