@@ -45,6 +45,8 @@ A request passes these stages, each registered:
      - ``rsp_path``
      - completion queue, header and data flits, credits, port register
 
+Decode writes the two descriptor words of a request in consecutive cycles, so a header that arrives in the cycle after the last flit of the request before it waits one cycle. A request that nothing holds back, such as a lock, a full bank queue or decode, is sent from dispatch to its bank queue six cycles after its last flit moves on its channel.
+
 Units
 -----
 
@@ -165,7 +167,7 @@ Writes wait in their queues, and a write batch starts when 32 writes are pending
 
 A read-modify-write issues one RD for each of its columns. When the vault is idle (no other request queued and the data bus free) and the request has one column, its WR is issued RL + 6 - WL cycles after the RD, with the bank held open, and the result goes from the atomic pipeline straight to the pins. Otherwise the result of each column is parked in the write data buffer and the request's write-backs are issued in the next batch. The request's entry is released when its last write-back has been issued, or when ``atomic_unit`` reports that a column held an uncorrectable word, in which case no write-back is issued.
 
-The vault pick takes banks in round-robin order at each level, with banks that have fewer than 2 free entries first and ACT above PRE, while each bank serves its own oldest request first. A request that may share a column with a queued request of the other direction waits until it is the oldest in its bank. The comparison uses the block and four row bits, so it can hold a request that shares no column, which costs time but never order. A batch follows the writes pending at its start. It may end after 16 cycles once they lie in six banks or fewer and no full bank holds any of them, or once a full bank holds reads but no batched writes. A batch that ended with a full bank of writes would leave that bank full through the read phase, and every later request for it would wait in the waiter store until the store stops the ordinary channel. A batch starts at the earliest after a read phase of 64 cycles, or after 512 cycles of waiting. Around each turn, open rows finish their hits while the rows for the other direction are opened. The pinned write-back is chosen only when exactly one request is queued, nothing is arriving, no refresh is pending and no other pinned write-back is active. A write-back that would release its entry waits one cycle while a dropped atomic's release goes out, so at most one release leaves in a cycle.
+The vault pick takes banks in round-robin order at each level, with banks that have fewer than 2 free entries first and ACT above PRE, while each bank serves its own oldest request first. A request that may share a column with a queued request of the other direction waits until it is the oldest in its bank. The comparison uses the block and four row bits, so it can hold a request that shares no column, which costs time but never order. A batch follows the writes pending at its start. It may end after 16 cycles once they lie in six banks or fewer and no full bank holds any of them, or once a full bank holds reads but no batched writes. A batch that ended with a full bank of writes would leave that bank full through the read phase, and every later request for it would wait in the waiter store until the store stops the ordinary channel. A batch starts at the earliest after a read phase of 64 cycles, or after 512 cycles of waiting. Around each turn, open rows finish their hits while the rows for the other direction are opened. The pinned write-back is chosen only when exactly one request is queued, nothing is arriving, no refresh is pending and no other pinned write-back is active. These are the conditions of the cycle before the RD is picked, and the RD is issued in the cycle after its pick. A request is arriving in the cycle in which dispatch sends it to its bank queue, and is queued from the next cycle until its last command is picked. A request that is sent two or more cycles before the atomic's RD is issued, and whose last command is issued after that RD, therefore parks the result, while one sent in the cycle before the RD is not seen. A write-back that would release its entry waits one cycle while a dropped atomic's release goes out, so at most one release leaves in a cycle.
 
 Refresh is due every tREFI cycles. A due refresh closes every bank and issues REF as soon as the timing rules allow, and no ACT is issued in between.
 

@@ -595,6 +595,47 @@ module vault_ctrl_tb;
     end
   endtask
 
+  // choice between a pinned and a parked write-back
+
+  localparam int DISPATCH_CYCLES = 6;
+
+  int pin_choices_judged = 0;
+  int pin_choices_at_edge = 0;
+
+  function automatic bit [31:0] column_of(logic [33:0] address);
+    dram_address_t mapped;
+    mapped = map_address(address, density);
+    return column_key(mapped.bank, mapped.row, mapped.column);
+  endfunction
+
+  function automatic longint last_command(vault_request request);
+    bit [31:0] column;
+    column = column_of(request.address);
+    if (request.command == CMD_READ) return u_dram.column_rd.exists(column) ? u_dram.column_rd[column] : -1;
+    return u_dram.column_wr.exists(column) ? u_dram.column_wr[column] : -1;
+  endfunction
+
+  // A request that dispatch sent two or more cycles before the atomic's RD, and that had issued no column command
+  // by then, was seen at the choice, so the result must be parked. A request taken in the cycle right after the
+  // atomic is not judged, because decode holds its header back a cycle.
+  function automatic void check_pin_choice(vault_request atomic, vault_request other);
+    bit [31:0] column;
+    longint read_cycle, sent;
+    bit pinned;
+    column = column_of(atomic.address);
+    if (!u_dram.column_rd.exists(column)) return;
+    read_cycle = u_dram.column_rd[column];
+    sent = other.accept_cycle + DISPATCH_CYCLES;
+    if (other.accept_cycle < atomic.accept_cycle + 2 || sent > read_cycle - 2 || last_command(other) <= read_cycle)
+      return;
+    pin_choices_judged++;
+    if (sent == read_cycle - 2) pin_choices_at_edge++;
+    pinned = u_dram.column_wr.exists(column) && u_dram.column_wr[column] == read_cycle + timing.rl + 6 - timing.wl;
+    if (pinned)
+      bench_fail($sformatf("%s was sent to its bank queue in cycle %0d, before the RD of %s in cycle %0d, and the write-back was pinned",
+                           other.describe(), sent, atomic.describe(), read_cycle));
+  endfunction
+
   // uncontended atomics on an idle vault
 
   task automatic test_atomic();
@@ -669,8 +710,10 @@ module vault_ctrl_tb;
     u_dram.measure_turnaround = 1'b0;
 
     // a READ or WRITE taken just behind an idle ADD, on both sides of the choice between a pinned and a parked
-    // write-back
+    // write-back, with the ADD's row open from the start so that a READ taken two cycles behind it arrives in the
+    // last cycle that the choice sees
     u_switch.gap_percent = 0;
+    send_wait(make(CMD_READ, address_at(2, 700, 3), 32));
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 12; offset++) begin
         vault_request add, other;
@@ -688,9 +731,14 @@ module vault_ctrl_tb;
         wait_answer(add, 2000);
         wait_answer(other, 2000);
         clocks(60);
+        check_pin_choice(add, other);
         send_wait(make(CMD_READ, {address[33:5], 5'd0}, 32));
       end
     u_switch.gap_percent = 10;
+    $display("atomic: %0d requests queued at the choice of a write-back, %0d of them arriving", pin_choices_judged,
+             pin_choices_at_edge);
+    if (pin_choices_at_edge == 0)
+      bench_fail("atomic: no request was sent to its bank queue in the cycle before the pick of an atomic's RD");
 
     foreach (targets[i]) send(make(CMD_READ, {targets[i][33:5], 5'd0}, 32));
     drain();

@@ -61,6 +61,10 @@ module vault_dram_model (
   int     turnaround_max = -1;
   int     turnaround_count = 0;
 
+  // cycle of the last RD and WR of each column
+  longint column_rd[bit [31:0]];
+  longint column_wr[bit [31:0]];
+
   int     command_count[8];
 
   // power-up state: every bank unknown, nothing stored, no command seen
@@ -82,6 +86,8 @@ module vault_dram_model (
     write_beats.delete();
     cut_columns.delete();
     read_beat0.delete();
+    column_rd.delete();
+    column_wr.delete();
     refresh_started = 1'b0;
     refresh_late = 1'b0;
   endfunction
@@ -158,6 +164,7 @@ module vault_dram_model (
       write_beats[cycle + timing.wl + 1] = '{column: column, beat: 1, issued: cycle};
       last_wr[bank] = cycle;
       last_wr_any = cycle;
+      column_wr[column] = cycle;
     end else begin
       gap("tWTR", name, bank, last_wr_any, timing.wl + 2 + timing.twtr, "the last WR");
       words = column_words(column);
@@ -166,6 +173,7 @@ module vault_dram_model (
       read_beat0[column] = cycle + timing.rl + rd_delay;
       last_rd[bank] = cycle;
       last_rd_any = cycle;
+      column_rd[column] = cycle;
     end
     last_column = cycle;
   endfunction
