@@ -89,7 +89,8 @@ BACKEND := flow/backend_settings.tcl flow/corners.tcl $(SDC)
 $(eval $(call stage,8_stitched,scan_stitch,$(FLOW_DIR)/7_placed.odb,$(SDC)))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_stitched.odb,$(BACKEND)))
 $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND)))
-$(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
+$(eval $(call stage,10_route_timing,route_timing,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
+$(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_route_timing.odb,$(BACKEND)))
 # parasitics of the routed database, extracted in a session of their own
 $(eval $(call stamp,$(FLOW_DIR)/11_route_spef.stamp,flow/extract.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/11_route.odb))
 $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp

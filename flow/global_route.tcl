@@ -64,10 +64,3 @@ report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > 
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/global_route_hold.rpt
 write_db $::env(OUTPUT)
 
-# detailed route only when setup is within reach of the router
-set period [get_property [get_clocks core_clk] period]
-set setup_slack [sta::worst_slack -max -corner slow]
-if {$setup_slack < -$setup_limit_share * $period} {
-  error [format "setup slack %.1f ps is beyond %.0f%% of the period, detailed route not started" \
-    $setup_slack [expr {100 * $setup_limit_share}]]
-}

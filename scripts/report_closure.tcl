@@ -116,6 +116,75 @@ dict for {master count} $by_master {
   puts "  $master $count"
 }
 
+# cell area and pins in 10 um bins of the core, macros and their halos left out of the free area
+set core [$block getCoreArea]
+set bin_size [expr {10 * $dbu}]
+set columns [expr {int(ceil(double([$core dx]) / $bin_size))}]
+set rows [expr {int(ceil(double([$core dy]) / $bin_size))}]
+set cell_area [dict create]
+set pin_count [dict create]
+set blocked [dict create]
+proc add_box {name box value_per_area} {
+  global core bin_size columns rows
+  upvar #0 $name table
+  set x0 [expr {max(0, int(([$box xMin] - [$core xMin]) / $bin_size))}]
+  set x1 [expr {min($columns - 1, int(([$box xMax] - 1 - [$core xMin]) / $bin_size))}]
+  set y0 [expr {max(0, int(([$box yMin] - [$core yMin]) / $bin_size))}]
+  set y1 [expr {min($rows - 1, int(([$box yMax] - 1 - [$core yMin]) / $bin_size))}]
+  for {set i $x0} {$i <= $x1} {incr i} {
+    for {set j $y0} {$j <= $y1} {incr j} {
+      set left [expr {max([$box xMin], [$core xMin] + $i * $bin_size)}]
+      set right [expr {min([$box xMax], [$core xMin] + ($i + 1) * $bin_size)}]
+      set bottom [expr {max([$box yMin], [$core yMin] + $j * $bin_size)}]
+      set top [expr {min([$box yMax], [$core yMin] + ($j + 1) * $bin_size)}]
+      if {$right > $left && $top > $bottom} {
+        dict incr table "$i $j" [expr {wide(double($right - $left) * ($top - $bottom) * $value_per_area)}]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set halo [expr {$dbu * 1}]
+    set grown [odb::Rect]
+    $grown init [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    add_box blocked $grown 1
+    continue
+  }
+  if {[string match FILL* [$master getName]]} continue
+  add_box cell_area $box 1
+  set x [expr {int(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / int($bin_size)}]
+  set y [expr {int(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / int($bin_size)}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict incr pin_count "$x $y" }
+  }
+}
+set full_bins 0
+set over 0
+set densest 0.0
+set densest_pins 0
+set most_pins 0
+set bins [open $out/density_bins.tsv w]
+puts $bins "x_um\ty_um\tcell_share\tpins"
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $rows} {incr j} {
+    set free [expr {double($bin_size) * $bin_size - ([dict exists $blocked "$i $j"] ? [dict get $blocked "$i $j"] : 0)}]
+    if {$free < 0.5 * $bin_size * $bin_size} continue
+    incr full_bins
+    set share [expr {([dict exists $cell_area "$i $j"] ? [dict get $cell_area "$i $j"] : 0) / $free}]
+    set pins [expr {[dict exists $pin_count "$i $j"] ? [dict get $pin_count "$i $j"] : 0}]
+    puts $bins [format "%.0f\t%.0f\t%.3f\t%d" [expr {$i * 10.0}] [expr {$j * 10.0}] $share $pins]
+    if {$share > 0.6} { incr over }
+    if {$share > $densest} { set densest $share; set densest_pins $pins }
+    set most_pins [expr {max($most_pins, $pins)}]
+  }
+}
+close $bins
+puts [format "density: %d of %d bins of 10 um over 60%% cell area, densest %.0f%% with %d pins, most pins in a bin %d" \
+  $over $full_bins [expr {100 * $densest}] $densest_pins $most_pins]
+
 # nets of the pins in a slew report
 if {[info exists ::env(SLEW_REPORT)]} {
   set pins {}

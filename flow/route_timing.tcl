@@ -1,0 +1,44 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+source [file dirname [info script]]/backend_settings.tcl
+source [file dirname [info script]]/corners.tcl
+open_corners $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+estimate_parasitics -global_routing
+report_corners "global routes as repaired"
+
+# setup once more, on the routes of the delay cells
+# In run 14 the hold repair at global route and the legalization after it took setup from +21.7 ps to
+# -101.7 ps: a delay cell driving 23 um to a register file's read address, and a buffer with 14 loads
+# over 60 um whose net the incremental route took around the new cells.
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+set_dont_use [get_lib_cells $hold_cells]
+read_constraints $::env(SDC)
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_clock_skew -setup
+report_corners "after the second round"
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/route_timing_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/route_timing_hold.rpt
+write_db $::env(OUTPUT)
+
+# detailed route only when setup is within reach of the router
+set period [get_property [get_clocks core_clk] period]
+set setup_slack [sta::worst_slack -max -corner slow]
+if {$setup_slack < -$setup_limit_share * $period} {
+  error [format "setup slack %.1f ps is beyond %.0f%% of the period, detailed route not started" \
+    $setup_slack [expr {100 * $setup_limit_share}]]
+}
