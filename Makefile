@@ -147,16 +147,22 @@ early: $(FLOW_DIR)/7_placed.odb $(REGFILE_LIBS)
 	signoff run $(SIGNOFF) --early $<
 
 # hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
-# The timing models are written from the functional constraints without set_driving_cell, because the model
+# The timing models are written from each mode's constraints without set_driving_cell, because the model
 # would otherwise count the port's driving cell into every arc.
 VIEWS_DIR := build/views
-views: $(VIEWS_DIR)/vault_ctrl_FF.lib
-$(VIEWS_DIR)/vault_ctrl_FF.lib: $(FLOW_DIR)/final.gds flow/views.tcl $(SDC) constraints/vault_ctrl_shift.sdc
+views: $(VIEWS_DIR)/vault_ctrl_shift_FF.lib
+$(VIEWS_DIR)/vault_ctrl_shift_FF.lib: $(FLOW_DIR)/final.gds flow/views.tcl $(SDC) constraints/vault_ctrl_shift.sdc
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_DIR)/vault_ctrl_func_model.sdc
+	grep -v '^set_driving_cell' constraints/vault_ctrl_shift.sdc > $(VIEWS_DIR)/vault_ctrl_shift_model.sdc
 	for corner in SS TT FF; do \
-	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner SDC=$(VIEWS_DIR)/vault_ctrl_func_model.sdc OUTPUT_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner MODE=func SDC=$(VIEWS_DIR)/vault_ctrl_func_model.sdc OUTPUT_DIR=$(VIEWS_DIR) \
+	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
+	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner MODE=shift SDC=$(VIEWS_DIR)/vault_ctrl_shift_model.sdc \
+	    SPEF=$(VIEWS_DIR)/vault_ctrl_$$corner.spef OUTPUT_DIR=$(VIEWS_DIR) \
+	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_shift_$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/vault_ctrl.gds
 	cp $(SDC) constraints/vault_ctrl_shift.sdc $(VIEWS_DIR)/

@@ -456,11 +456,12 @@ open (see Open items). A capture mode is neither constrained nor simulated.
 Hand-off views
 --------------
 
-The views are written from the final database of run 12. Each Liberty model is written in an
-OpenROAD session of its own, from the functional constraints and the parasitics that the same session
-extracts. The constraints' ``set_driving_cell`` is left out, so that the driver of a port is not
-counted into every arc. The register files take their typical view at every corner, so the SS and FF
-models are estimates wherever a register file is on the path.
+The views are written from the final database. Each Liberty model is written in an OpenROAD session
+of its own, one for each corner and mode, from the constraints of that mode. The constraints'
+``set_driving_cell`` is left out, so that the driver of a port is not counted into every arc. The
+functional session of a corner extracts the parasitics, and the shift session reads them back. The
+register files take their typical view at every corner, so the SS and FF models are estimates
+wherever a register file is on the path.
 
 .. list-table:: Views
    :header-rows: 1
@@ -477,15 +478,15 @@ models are estimates wherever a register file is on the path.
    * - ``vault_ctrl.v``
      - netlist
      - all
-   * - ``vault_ctrl_SS.lib``
-     - timing model
-     - SS (0.63 V, 100 C), functional mode
-   * - ``vault_ctrl_TT.lib``
-     - timing model
-     - TT (0.70 V, 25 C), functional mode
-   * - ``vault_ctrl_FF.lib``
-     - timing model
-     - FF (0.77 V, 0 C), functional mode
+   * - ``vault_ctrl_SS.lib``, ``vault_ctrl_shift_SS.lib``
+     - timing models
+     - SS (0.63 V, 100 C), functional and shift mode
+   * - ``vault_ctrl_TT.lib``, ``vault_ctrl_shift_TT.lib``
+     - timing models
+     - TT (0.70 V, 25 C), functional and shift mode
+   * - ``vault_ctrl_FF.lib``, ``vault_ctrl_shift_FF.lib``
+     - timing models
+     - FF (0.77 V, 0 C), functional and shift mode
    * - ``vault_ctrl_SS.spef``, ``vault_ctrl_TT.spef``, ``vault_ctrl_FF.spef``
      - parasitics, extracted with the platform's rules and via resistance
      - one for each corner
@@ -501,37 +502,68 @@ name reference registers inside the block, so they serve for timing the block fl
 and SPEF, not for the models. A session sets ``::clock_tree_built`` to 1 before it reads them, which
 propagates the clocks and adds the reference pins.
 
-Sign-off does not judge the views. The project's view check compares the LEF with the database, the
-Liberty ports and arcs with the netlist, and the port slacks of each model in a wrapper with the
-block's own timing at a tolerance of 10 ps. On run 12's views it failed 35 of its 102 lines. The LEF,
-the Liberty ports, the clock pins and the input setup and hold arcs pass. The failures come from four
-limits of the models:
+Timing models
+~~~~~~~~~~~~~
 
-.. list-table:: Limits of the timing models of run 12
+The models carry the block's on-chip variation as sign-off times it: 5% early and late on cells and
+nets, and 10% on the register files. ``write_timing_model`` leaves the constraints' derates out of a
+model, so each session annotates every delay arc of the block with its derated delay and removes the
+derates. The session stops if its worst setup or hold slack then differs from the derated one by more
+than 0.01 ps. The integrator sets no derate on the ``vault_ctrl`` instance, since that would count
+the block's variation twice.
+
+The session works around three faults of the generator, and the library's comment says that the
+model was mended:
+
+* The generator builds each output's load into the output's arcs and takes the load off the port
+  while it times. Once a session had timed the block, the drivers kept the load in their reduced
+  parasitics and every output arc came out 15 to 60 ps late at SS. The session therefore reads the
+  SPEF again before the model is written. The drivers of the ports and their wires to the ports keep
+  their library delays, and what the derates add to them is put on the wires into the drivers.
+* The reset bounds of the Exceptions table are given as the block times them. The generator turns a
+  bound that ignores clock latency into a setup arc less the capture clock's latency, so run 12's
+  model read 306 ps more slack on ``core_rst_n`` at SS than the block. The arc is now the data delay
+  to the synchronizer's first stage plus its library setup. Timed at the top with
+  ``set_max_delay -ignore_clock_latency`` to the pin, as in the block, it gives the block's own slack;
+  timed against the clock, it is pessimistic by the block's clock latency.
+* ``write_timing_model`` writes VDD and VSS as ordinary input pins and leaves the semicolon off the
+  cell's ``area``. OpenSTA and Yosys read that without a warning, but it is not valid Liberty, and the
+  supplies would be signal pins at the top. The supplies become ``pg_pin`` groups with a
+  ``voltage_map`` at the corner's voltage, and the semicolon is added.
+
+The shift models give ``scan_in`` and ``scan_out`` their arcs; in functional mode ``scan_out`` is held
+at 0 and has none. In shift mode every scan flop takes its scan input, so an input that reaches only
+functional data pins has no arc in the shift model (147 of the 463 inputs on a clock-tree database).
+
+.. list-table:: Limits of the timing models
    :header-rows: 1
 
    * - Limit
      - Effect
      - What the integrator does
-   * - The models carry no OCV derate.
-     - Port setup slacks are optimistic by up to 49 ps at SS (36 ps at TT, 29 ps at FF). Without the
-       derates the worst setup slack of each port group agrees with the block's within 2 ps.
-     - Apply derates of 5%, early and late, to the ``vault_ctrl`` instance at the top.
    * - Output hold arcs take the late delay.
-     - The earliest change at an output is seen as late as the latest one, so hold at the receiving
-       registers is optimistic (by up to 20 ps on single outputs at SS before any derate).
+     - ``write_timing_model`` writes one arc for each clock edge and output edge, from the latest
+       arrival, and a Liberty arc has no room for the earliest. Hold at the receiving registers reads
+       optimistic: on a clock-tree database the worst output of each group read 30 to 72 ps more hold
+       slack at SS than the block, and 16 to 42 ps at FF.
      - Time the hold of paths that leave the block with the netlist and SPEF of the corner, not with
        the model.
-   * - The reset budgets appear as plain setup arcs.
-     - The bound of one period of the reset's clock from the pin, clock latency ignored, becomes an
-       ordinary setup arc to the clock pin, and the model reads 306 ps more slack on ``core_rst_n`` at
-       SS than the block (193 ps at FF).
-     - Time each reset from its source to the synchronizer inputs against the bound of the
-       Exceptions table, with the netlist and SPEF, and without a hold check.
-   * - ``scan_out`` has no arc.
-     - The models are written in functional mode, where ``scan_out`` is held at 0, so no shift timing
-       is modelled.
+   * - In shift mode OpenSTA passes no clock edge through a clock gate whose scan enable is held at 1.
+     - Registers behind a clock gate are untimed in shift mode, in the model as in OpenSTA's timing of
+       the block. On a clock-tree database three of the eight chains began and three ended on such a
+       register, so their ``scan_in`` and ``scan_out`` had no shift arc; 275 of the 341 outputs had
+       none either.
      - Time shift mode with the netlist, the SPEF and the shift constraints.
+
+Sign-off does not judge the views. The project's view check compares the LEF with the database, and
+each model's ports, supply pins, syntax and arcs with the netlist and with the ports that the block's
+own session times in that mode; it has OpenSTA and Yosys read each model. It then times the port
+slacks of each model in a wrapper against the block's own timing, with the same derates, at a
+tolerance of 10 ps, inputs and outputs apart, for both modes at each corner. On run 12's views it
+failed 35 of 102 lines. The changes above have not been run on a routed database. On the clock-tree
+database of the current flow, with parasitics estimated from placement in place of extraction, it
+failed 27 of 198 lines, each an output hold line (the first limit above). Output setup agreed within
+8 ps, the model's slack the larger, as it was without derates; inputs and resets agreed within 0.01 ps.
 
 Late change to BIT_WRITE
 ------------------------

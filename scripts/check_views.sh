@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
-# usage: scripts/check_views.sh [--views DIR] [--db ODB] [--sdc SDC] [--corners "SS TT FF"] [--tolerance PS]
-#          [--out DIR] [--threads N] [--reuse DIR]
+# usage: scripts/check_views.sh [--views DIR] [--db ODB] [--sdc SDC] [--shift-sdc SDC] [--modes "func shift"]
+#          [--corners "SS TT FF"] [--tolerance PS] [--out DIR] [--threads N] [--jobs N] [--reuse DIR]
 set -u
 views=build/views
 db=build/flow/final.odb
 sdc=constraints/vault_ctrl_func.sdc
+shift_sdc=constraints/vault_ctrl_shift.sdc
+modes="func shift"
 corners="SS TT FF"
 tolerance=10
 out=build/views_check/check
 threads=1
+jobs=3
 reuse=""
 limit=1200
 cell=vault_ctrl
 
 usage() {
-  echo "usage: $0 [--views DIR] [--db ODB] [--sdc SDC] [--corners LIST] [--tolerance PS] [--out DIR] [--threads N]" \
-    "[--reuse DIR]"
+  echo "usage: $0 [--views DIR] [--db ODB] [--sdc SDC] [--shift-sdc SDC] [--modes LIST] [--corners LIST]" \
+    "[--tolerance PS] [--out DIR] [--threads N] [--jobs N] [--reuse DIR]"
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -24,10 +27,13 @@ while [ $# -gt 0 ]; do
     --views) views=$2 ;;
     --db) db=$2 ;;
     --sdc) sdc=$2 ;;
+    --shift-sdc) shift_sdc=$2 ;;
+    --modes) modes=$2 ;;
     --corners) corners=$2 ;;
     --tolerance) tolerance=$2 ;;
     --out) out=$2 ;;
     --threads) threads=$2 ;;
+    --jobs) jobs=$2 ;;
     --reuse) reuse=$2 ;;
     *) usage ;;
   esac
@@ -36,6 +42,7 @@ done
 views=$(realpath -m "$views")
 db=$(realpath -m "$db")
 sdc=$(realpath -m "$sdc")
+shift_sdc=$(realpath -m "$shift_sdc")
 out=$(realpath -m "$out")
 [ -n "$reuse" ] && reuse=$(realpath -m "$reuse")
 cd "$(dirname "$0")/.."
@@ -45,10 +52,8 @@ judge=scripts/check_views_judge.py
 report=$out/report.txt
 
 mkdir -p "$out"
-for corner in $corners; do
-  rm -f "$out"/block_"$corner"* "$out"/model_"$corner"*
-done
-rm -f "$out"/pins.tsv "$out"/pins.log "$out"/wrapper.* "$out"/constraints.sdc "$out"/judge.txt "$report"
+rm -f "$out"/block_* "$out"/model_* "$out"/readers_* "$out"/pins.tsv "$out"/pins.log "$out"/wrapper.* \
+  "$out"/constraints_*.sdc "$out"/judge.txt "$report"
 
 say() {
   echo "$*" | tee -a "$report"
@@ -73,57 +78,83 @@ stopped() {
   grep -m1 -E '^(Error|\[ERROR)' "$1" 2>/dev/null || tail -1 "$1" 2>/dev/null
 }
 
+# the functional model keeps the name that it had before there were modes
+liberty_of() {
+  if [ "$1" = func ]; then
+    echo "$views/${cell}_$2.lib"
+  else
+    echo "$views/${cell}_$1_$2.lib"
+  fi
+}
+
 # inputs
 lef=$views/$cell.lef
 netlist=$views/$cell.v
-for file in "$db" "$sdc" "$lef" "$netlist"; do
+for file in "$db" "$lef" "$netlist"; do
   [ -f "$file" ] || say "FAIL input: no file $file"
+done
+for mode in $modes; do
+  case $mode in
+    func) [ -f "$sdc" ] || say "FAIL input: no file $sdc" ;;
+    shift) [ -f "$shift_sdc" ] || say "FAIL input: no file $shift_sdc" ;;
+    *) say "FAIL input: no mode $mode, only func and shift" ;;
+  esac
 done
 for corner in $corners; do
   case $corner in
     SS|TT|FF) ;;
     *) say "FAIL input: no corner $corner, only SS, TT and FF" ;;
   esac
-  for file in "$views/${cell}_$corner.lib" "$views/${cell}_$corner.spef"; do
-    [ -f "$file" ] || say "FAIL input: no file $file"
+  [ -f "$views/${cell}_$corner.spef" ] || say "FAIL input: no file $views/${cell}_$corner.spef"
+  for mode in $modes; do
+    [ -f "$(liberty_of "$mode" "$corner")" ] || say "FAIL input: no file $(liberty_of "$mode" "$corner")"
   done
 done
 [ -n "${corners// /}" ] || say "FAIL input: no corner given"
-command -v openroad > /dev/null || say "FAIL input: no openroad on the path"
+[ -n "${modes// /}" ] || say "FAIL input: no mode given"
+for tool in openroad sta yosys; do
+  command -v $tool > /dev/null || say "FAIL input: no $tool on the path"
+done
 
 # constraints as the models were written
 # The views recipe in the Makefile drops set_driving_cell before write_timing_model, and a driving cell on the
 # clock ports would also change the clock latency, so the block is timed without it as well.
-grep -v '^set_driving_cell' "$sdc" > "$out/constraints.sdc" 2>/dev/null
+grep -v '^set_driving_cell' "$sdc" > "$out/constraints_func.sdc" 2>/dev/null
+grep -v '^set_driving_cell' "$shift_sdc" > "$out/constraints_shift.sdc" 2>/dev/null
 
 # database ports
 DB=$db OUTPUT=$out/pins.tsv timeout "$limit" openroad -no_init -exit -threads "$threads" scripts/check_views_pins.tcl \
   > "$out/pins.log" 2>&1 || say "FAIL database ports: session stopped, $(stopped "$out/pins.log")"
 
-# block timing, one session a corner, side by side
+# block timing, one session a mode and corner, at most jobs of them side by side
 # With several corners in one session the clock latencies of one corner mix into another. A run given by --reuse
-# stands in for a corner only when its database, constraints, SPEF and scripts hash the same.
+# stands in for a session only when its database, constraints, SPEF and scripts hash the same.
 key() {
-  cat "$db" "$out/constraints.sdc" "$views/${cell}_$1.spef" scripts/check_views_block.tcl \
+  cat "$db" "$out/constraints_$1.sdc" "$views/${cell}_$2.spef" scripts/check_views_block.tcl \
     scripts/check_views_ports.tcl flow/settings.tcl flow/util.tcl 2>/dev/null | sha1sum | cut -d' ' -f1
 }
-outputs=".sdc .tsv _no_derate.tsv"
-for corner in $corners; do
-  (
-    key "$corner" > "$out/block_$corner.key"
-    if [ -n "$reuse" ] && cmp -s "$reuse/block_$corner.key" "$out/block_$corner.key"; then
-      for suffix in $outputs; do
-        cp "$reuse/block_$corner$suffix" "$out/block_$corner$suffix" || exit 1
-      done
-      echo "block timing taken from $reuse" > "$out/block_$corner.log"
-      echo 0 > "$out/block_$corner.rc"
-      exit 0
-    fi
-    DB=$db CORNER=$corner SDC=$out/constraints.sdc SPEF=$views/${cell}_$corner.spef OUTPUT=$out/block_$corner \
-      THREADS=$threads timeout --kill-after=60 "$limit" openroad -no_init -exit -threads "$threads" \
-      scripts/check_views_block.tcl > "$out/block_$corner.log" 2>&1
-    echo $? > "$out/block_$corner.rc"
-  ) &
+for mode in $modes; do
+  for corner in $corners; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+    name=block_${mode}_$corner
+    (
+      key "$mode" "$corner" > "$out/$name.key"
+      if [ -n "$reuse" ] && cmp -s "$reuse/$name.key" "$out/$name.key"; then
+        for suffix in .sdc .tsv; do
+          cp "$reuse/$name$suffix" "$out/$name$suffix" || exit 1
+        done
+        echo "block timing taken from $reuse" > "$out/$name.log"
+        echo 0 > "$out/$name.rc"
+        exit 0
+      fi
+      DB=$db CORNER=$corner SDC=$out/constraints_$mode.sdc SPEF=$views/${cell}_$corner.spef OUTPUT=$out/$name \
+        THREADS=$threads timeout --kill-after=60 "$limit" openroad -no_init -exit -threads "$threads" \
+        scripts/check_views_block.tcl > "$out/$name.log" 2>&1
+      echo $? > "$out/$name.rc"
+    ) &
+  done
 done
 
 # LEF against the database
@@ -132,23 +163,41 @@ python3 $judge --cell $cell wrapper --netlist "$netlist" --output "$out/wrapper.
   > "$out/wrapper.log" 2>&1 || say "FAIL wrapper: $(tail -1 "$out/wrapper.log")"
 wait
 
-# Liberty and port slacks at each corner
-for corner in $corners; do
-  rc=$(cat "$out/block_$corner.rc" 2>/dev/null || echo none)
-  if [ "$rc" != 0 ]; then
-    say "FAIL block $corner: session stopped (exit $rc), $(stopped "$out/block_$corner.log")"
-  fi
-  run_judge "liberty $corner" liberty --liberty "$views/${cell}_$corner.lib" --netlist "$netlist" \
-    --sdc "$out/block_$corner.sdc" --pins "$out/pins.tsv" --corner "$corner"
+# Liberty and port slacks for each mode and corner
+for mode in $modes; do
+  for corner in $corners; do
+    name=${mode}_$corner
+    liberty=$(liberty_of "$mode" "$corner")
+    rc=$(cat "$out/block_$name.rc" 2>/dev/null || echo none)
+    if [ "$rc" != 0 ]; then
+      say "FAIL block $mode $corner: session stopped (exit $rc), $(stopped "$out/block_$name.log")"
+    fi
+    run_judge "liberty $mode $corner" liberty --liberty "$liberty" --netlist "$netlist" \
+      --sdc "$out/block_$name.sdc" --block "$out/block_$name.tsv" --pins "$out/pins.tsv" --corner "$corner" \
+      --mode "$mode"
 
-  for suffix in "" _no_derate; do
-    CELL=$cell CORNER=$corner LIBERTY=$views/${cell}_$corner.lib WRAPPER=$out/wrapper.v WRAPPER_LEF=$out/wrapper.lef \
-      BLOCK_SDC=$out/block_$corner.sdc BUDGETS=$out/block_$corner$suffix.tsv OUTPUT=$out/model_$corner$suffix \
+    # the Liberty as OpenSTA and Yosys read it
+    echo "read_liberty {$liberty}" > "$out/readers_$name.tcl"
+    timeout 300 sta -no_init -no_splash -exit "$out/readers_$name.tcl" > "$out/readers_${name}_sta.log" 2>&1
+    sta_rc=$?
+    timeout 300 yosys -q -p "read_liberty -lib $liberty" > "$out/readers_${name}_yosys.log" 2>&1
+    yosys_rc=$?
+    complaints=$(cat "$out/readers_${name}_sta.log" "$out/readers_${name}_yosys.log" \
+      | grep -i -E '^(warning|error)|\[(warning|error)' | sed "s|$liberty|$(basename "$liberty")|g" | cut -c1-160)
+    text="liberty $mode $corner readers: OpenSTA's read_liberty exit $sta_rc, Yosys's exit $yosys_rc"
+    if [ $sta_rc -eq 0 ] && [ $yosys_rc -eq 0 ] && [ -z "$complaints" ]; then
+      say "pass $text, neither with a warning"
+    else
+      say "FAIL $text, $(echo "$complaints" | grep -c .) warnings and errors, the first: $(echo "$complaints" | head -1)"
+    fi
+
+    CELL=$cell CORNER=$corner LIBERTY=$liberty WRAPPER=$out/wrapper.v WRAPPER_LEF=$out/wrapper.lef \
+      BLOCK_SDC=$out/block_$name.sdc BUDGETS=$out/block_$name.tsv OUTPUT=$out/model_$name \
       timeout "$limit" openroad -no_init -exit -threads "$threads" scripts/check_views_wrapper.tcl \
-      > "$out/model_$corner$suffix.log" 2>&1 \
-      || say "FAIL model $corner${suffix:+ no-derate}: session stopped, $(stopped "$out/model_$corner$suffix.log")"
-    run_judge "slack $corner${suffix:+ no-derate}" slacks --block "$out/block_$corner$suffix.tsv" --model "$out/model_$corner$suffix.tsv" \
-      --corner "$corner" --tolerance "$tolerance" ${suffix:+--label no-derate}
+      > "$out/model_$name.log" 2>&1 \
+      || say "FAIL model $mode $corner: session stopped, $(stopped "$out/model_$name.log")"
+    run_judge "slack $mode $corner" slacks --block "$out/block_$name.tsv" --model "$out/model_$name.tsv" \
+      --corner "$corner" --mode "$mode" --tolerance "$tolerance"
   done
 done
 
@@ -156,7 +205,7 @@ done
 passed=$(grep -c '^pass ' "$report")
 failed=$(grep -c '^FAIL ' "$report")
 if [ "$failed" -gt 0 ] || [ "$passed" -eq 0 ]; then
-  echo "views: FAIL, $failed of $((passed + failed)) checks failed on $views at $corners, lines in $report"
+  echo "views: FAIL, $failed of $((passed + failed)) checks failed on $views in $modes at $corners, lines in $report"
   exit 1
 fi
-echo "views: PASS, $passed checks on $views at $corners, lines in $report"
+echo "views: PASS, $passed checks on $views in $modes at $corners, lines in $report"

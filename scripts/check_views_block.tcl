@@ -9,7 +9,7 @@ if {$corner ni {SS TT FF}} {
 }
 set out $::env(OUTPUT)
 
-# database and corner, set up as flow/views.tcl does
+# database and corner, set up as in the views flow
 set_thread_count $::env(THREADS)
 read_db $::env(DB)
 read_libraries $corner
@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 
 # constraints before parasitics
 # at_mean_arrival picks its reference register while the constraints are read, so they come before the SPEF as
-# in flow/views.tcl, or the budgets would hang on another register.
+# in the views flow, or the budgets would hang on another register.
 read_sdc $::env(SDC)
 write_sdc -no_timestamp $out.sdc
 read_spef $::env(SPEF)
@@ -32,10 +32,3 @@ lassign [write_port_timing $out.tsv] ports worst_setup worst_hold
 puts "block timing of $ports ports at $corner written to $out.tsv"
 puts "block worst setup $worst_setup ps, worst hold $worst_hold ps"
 
-# again without derates
-# write_timing_model leaves the derates out of the model's arcs, so this timing tells the model's own error
-# apart from what the derates add.
-unset_timing_derate
-lassign [write_port_timing ${out}_no_derate.tsv] ports worst_setup worst_hold
-puts "block timing without derates written to ${out}_no_derate.tsv"
-puts "block worst setup without derates $worst_setup ps, worst hold $worst_hold ps"

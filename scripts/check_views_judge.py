@@ -281,7 +281,7 @@ def read_liberty(path):
     with open(path) as file:
         text = file.read()
     text = re.sub(r'/\*.*?\*/', lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
-    root = {"kind": "root", "name": "", "attributes": {}, "groups": []}
+    root = {"kind": "root", "name": "", "attributes": {}, "complex": {}, "groups": []}
     stack = [root]
     without_semicolon = []
     pending = ""
@@ -305,13 +305,15 @@ def read_liberty(path):
             continue
         match = LIBERTY_GROUP.match(line)
         if match:
-            group = {"kind": match.group(1), "name": match.group(2).strip('"'), "attributes": {}, "groups": []}
+            group = {"kind": match.group(1), "name": match.group(2).strip('"'), "attributes": {}, "complex": {},
+                     "groups": []}
             stack[-1]["groups"].append(group)
             stack.append(group)
             continue
         match = LIBERTY_COMPLEX.match(line)
         if match:
             stack[-1]["attributes"].setdefault(match.group(1), match.group(2))
+            stack[-1]["complex"].setdefault(match.group(1), []).append(match.group(2))
             continue
         match = LIBERTY_SIMPLE.match(line)
         if match and '"' not in match.group(2).strip('"'):
@@ -451,17 +453,50 @@ def read_intent(path):
 
 
 def command_liberty(arguments, judge):
-    corner = arguments.corner
+    corner = f"{arguments.mode} {arguments.corner}"
     library, without_semicolon = read_liberty(arguments.liberty)
     ports = liberty_ports(library, arguments.cell)
     netlist = netlist_ports(arguments.netlist, arguments.cell)
     clocks, delays, constants, no_hold = read_intent(arguments.sdc)
+    block = read_slacks(arguments.block)
     _, db_pins = read_pins(arguments.pins)
-    supplies = {name for name, pin in db_pins.items() if pin["use"] in SUPPLY_USES}
-    text = f"liberty {corner} cell: library {library['name']}, cell {arguments.cell} with {len(ports)} pins and buses"
+    supplies = {name: pin["use"] for name, pin in db_pins.items() if pin["use"] in SUPPLY_USES}
+    judge.line(True, f"liberty {corner} cell: library {library['name']}, cell {arguments.cell} with {len(ports)} "
+               "pins and buses")
+
+    # syntax
+    text = f"liberty {corner} syntax: every simple attribute ends with its semicolon"
     if without_semicolon:
-        text += f"; {len(without_semicolon)} attribute without its semicolon: {some(without_semicolon, 2)}"
-    judge.line(True, text)
+        text += f", not {len(without_semicolon)}: {some(without_semicolon, 2)}"
+    judge.line(not without_semicolon, text)
+
+    # supply pins
+    cell = next(cell for cell in children(library, "cell") if cell["name"] == arguments.cell)
+    pg_pins = {pin["name"]: pin["attributes"] for pin in children(cell, "pg_pin")}
+    voltages = {}
+    for value in library["complex"].get("voltage_map", []):
+        name, _, voltage = value.partition(",")
+        voltages[name.strip().strip('"')] = voltage.strip()
+    wanted = {"POWER": "primary_power", "GROUND": "primary_ground"}
+    wrong = []
+    for name, use in sorted(supplies.items()):
+        pin = pg_pins.get(name)
+        if name in ports:
+            wrong.append(f"{name} an ordinary {ports[name]['direction']} pin")
+        elif pin is None:
+            wrong.append(f"{name} missing")
+        elif pin.get("pg_type") != wanted[use]:
+            wrong.append(f"{name} of pg_type {pin.get('pg_type')} against {wanted[use]}")
+        elif pin.get("voltage_name") not in voltages:
+            wrong.append(f"{name} on voltage {pin.get('voltage_name')} without a voltage_map")
+    extra = sorted(set(pg_pins) - set(supplies))
+    text = (f"liberty {corner} supplies: {len(supplies) - len(wrong)} of {len(supplies)} supply ports of the database "
+            f"as pg_pin with their pg_type and voltage ({', '.join(f'{k} {v}' for k, v in sorted(voltages.items()))})")
+    if wrong:
+        text += f", not {some(wrong, 3)}"
+    if extra:
+        text += f"; pg_pin not in the database: {some(extra)}"
+    judge.line(not wrong and not extra, text)
 
     # ports
     wrong = []
@@ -487,9 +522,8 @@ def command_liberty(arguments, judge):
     if wrong:
         text += f", not {some(wrong, 3)}"
     if extra:
-        kind = "supply pins, as ordinary inputs" if set(extra) <= supplies else "not in the netlist"
-        text += f"; {len(extra)} more pins ({kind}): {some(extra)}"
-    judge.line(not wrong and set(extra) <= supplies, text)
+        text += f"; {len(extra)} more pins, not in the netlist: {some(extra)}"
+    judge.line(not wrong and not extra, text)
 
     # clocks
     flat = {}
@@ -516,18 +550,34 @@ def command_liberty(arguments, judge):
             text += f", none to their clock on {some(missing)}"
         judge.line(not missing, text)
 
+    # A port that the block's own session does not time in this mode, such as a functional input while every
+    # scan flop shifts, can have no arc, so it is left out by name.
+    def untimed(ports, *keys):
+        return sorted(port for port in ports if port in block and all(block[port][key] is None for key in keys))
+
     inputs = delays["input"]
-    timed = sorted(port for port in inputs if port not in constants)
-    held = [port for port in timed if port not in no_hold]
     constant_inputs = sorted(set(inputs) & constants)
-    arc_line("setup arcs", inputs, timed,
-             f"{len(inputs)} inputs with a delay, {len(constant_inputs)} constant left out: {some(constant_inputs)}"
-             if constant_inputs else "", "setup_{edge}")
-    skipped = sorted(set(timed) - set(held))
-    arc_line("hold arcs", inputs, held,
-             f"{len(skipped)} with a false hold path left out: {some(skipped)}" if skipped else "", "hold_{edge}")
+    free = [port for port in inputs if port not in constants]
+    idle = untimed(free, "setup_slack")
+    exempt = [f"{len(inputs)} inputs with a delay"]
+    if constant_inputs:
+        exempt.append(f"{len(constant_inputs)} constant left out: {some(constant_inputs)}")
+    if idle:
+        exempt.append(f"{len(idle)} that the block does not time left out: {some(idle)}")
+    arc_line("setup arcs", inputs, sorted(set(free) - set(idle)), ", ".join(exempt), "setup_{edge}")
+
+    skipped = sorted(port for port in free if port in no_hold)
+    held = [port for port in free if port not in no_hold]
+    idle = untimed(held, "hold_slack")
+    exempt = [f"{len(skipped)} with a false hold path left out: {some(skipped)}"] if skipped else []
+    if idle:
+        exempt.append(f"{len(idle)} that the block does not time left out: {some(idle)}")
+    arc_line("hold arcs", inputs, sorted(set(held) - set(idle)), ", ".join(exempt), "hold_{edge}")
+
     outputs = delays["output"]
-    arc_line("output arcs", outputs, sorted(outputs), "", "{edge}_edge")
+    idle = untimed(outputs, "setup_slack", "hold_slack")
+    exempt = f"{len(outputs)} outputs with a delay, {len(idle)} that the block does not time left out: {some(idle)}"
+    arc_line("output arcs", outputs, sorted(set(outputs) - set(idle)), exempt if idle else "", "{edge}_edge")
 
 
 # port slacks, block against model
@@ -563,7 +613,7 @@ def group_of(port):
 
 
 def command_slacks(arguments, judge):
-    corner = arguments.corner + (f" {arguments.label}" if arguments.label else "")
+    corner = f"{arguments.mode} {arguments.corner}"
     block = read_slacks(arguments.block)
     model = read_slacks(arguments.model)
     missing = sorted(set(block) ^ set(model))
@@ -589,16 +639,18 @@ def command_slacks(arguments, judge):
         text += f", on one side only: {some(one_sided)}"
     judge.line(carried > 0 and abs(widest) <= 0.01 and not one_sided, text)
 
-    order = [name for pattern, name in GROUPS] + ["other"]
+    # inputs and outputs apart, since the model's arcs for each are built differently
+    order = [(name, direction) for pattern, name in GROUPS + [("", "other")] for direction in ("input", "output")]
     for check in ("setup", "hold"):
         key = f"{check}_slack"
-        for group in order:
-            ports = sorted(port for port in block if group_of(port) == group)
+        for group, direction in order:
+            ports = sorted(port for port in block
+                           if group_of(port) == group and block[port]["direction"] == direction)
             if not ports:
                 continue
             one_sided = [port for port in ports if (block[port][key] is None) != (model[port][key] is None)]
             both = [port for port in ports if block[port][key] is not None and model[port][key] is not None]
-            text = f"slack {corner} {check} {group}: "
+            text = f"slack {corner} {check} {group} {direction}s: "
             if not both and not one_sided:
                 judge.line(True, text + f"{len(ports)} ports, none timed in the block or in the model")
                 continue
@@ -656,13 +708,15 @@ def main():
     liberty.add_argument("--netlist", required=True)
     liberty.add_argument("--sdc", required=True)
     liberty.add_argument("--pins", required=True)
+    liberty.add_argument("--block", required=True)
     liberty.add_argument("--corner", required=True)
+    liberty.add_argument("--mode", required=True)
     slacks = commands.add_parser("slacks")
     slacks.add_argument("--block", required=True)
     slacks.add_argument("--model", required=True)
     slacks.add_argument("--corner", required=True)
+    slacks.add_argument("--mode", required=True)
     slacks.add_argument("--tolerance", type=float, required=True)
-    slacks.add_argument("--label", default="")
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("--netlist", required=True)
     wrapper.add_argument("--output", required=True)
@@ -675,7 +729,7 @@ def main():
         run[arguments.command](arguments, judge)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         words = [{"slacks": "slack"}.get(arguments.command, arguments.command),
-                 getattr(arguments, "corner", ""), getattr(arguments, "label", "")]
+                 getattr(arguments, "mode", ""), getattr(arguments, "corner", "")]
         subject = " ".join(word for word in words if word)
         judge.line(False, f"{subject} unreadable: {error}")
     sys.exit(1 if judge.failures else 0)

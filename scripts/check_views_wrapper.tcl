@@ -25,8 +25,8 @@ while {[gets $file line] >= 0} {
 close $file
 
 # constraints of the block but the derates and the port delays
-# On the model the derates would scale whole port arcs rather than the block's cells, so they stay out. The port
-# delays hang on reference registers inside the block, so they are set below from the block's own numbers.
+# The model's arcs already hold the block's derates, so a derate here would count them twice. The port delays
+# hang on reference registers inside the block, so they are set below from the block's own numbers.
 set delay_clock [dict create]
 set file [open $sdc]
 set command ""

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # each bad view set must make the views check fail, on a check that passes on the view set it was copied from
-# usage: tests/cases/run_views_cases.sh [VIEWS] [DB] [SDC] [WORK]
+# usage: tests/cases/run_views_cases.sh [VIEWS] [DB] [SDC] [SHIFT_SDC] [WORK]
 set -u
 views=$(realpath -m "${1:-build/views}")
 db=$(realpath -m "${2:-build/flow/final.odb}")
 sdc=$(realpath -m "${3:-constraints/vault_ctrl_func.sdc}")
-work=$(realpath -m "${4:-build/views_check/cases}")
+shift_sdc=$(realpath -m "${4:-constraints/vault_ctrl_shift.sdc}")
+work=$(realpath -m "${5:-build/views_check/cases}")
 cd "$(dirname "$0")/../.."
 cell=vault_ctrl
 mkdir -p "$work"
@@ -14,7 +15,8 @@ status=0
 # reference run on the views as they are
 # Its verdict is not judged here, but each case must fail on a line that the reference passes, and the cases take
 # its block timing, since no case touches the database, the constraints or the SPEF.
-scripts/check_views.sh --views "$views" --db "$db" --sdc "$sdc" --out "$work/reference" > "$work/reference.log" 2>&1
+scripts/check_views.sh --views "$views" --db "$db" --sdc "$sdc" --shift-sdc "$shift_sdc" --out "$work/reference" \
+  > "$work/reference.log" 2>&1
 if ! grep -q '^views: ' "$work/reference.log"; then
   echo "reference: the check left no verdict"
   tail -5 "$work/reference.log"
@@ -45,8 +47,8 @@ expect_failure() {
   if grep -q -E "$pattern" "$work/reference.log"; then
     echo "case $name: the reference already fails on '$pattern', so the case proves nothing"
     status=1
-  elif scripts/check_views.sh --views "$work/$name/views" --db "$db" --sdc "$sdc" --out "$work/$name/check" \
-    --reuse "$work/reference" > "$log" 2>&1; then
+  elif scripts/check_views.sh --views "$work/$name/views" --db "$db" --sdc "$sdc" --shift-sdc "$shift_sdc" \
+    --out "$work/$name/check" --reuse "$work/reference" > "$log" 2>&1; then
     echo "case $name: the check passed a bad input"
     status=1
   elif grep -q -E "$pattern" "$log"; then
@@ -157,7 +159,7 @@ start, end, arcs = timing_groups("sw_req_valid")
 del lines[start:end + 1]
 open(path, "w").write("\n".join(lines))
 EOF
-expect_failure liberty_port_removed '^FAIL liberty SS ports: .*sw_req_valid missing'
+expect_failure liberty_port_removed '^FAIL liberty func SS ports: .*sw_req_valid missing'
 
 # Liberty setup arc removed
 make_case liberty_arc_removed ${cell}_SS.lib
@@ -169,7 +171,7 @@ assert len(setup) == 1
 del lines[setup[0][0]:setup[0][1] + 1]
 open(path, "w").write("\n".join(lines))
 EOF
-expect_failure liberty_arc_removed '^FAIL liberty SS setup arcs: .*phy_rd_valid'
+expect_failure liberty_arc_removed '^FAIL liberty func SS setup arcs: .*phy_rd_valid'
 
 # every setup value of the Liberty 100 ps up
 make_case liberty_setup_offset ${cell}_SS.lib
@@ -191,7 +193,31 @@ for index, line in enumerate(lines):
 assert changed > 0
 open(path, "w").write("\n".join(lines))
 EOF
-expect_failure liberty_setup_offset '^FAIL slack SS no-derate setup sw_req_\*'
+expect_failure liberty_setup_offset '^FAIL slack func SS setup sw_req_\*'
+
+# every output arc of the DRAM command and data ports 50 ps later
+make_case liberty_output_offset ${cell}_SS.lib
+edit liberty_output_offset ${cell}_SS.lib <<'EOF'
+import os, re
+path = os.environ["FILE"]
+lines = open(path).read().split("\n")
+changed = 0
+pin = ""
+table = ""
+for index, line in enumerate(lines):
+    match = re.match(r'^    pin\("([^"]+)"\) \{$', line)
+    if match:
+        pin = match.group(1)
+    match = re.match(r'^        (\w+)\(\w+\) \{$', line)
+    if match:
+        table = match.group(1)
+    if re.match(r"phy_(cmd|wr)_", pin) and table in ("cell_rise", "cell_fall") and line.strip().startswith("values("):
+        lines[index] = re.sub(r"-?\d+\.\d+", lambda match: "%.5f" % (float(match.group(0)) + 50), line)
+        changed += 1
+assert changed > 0
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure liberty_output_offset '^FAIL slack func SS setup phy_\* outputs'
 
 # Liberty with a line that the parser does not know
 make_case liberty_unparsed ${cell}_SS.lib
@@ -203,7 +229,80 @@ line = "    is_macro_cell : true;\n"
 assert line in text
 open(path, "w").write(text.replace(line, line + "    pin_order = apb_clk;\n", 1))
 EOF
-expect_failure liberty_unparsed '^FAIL liberty SS unreadable: .*unparsed line'
+expect_failure liberty_unparsed '^FAIL liberty func SS unreadable: .*unparsed line'
+
+# the area's semicolon left off, as the generator writes it
+make_case liberty_semicolon ${cell}_SS.lib
+edit liberty_semicolon ${cell}_SS.lib <<'EOF'
+import os, re
+path = os.environ["FILE"]
+text, count = re.subn(r"^(    area : \S+);$", r"\1 ", open(path).read(), count=1, flags=re.M)
+assert count == 1
+open(path, "w").write(text)
+EOF
+expect_failure liberty_semicolon '^FAIL liberty func SS syntax: .*area'
+
+# a supply as an ordinary input, as the generator writes it
+make_case liberty_supply_input ${cell}_SS.lib
+edit liberty_supply_input ${cell}_SS.lib <<'EOF'
+import os, re
+path = os.environ["FILE"]
+pin = '    pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n'
+text, count = re.subn(r"    pg_pin\(VDD\) \{\n(?:.*\n)*?    \}\n", pin, open(path).read())
+assert count == 1
+open(path, "w").write(text)
+EOF
+expect_failure liberty_supply_input '^FAIL liberty func SS supplies: .*VDD an ordinary input pin'
+
+# a timing sense that OpenSTA does not know
+make_case liberty_reader_warning ${cell}_SS.lib
+edit liberty_reader_warning ${cell}_SS.lib <<EOF
+$liberty_groups
+start, end, arcs = timing_groups("sw_rsp_valid")
+assert arcs
+lines.insert(arcs[0][0] + 1, "        timing_sense : positive_unat;")
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure liberty_reader_warning '^FAIL liberty func SS readers: .*unknown timing_sense'
+
+# the reset's setup arc less a clock latency of 300 ps, as the generator writes it
+make_case reset_latency ${cell}_SS.lib
+edit reset_latency ${cell}_SS.lib <<EOF
+$liberty_groups
+start, end, arcs = timing_groups("core_rst_n")
+setup = [(first, last) for first, last in arcs if "setup_rising" in "\n".join(lines[first:last])]
+assert len(setup) == 1
+changed = 0
+for index in range(*setup[0]):
+    if lines[index].strip().startswith("values("):
+        lines[index] = re.sub(r"-?\d+\.\d+", lambda match: "%.5f" % (float(match.group(0)) - 300), lines[index])
+        changed += 1
+assert changed == 2
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure reset_latency '^FAIL slack func SS setup resets'
+
+# an output that is not held constant without its arc
+make_case liberty_output_arc_removed ${cell}_SS.lib
+edit liberty_output_arc_removed ${cell}_SS.lib <<EOF
+$liberty_groups
+start, end, arcs = timing_groups("sw_rsp_valid")
+assert len(arcs) == 1
+del lines[arcs[0][0]:arcs[0][1] + 1]
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure liberty_output_arc_removed '^FAIL liberty func SS output arcs: .*sw_rsp_valid'
+
+# the shift model without the arc of a scan output
+make_case shift_scan_out_arc_removed ${cell}_shift_SS.lib
+edit shift_scan_out_arc_removed ${cell}_shift_SS.lib <<EOF
+$liberty_groups
+start, end, arcs = timing_groups("scan_out[0]")
+assert len(arcs) == 1
+del lines[arcs[0][0]:arcs[0][1] + 1]
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure shift_scan_out_arc_removed '^FAIL liberty shift SS output arcs: .*scan_out\[0\]'
 
 # a corner's Liberty missing
 make_case liberty_missing ${cell}_TT.lib
