@@ -42,3 +42,25 @@ for name in rtl bench; do
   patch -d "$dest" -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --quiet < "$root/eco/$name.patch"
 done
 echo "eco: rtl.patch and bench.patch applied in $dest"
+
+# Sign-off reads a design's files from the project's root, so the copy gets a second design file whose
+# sources, bench and model are those of the copy, named from the root.
+python3 - "$root" "$dest" <<'PYTHON'
+import json, os, sys
+root, dest = sys.argv[1], os.path.abspath(sys.argv[2])
+prefix = os.path.relpath(dest, root)
+design = json.load(open(os.path.join(dest, "design.json")))
+
+def moved(value):
+    if isinstance(value, list):
+        return [moved(item) for item in value]
+    return os.path.join(prefix, value) if os.path.exists(os.path.join(dest, value)) else value
+
+for table, key in [(design, "files"), (design, "inc"), (design, "model"), (design["bench"], "files"),
+                   (design["bench"], "inc"), (design["bench"], "data")]:
+    table[key] = moved(table[key])
+with open(os.path.join(dest, "design_from_root.json"), "w") as stream:
+    json.dump(design, stream, indent=2)
+    stream.write("\n")
+PYTHON
+echo "eco: $dest/design_from_root.json names the copy's files from $root"

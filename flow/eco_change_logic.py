@@ -2,18 +2,17 @@
 """Logic of the functional change on flat ASAP7 netlists.
 
 compare  points (register next states, clock and enable pins, register file inputs, ports) whose function differs
-cut      a netlist cut at its registers, clock gates and register files, for the formal check in Yosys
-plan     the gates, connections and removals that bring the patched function onto the database netlist
+plan     the spare-cell gates, connections and removals that bring the patched function onto the database netlist
 """
 
 import argparse
 import glob
 import gzip
-import hashlib
+import json
 import os
 import random
 import re
-import sys
+import subprocess
 from collections import defaultdict, deque
 
 platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
@@ -207,7 +206,7 @@ class Netlist:
                 self.instances[name] = (token, pins)
 
 
-# cut models
+# netlist models cut at their registers
 # Leaves and points carry names that both netlists share: p:port, r:register (its state, the inverse of
 # QN), g:clock gate output, m:register file pin; points o:port, d:register next state, c:clock pin,
 # e:clock gate enable, m:register file input.
@@ -247,7 +246,7 @@ class CutModel:
         for name, (master, pins) in netlist.instances.items():
             base = footprint(master)
             single = {pin: connection[0] for pin, connection in pins.items() if len(connection) == 1}
-            if re.match(r"(FILLER|TAPCELL|DECAP)", base):
+            if re.match(r"(FILLER|TAPCELL|DECAP|ANTENNA|DIODE)", base):
                 continue
             if is_register(base):
                 self.leaves[f"r:{name}"] = None
@@ -437,73 +436,11 @@ def point_owner(point):
 
 
 def unit_of(name):
-    return name.split(".")[0] if "." in name else name
-
-
-# Yosys models of the cut netlists
-
-def port_name(key):
-    return re.sub(r"\W", "_", key) + "_" + hashlib.sha1(key.encode()).hexdigest()[:6]
-
-
-def write_cut(model, path, module, points, leaves, prefix):
-    """The model as a Verilog module of library cells between leaves and points. Leaves and points are
-    the same lists for both sides, so that miter and equiv_make pair them by name."""
-    names = {}
-
-    def net_name(net):
-        if net is None:
-            return "1'bx"
-        if net in ("1'b0", "1'b1"):
-            return net
-        if net not in names:
-            names[net] = f"{prefix}{len(names)}"
-        return names[net]
-
-    scan_enable = model.leaves.get("p:scan_en")
-    lines = [f"module {module} ("]
-    ports = [port_name(leaf) for leaf in leaves] + [port_name(point) for point in points]
-    lines.append("  " + ",\n  ".join(ports) + ");")
-    for leaf in leaves:
-        lines.append(f"  input {port_name(leaf)};")
-    for point in points:
-        lines.append(f"  output {port_name(point)};")
-    body = []
-    declared = set()
-    for leaf in leaves:
-        net = model.leaves.get(leaf)
-        if leaf.startswith("r:"):
-            net = model.state_nets.get(leaf)
-            if net:
-                body.append(f"  assign {net_name(net)} = ~{port_name(leaf)};")
-        elif net and not net.startswith("1'b") and leaf != "p:scan_en":
-            body.append(f"  assign {net_name(net)} = {port_name(leaf)};")
-    # functional mode: scan enable held low
-    if scan_enable:
-        body.append(f"  assign {net_name(scan_enable)} = 1'b0;")
-    for name, (master, inputs, outputs) in model.gates.items():
-        if master == "assign":
-            body.append(f"  assign {net_name(outputs['Y'])} = {net_name(inputs['A'])};")
-            continue
-        connections = [f".{pin}({net_name(net)})" for pin, net in sorted(inputs.items()) + sorted(outputs.items())]
-        body.append(f"  {master} {prefix}c{len(body)} ({', '.join(connections)});")
-    for point in points:
-        kind, *nets = model.points[point]
-        nets = [net_name(net) for net in nets]
-        if kind == "scan":
-            data, enable, scan_in = nets
-            body.append(f"  assign {port_name(point)} = {enable} ? {scan_in} : {data};")
-        elif kind == "or":
-            body.append(f"  assign {port_name(point)} = {nets[0]} | {nets[1]};")
-        else:
-            body.append(f"  assign {port_name(point)} = {nets[0]};")
-    for net, name in names.items():
-        if name not in declared:
-            lines.append(f"  wire {name};")
-    lines.extend(body)
-    lines.append("endmodule")
-    with open(path, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+    """Instance path of the module that holds a register: its name up to the last u_ level."""
+    levels = re.split(r"\.(?![^\[]*\])", name)[:-1]
+    while levels and not levels[-1].startswith("u_"):
+        levels.pop()
+    return ".".join(levels) if levels else "top"
 
 
 # the change plan
@@ -519,8 +456,6 @@ class Planner:
         self.seed = seed
         self.all = (1 << width) - 1
         self.new_gates = {}
-        self.new_nets = []
-        self.driven = []
         self.moved = []
         self.rectified = []
         self.old_drivers = []
@@ -676,12 +611,13 @@ class Planner:
 
     def new_name(self, kind):
         self.counter += 1
-        return f"eco_change_{kind}_{self.counter}"
+        return f"eco_{kind}_{self.counter}"
 
     def apply(self, net, option, table, covered):
         cost, _, candidate, inverted, (source, detail) = option
         database = self.database
         unit = self.cone_unit(net)
+        self.unit = unit
         values = self.patched_simulator.values
         built = {}
 
@@ -718,7 +654,7 @@ class Planner:
             else:
                 master, inputs, outputs = database.gates[name]
                 inputs[pin] = result
-                self.moved.append((name, pin, net, result))
+                self.moved.append((name, pin, net, result, unit))
         self.old_drivers.append(database.driver[net][1])
 
     def move_point(self, point, old, new):
@@ -728,12 +664,11 @@ class Planner:
         pin = {"d": "D", "c": "CLK", "e": "ENA", "o": None}.get(point[0])
         if point.startswith("m:"):
             pin = point.split("/", 1)[1]
-        self.moved.append((instance, pin, old, new))
+        self.moved.append((instance, pin, old, new, self.unit))
 
     def add_gate(self, master, connections, unit, near, pin="Y"):
         name = self.new_name("cell")
         output = self.new_name("net")
-        self.new_nets.append(output)
         outputs = {pin: output}
         self.database.gates[name] = (master, dict(connections), outputs)
         self.database.driver[output] = ("gate", name, pin)
@@ -763,7 +698,7 @@ class Planner:
                 source = database.driver.get(net)
                 if source and source[0] == "gate":
                     pending.append(source[1])
-            removed.append((name, master, inputs, outputs))
+            removed.append((name, master, self.unit))
         return removed
 
 
@@ -778,6 +713,100 @@ class ChainMap(dict):
         if dict.__contains__(self, key):
             return dict.__getitem__(self, key)
         return self.base.get(key, default)
+
+
+# the patch on spare-cell functions
+
+spare_gates = {
+    "$_NOT_": ("INVx2", {"A": "A"}),
+    "$_BUF_": ("BUFx2", {"A": "A"}),
+    "$_AND_": ("AND2x2", {"A": "A", "B": "B"}),
+    "$_NAND_": ("NAND2x1", {"A": "A", "B": "B"}),
+    "$_OR_": ("OR2x2", {"A": "A", "B": "B"}),
+    "$_NOR_": ("NOR2x1", {"A": "A", "B": "B"}),
+    "$_XOR_": ("XOR2x1", {"A": "A", "B": "B"}),
+    "$_AOI4_": ("AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+    "$_OAI4_": ("OAI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+}
+
+
+def verilog_function(expression, names):
+    text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r"[A-Za-z_]\w*", lambda match: names[match.group(0)], text)
+
+
+def live_gates(database, new_gates):
+    """New gates that still drive a load once the plan is complete."""
+    live = set(new_gates)
+    while True:
+        loads = database.loads()
+        dead = {name for name in live if not any(loads.get(net) for net in database.gates[name][2].values())}
+        if not dead:
+            return live
+        for name in dead:
+            del database.gates[name]
+        live -= dead
+
+
+def map_group(database, names, work, tag):
+    """One rectification's gates, mapped by ABC onto the gate functions of the spare sets. Returns the
+    mapped gates as (function, {pin: net}) and the nets that the patch's outputs become."""
+    produced = {net: name for name in names for net in database.gates[name][2].values()}
+    loads = database.loads()
+    inputs = sorted({net for name in names for net in database.gates[name][1].values() if net not in produced})
+    outputs = sorted(net for net in produced if any(load[0] not in names for load in loads.get(net, [])))
+    identifier = {net: f"n{index}" for index, net in enumerate(inputs + sorted(produced))}
+    lines = [f"module patch ({', '.join(identifier[net] for net in inputs + outputs)});"]
+    lines += [f"  input {identifier[net]};" for net in inputs]
+    lines += [f"  output {identifier[net]};" for net in outputs]
+    lines += [f"  wire {identifier[net]};" for net in sorted(produced) if net not in outputs]
+    for name in names:
+        master, pins, results = database.gates[name]
+        for pin, net in results.items():
+            expression = database.cells[footprint(master)][pin]["function"]
+            scope = {input_pin: identifier[input_net] for input_pin, input_net in pins.items()}
+            lines.append(f"  assign {identifier[net]} = {verilog_function(expression, scope)};")
+    lines.append("endmodule")
+    source = os.path.join(work, f"patch_{tag}.v")
+    mapped = os.path.join(work, f"patch_{tag}.json")
+    with open(source, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    script = (f"read_verilog {source}; hierarchy -top patch; proc; opt; techmap; opt; "
+              f"abc -g {','.join(sorted({gate[2:-1] for gate in spare_gates} - {'NOT', 'BUF'}))}; "
+              f"opt_clean; write_json {mapped}")
+    subprocess.run(["yosys", "-q", "-l", os.path.join(work, f"patch_{tag}.log"), "-p", script],
+                   check=True, stdout=subprocess.DEVNULL)
+    with open(mapped) as stream:
+        module = json.load(stream)["modules"]["patch"]
+
+    # bits back to nets: inputs are database nets, outputs keep their planned names
+    bits = {}
+    by_name = {value: net for net, value in identifier.items()}
+    for port, description in module["ports"].items():
+        if description["direction"] == "input":
+            bits[description["bits"][0]] = by_name[port]
+    aliases = {}
+    for port, description in module["ports"].items():
+        if description["direction"] != "output":
+            continue
+        bit = description["bits"][0]
+        if bit in ("0", "1", "x"):
+            raise SystemExit(f"the patch drives {by_name[port]} with a constant")
+        if bit in bits:
+            aliases[by_name[port]] = bits[bit]
+        else:
+            bits[bit] = by_name[port]
+    gates = []
+    for cell in module["cells"].values():
+        function, pins = spare_gates[cell["type"]]
+        connections = {}
+        for pin, connection in cell["connections"].items():
+            bit = connection[0]
+            if bit not in bits:
+                bits[bit] = None
+            connections[pins.get(pin, pin)] = bit
+        gates.append((function, connections))
+    return gates, bits, aliases
 
 
 # commands
@@ -806,33 +835,6 @@ def command_compare(arguments):
           f"{len(set(gate.points) - set(gold.points))} only in {arguments.gate}")
 
 
-def command_cut(arguments):
-    cells = load_cells()
-    gold = CutModel(Netlist(arguments.gold), cells)
-    gate = CutModel(Netlist(arguments.gate), cells)
-    leaves = sorted(set(gold.leaves) | set(gate.leaves))
-    points = sorted(set(gold.points) & set(gate.points))
-    if arguments.points:
-        with open(arguments.points) as stream:
-            listed = {line.split("\t")[0] for line in stream if ":" in line.split("\t")[0]}
-        points = [point for point in points if (point in listed) == (arguments.select == "listed")]
-    extra = sorted(set(gate.points) - set(gold.points))
-    missing = sorted(set(gold.points) - set(gate.points))
-    write_cut(gold, arguments.gold_output, "gold", points, leaves, "g")
-    write_cut(gate, arguments.gate_output, "gate", points, leaves, "i")
-    with open(arguments.map, "w") as stream:
-        stream.write("port\tkey\n")
-        for key in leaves + points:
-            stream.write(f"{port_name(key)}\t{key}\n")
-    print(f"cut models: {len(leaves)} leaves, {len(points)} points compared, "
-          f"{len(missing)} points only in gold, {len(extra)} only in gate")
-    for point in extra:
-        if not point_owner(point).startswith("spare_"):
-            print(f"point {point} exists only in the gate netlist")
-    if missing or any(not point_owner(point).startswith("spare_") for point in extra):
-        sys.exit(1)
-
-
 def command_plan(arguments):
     cells = load_cells()
     database = CutModel(Netlist(arguments.database), cells)
@@ -841,26 +843,81 @@ def command_plan(arguments):
     changed = list(planner.changed)
     print(f"{len(changed)} points differ between the database and the patched netlist")
     planner.rectify()
-    removed = planner.removed
     if planner.changed:
         raise SystemExit(f"the plan leaves {len(planner.changed)} points different, such as {planner.changed[:3]}")
+    live = live_gates(database, planner.new_gates)
+    os.makedirs(arguments.work, exist_ok=True)
+
+    # each rectification's gates on spare functions
+    groups = defaultdict(list)
+    for name, (master, inputs, outputs, unit, near) in planner.new_gates.items():
+        if name in live:
+            groups[(near, unit)].append(name)
+    cells_out = []
+    aliases = {}
+    counter = planner.counter
+    for index, ((near, unit), names) in enumerate(groups.items()):
+        gates, bits, group_aliases = map_group(database, names, arguments.work, index)
+        aliases.update(group_aliases)
+        for bit in bits:
+            if bits[bit] is None:
+                counter += 1
+                bits[bit] = f"eco_net_{counter}"
+        for function, connections in gates:
+            counter += 1
+            cells_out.append((f"eco_cell_{counter}", function, unit, {pin: bits[bit] for pin, bit in connections.items()}))
+    for name in live:
+        del database.gates[name]
+    cells_out = [(name, function, unit, {pin: aliases.get(net, net) for pin, net in connections.items()})
+                 for name, function, unit, connections in cells_out]
+
+    # the final connection of each moved pin
+    moves = {}
+    for instance, pin, old, new, unit in planner.moved:
+        key = (instance, pin)
+        first = moves.get(key, (old, None, unit))[0]
+        moves[key] = (first, aliases.get(new, new), unit)
+    removed = [entry for entry in planner.removed if entry[0] not in planner.new_gates]
+    gone = {entry[0] for entry in removed} | set(planner.new_gates)
+    moves = {key: value for key, value in moves.items() if key[0] not in gone and value[0] != value[1]}
+
+    # the mapped plan, simulated once more against the patched netlist
+    for name, function, unit, connections in cells_out:
+        master = f"{function}_ASAP7_75t_L"
+        inputs = {pin: net for pin, net in connections.items() if cells[function][pin]["direction"] == "input"}
+        outputs = {pin: net for pin, net in connections.items() if pin not in inputs}
+        database.gates[name] = (master, inputs, outputs)
+    for net in list(database.driver):
+        if database.driver[net][0] == "gate" and database.driver[net][1] not in database.gates:
+            del database.driver[net]
+    for name, (master, inputs, outputs) in database.gates.items():
+        for pin, net in outputs.items():
+            database.driver[net] = ("gate", name, pin)
+    for name, (master, inputs, outputs) in database.gates.items():
+        for pin, net in inputs.items():
+            inputs[pin] = aliases.get(net, net)
+    for point, (kind, *nets) in database.points.items():
+        database.points[point] = (kind, *[aliases.get(net, net) for net in nets])
+    planner.simulate()
+    if planner.changed:
+        raise SystemExit(f"the mapped plan leaves {len(planner.changed)} points different, such as {planner.changed[:3]}")
+
     with open(arguments.output, "w") as stream:
+        stream.write("kind\tname\tdetail\n")
         for net, candidate, inverted, covered in planner.rectified:
             stream.write(f"rectify\t{net}\t{candidate}\t{int(inverted)}\t{len(covered)}\n")
         for point in changed:
             stream.write(f"point\t{point}\n")
-        for net in planner.new_nets:
-            stream.write(f"net\t{net}\n")
-        for name, (master, inputs, outputs, unit, near) in planner.new_gates.items():
-            stream.write(f"cell\t{name}\t{master}\t{unit}\t{near}\n")
-            for pin, net in list(inputs.items()) + list(outputs.items()):
+        for name, function, unit, connections in cells_out:
+            stream.write(f"cell\t{name}\t{function}\t{unit}\n")
+            for pin, net in connections.items():
                 stream.write(f"pin\t{name}\t{pin}\t{net}\n")
-        for instance, pin, old, new in planner.moved:
-            stream.write(f"move\t{instance}\t{pin}\t{old}\t{new}\n")
-        for name, master, inputs, outputs in removed:
-            stream.write(f"remove\t{name}\t{master}\n")
-    print(f"plan: {len(planner.rectified)} nets rectified, {len(planner.new_gates)} cells added, "
-          f"{len(planner.moved)} pins moved, {len(removed)} cells removed")
+        for (instance, pin), (old, new, unit) in moves.items():
+            stream.write(f"move\t{instance}\t{pin or ''}\t{old}\t{new}\t{unit}\n")
+        for name, master, unit in removed:
+            stream.write(f"remove\t{name}\t{master}\t{unit}\n")
+    print(f"plan: {len(planner.rectified)} nets rectified, {len(cells_out)} gates on spare functions "
+          f"(from {len(live)} patched gates), {len(moves)} pins moved, {len(removed)} cells removed")
 
 
 def main():
@@ -870,23 +927,16 @@ def main():
     compare.add_argument("gold")
     compare.add_argument("gate")
     compare.add_argument("output")
-    cut = commands.add_parser("cut")
-    cut.add_argument("gold")
-    cut.add_argument("gate")
-    cut.add_argument("gold_output")
-    cut.add_argument("gate_output")
-    cut.add_argument("map")
-    cut.add_argument("--points")
-    cut.add_argument("--select", choices=("listed", "others"), default="others")
     plan = commands.add_parser("plan")
     plan.add_argument("database")
     plan.add_argument("patched")
     plan.add_argument("output")
+    plan.add_argument("--work", default=".")
     for command in (compare, plan):
         command.add_argument("--width", type=int, default=32768)
         command.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
-    {"compare": command_compare, "cut": command_cut, "plan": command_plan}[arguments.command](arguments)
+    {"compare": command_compare, "plan": command_plan}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
