@@ -16,7 +16,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci regfile-libs function bench-models model synth units placed routed final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -97,19 +97,11 @@ $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/11_route_spef.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/11_route_spef.log; exit 1; }
 	mv $@.new $@
-# the timing change stage starts again, at most three times, when the router names a pin without access point
-$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
+# the timing change stage, started again by its script when the router names a pin without access point
+$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
-	@mkdir -p $(FLOW_DIR)/reports/12_eco
-	rm -f $(FLOW_DIR)/reports/12_eco/reroute_nets.txt
-	@for attempt in 1 2 3 4; do \
-	  INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
-	    SPEF=$(FLOW_DIR)/11_route.spef LOG=$(FLOW_DIR)/12_eco.log $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/12_eco.log 2>&1; \
-	  status=$$?; cp $(FLOW_DIR)/12_eco.log $(FLOW_DIR)/12_eco.attempt$$attempt.log; \
-	  [ $$status -eq 3 ] && [ $$attempt -lt 4 ] && { echo "12_eco: attempt $$attempt stopped on DRT-1231"; continue; }; \
-	  [ $$status -eq 0 ] || { tail -30 $(FLOW_DIR)/12_eco.log; exit 1; }; \
-	  break; \
-	done
+	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
+	  SPEF=$(FLOW_DIR)/11_route.spef LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
 $(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
@@ -118,6 +110,40 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
 routed: $(FLOW_DIR)/11_route.odb
 final: $(FLOW_DIR)/final.gds
+
+# the late change, as an ECO on the final database: the patched copy of the sources and its synthesis,
+# the logic stage on spare cells, the timing change stage and fill
+ECO_DIR := build/eco
+ECO_FLOW := $(ECO_DIR)/flow
+$(eval $(call stamp,$(ECO_DIR)/patched.stamp,eco/apply.sh eco/rtl.patch eco/bench.patch design.json $(VERILOG_FILES)))
+$(ECO_DIR)/patched/design_from_root.json: $(ECO_DIR)/patched.stamp
+	rm -rf $(ECO_DIR)/patched
+	eco/apply.sh $(ECO_DIR)/patched > $(ECO_DIR)/patched.log
+$(eval $(call stamp,$(ECO_DIR)/synth.stamp,flow/eco_synth.sh flow/config.mk $(ECO_DIR)/patched/design_from_root.json))
+$(ECO_DIR)/synth/vault_ctrl.v: $(ECO_DIR)/synth.stamp
+	PATCHED=$(ECO_DIR)/patched OUTPUT=$@ FROZEN_NETLIST=$(NETLIST) flow/eco_synth.sh > $(ECO_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/synth.log; exit 1; }
+$(eval $(call stamp,$(ECO_FLOW)/1_logic.stamp,flow/eco_logic.tcl flow/eco_change_logic.py flow/settings.tcl flow/util.tcl $(FLOW_DIR)/final.odb $(ECO_DIR)/synth/vault_ctrl.v))
+$(ECO_FLOW)/1_logic.odb: $(ECO_FLOW)/1_logic.stamp
+	INPUT=$(FLOW_DIR)/final.odb OUTPUT=$@.new NETLIST=$(ECO_DIR)/synth/vault_ctrl.v REPORTS=$(ECO_FLOW)/reports/1_logic \
+	  CHANGES=$(ECO_FLOW)/1_logic_changes.tsv $(OPENROAD) flow/eco_logic.tcl > $(ECO_FLOW)/1_logic.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/1_logic.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/1_logic_spef.stamp,flow/extract.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/1_logic.odb))
+$(ECO_FLOW)/1_logic.spef: $(ECO_FLOW)/1_logic_spef.stamp
+	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/1_logic_spef.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/1_logic_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
+$(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
+	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
+	  SPEF=$(ECO_FLOW)/1_logic.spef LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/2_eco.odb))
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.stamp
+	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
+eco-final: $(ECO_FLOW)/final.gds
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail
 check: $(FLOW_DIR)/7_placed.odb

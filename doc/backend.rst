@@ -2,7 +2,7 @@ Back end
 ========
 
 The placed vault controller is taken through scan stitching, the clock tree, global and detailed
-routing, a timing change on the routed database and fill to a GDS in six stages of its own. Each stage reads the database of the one
+routing, a timing change on the routed database and fill to a GDS in seven stages of its own. Each stage reads the database of the one
 before from ``build/flow`` and writes its own there, and ``make`` reruns a stage only when the
 content of its script, its settings or its input database has changed.
 
@@ -165,8 +165,12 @@ leaf of a database.
 Once the tree is placed, the constraints are read again with ``::clock_tree_built`` set, which
 propagates the clocks and adds the reference pins of the port budgets. Setup is then repaired at
 the slow corner to a margin of 20 ps, with ``scan_en`` held at 0 as in functional mode. Hold is
-repaired at the fast corner to a margin of 5 ps with ``scan_en`` freed, so that the hops of the
-chains (QN to SI) get their hold buffers too. Both repairs stop at 80% utilization, and
+repaired at the fast corner to a margin of 5 ps in two rounds, first with ``scan_en`` held and then
+with it freed, so that the hops of the chains (QN to SI) get their hold buffers too. With
+``scan_en`` free its tree reads about -2.2 ns of setup, and hold repair then no longer guards the
+setup of other paths. In run 13, with one round, it put delay cells of 200 ps on the register files'
+write pins and left -37.7 ps of setup. On the placement of run 14 one round left -99.3 ps, and the
+two rounds leave +20.2 ps with 5 of the delay cells in the second round. Both repairs stop at 80% utilization, and
 neither uses the cells that synthesis is barred from, except that hold repair may use the delay
 cells HB1xp67 to HB4xp67. A hop from QN to SI at the fast corner needs 10 to 20 ps more than the
 flop's clock-to-output gives (12.8 ps of library hold time and 10 ps of clock uncertainty), which
@@ -177,7 +181,8 @@ Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The
-global router derates M2 by 45%, M3 by 35%, M4 by 20% and M5 to M7 by 10%. M2 holds the cells' pins
+global router derates M2 by 55%, M3 by 45%, M4 by 25% and M5 to M7 by 10% (45%, 35% and 20% up to
+run 12). M2 holds the cells' pins
 and most short wires, and with the platform's flat 25% the detailed router of run 10 spent most of
 its 2 hours and 42 minutes on M2 spacing. On the clock tree database of run 12, with a buffer at
 every input, 55% on M2 (40%, 25% and 15% above) and the flat 25% both still had overflow after 30
@@ -185,10 +190,13 @@ of the router's extra iterations, while these derates converged after 11, with 1
 M2 than run 10. The detailed router of run 12 still took 2 hours and 48 minutes, with a shorter
 first pass but long second and third ones. The global route stage fails if
 global routing leaves any overflow. On the global routes, slew and capacitance are repaired with a
-slew margin of 10%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
-stage. The setup margin covers the 35 ps by which extraction read run 10 worse than its global
+slew margin of 20%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
+stage, in two rounds. The setup margin covers the 35 ps by which extraction read run 10 worse than its global
 routes. The cells that repair adds or resizes are legalized and their nets routed again
-incrementally. The stage writes the globally routed database and then fails if the
+incrementally. The delay cells and the legalization after them can cost setup on the new routes (run 14
+went from +21.7 ps to -101.7 ps, through a delay cell driving 23 um to a register file's read address),
+so a stage of its own (``flow/route_timing.tcl``) repairs setup and then hold once more on those
+routes. It writes its database and then fails if the
 setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
 8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find

@@ -616,11 +616,13 @@ and what is open). These items are open:
   changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed.
 * Detailed routing takes 2 hours and 48 minutes.
 * The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
-* Throughput at a bank queue depth of 6 is 70.2%, within 0.2 points of the bar and below it for some
-  bench seeds. The block uses depth 8 (72.2%).
-* Two mutants survive without a test that kills them (the write buffer's inverted write clock and the
-  pinned write-back window), and the core-reset test that kills the start-up wait mutant runs
-  ``core_clk`` at 40 ns rather than at 900 MHz.
-* The late change to BIT_WRITE is not started.
+* Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
+  runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on
+  average over the same runs).
+* One mutant survives, the write buffer's inverted write clock, which is equivalent at the ports while
+  no word is written and read in one cycle. The core-reset test that kills the start-up wait mutant
+  runs ``core_clk`` at 40 ns rather than at 900 MHz.
+* The late change to BIT_WRITE has its RTL and bench patches and a logic stage tried on stand-in
+  databases, but no routed database or sign-off run.
 * The hand-off views are not judged by sign-off, and the project's view check fails on them for the
   limits given under Hand-off views.

@@ -178,7 +178,8 @@ set reach [dbu 1.0]
 set cleared 0
 set unrouted {}
 foreach net [$block getNets] {
-  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[dict exists $wired [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted $net
   }
 }

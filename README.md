@@ -43,7 +43,7 @@ Rows marked run 12 come from `make final` on a clean build folder (RTL 8ccce63, 
 | Scan shift through every chain, four-state reset | pass | pass (8 chains; no control output unknown in 3,000 core cycles, netlist and RTL) | `make scan-sim reset-x-sim reset-x-rtl`, run 12 |
 | Scan chain trace | 8 chains, no clock mixed | pass | `make scan-check`, run 12 |
 | RTL coverage | 90% of lines and branches | pass | sign-off, run 12 |
-| Mutants | 85% of 30, 70% of 20 in control | pass; 29 of 30 and 19 of 20 in control caught, 2 survivors listed below | sign-off, run 12 |
+| Mutants | 85% of 30, 70% of 20 in control | pass; 29 of 30 and 20 of 20 in control caught, the one survivor listed below | `signoff run signoff/vault_ctrl.toml --only mutants` at be22862 |
 
 ## What is closed and what is open
 
@@ -54,11 +54,11 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - Hold, slew and clock slew as run 12 left them (see the status above). Run 13 (`runs/run13_closure.rst`) orders the chain hops by clock gate (delay cells 6,836 to 2,127), cuts every clock leaf to 25 um (no leaf over 28 um, against 27 gated leaves over 60 um) and routes with 0 violations, but its extraction reads setup -77.7 ps at SS and hold -2.0 ps at FF, and it has no final database or sign-off run.
 - The timing change stage cannot yet route what it adds. Its detailed route stops with DRT-1231 on a scan enable pin of an unchanged flop: three tries on run 12's database (in-session retry, neighbour nets removed, new cells kept a site apart) and the swaps-only stage on run 13 all stopped so. The stage now restarts from the routed database with the named net removed (at most three times), which has not been run to its end.
 - Detailed routing still takes 2 h 43 min: the extra M2 and M3 derates cut the first pass only from 36,502 to 33,779 violations, mostly M2 pin access.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and all 13 bench runs pass on the patched copy, but the ECO stage on the database, its sign-off configuration and its sign-off run are not done. Scripts for the logic part (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_change_check.sh`) are committed untried by the flow.
-- The hand-off view check (`scripts/check_views.sh`) fails 35 of 102 lines on run 12's views: the timing models carry no OCV derate, output hold arcs take the late delay, reset budgets become plain setup arcs, and scan_out has no arc (see `doc/integration.rst`, Views).
-- Two surviving mutants: the write buffer's inverted write clock (equivalent at the ports) and the pinned write-back window (`~bq_valid` in `pin_allowed`), which delays a READ behind an idle ADD by 28 cycles; no stated rule says when a request counts as arriving, so no test judges it. A check written for it assumed a rule that the documents do not state, failed on both the design and the mutant, and was not kept.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and all 13 bench runs pass on the patched copy. Sign-off allows 12 bench runs, so the directed test must join an existing run before the change can sign off. The logic stage (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_logic.tcl`) maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on the global-route database of run 14, a stand-in), and sign-off's equiv and frozen checks (`signoff/vault_ctrl_eco.toml`) passed on the stand-ins. It has not run on a final database, is not in `make`, and the change has no routed database or sign-off run.
+- Hand-off views: `make views` now writes functional and shift models at each corner, with the constraints' derates carried as annotated delays (`write_timing_model` ignores `set_timing_derate`). On a stand-in (the clock tree database of run 14's flow with placement parasitics) `scripts/check_views.sh` fails 27 of 198 lines, all output hold, because a model's output arc carries only the late delay (see `doc/integration.rst`, Hand-off views). The views have not been written from a final database since run 12.
+- One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle). The pinned write-back window (`~bq_valid` in `pin_allowed`) is now caught by the atomic run, against the rule that the specification states in Bank scheduler (a request counts as arriving in the cycle dispatch sends it).
 - Cells: 85,607 at global route in run 13, against the planned 50,000.
-- CI took 22.8 minutes on a clean clone of f4bea00 with a detailed route running beside it (placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5), against an aim of 20.
+- CI: the run of the CI test command on the landing of b8fc4f2 passed in 1,168 s (19.5 minutes), within the aim of 20. On a clean clone of f4bea00 it took 22.8 minutes with a detailed route running beside it: placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5. Placement now legalizes with one free site beside each cell, which has not been timed in CI.
 
 ## Layout
 
