@@ -216,24 +216,25 @@ on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above), which the technolo
 With it, the flow's extracted timing of run 10 equals sign-off's.
 
 The stage first repairs slew and capacitance, then setup at the slow corner to a margin of 5 ps by
-threshold-voltage swaps alone. The kit's cells of the three threshold voltages share footprint and
-pins, so a swap keeps its routes. Only where setup is still negative are cells resized (rebuffering
-needs global routes that a routed database no longer holds, RSZ-0074), and only where hold fails
-at either corner are delay cells added, to a margin of 2 ps, with ``scan_en`` freed. The cells that
-were added or took another footprint are legalized with every other cell locked in place, the
-wires of their nets are removed, the changed nets are routed globally and incrementally, with
-congestion allowed because the detailed routes fill M2, and detailed routing routes what is left
-open. A detailed route costs over half an hour a pass at this size however small the change (see
-runs/ run 11), so a database whose only changes are swaps is written without one.
+threshold-voltage swaps. The kit's cells of the three threshold voltages share footprint and pins, so
+a swap keeps its routes. Only where setup is still negative are cells resized (rebuffering needs
+global routes that a routed database no longer holds, RSZ-0074). Hold is repaired at both corners to a
+margin of 5 ps, first in functional mode and then with ``scan_en`` free, as in the clock tree stage.
+The cells that were added or took another footprint are legalized with every other cell locked in
+place and one site from their neighbours, the wires of their nets are removed, and the changed nets
+are routed globally and incrementally, with congestion allowed because the detailed routes fill M2.
+The stage lists every change in ``eco_changes.tsv``.
 
-On run 12 that detailed route stopped 21 minutes into its first pass with DRT-1231, a scan enable
-pin without an access point on a net that the stage had not changed. The changes that need new
-routes (slew repair, sizing and hold cells) are therefore switched off (``eco_route_changes`` in
-``flow/eco.tcl``), and the stage makes threshold voltage swaps alone until the router's failure is
-mended. The hold and slew misses that the routed database carries stay open. The incremental global
-route that the swaps need takes the detailed wires off the nets of every swapped cell, so the stage
-leaves its own database unwritten and applies the swaps with ``swapMaster`` to a fresh copy of the
-routed database, whose routes a swap keeps.
+Run 12's detailed route after such changes stopped 21 minutes into its first pass with DRT-1231, a
+scan enable pin without an access point, on a net that the stage had not changed. Run 13's swaps-only stage stopped the same way. Pin access run alone on the routed database finds
+every pin accessible, and on run 14's global-route database 1,511 added cells left no pin without
+one, so the kept wires around a pin that is routed again are taken as the cause. Before the detailed
+route the stage therefore also removes the wires of every net on a cell within 1 um of a pin of a net
+to be routed again, in the same row (clock nets keep theirs), runs ``pin_access`` and moves changed
+cells further from any pin still without an access point. If the router still names a pin,
+``flow/run_eco.sh`` starts the stage again from the routed database with that pin's net on the list
+of nets routed anew, at most three times. A detailed route costs over half an hour a pass at this
+size however small the change (see runs/ run 11).
 
 Finish
 ------
