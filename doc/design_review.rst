@@ -132,7 +132,7 @@ The Murphi models of the lock table (see Model checking of the lock table) found
 Late change to BIT_WRITE
 ------------------------
 
-The late change was reviewed in the same way, by readers who had no part in it, from the requirements, the sections Late change to BIT_WRITE of the Vault controller interface and of the Vault controller specification, and the ECO's RTL and testbench patches applied to a copy of the frozen files. Each row is a case worked through the patched RTL, cycle by cycle where the timing matters. The RTL change holds in every case. The faults are in the wording of the interface and in cases that no run decided, and directed cases were added to ``bit_write_return`` for the latter.
+The late change was reviewed in the same way, by readers who had no part in it, from the requirements, the sections Late change to BIT_WRITE of the Vault controller interface and of the Vault controller specification, and the ECO's RTL and testbench patches applied to a copy of the frozen files. Each row is a case worked through the patched RTL, cycle by cycle where the timing matters. The RTL change holds in every case. The faults are in the wording of the interface and in cases that no run decided, and directed cases were added for the latter. They form the BIT_WRITE phase that ends the patched bench's ``atomic`` run, because sign-off allows twelve bench runs and the frozen bench has twelve.
 
 .. list-table::
    :header-rows: 1
@@ -145,35 +145,35 @@ The late change was reviewed in the same way, by readers who had no part in it, 
    * - A BIT_WRITE response is a header and one data flit. Its response slot, with 8 beats of response data, is taken at decode as in the frozen design, and the correction stage writes the granule to beat 0.
      - The sender reads beat 0 in the cycle in which it sends the data flit, and pops the entry there instead of at the header. The response slot returns with ``done_valid`` when the data flit is at the port, and so does the request slot unless a parked write-back has still to read it. Decode can give them out two cycles later. A BIT_WRITE holds its response slot for one flit longer than before and uses no other entry.
      - none
-     - ``bit_write_return``. The ``rsp_path`` unit bench, whose slot model now frees a BIT_WRITE's slot with its data flit.
+     - The BIT_WRITE phase of ``atomic``. The ``rsp_path`` unit bench, whose slot model now frees a BIT_WRITE's slot with its data flit.
    * - The credits run out after a BIT_WRITE's header has left.
      - ``in_data`` stays high and ``send`` stays low while the count is 0, so ``table_head`` does not move and no other header can come between. The data flit leaves with the next credit.
      - none
-     - ``bit_write_return`` sends 40 BIT_WRITEs on 7 credits with none returned and expects three whole responses and one header. The switch model fails any flit sent without a credit.
+     - The BIT_WRITE phase of ``atomic`` sends 40 BIT_WRITEs on 7 credits with none returned and expects three whole responses and one header. The switch model fails any flit sent without a credit.
    * - A stream of BIT_WRITEs, more of them than there are response slots, or at the vault's full rate.
      - Every well-formed BIT_WRITE already held a response slot from decode on, so the 32 response slots and the response data buffer limit BIT_WRITEs as before, and the next one waits at decode with ready low until a response leaves. Credits are used twice as fast. A BIT_WRITE takes a RD and a WR, four cycles of the data bus, so it returns at most two flits in four cycles and the response port is not the limit. The interface's Resource limits do not change.
      - none
-     - ``bit_write_return`` (40 BIT_WRITEs against 32 response slots). ``workload`` on the patched RTL keeps the data bus 72.3% busy at depth 8.
+     - The BIT_WRITE phase of ``atomic`` (40 BIT_WRITEs against 32 response slots). ``workload`` on the patched RTL keeps the data bus 72.3% busy at depth 8.
    * - The read data of a BIT_WRITE's RD issued in cycle ``c`` reaches the pins at ``c + RL``.
      - Beat 0 passes the pin register, the syndrome and the correction stage and is operated on in ``rd_path`` phase 7, beat 1 in phase 8. ``rmw_response_write`` is high in the target beat's operation cycle, the cycle that ADD and CAS use, and ``rd_path`` writes the corrected beat to ``{d_slot, d_index + beat}``, which is beat 0 of the slot for either granule of the column. The completion reaches ``rsp_path`` two cycles after that write, and the header memory and descriptor reads come before the sender's buffer read. Only the buffer's write enable changes, so the path from ``phy_rd_data`` to ``phy_wr_data`` keeps its six registers and the specification's atomic turnaround of 6 cycles.
      - none
-     - ``atomic`` gives ``atomic_turnaround_cycles`` 6 on the patched RTL. ``bit_write_return`` uses granules at offsets 0 and 16, with the write-back pinned on an idle vault and parked under reads to other banks. The ``datapath`` unit bench now expects the BIT_WRITE response write.
+     - ``atomic`` gives ``atomic_turnaround_cycles`` 6 on the patched RTL. Its BIT_WRITE phase uses granules at offsets 0 and 16, with the write-back pinned on an idle vault and parked under reads to other banks. The ``datapath`` unit bench now expects the BIT_WRITE response write.
    * - An ADD, a CAS whose compare matches or fails, a 16-byte or 32-byte WRITE, or another BIT_WRITE of the granule arrives just before or just after a BIT_WRITE.
      - The BIT_WRITE's read-modify-write entry covers its column from dispatch until its write-back is issued or dropped, and its data comes from its own RD. An earlier read-modify-write of the column holds its entry until its own write-back, and an earlier plain WRITE is ahead of it in the bank queue, where a read never passes an older write to the same column. A later writer of the column waits for the release. The data flit is the granule as every earlier request left it and as no later one did.
      - none
-     - ``bit_write_return``, idle and loaded, and a whole-column WRITE sent right behind a BIT_WRITE (added). In ``mixed`` with seeds 1 and 2, 63 of 165 and 63 of 173 BIT_WRITEs arrive while an overlapping write is open, and the reference model checks their data.
+     - The BIT_WRITE phase of ``atomic``, idle and loaded, and a whole-column WRITE sent right behind a BIT_WRITE (added). In ``mixed`` with seeds 1 and 2, 63 of 165 and 63 of 173 BIT_WRITEs arrive while an overlapping write is open, and the reference model checks their data.
    * - A BIT_WRITE arrives while software holds a READ_LOCK of its granule, and the holder then sends a 16-byte WRITE_UNLOCK, a 32-byte WRITE_UNLOCK or an UNLOCK.
-     - The BIT_WRITE waits in a waiter slot. A 16-byte WRITE_UNLOCK turns the software entry into a read-modify-write entry in place, so the BIT_WRITE waits on for its write-back. A 32-byte WRITE_UNLOCK releases the entry when it enters its bank queue, and the BIT_WRITE's RD follows its WR there. The BIT_WRITE returns the WRITE_UNLOCK's data, or the locked bytes after an UNLOCK. ``bit_write_return`` had no such case, and ``mixed`` reaches it only by chance. The interface's Order paragraph for the late change says that the data flit shows no request that arrived after the BIT_WRITE, which the WRITE_UNLOCK that releases its lock contradicts.
+     - The BIT_WRITE waits in a waiter slot. A 16-byte WRITE_UNLOCK turns the software entry into a read-modify-write entry in place, so the BIT_WRITE waits on for its write-back. A 32-byte WRITE_UNLOCK releases the entry when it enters its bank queue, and the BIT_WRITE's RD follows its WR there. The BIT_WRITE returns the WRITE_UNLOCK's data, or the locked bytes after an UNLOCK. The BIT_WRITE phase had no such case, and ``mixed`` reaches it only by chance. The interface's Order paragraph for the late change says that the data flit shows no request that arrived after the BIT_WRITE, which the WRITE_UNLOCK that releases its lock contradicts.
      - low
-     - Directed cases for the three releases, idle and loaded, added to ``bit_write_return``. The interface should limit that sentence to the ordinary channel, since Locks orders the unlock channel by the lock.
+     - Directed cases for the three releases, idle and loaded, added to the BIT_WRITE phase of ``atomic``. The interface should limit that sentence to the ordinary channel, since Locks orders the unlock channel by the lock.
    * - The column holds an uncorrectable word in the BIT_WRITE's granule or in the other granule, or the read data is late.
      - No operation is done, the parked write-back is dropped or the pinned one sends the code words as read, and the entry is released, so a second BIT_WRITE reads the same words. The data flit is the correction stage's output. An uncorrectable word comes back as read, as the interface says. A single-bit error in the other word of the granule comes back corrected, and a beat that the PHY did not deliver comes back as zeros, as the specification's Late change to BIT_WRITE says. The interface calls the whole flit the granule as read, and the reference model masks these two words, so no run decides them.
      - low
-     - The interface's BIT_WRITE status and data table should give the rule per word, as the specification does, so that the model can check those words. ``bit_write_return`` and ``ecc`` cover the uncorrectable cases that the interface states, and ``ecc +rd_delay=1`` checks the status of late data.
+     - The interface's BIT_WRITE status and data table should give the rule per word, as the specification does, so that the model can check those words. The BIT_WRITE phase of ``atomic`` and ``ecc`` cover the uncorrectable cases that the interface states, and ``ecc +rd_delay=1`` checks the status of late data.
    * - A single-bit error lies in the BIT_WRITE's own granule, or only in the other granule of its column.
-     - A read-modify-write counts every code word of its column, so both give CORRECTED with the granule returned clean. ``bit_write_return`` pinned only the first, and the reference model also accepts OK for the second, so the interface's CORRECTED row was not held for it.
+     - A read-modify-write counts every code word of its column, so both give CORRECTED with the granule returned clean. The BIT_WRITE phase pinned only the first, and the reference model also accepts OK for the second, so the interface's CORRECTED row was not held for it.
      - low
-     - A case with a single-bit error in the other granule, expecting CORRECTED and the clean granule, added to ``bit_write_return``.
+     - A case with a single-bit error in the other granule, expecting CORRECTED and the clean granule, added to the BIT_WRITE phase of ``atomic``.
    * - A BIT_WRITE is malformed, or is answered NOT_LOCKED.
      - A malformed BIT_WRITE takes no response slot and is answered BAD_REQUEST. ``head_refused`` clears ``head_has_data``, so its header counts no data flit and none follows. Only UNLOCK and WRITE_UNLOCK are answered NOT_LOCKED, and ``rsp_path`` would send no data flit for that status either.
      - none

@@ -1,17 +1,3 @@
-diff --git a/design.json b/design.json
-index 38c4a12..f425052 100644
---- a/design.json
-+++ b/design.json
-@@ -78,7 +78,8 @@
-       "+test=apb_reset",
-       "+test=registers",
-       "+test=mixed +seed=1",
--      "+test=mixed +seed=2"
-+      "+test=mixed +seed=2",
-+      "+test=bit_write_return"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff --git a/tb/unit/datapath_tb.sv b/tb/unit/datapath_tb.sv
 index 74368ca..47319a8 100644
 --- a/tb/unit/datapath_tb.sv
@@ -58,10 +44,10 @@ index f11b0a5..a650b10 100644
          current_id = -1;
        end else if (done_valid !== 1'b0) begin
 diff --git a/tb/vault_ctrl_tb.sv b/tb/vault_ctrl_tb.sv
-index ad1fdf3..614b4f7 100644
+index ae42be7..aa4fabc 100644
 --- a/tb/vault_ctrl_tb.sv
 +++ b/tb/vault_ctrl_tb.sv
-@@ -1398,6 +1398,243 @@ module vault_ctrl_tb;
+@@ -1446,6 +1446,252 @@ module vault_ctrl_tb;
      drain();
    endtask
  
@@ -103,7 +89,7 @@ index ad1fdf3..614b4f7 100644
 +    if (loaded) mode = "results parked";
 +    else mode = "idle vault";
 +
-+    $display("bit_write_return: BIT_WRITE after ADD, CAS and WRITE of its granule, %s", mode);
++    $display("atomic: BIT_WRITE after ADD, CAS and WRITE of its granule, %s", mode);
 +    granule = address_at(10, row, 2);
 +    value = granule_value(granule);
 +    first = make_add(granule, 64'hFFFF_FFFF_0000_0001);
@@ -147,7 +133,7 @@ index ad1fdf3..614b4f7 100644
 +    send(second);
 +    expect_return(second, first.data[0]);
 +
-+    $display("bit_write_return: two BIT_WRITEs back to back, then ADD");
++    $display("atomic: two BIT_WRITEs back to back, then ADD");
 +    granule = address_at(10, row + 5, 7, 16);
 +    value = granule_value(granule);
 +    first = make_bit_write(granule, random.flit(), random.flit());
@@ -161,7 +147,7 @@ index ad1fdf3..614b4f7 100644
 +    expect_return(second, value);
 +    expect_return(third, bit_written(value, second));
 +
-+    $display("bit_write_return: masks whose bits are already set in the granule");
++    $display("atomic: masks whose bits are already set in the granule");
 +    granule = address_at(10, row + 6, 8);
 +    value = granule_value(granule);
 +    first = make_bit_write(granule, '1, value);
@@ -175,7 +161,7 @@ index ad1fdf3..614b4f7 100644
 +    expect_return(third, value);
 +    send(make(CMD_READ, granule));
 +
-+    $display("bit_write_return: uncorrectable and corrected words in the column");
++    $display("atomic: uncorrectable and corrected words in the column");
 +    for (int word = 0; word < 2; word++) begin
 +      granule = address_at(10, row + 7 + word, 9 + word, 16 * word);
 +      value = granule_value(granule);
@@ -219,7 +205,7 @@ index ad1fdf3..614b4f7 100644
 +    expect_return(first, value, ST_CORRECTED);
 +
 +    // a BIT_WRITE that waits for a READ_LOCK returns the bytes that the release left
-+    $display("bit_write_return: BIT_WRITE behind a READ_LOCK, released by WRITE_UNLOCK or UNLOCK");
++    $display("atomic: BIT_WRITE behind a READ_LOCK, released by WRITE_UNLOCK or UNLOCK");
 +    granule = address_at(10, row + 11, 14, 16);
 +    send_wait(make(CMD_READ_LOCK, granule));
 +    first = make_bit_write(granule, random.flit(), random.flit());
@@ -247,7 +233,7 @@ index ad1fdf3..614b4f7 100644
 +    send(make(CMD_UNLOCK, granule));
 +    expect_return(first, value);
 +
-+    $display("bit_write_return: whole-column WRITE right behind a BIT_WRITE");
++    $display("atomic: whole-column WRITE right behind a BIT_WRITE");
 +    granule = address_at(10, row + 14, 17);
 +    value = granule_value(granule);
 +    first = make_bit_write(granule, random.flit(), random.flit());
@@ -264,7 +250,7 @@ index ad1fdf3..614b4f7 100644
 +    logic [127:0] values[$];
 +    logic [33:0] granule;
 +    int answered;
-+    $display("bit_write_return: 40 BIT_WRITEs while the switch returns no credit, %0d credits",
++    $display("atomic: 40 BIT_WRITEs while the switch returns no credit, %0d credits",
 +             u_switch.buffer_size);
 +    while (u_switch.buffer_count > 0) @(posedge core_clk);
 +    clocks(20);
@@ -287,8 +273,17 @@ index ad1fdf3..614b4f7 100644
 +    drain();
 +  endtask
 +
++  // CREDIT is written once after each core reset, so the core is reset here to load an odd count. Every write
++  // before the reset has completed, and the model keeps its data.
 +  task automatic test_bit_write_return();
-+    start_vault(7);
++    while (u_switch.buffer_count > 0) @(posedge core_clk);
++    model.mark_epoch();
++    @(posedge core_clk);
++    core_rst_n <= 1'b0;
++    clocks(10);
++    core_rst_n <= 1'b1;
++    wait_ready();
++    load_credits(7);
 +    bit_write_cases(1'b0);
 +    drain();
 +    traffic_stop = 1'b0;
@@ -305,14 +300,15 @@ index ad1fdf3..614b4f7 100644
    // core reset alone in mid-traffic
  
    task automatic core_reset_in_traffic(logic [33:0] written[$], logic [33:0] scratch[$]);
-@@ -1888,6 +2125,7 @@ module vault_ctrl_tb;
+@@ -1931,7 +2177,7 @@ module vault_ctrl_tb;
+ 
+     case (test_name)
+       "workload":   test_workload();
+-      "atomic":     test_atomic();
++      "atomic":     begin test_atomic(); test_bit_write_return(); end
+       "locks":      test_locks();
        "columns":    test_columns();
        "batching":   test_batching();
-       "ecc":        if (u_dram.rd_delay > 0) test_late_data(); else test_ecc();
-+      "bit_write_return": test_bit_write_return();
-       "core_reset": test_core_reset();
-       "apb_reset":  test_apb_reset();
-       "registers":  test_registers();
 diff --git a/tb/vault_ref_model.sv b/tb/vault_ref_model.sv
 index 515b671..6d86385 100644
 --- a/tb/vault_ref_model.sv

@@ -180,6 +180,18 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations; DRC not run
      - 85,607 (global route)
      - not recorded
+   * - 14
+     - 8ccce63
+     - one free site beside every cell, hold repaired in functional mode before the chain hops, a second
+       setup and hold round on the global routes
+     - detailed route, second pass (stopped when the work landed)
+     - +14.5 (global route, SS)
+     - 0
+     - +12.0 (SS), +5.0 (FF), global route
+     - 0 (global route)
+     - 35,210 after the first pass
+     - 85,668 (global route)
+     - not recorded
 
 Records:
 
@@ -205,6 +217,9 @@ Records:
 * ``run13_closure.rst``: hops ordered by clock gate cut the delay cells from 6,836 to 2,127 and
   bounded leaves end the wide clock leaves, but extra derates leave detailed routing at 2 h 43 min,
   and the timing change stage still stops with DRT-1231.
+* ``run14_hold_rounds.rst``: hold repair with ``scan_en`` free had stopped guarding setup; in
+  functional mode first it keeps setup, and a second round on the global routes reaches +14.5 ps.
+  Padding beside every cell did not shorten the detailed route's first pass.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Run 13 takes the same placement through a back end changed for those three misses (`runs/run13_closure.rst`); its state is given under What is closed and what is open.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (flow at 2894fe2) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but it has no routed database yet, so the figures of the targets below are still run 12's.
 
 ## RTL freeze
 
@@ -51,13 +51,14 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 (`runs/run13_closure.rst`) orders the chain hops by clock gate (delay cells 6,836 to 2,127), cuts every clock leaf to 25 um (no leaf over 28 um, against 27 gated leaves over 60 um) and routes with 0 violations, but its extraction reads setup -77.7 ps at SS and hold -2.0 ps at FF, and it has no final database or sign-off run.
-- The timing change stage cannot yet route what it adds. Its detailed route stops with DRT-1231 on a scan enable pin of an unchanged flop: three tries on run 12's database (in-session retry, neighbour nets removed, new cells kept a site apart) and the swaps-only stage on run 13 all stopped so. The stage now restarts from the routed database with the named net removed (at most three times), which has not been run to its end.
-- Detailed routing still takes 2 h 43 min: the extra M2 and M3 derates cut the first pass only from 36,502 to 33,779 violations, mostly M2 pin access.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and all 13 bench runs pass on the patched copy. Sign-off allows 12 bench runs, so the directed test must join an existing run before the change can sign off. The logic stage (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_logic.tcl`) maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on the global-route database of run 14, a stand-in), and sign-off's equiv and frozen checks (`signoff/vault_ctrl_eco.toml`) passed on the stand-ins. It has not run on a final database, is not in `make`, and the change has no routed database or sign-off run.
+- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). Its detailed route was still in its second pass when the work landed, so it has no extraction, timing change or sign-off yet.
+- The timing change stage cannot yet route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. Pin access alone finds every pin accessible, and 1,511 cells added on run 14's global-route database left none without one, so the stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
+- Detailed routing takes close to 3 hours. The extra M2 and M3 derates of run 13 cut the first pass only from 36,502 to 33,779 violations, and one free site beside every cell (run 14) left 35,210, mostly M2 end-of-line keep-out and recheck, so neither spacing of the cells nor routing capacity is the cause found so far. The router runs on 8 of the 15 cores.
+- The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and the directed test of the returned bytes is now a phase of the `atomic` run, so the patched design keeps the twelve runs that sign-off allows. `signoff run signoff/vault_ctrl_eco.toml --only design,bench` passes on the patched copy (bus busy 72.3%, atomic turnaround 6), and the same bench fails on the frozen RTL. The logic stage (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_logic.tcl`) maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on the global-route database of run 14, a stand-in), and sign-off's equiv and frozen checks (`signoff/vault_ctrl_eco.toml`) passed on the stand-ins. It has not run on a final database (`make eco-final` holds the chain, not yet run through), and the change has no routed database or sign-off run.
 - Hand-off views: `make views` now writes functional and shift models at each corner, with the constraints' derates carried as annotated delays (`write_timing_model` ignores `set_timing_derate`). On a stand-in (the clock tree database of run 14's flow with placement parasitics) `scripts/check_views.sh` fails 27 of 198 lines, all output hold, because a model's output arc carries only the late delay (see `doc/integration.rst`, Hand-off views). The views have not been written from a final database since run 12.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle). The pinned write-back window (`~bq_valid` in `pin_allowed`) is now caught by the atomic run, against the rule that the specification states in Bank scheduler (a request counts as arriving in the cycle dispatch sends it).
-- Cells: 85,607 at global route in run 13, against the planned 50,000.
+- Cells: 85,668 at global route in run 14 (taps left out), against the planned 50,000.
 - CI: the run of the CI test command on the landing of b8fc4f2 passed in 1,168 s (19.5 minutes), within the aim of 20. On a clean clone of f4bea00 it took 22.8 minutes with a detailed route running beside it: placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5. Placement now legalizes with one free site beside each cell, which has not been timed in CI.
 
 ## Layout
@@ -81,6 +82,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make placed` | synthesis and the stages up to the placed database, rebuilt when an input's content changes |
 | `make routed`, `make final` | the back end to the routed database, and to the final database and GDS |
 | `make signoff` | the whole sign-off run and the project's own scripts on the final database (hours, outside CI) |
+| `make eco-final` | the late change on the final database: patched copy, its synthesis, logic stage on spare cells, timing change stage and fill under `build/eco` (not yet run through) |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the constraints |
 | `make model` | the Murphi models of the lock table (outside CI) |
 | `scripts/throughput_sweep.sh` | bus busy at BANK_QUEUE_DEPTH 6, 8 and 12 |
