@@ -613,8 +613,11 @@ and what is open). These items are open:
   SS and FF pass.
 * In run 12 the timing change stage, which repairs hold and slew on the routed database, stopped in its
   detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
-  changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed.
-* Detailed routing takes 2 hours and 48 minutes.
+  changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed. The
+  stage has since been changed for that failure but has not yet run on a routed database.
+* Detailed routing takes close to 3 hours, most of it on M2 in the densest bins.
+* A later back end (run 14), which keeps setup through hold repair, had not finished its detailed
+  route, so the figures above are still those of run 12.
 * The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
 * Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
   runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on

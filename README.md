@@ -59,7 +59,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - Hand-off views: `make views` now writes functional and shift models at each corner, with the constraints' derates carried as annotated delays (`write_timing_model` ignores `set_timing_derate`). On a stand-in (the clock tree database of run 14's flow with placement parasitics) `scripts/check_views.sh` fails 27 of 198 lines, all output hold, because a model's output arc carries only the late delay (see `doc/integration.rst`, Hand-off views). The views have not been written from a final database since run 12.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle). The pinned write-back window (`~bq_valid` in `pin_allowed`) is now caught by the atomic run, against the rule that the specification states in Bank scheduler (a request counts as arriving in the cycle dispatch sends it).
 - Cells: 85,668 at global route in run 14 (taps left out), against the planned 50,000.
-- CI: the run of the CI test command on the landing of b8fc4f2 passed in 1,168 s (19.5 minutes), within the aim of 20. On a clean clone of f4bea00 it took 22.8 minutes with a detailed route running beside it: placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5. Placement now legalizes with one free site beside each cell, which has not been timed in CI.
+- CI: the run of the CI test command on the landing of b8fc4f2 passed in 1,168 s (19.5 minutes), within the aim of 20. On a clean clone of f4bea00 it took 22.8 minutes with a detailed route running beside it: placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5. On a clean clone of eecb20d, with an empty HOME and a detailed route on 8 threads running beside it, `bash .ci/run` passed in 44.9 minutes; placement now legalizes with one free site beside each cell, and the share of that in CI's time alone has not been measured.
 
 ## Layout
 
