@@ -31,7 +31,12 @@ and with the design's setup already negative, hold repair no longer holds back t
 cost other paths their setup. Run 13's -37.7 ps after the tree had the same shape (226 ps delay cells
 on a path to a register file). The register files need the delay cells at all because their clock,
 on a BUFx12 of its own with 48 ps of wire to the pins, arrives about 110 ps after the launching flops'
-at the fast corner while the two agree at the slow corner.
+at the fast corner while the two agree at the slow corner. The register files' ``wclk`` and ``rclk``
+pins lie at the macros' north side (y = 121.2 um, the macros spanning 89.5 to 123.1 um), while their
+buffer stands 2 um south of the macro (y = 87.5 um), so each clock crosses 34 um of the macro. That
+wire's delay does not shrink at the fast corner as the flops' buffers do. A tree that reaches those
+pins from the north, or earlier at the fast corner, would cut the delay cells on every register file
+input; it has not been tried.
 
 The global route stage was stopped once that cause was found, and the clock tree stage was run again
 with hold repaired first in functional mode.
