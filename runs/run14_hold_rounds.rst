@@ -4,7 +4,7 @@ Run 14: padded placement and hold repair in two rounds
 Run 14 rebuilds the frozen RTL (8ccce63) from an empty build folder with the closure changes of
 run 13 and three more: one free site on each side of every cell at legalization, hold repair in
 functional mode before the round for the chain hops, and a second setup and hold round on the global
-routes. Every stage ran on 8 threads.
+routes. The stages it ran are those of commit 304e1d9, and every stage ran on 8 threads.
 
 Causes read from the first attempt
 ----------------------------------

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (flow at 2894fe2) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but it has no routed database yet, so the figures of the targets below are still run 12's.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (flow at 304e1d9 for the stages it ran) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but it has no routed database yet, so the figures of the targets below are still run 12's.
 
 ## RTL freeze
 
