@@ -36,7 +36,30 @@ pins lie at the macros' north side (y = 121.2 um, the macros spanning 89.5 to 12
 buffer stands 2 um south of the macro (y = 87.5 um), so each clock crosses 34 um of the macro. That
 wire's delay does not shrink at the fast corner as the flops' buffers do. A tree that reaches those
 pins from the north, or earlier at the fast corner, would cut the delay cells on every register file
-input; it has not been tried.
+input. One trial of the second kind ran the tree stage on run 14's stitched database with each
+register file's buffer fed one level higher in the tree (a copy of ``flow/cts.tcl`` outside the
+project, not adopted):
+
+.. list-table:: Register file clock one level higher, after the tree stage
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Trial
+   * - hold before repair, FF (worst, total)
+     - -94.9 ps, -42,075 ps
+     - -71.2 ps, -24,157 ps
+   * - delay cells after repair
+     - 1,614 (164.7 um2)
+     - 1,326 (135.3 um2)
+   * - setup after repair, SS
+     - +20.2 ps
+     - +18.4 ps
+   * - hold after repair, SS and FF
+     - +13.5 ps, +4.8 ps
+     - +5.6 ps, +3.8 ps
+
+It was judged at the tree stage only, since the run was already routing.
 
 The global route stage was stopped once that cause was found, and the clock tree stage was run again
 with hold repaired first in functional mode.
