@@ -184,12 +184,12 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 8ccce63
      - one free site beside every cell, hold repaired in functional mode before the chain hops, a second
        setup and hold round on the global routes
-     - detailed route, second pass (stopped when the work landed)
+     - detailed route, third pass (when the work landed)
      - +14.5 (global route, SS)
      - 0
      - +12.0 (SS), +5.0 (FF), global route
      - 0 (global route)
-     - 35,210 after the first pass
+     - 35,210 after the first pass, 5,144 after the second
      - 85,668 (global route)
      - not recorded
 

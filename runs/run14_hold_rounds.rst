@@ -129,8 +129,8 @@ violations (run 13: 33,779), with the same mix on M2::
 
 So one free site beside every cell did not ease the router. The violations are not between the pins
 of neighbouring cells but in M2's end-of-line keep-out and in rechecks of the dense bins, whose cell
-density the padding left as it was. The second pass had reached 30% after 29 minutes (26,411
-violations) when the work landed, and the run was stopped there. It has no routed database,
+density the padding left as it was. The second pass ended at 5,144 violations after 38 minutes
+(run 13: 5,202), and the run was in its third pass when the work landed. It has no routed database,
 extraction, timing change or sign-off run. The padding stays in the flow only because the stopped
 run was built with it. Its timing cost was small (setup after placement +49.8 ps against +50.1 ps).
 

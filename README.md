@@ -51,7 +51,7 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). Its detailed route was still in its second pass when the work landed, so it has no extraction, timing change or sign-off yet.
+- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). Its detailed route was in its third pass when the work landed (5,144 violations after the second), so it has no extraction, timing change or sign-off yet.
 - The timing change stage cannot yet route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. Pin access alone finds every pin accessible, and 1,511 cells added on run 14's global-route database left none without one, so the stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
 - Detailed routing takes close to 3 hours. The extra M2 and M3 derates of run 13 cut the first pass only from 36,502 to 33,779 violations, and one free site beside every cell (run 14) left 35,210, mostly M2 end-of-line keep-out and recheck, so neither spacing of the cells nor routing capacity is the cause found so far. The router runs on 8 of the 15 cores.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree.
