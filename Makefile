@@ -8,6 +8,7 @@ ORFS_NETLIST = $(SYNTH_DIR)/results/asap7/vault_ctrl/base/1_2_yosys.v
 NETLIST := $(SYNTH_DIR)/vault_ctrl.v
 SDC := constraints/vault_ctrl_func.sdc
 SIGNOFF := signoff/vault_ctrl.toml
+ECO_SIGNOFF := signoff/vault_ctrl_eco.toml
 VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
@@ -16,7 +17,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final views signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final eco-except views views-frozen views-eco views-check views-cases signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -144,6 +145,9 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.stamp
 	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
 eco-final: $(ECO_FLOW)/final.gds
+# the start cells that the change removes or moves, written into the late change's [frozen] except list
+eco-except: $(ECO_FLOW)/2_eco.odb
+	scripts/eco_frozen_except.py $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_SIGNOFF)
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail
 check: $(FLOW_DIR)/7_placed.odb
@@ -176,22 +180,38 @@ early: $(FLOW_DIR)/7_placed.odb $(REGFILE_LIBS)
 # The timing models are written from each mode's constraints without set_driving_cell, because the model
 # would otherwise count the port's driving cell into every arc.
 VIEWS_DIR := build/views
-views: $(VIEWS_DIR)/vault_ctrl_shift_FF.lib
-$(VIEWS_DIR)/vault_ctrl_shift_FF.lib: $(FLOW_DIR)/final.gds flow/views.tcl $(SDC) constraints/vault_ctrl_shift.sdc
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_DIR)/vault_ctrl_func_model.sdc
-	grep -v '^set_driving_cell' constraints/vault_ctrl_shift.sdc > $(VIEWS_DIR)/vault_ctrl_shift_model.sdc
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+# $(1): the views' folder, $(2): the level's layout folder
+define views
+$(1)/vault_ctrl_shift_FF.lib: $(2)/final.gds flow/views.tcl $(SDC) constraints/vault_ctrl_shift.sdc
+	@mkdir -p $(1)
+	grep -v '^set_driving_cell' $(SDC) > $(1)/vault_ctrl_func_model.sdc
+	grep -v '^set_driving_cell' constraints/vault_ctrl_shift.sdc > $(1)/vault_ctrl_shift_model.sdc
 	for corner in SS TT FF; do \
-	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner MODE=func SDC=$(VIEWS_DIR)/vault_ctrl_func_model.sdc OUTPUT_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
-	  INPUT=$(FLOW_DIR)/final.odb CORNER=$$corner MODE=shift SDC=$(VIEWS_DIR)/vault_ctrl_shift_model.sdc \
-	    SPEF=$(VIEWS_DIR)/vault_ctrl_$$corner.spef OUTPUT_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_shift_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_shift_$$corner.log; exit 1; }; \
+	  INPUT=$(2)/final.odb CORNER=$$$$corner MODE=func SDC=$(1)/vault_ctrl_func_model.sdc OUTPUT_DIR=$(1) \
+	    $(OPENROAD) flow/views.tcl > $(1)/views_func_$$$$corner.log 2>&1 \
+	    || { tail -20 $(1)/views_func_$$$$corner.log; exit 1; }; \
+	  INPUT=$(2)/final.odb CORNER=$$$$corner MODE=shift SDC=$(1)/vault_ctrl_shift_model.sdc \
+	    SPEF=$(1)/vault_ctrl_$$$$corner.spef OUTPUT_DIR=$(1) \
+	    $(OPENROAD) flow/views.tcl > $(1)/views_shift_$$$$corner.log 2>&1 \
+	    || { tail -20 $(1)/views_shift_$$$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/vault_ctrl.gds
-	cp $(SDC) constraints/vault_ctrl_shift.sdc $(VIEWS_DIR)/
+	cp $(2)/final.gds $(1)/vault_ctrl.gds
+	cp $(SDC) constraints/vault_ctrl_shift.sdc $(1)/
+endef
+$(eval $(call views,$(VIEWS_DIR),$(FLOW_DIR)))
+$(eval $(call views,$(ECO_VIEWS_DIR),$(ECO_FLOW)))
+views: views-frozen views-eco
+views-frozen: $(VIEWS_DIR)/vault_ctrl_shift_FF.lib
+views-eco: $(ECO_VIEWS_DIR)/vault_ctrl_shift_FF.lib
+# the views check on each level, and its bad inputs on the frozen level's views
+views-check: views
+	@status=0; \
+	scripts/check_views.sh --views $(VIEWS_DIR) --db $(FLOW_DIR)/final.odb --out build/views_check/frozen || status=1; \
+	scripts/check_views.sh --views $(ECO_VIEWS_DIR) --db $(ECO_FLOW)/final.odb --out build/views_check/eco || status=1; \
+	exit $$status
+views-cases: views-frozen
+	tests/cases/run_views_cases.sh $(VIEWS_DIR) $(FLOW_DIR)/final.odb
 
 # the chains in the final database against the chain file
 scan-check: $(FLOW_DIR)/final.odb
@@ -220,7 +240,8 @@ physical: $(FLOW_DIR)/final.odb
 physical-cases: $(FLOW_DIR)/9_cts.odb
 	tests/cases/run_physical_cases.sh $< build/physical/cases
 
-# every level from the sources to the GDS, the whole sign-off run and the project's own scripts, outside CI
+# every level from the sources to the GDS, the whole sign-off run of both levels, the hand-off views and
+# the project's own scripts, outside CI
 # Each step runs even when one before it failed, so that every miss is known; the target fails if any did.
 signoff: $(FLOW_DIR)/final.gds $(REGFILE_LIBS)
 	@status=0; \
@@ -231,6 +252,10 @@ signoff: $(FLOW_DIR)/final.gds $(REGFILE_LIBS)
 	scripts/check_physical.sh $(FLOW_DIR)/final.odb || status=1; \
 	tests/cases/run_physical_cases.sh $(FLOW_DIR)/9_cts.odb build/physical/cases || status=1; \
 	scripts/throughput_sweep.sh || status=1; \
+	$(MAKE) --no-print-directory eco-final eco-except || status=1; \
+	signoff run $(ECO_SIGNOFF) --out build/signoff/vault_ctrl_eco || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-cases || status=1; \
 	exit $$status
 
 clean:

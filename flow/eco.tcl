@@ -272,6 +272,19 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -allow_congestion
 }
 
+# cells of the routed database that legalization moved, for the change's list and the frozen placement
+set listing [open $reports/eco_changes.tsv a]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [$inst getLocation] ne [lindex [dict get $routed $name] 1]} {
+    puts $listing "$name\tmoved\t[join [lmap v [lindex [dict get $routed $name] 1] {um $v}] ,]\t[join [lmap v [$inst getLocation] {um $v}] ,]"
+    incr moved
+  }
+}
+close $listing
+puts "$moved cells of the routed database moved"
+
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the routed database with that net's wires
 # removed as well.
