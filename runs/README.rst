@@ -192,6 +192,17 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 35,210 after the first pass, 5,144 after the second
      - 85,668 (global route)
      - not recorded
+   * - 15
+     - 8ccce63
+     - trial: placement target density 0.52 instead of 0.62 (4 threads, not adopted)
+     - global route; its timing round stopped with GRT-0228
+     - -159.7 (global route, SS)
+     - -2,782
+     - +15.8 (SS), +5.0 (FF), global route
+     - 0 (global route)
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -220,6 +231,8 @@ Records:
 * ``run14_hold_rounds.rst``: hold repair with ``scan_en`` free had stopped guarding setup; in
   functional mode first it keeps setup, and a second round on the global routes reaches +14.5 ps.
   Padding beside every cell did not shorten the detailed route's first pass.
+* ``run15_density_trial.rst``: the router's later passes follow cell density; a lower placement
+  target left the densest bins as they were after the tree and global route, and cost setup there.
 
 The CI row is the run of the CI test command that the README's figures come from.
 
