@@ -481,11 +481,20 @@ wherever a register file is on the path.
    * - ``vault_ctrl_SS.lib``, ``vault_ctrl_shift_SS.lib``
      - timing models
      - SS (0.63 V, 100 C), functional and shift mode
+   * - ``vault_ctrl_SS_early.lib``, ``vault_ctrl_shift_SS_early.lib``
+     - early timing models, for min analysis
+     - SS (0.63 V, 100 C), functional and shift mode
    * - ``vault_ctrl_TT.lib``, ``vault_ctrl_shift_TT.lib``
      - timing models
      - TT (0.70 V, 25 C), functional and shift mode
+   * - ``vault_ctrl_TT_early.lib``, ``vault_ctrl_shift_TT_early.lib``
+     - early timing models, for min analysis
+     - TT (0.70 V, 25 C), functional and shift mode
    * - ``vault_ctrl_FF.lib``, ``vault_ctrl_shift_FF.lib``
      - timing models
+     - FF (0.77 V, 0 C), functional and shift mode
+   * - ``vault_ctrl_FF_early.lib``, ``vault_ctrl_shift_FF_early.lib``
+     - early timing models, for min analysis
      - FF (0.77 V, 0 C), functional and shift mode
    * - ``vault_ctrl_SS.spef``, ``vault_ctrl_TT.spef``, ``vault_ctrl_FF.spef``
      - parasitics, extracted with the platform's rules and via resistance
@@ -535,19 +544,68 @@ The shift models give ``scan_in`` and ``scan_out`` their arcs; in functional mod
 at 0 and has none. In shift mode every scan flop takes its scan input, so an input that reaches only
 functional data pins has no arc in the shift model (147 of the 463 inputs on a clock-tree database).
 
+Each session also writes an early model of its mode and corner, ``vault_ctrl_<corner>_early.lib`` for
+the functional mode and ``vault_ctrl_shift_<corner>_early.lib`` for shift. The generator builds each
+clock-to-output arc from the latest arrival alone, so the early model is the mended model with the
+``cell_rise`` and ``cell_fall`` tables of each such arc moved by one offset. The offset puts the table on
+the block's earliest arrival for that clock edge and output edge, as the session times the block with
+the derates annotated. It is taken at the load that OpenSTA gives the pin at the top, the constraints'
+load on the port plus the model's pin capacitance, so the early model is exact at the constraints'
+loads and keeps the slope of the latest path elsewhere. An offset that would make a table later than
+the model's own is not applied. Every other table, the pins and the arcs are those of the model, and
+the library's name and comment mark it as the early model. Input hold arcs need no early model, since
+the generator builds them from the earliest arrivals already. The integrator reads the model of a
+corner and mode for max analysis and its early model for min, with ``read_liberty -max
+vault_ctrl_SS.lib`` and ``read_liberty -min vault_ctrl_SS_early.lib``.
+
+The sessions' logs on the clock-tree database of the view check below give these offsets. No offset
+was held back. The last column is the error of the normal model that the view check reads as output
+setup slack. The early model does not inherit it, because its offset is taken from the block's own
+earliest arrival.
+
+.. list-table:: Offsets of the early models on the clock-tree database
+   :header-rows: 1
+
+   * - Corner
+     - Functional, 666 tables
+     - Shift, 132 tables
+     - Normal model earlier than the block's latest arrival, at the port loads
+   * - SS
+     - -80.5 to -30.3 ps
+     - -87.3 to -30.3 ps
+     - 0.1 to 7.5 ps (functional), 0.1 to 4.8 ps (shift)
+   * - TT
+     - -59.0 to -21.1 ps
+     - -66.3 to -21.1 ps
+     - 0.1 to 8.7 ps (functional), 0.1 to 5.0 ps (shift)
+   * - FF
+     - -46.9 to -15.7 ps
+     - -53.5 to -15.7 ps
+     - 0.1 to 9.6 ps (functional), 0.1 to 5.6 ps (shift)
+
 .. list-table:: Limits of the timing models
    :header-rows: 1
 
    * - Limit
      - Effect
      - What the integrator does
-   * - Output hold arcs take the late delay.
+   * - The normal model holds only the latest clock-to-output delay.
      - ``write_timing_model`` writes one arc for each clock edge and output edge, from the latest
-       arrival, and a Liberty arc has no room for the earliest. Hold at the receiving registers reads
-       optimistic: on a clock-tree database the worst output of each group read 30 to 72 ps more hold
-       slack at SS than the block, and 16 to 42 ps at FF.
-     - Time the hold of paths that leave the block with the netlist and SPEF of the corner, not with
-       the model.
+       arrival. Hold at the receiving registers timed with the normal model alone reads optimistic: on
+       the clock-tree database the worst output of each group read 30 to 72 ps more hold slack at SS
+       than the block, and 16 to 42 ps at FF.
+     - Read the normal model with ``read_liberty -max`` and the early model of the same corner and mode
+       with ``read_liberty -min``.
+   * - The clock-to-output tables are built for the constraints' port loads.
+     - The early model is exact at those loads, and each of its tables keeps the slope of the latest
+       path elsewhere. With every port's load doubled in the constraints of the block and of the
+       wrapper (functional mode, SS and FF, the same views), output hold differed by at most 1.3 ps at
+       the worst port of each group and by -8.9 to +1.7 ps at any port, the model's slack the smaller at
+       the widest port. Output setup from the normal model read up to 13.0 ps more slack than the block
+       at the worst port of a group, and 19.3 ps at any port, against 8 ps and 9.2 ps at the
+       constraints' loads.
+     - Time the paths that leave the block with the netlist and SPEF where a port's load at the top is
+       far from its load in the constraints (3 to 6 fF).
    * - In shift mode OpenSTA passes no clock edge through a clock gate whose scan enable is held at 1.
      - Registers behind a clock gate are untimed in shift mode, in the model as in OpenSTA's timing of
        the block. On a clock-tree database three of the eight chains began and three ended on such a
@@ -557,13 +615,39 @@ functional data pins has no arc in the shift model (147 of the 463 inputs on a c
 
 Sign-off does not judge the views. The project's view check compares the LEF with the database, and
 each model's ports, supply pins, syntax and arcs with the netlist and with the ports that the block's
-own session times in that mode; it has OpenSTA and Yosys read each model. It then times the port
-slacks of each model in a wrapper against the block's own timing, with the same derates, at a
-tolerance of 10 ps, inputs and outputs apart, for both modes at each corner. On run 12's views it
-failed 35 of 102 lines. The changes above have not been run on a routed database. On the clock-tree
-database of the current flow, with parasitics estimated from placement in place of extraction, it
-failed 27 of 198 lines, each an output hold line (the first limit above). Output setup agreed within
-8 ps, the model's slack the larger, as it was without derates; inputs and resets agreed within 0.01 ps.
+own session times in that mode; it has OpenSTA and Yosys read each model. It judges each early model
+in the same way, and requires it to have the normal model's pins, arcs and tables, with no
+clock-to-output table later than the normal model's. A missing early model fails the check. It then
+times the port slacks of each mode and corner in a wrapper, the normal model read for max analysis and
+the early model for min, against the block's own timing, with the same derates, at a tolerance of
+10 ps, inputs and outputs apart. On run 12's views it failed 35 of 102 lines. The changes above have
+not been run on a routed database.
+
+The runs in the table below used the clock-tree database of the current flow, ``9_cts.odb``, with
+parasitics estimated from placement (``estimate_parasitics -placement``) in place of extraction. The
+views were written by ``flow/views.tcl``, one session for each mode and corner, and checked with
+``scripts/check_views.sh --jobs 1 --threads 2``. The run with the early models passed again, with block
+timing sessions of its own, as the reference of ``tests/cases/run_views_cases.sh``, and each of its 20
+bad cases failed on the line it names.
+
+.. list-table:: View check on the clock-tree database
+   :header-rows: 1
+
+   * - Views
+     - Lines failed
+     - Output hold, model against block
+     - Output setup, model against block
+     - Inputs and resets
+   * - normal models alone
+     - 27 of 198, each an output hold line
+     - worst port of a group 16 to 72 ps more slack by the model
+     - within 8 ps at the worst port of each group and 9.2 ps at any port, the model's slack the larger
+     - within 0.01 ps
+   * - normal and early models
+     - 0 of 258
+     - within 0.01 ps at every port
+     - unchanged
+     - unchanged
 
 Late change to BIT_WRITE
 ------------------------
@@ -627,5 +711,5 @@ and what is open). These items are open:
   runs ``core_clk`` at 40 ns rather than at 900 MHz.
 * The late change to BIT_WRITE has its RTL and bench patches and a logic stage tried on stand-in
   databases, but no routed database or sign-off run.
-* The hand-off views are not judged by sign-off, and the project's view check fails on them for the
-  limits given under Hand-off views.
+* The hand-off views are not judged by sign-off. The project's view check passes on the views of a
+  clock-tree database with the early models, but has not yet run on views of a routed database.

@@ -235,6 +235,53 @@ foreach port [lsort -unique $unlatched] {
   set bounds [dict merge $bounds [bound_arcs $port]]
 }
 
+# earliest and latest arrival at each output
+# write_timing_model builds each clock-to-output arc from the latest arrival alone, so the early model takes the
+# earliest from the block as it is timed here, by clock edge and output edge as the Liberty's tables are keyed.
+proc output_arrivals {} {
+  set arrivals {}
+  foreach clock [all_clocks] {
+    set sources [$clock sources]
+    if {$sources eq {}} continue
+    set source [get_full_name [lindex $sources 0]]
+    lassign [$clock waveform] rise fall
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach {from timing edge} [list -rise_from rising_edge $rise -fall_from falling_edge $fall] {
+        foreach {to table} {-rise_to cell_rise -fall_to cell_fall} {
+          foreach side {min max} {
+            set arrival {}
+            foreach end [find_timing_paths $from $clock $to $port -path_delay $side -group_path_count 1] {
+              set time [ps [expr {[$end data_arrival_time] - $edge}]]
+              if {$arrival eq {} || ($side eq "min" ? $time < $arrival : $time > $arrival)} {
+                set arrival $time
+              }
+            }
+            if {$arrival ne {}} {
+              dict set arrivals [list $name $source $timing $table] $side $arrival
+            }
+          }
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# port loads in fF, as the constraints set them
+proc port_loads {} {
+  set loads {}
+  foreach port [all_outputs] {
+    set farads [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+    dict set loads [get_full_name $port] [expr {$farads * 1e15}]
+  }
+  return $loads
+}
+
+set arrivals [output_arrivals]
+set loads [port_loads]
+puts "earliest and latest arrivals of [dict size $arrivals] clock-to-output tables taken from the block"
+
 # model
 # The parasitics are read again first. The generator takes the loads off the outputs while it times, but once
 # the session had timed anything, the drivers kept the loads in their reduced parasitics and every output arc
@@ -320,6 +367,114 @@ if {$replaced != [dict size $bounds]} {
 }
 file delete $model.generated
 puts "model $model written, $replaced reset bound tables and [dict size $supplies] supply pins mended"
+
+# early model
+# Each clock-to-output delay table of the model is moved by one offset, which puts it on the block's earliest
+# arrival at the port's load; at the top OpenSTA loads the pin with the model's pin capacitance and the load
+# on the net, so the load here is the constraints' load plus that capacitance. An offset that would make the
+# table later than the model's own is not applied, so hold at the top is never read from a later arc.
+proc interpolate {indices values load} {
+  set last [expr {[llength $indices] - 1}]
+  if {$last == 0} {
+    return [lindex $values 0]
+  }
+  set low 0
+  while {$low < $last - 1 && $load > [lindex $indices $low+1]} {
+    incr low
+  }
+  lassign [lrange $indices $low $low+1] x0 x1
+  lassign [lrange $values $low $low+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc write_early_liberty {model early arrivals loads} {
+  set file [open $model]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set result {}
+  set pin ""
+  set capacitance 0
+  set timing ""
+  set related ""
+  set table ""
+  set indices {}
+  set moved 0
+  set kept {}
+  set missing {}
+  set offsets {}
+  set late_errors {}
+  foreach line $lines {
+    if {[regexp {^library \((\S+)\) \{$} $line -> name]} {
+      set line "library (${name}_early) \{"
+    }
+    if {[regexp {^  comment\s*:} $line]} {
+      set line {  comment                        : "write_timing_model with derated delays; reset bounds, supply pins and a semicolon mended, and clock-to-output delays moved to the earliest arrival, by the views flow";}
+    }
+    if {[regexp {^  capacitive_load_unit\s*\((.*)\);$} $line -> unit] && [string map {" " ""} $unit] ne "1,fF"} {
+      error "views: the model's capacitive_load_unit is $unit, not 1 fF"
+    }
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+      set capacitance 0
+    }
+    regexp {^      capacitance : ([-0-9.]+);$} $line -> capacitance
+    if {[regexp {^      timing\(\) \{$} $line]} {
+      set timing ""
+      set related ""
+    }
+    regexp {^        related_pin : "([^"]+)";$} $line -> related
+    regexp {^        timing_type : (\w+);$} $line -> timing
+    if {[regexp {^        (\w+)\(\w+\) \{$} $line -> table]} {
+      set indices {}
+    }
+    if {[regexp {^          index_1\("([^"]+)"\);$} $line -> text]} {
+      set indices [split [string map {" " ""} $text] ,]
+    }
+    if {[regexp {^          values\("([^"]+)"\);$} $line -> text] && $timing in {rising_edge falling_edge}
+        && $table in {cell_rise cell_fall}} {
+      set key [list $pin $related $timing $table]
+      set values [split [string map {" " ""} $text] ,]
+      if {![dict exists $arrivals $key min]} {
+        lappend missing "$pin $table"
+      } else {
+        set load [expr {$capacitance + ([dict exists $loads $pin] ? [dict get $loads $pin] : 0)}]
+        set late [interpolate $indices $values $load]
+        set offset [expr {[dict get $arrivals $key min] - $late}]
+        if {[dict exists $arrivals $key max]} {
+          lappend late_errors [expr {$late - [dict get $arrivals $key max]}]
+        }
+        if {$offset > 0} {
+          lappend kept "$pin $table"
+          set offset 0
+        }
+        lappend offsets $offset
+        set line [format {          values("%s");} [join [lmap value $values {format %.5f [expr {$value + $offset}]}] ,]]
+        incr moved
+      }
+    }
+    lappend result $line
+  }
+  if {$missing ne {}} {
+    error "views: no earliest arrival in the block for [llength $missing] clock-to-output tables of $model, the\
+      first [lrange $missing 0 3]"
+  }
+  set file [open $early.new w]
+  puts $file [join $result "\n"]
+  close $file
+  file rename -force $early.new $early
+  return [list $moved $kept $offsets $late_errors]
+}
+
+set early [file rootname $model]_early.lib
+lassign [write_early_liberty $model $early $arrivals $loads] moved kept offsets late_errors
+if {$moved == 0} {
+  error "views: no clock-to-output table found in $model"
+}
+set offsets [lsort -real $offsets]
+set late_errors [lsort -real $late_errors]
+puts "early model $early written, $moved clock-to-output tables moved by [format %.1f [lindex $offsets 0]] to\
+  [format %.1f [lindex $offsets end]] ps, [llength $kept] of them kept at the late table[expr {$kept eq {} ? "" : " ([lrange $kept 0 3])"}];\
+  the late tables at the port loads lie [format %.1f [lindex $late_errors 0]] to [format %.1f [lindex $late_errors end]] ps\
+  from the block's latest arrival"
 
 # corner-free views, written once
 if {$corner eq "TT" && $mode eq "func"} {

@@ -87,6 +87,13 @@ liberty_of() {
   fi
 }
 
+# the early model of a mode and corner, read for min analysis
+early_of() {
+  local liberty
+  liberty=$(liberty_of "$1" "$2")
+  echo "${liberty%.lib}_early.lib"
+}
+
 # inputs
 lef=$views/$cell.lef
 netlist=$views/$cell.v
@@ -107,7 +114,9 @@ for corner in $corners; do
   esac
   [ -f "$views/${cell}_$corner.spef" ] || say "FAIL input: no file $views/${cell}_$corner.spef"
   for mode in $modes; do
-    [ -f "$(liberty_of "$mode" "$corner")" ] || say "FAIL input: no file $(liberty_of "$mode" "$corner")"
+    for file in "$(liberty_of "$mode" "$corner")" "$(early_of "$mode" "$corner")"; do
+      [ -f "$file" ] || say "FAIL input: no file $file"
+    done
   done
 done
 [ -n "${corners// /}" ] || say "FAIL input: no corner given"
@@ -168,6 +177,7 @@ for mode in $modes; do
   for corner in $corners; do
     name=${mode}_$corner
     liberty=$(liberty_of "$mode" "$corner")
+    early=$(early_of "$mode" "$corner")
     rc=$(cat "$out/block_$name.rc" 2>/dev/null || echo none)
     if [ "$rc" != 0 ]; then
       say "FAIL block $mode $corner: session stopped (exit $rc), $(stopped "$out/block_$name.log")"
@@ -175,23 +185,34 @@ for mode in $modes; do
     run_judge "liberty $mode $corner" liberty --liberty "$liberty" --netlist "$netlist" \
       --sdc "$out/block_$name.sdc" --block "$out/block_$name.tsv" --pins "$out/pins.tsv" --corner "$corner" \
       --mode "$mode"
+    run_judge "liberty $mode $corner early" liberty --liberty "$early" --normal "$liberty" --netlist "$netlist" \
+      --sdc "$out/block_$name.sdc" --block "$out/block_$name.tsv" --pins "$out/pins.tsv" --corner "$corner" \
+      --mode "$mode"
 
-    # the Liberty as OpenSTA and Yosys read it
-    echo "read_liberty {$liberty}" > "$out/readers_$name.tcl"
-    timeout 300 sta -no_init -no_splash -exit "$out/readers_$name.tcl" > "$out/readers_${name}_sta.log" 2>&1
-    sta_rc=$?
-    timeout 300 yosys -q -p "read_liberty -lib $liberty" > "$out/readers_${name}_yosys.log" 2>&1
-    yosys_rc=$?
-    complaints=$(cat "$out/readers_${name}_sta.log" "$out/readers_${name}_yosys.log" \
-      | grep -i -E '^(warning|error)|\[(warning|error)' | sed "s|$liberty|$(basename "$liberty")|g" | cut -c1-160)
-    text="liberty $mode $corner readers: OpenSTA's read_liberty exit $sta_rc, Yosys's exit $yosys_rc"
-    if [ $sta_rc -eq 0 ] && [ $yosys_rc -eq 0 ] && [ -z "$complaints" ]; then
-      say "pass $text, neither with a warning"
-    else
-      say "FAIL $text, $(echo "$complaints" | grep -c .) warnings and errors, the first: $(echo "$complaints" | head -1)"
-    fi
+    # each Liberty as OpenSTA and Yosys read it
+    for model in normal early; do
+      if [ $model = normal ]; then
+        file=$liberty subject="$mode $corner" log=readers_$name
+      else
+        file=$early subject="$mode $corner early" log=readers_${name}_early
+      fi
+      echo "read_liberty {$file}" > "$out/$log.tcl"
+      timeout 300 sta -no_init -no_splash -exit "$out/$log.tcl" > "$out/${log}_sta.log" 2>&1
+      sta_rc=$?
+      timeout 300 yosys -q -p "read_liberty -lib $file" > "$out/${log}_yosys.log" 2>&1
+      yosys_rc=$?
+      complaints=$(cat "$out/${log}_sta.log" "$out/${log}_yosys.log" \
+        | grep -i -E '^(warning|error)|\[(warning|error)' | sed "s|$file|$(basename "$file")|g" | cut -c1-160)
+      text="liberty $subject readers: OpenSTA's read_liberty exit $sta_rc, Yosys's exit $yosys_rc"
+      if [ $sta_rc -eq 0 ] && [ $yosys_rc -eq 0 ] && [ -z "$complaints" ]; then
+        say "pass $text, neither with a warning"
+      else
+        say "FAIL $text, $(echo "$complaints" | grep -c .) warnings and errors, the first: $(echo "$complaints" | head -1)"
+      fi
+    done
 
-    CELL=$cell CORNER=$corner LIBERTY=$liberty WRAPPER=$out/wrapper.v WRAPPER_LEF=$out/wrapper.lef \
+    # the wrapper reads the normal model for max analysis and the early one for min
+    CELL=$cell CORNER=$corner LIBERTY=$liberty EARLY_LIBERTY=$early WRAPPER=$out/wrapper.v WRAPPER_LEF=$out/wrapper.lef \
       BLOCK_SDC=$out/block_$name.sdc BUDGETS=$out/block_$name.tsv OUTPUT=$out/model_$name \
       timeout "$limit" openroad -no_init -exit -threads "$threads" scripts/check_views_wrapper.tcl \
       > "$out/model_$name.log" 2>&1 \

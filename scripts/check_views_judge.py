@@ -452,8 +452,89 @@ def read_intent(path):
     return clocks, delays, constants, no_hold
 
 
+# early model against the normal one
+
+OUTPUT_ARCS = ("rising_edge", "falling_edge")
+DELAY_TABLES = ("cell_rise", "cell_fall")
+
+
+def numbers(texts):
+    return [float(value) for text in texts for value in re.findall(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?', text)]
+
+
+def liberty_pins(library, cell_name):
+    cell = next((cell for cell in children(library, "cell") if cell["name"] == cell_name), None)
+    if cell is None:
+        raise Unreadable(f"no cell {cell_name} in library {library['name']}")
+    pins = {pin["name"]: pin for pin in children(cell, "pin")}
+    for bus in children(cell, "bus"):
+        pins.update((pin["name"], pin) for pin in children(bus, "pin"))
+    return pins
+
+
+def timing_groups(pin):
+    groups = {}
+    for timing in children(pin, "timing"):
+        key = (timing["attributes"].get("timing_type", "combinational"), timing["attributes"].get("related_pin", ""))
+        count = sum(1 for other in groups if other[:2] == key)
+        groups[key + (count,)] = timing
+    return groups
+
+
+def early_line(judge, corner, early_library, normal_path, cell):
+    normal_library, _ = read_liberty(normal_path)
+    early_pins = liberty_pins(early_library, cell)
+    normal_pins = liberty_pins(normal_library, cell)
+    wrong = []
+    one_side = sorted(set(early_pins) ^ set(normal_pins))
+    if one_side:
+        wrong.append(f"pins in one model only: {some(one_side, 3)}")
+    arcs, delay_tables, offsets = 0, 0, []
+    for name in sorted(set(early_pins) & set(normal_pins)):
+        early_arcs, normal_arcs = timing_groups(early_pins[name]), timing_groups(normal_pins[name])
+        if set(early_arcs) != set(normal_arcs) or early_pins[name]["attributes"] != normal_pins[name]["attributes"]:
+            wrong.append(f"{name} with other attributes or arcs")
+            continue
+        for key, normal in sorted(normal_arcs.items()):
+            arcs += 1
+            early = early_arcs[key]
+            early_tables = {(table["kind"], table["name"]): table for table in early["groups"]}
+            normal_tables = {(table["kind"], table["name"]): table for table in normal["groups"]}
+            if early["attributes"] != normal["attributes"] or set(early_tables) != set(normal_tables):
+                wrong.append(f"{name} {key[0]} with other attributes or tables")
+                continue
+            for table_key, table in sorted(normal_tables.items()):
+                kind = table_key[0]
+                other = early_tables[table_key]
+                late_values = numbers(table["complex"].get("values", []))
+                early_values = numbers(other["complex"].get("values", []))
+                rest = {k: v for k, v in table["complex"].items() if k != "values"}
+                other_rest = {k: v for k, v in other["complex"].items() if k != "values"}
+                if rest != other_rest or len(late_values) != len(early_values) or not late_values:
+                    wrong.append(f"{name} {key[0]} {kind} with another index or size")
+                    continue
+                differences = [e - l for e, l in zip(early_values, late_values)]
+                if key[0] in OUTPUT_ARCS and kind in DELAY_TABLES:
+                    delay_tables += 1
+                    if max(differences) > 1e-4:
+                        wrong.append(f"{name} {kind} later by up to {max(differences):.1f} ps")
+                    elif min(differences) < -1e-4:
+                        offsets.append(min(differences))
+                elif max(abs(difference) for difference in differences) > 1e-5:
+                    wrong.append(f"{name} {key[0]} {kind} changed")
+    text = (f"liberty {corner} against the normal model: {len(early_pins)} pins and {arcs} arcs, "
+            f"{len(offsets)} of {delay_tables} clock-to-output delay tables earlier")
+    if offsets:
+        text += f" by {-max(offsets):.1f} to {-min(offsets):.1f} ps"
+    if wrong:
+        text += f", otherwise unlike it: {some(wrong, 3)}"
+    else:
+        text += ", no table later and every other table equal"
+    judge.line(not wrong and arcs > 0, text)
+
+
 def command_liberty(arguments, judge):
-    corner = f"{arguments.mode} {arguments.corner}"
+    corner = f"{arguments.mode} {arguments.corner}" + (" early" if arguments.normal else "")
     library, without_semicolon = read_liberty(arguments.liberty)
     ports = liberty_ports(library, arguments.cell)
     netlist = netlist_ports(arguments.netlist, arguments.cell)
@@ -463,6 +544,8 @@ def command_liberty(arguments, judge):
     supplies = {name: pin["use"] for name, pin in db_pins.items() if pin["use"] in SUPPLY_USES}
     judge.line(True, f"liberty {corner} cell: library {library['name']}, cell {arguments.cell} with {len(ports)} "
                "pins and buses")
+    if arguments.normal:
+        early_line(judge, corner, library, arguments.normal, arguments.cell)
 
     # syntax
     text = f"liberty {corner} syntax: every simple attribute ends with its semicolon"
@@ -711,6 +794,7 @@ def main():
     liberty.add_argument("--block", required=True)
     liberty.add_argument("--corner", required=True)
     liberty.add_argument("--mode", required=True)
+    liberty.add_argument("--normal", help="the normal model, when the Liberty under test is its early model")
     slacks = commands.add_parser("slacks")
     slacks.add_argument("--block", required=True)
     slacks.add_argument("--model", required=True)
@@ -729,7 +813,8 @@ def main():
         run[arguments.command](arguments, judge)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         words = [{"slacks": "slack"}.get(arguments.command, arguments.command),
-                 getattr(arguments, "mode", ""), getattr(arguments, "corner", "")]
+                 getattr(arguments, "mode", ""), getattr(arguments, "corner", ""),
+                 "early" if getattr(arguments, "normal", None) else ""]
         subject = " ".join(word for word in words if word)
         judge.line(False, f"{subject} unreadable: {error}")
     sys.exit(1 if judge.failures else 0)

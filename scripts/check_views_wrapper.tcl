@@ -10,7 +10,8 @@ set out $::env(OUTPUT)
 # shapes, so the LEF under test plays no part here.
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $::env(WRAPPER_LEF)
-read_liberty $::env(LIBERTY)
+read_liberty -max $::env(LIBERTY)
+read_liberty -min $::env(EARLY_LIBERTY)
 read_verilog $::env(WRAPPER)
 link_design $::env(CELL)_wrapper
 

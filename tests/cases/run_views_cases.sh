@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # each bad view set must make the views check fail, on a check that passes on the view set it was copied from
-# usage: tests/cases/run_views_cases.sh [VIEWS] [DB] [SDC] [SHIFT_SDC] [WORK]
+# usage: tests/cases/run_views_cases.sh [VIEWS] [DB] [SDC] [SHIFT_SDC] [WORK] [CHECK OPTION...]
 set -u
 views=$(realpath -m "${1:-build/views}")
 db=$(realpath -m "${2:-build/flow/final.odb}")
 sdc=$(realpath -m "${3:-constraints/vault_ctrl_func.sdc}")
 shift_sdc=$(realpath -m "${4:-constraints/vault_ctrl_shift.sdc}")
 work=$(realpath -m "${5:-build/views_check/cases}")
+options=("${@:6}")
 cd "$(dirname "$0")/../.."
 cell=vault_ctrl
 mkdir -p "$work"
@@ -16,7 +17,7 @@ status=0
 # Its verdict is not judged here, but each case must fail on a line that the reference passes, and the cases take
 # its block timing, since no case touches the database, the constraints or the SPEF.
 scripts/check_views.sh --views "$views" --db "$db" --sdc "$sdc" --shift-sdc "$shift_sdc" --out "$work/reference" \
-  > "$work/reference.log" 2>&1
+  "${options[@]}" > "$work/reference.log" 2>&1
 if ! grep -q '^views: ' "$work/reference.log"; then
   echo "reference: the check left no verdict"
   tail -5 "$work/reference.log"
@@ -47,8 +48,8 @@ expect_failure() {
   if grep -q -E "$pattern" "$work/reference.log"; then
     echo "case $name: the reference already fails on '$pattern', so the case proves nothing"
     status=1
-  elif scripts/check_views.sh --views "$work/$name/views" --db "$db" --sdc "$sdc" --shift-sdc "$shift_sdc" \
-    --out "$work/$name/check" --reuse "$work/reference" > "$log" 2>&1; then
+  elif scripts/check_views.sh "${options[@]}" --views "$work/$name/views" --db "$db" --sdc "$sdc" \
+    --shift-sdc "$shift_sdc" --out "$work/$name/check" --reuse "$work/reference" > "$log" 2>&1; then
     echo "case $name: the check passed a bad input"
     status=1
   elif grep -q -E "$pattern" "$log"; then
@@ -308,5 +309,50 @@ expect_failure shift_scan_out_arc_removed '^FAIL liberty shift SS output arcs: .
 make_case liberty_missing ${cell}_TT.lib
 rm "$work/liberty_missing/views/${cell}_TT.lib"
 expect_failure liberty_missing "^FAIL input: no file .*${cell}_TT.lib"
+
+# the early model's switch response outputs 60 ps later
+make_case early_output_late ${cell}_SS_early.lib
+edit early_output_late ${cell}_SS_early.lib <<'EOF'
+import os, re
+path = os.environ["FILE"]
+lines = open(path).read().split("\n")
+changed = 0
+pin = ""
+table = ""
+for index, line in enumerate(lines):
+    match = re.match(r'^    pin\("([^"]+)"\) \{$', line)
+    if match:
+        pin = match.group(1)
+    match = re.match(r'^        (\w+)\(\w+\) \{$', line)
+    if match:
+        table = match.group(1)
+    if pin.startswith("sw_rsp_") and table in ("cell_rise", "cell_fall") and line.strip().startswith("values("):
+        lines[index] = re.sub(r"-?\d+\.\d+", lambda match: "%.5f" % (float(match.group(0)) + 60), line)
+        changed += 1
+assert changed > 0
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure early_output_late '^FAIL slack func SS hold sw_rsp_\* outputs'
+
+# a scan output's rising delay in the shift mode's early model 5 ps later than in the normal model
+make_case early_arc_later ${cell}_shift_SS_early.lib
+edit early_arc_later ${cell}_shift_SS_early.lib <<EOF
+$liberty_groups
+normal = open("$views/${cell}_shift_SS.lib").read().split("\n")
+start, end, arcs = timing_groups("scan_out[7]")
+assert len(arcs) == 1
+rise = [index for index in range(*arcs[0]) if lines[index].strip().startswith("cell_rise(")]
+assert len(rise) == 1 and normal[start] == lines[start] and normal[rise[0]] == lines[rise[0]]
+late = normal[rise[0] + 2]
+assert late.strip().startswith("values(")
+lines[rise[0] + 2] = re.sub(r"-?\d+\.\d+", lambda match: "%.5f" % (float(match.group(0)) + 5), late)
+open(path, "w").write("\n".join(lines))
+EOF
+expect_failure early_arc_later '^FAIL liberty shift SS early against the normal model: .*scan_out\[7\] cell_rise later'
+
+# a corner's early model missing
+make_case early_missing ${cell}_FF_early.lib
+rm "$work/early_missing/views/${cell}_FF_early.lib"
+expect_failure early_missing "^FAIL input: no file .*${cell}_FF_early.lib"
 
 exit $status
