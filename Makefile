@@ -17,7 +17,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final eco-except views views-frozen views-eco views-check views-cases signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final eco-except eco-report views views-frozen views-eco views-check views-cases signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
 # what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
@@ -148,6 +148,10 @@ eco-final: $(ECO_FLOW)/final.gds
 # the start cells that the change removes or moves, written into the late change's [frozen] except list
 eco-except: $(ECO_FLOW)/2_eco.odb
 	scripts/eco_frozen_except.py $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_SIGNOFF)
+# the changed instances by stage and unit, for the run record
+eco-report: $(ECO_FLOW)/2_eco.odb
+	scripts/eco_change_table.py $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv \
+	  > $(ECO_FLOW)/changes_by_unit.rst
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail
 check: $(FLOW_DIR)/7_placed.odb
@@ -252,7 +256,7 @@ signoff: $(FLOW_DIR)/final.gds $(REGFILE_LIBS)
 	scripts/check_physical.sh $(FLOW_DIR)/final.odb || status=1; \
 	tests/cases/run_physical_cases.sh $(FLOW_DIR)/9_cts.odb build/physical/cases || status=1; \
 	scripts/throughput_sweep.sh || status=1; \
-	$(MAKE) --no-print-directory eco-final eco-except || status=1; \
+	$(MAKE) --no-print-directory eco-final eco-except eco-report || status=1; \
 	signoff run $(ECO_SIGNOFF) --out build/signoff/vault_ctrl_eco || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory views-cases || status=1; \
