@@ -134,6 +134,38 @@ density the padding left as it was. The second pass ended at 5,144 violations af
 extraction, timing change or sign-off run. The padding stays in the flow only because the stopped
 run was built with it. Its timing cost was small (setup after placement +49.8 ps against +50.1 ps).
 
+The detailed route was started again from the database after global-route timing, on 8 threads, at
+22:05 UTC the next day (``make routed``). It repeated the first pass exactly (35,210 violations in
+68 minutes) and its passes then went as follows:
+
+.. list-table:: Detailed route passes of run 14
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - CPU time
+     - Violations after it
+   * - 0
+     - 68 min
+     - 8 h 44 min
+     - 35,210
+   * - 1
+     - 106 min
+     - 13 h 46 min
+     - 5,144
+   * - 2
+     - 94 min
+     - 12 h 14 min
+     - 3,883
+
+Run 12 took 31, 43, 37 and 25 minutes for its first four passes and ended at 0 violations after
+2 h 48 min. Run 14 holds almost the same number of violations after each of the first two passes but
+takes two to two and a half times as long for each, and its third pass removed only a quarter of what
+was left. The runs were made in different sessions, whose machines may differ in speed, so the flow's
+share of that cannot be told from these figures. The one change of run 14 that touches every cell's
+place is the free site beside each cell, which did not lower the first pass's violations either. It
+will be taken out of the next run.
+
 The timing change stage was not run. Its new steps were tried on the global-route database of this
 run with a hold margin of 12 ps, which added or resized 1,511 cells and swapped 20. ``pin_access`` then
 found no pin without an access point (47 s on 4 threads), and the wire clearing had nothing to clear

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (flow at 304e1d9 for the stages it ran) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but it has no routed database yet, so the figures of the targets below are still run 12's.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (stages of 304e1d9 up to the detailed route) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but its detailed route converges slowly (3,883 violations after three passes and 4 h 28 min) and has not ended, so the figures of the targets below are still run 12's. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 177429c and the commits after it, which change the views, the late change's scripts and records, not the stages that built runs 12 and 14.
 
 ## RTL freeze
 
@@ -51,15 +51,15 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). Its detailed route was in its third pass when the work landed (5,144 violations after the second), so it has no extraction, timing change or sign-off yet.
-- The timing change stage cannot yet route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. Pin access alone finds every pin accessible, and 1,511 cells added on run 14's global-route database left none without one, so the stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
-- Detailed routing takes close to 3 hours. The extra M2 and M3 derates of run 13 cut the first pass only from 36,502 to 33,779 violations, and one free site beside every cell (run 14) left 35,210, mostly M2 end-of-line keep-out and recheck, so neither spacing of the cells nor routing capacity is the cause found so far. The router runs on 8 of the 15 cores.
-- The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`, and the directed test of the returned bytes is now a phase of the `atomic` run, so the patched design keeps the twelve runs that sign-off allows. `signoff run signoff/vault_ctrl_eco.toml --only design,bench` passes on the patched copy (bus busy 72.3%, atomic turnaround 6), and the same bench fails on the frozen RTL. The logic stage (`flow/eco_synth.sh`, `flow/eco_change_logic.py`, `flow/eco_logic.tcl`) maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on the global-route database of run 14, a stand-in), and sign-off's equiv and frozen checks (`signoff/vault_ctrl_eco.toml`) passed on the stand-ins. It has not run on a final database (`make eco-final` holds the chain, not yet run through), and the change has no routed database or sign-off run.
-- Hand-off views: `make views` now writes functional and shift models at each corner, with the constraints' derates carried as annotated delays (`write_timing_model` ignores `set_timing_derate`). On a stand-in (the clock tree database of run 14's flow with placement parasitics) `scripts/check_views.sh` fails 27 of 198 lines, all output hold, because a model's output arc carries only the late delay (see `doc/integration.rst`, Hand-off views). The views have not been written from a final database since run 12.
-- One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle). The pinned write-back window (`~bq_valid` in `pin_allowed`) is now caught by the atomic run, against the rule that the specification states in Bank scheduler (a request counts as arriving in the cycle dispatch sends it).
+- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). It has no routed database yet, so no extraction, timing change or sign-off.
+- The timing change stage cannot yet be shown to route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. The stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, lists the routed cells that legalization moved, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
+- Detailed routing time, three attempts missed. Run 12 routed in 2 h 48 min and run 13 in 2 h 43 min. Extra M2 and M3 derates (run 13) and one free site beside every cell (run 14) left the first pass at 33,779 and 35,210 violations, and run 14's first three passes took 68, 106 and 94 minutes (3,883 violations left, the run still going when the work landed). The violations of the later passes follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%), but a lower placement target (run 15, `runs/run15_density_trial.rst`) left the densest bins at 79% after the tree and global route and cost 58 ps of setup there, so it was not adopted. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, not yet tried. The free site beside every cell will be taken out of the next run.
+- The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit.
+- Hand-off views: each views session now also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check now passes 258 of 258 lines (27 of 198 failed before, each an output hold line). The views have not been written from a final database since run 12. `make views` writes them for both levels, and `make views-check` checks both.
+- One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 85,668 at global route in run 14 (taps left out), against the planned 50,000.
-- CI: the run of the CI test command on the landing of b8fc4f2 passed in 1,168 s (19.5 minutes), within the aim of 20. On a clean clone of f4bea00 it took 22.8 minutes with a detailed route running beside it: placement 12.8 of them, synthesis and sign-off's function checks side by side 6.5. On a clean clone of eecb20d, with an empty HOME and a detailed route on 8 threads running beside it, `bash .ci/run` passed in 44.9 minutes; placement now legalizes with one free site beside each cell, and the share of that in CI's time alone has not been measured.
+- CI: the CI test command passed on the landing of b8fc4f2 in 1,168 s (19.5 minutes), within the aim of 20, and on the landing of 90e7d36 in 2,660 s with run 14's detailed route on 8 threads beside it.
 
 ## Layout
 
@@ -81,9 +81,10 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database (about 23 minutes on this machine) |
 | `make placed` | synthesis and the stages up to the placed database, rebuilt when an input's content changes |
 | `make routed`, `make final` | the back end to the routed database, and to the final database and GDS |
-| `make signoff` | the whole sign-off run and the project's own scripts on the final database (hours, outside CI) |
+| `make signoff` | every level to GDS, the whole sign-off run of the frozen design and of the late change, the project's own scripts, the hand-off views of both levels and their check (hours, outside CI) |
 | `make eco-final` | the late change on the final database: patched copy, its synthesis, logic stage on spare cells, timing change stage and fill under `build/eco` (not yet run through) |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the constraints |
+| `make eco-except`, `make eco-report` | the late change's `[frozen]` except list from the stages' lists, and its changed instances by unit |
+| `make views`, `make views-check` | hand-off views of both levels (GDS, LEF abstract, Liberty and early Liberty at SS, TT and FF in both modes, netlist, SPEF and the constraints), and the view check on each |
 | `make model` | the Murphi models of the lock table (outside CI) |
 | `scripts/throughput_sweep.sh` | bus busy at BANK_QUEUE_DEPTH 6, 8 and 12 |
 
