@@ -699,7 +699,8 @@ and what is open). These items are open:
   detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
   changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed. The
   stage has since been changed for that failure but has not yet run on a routed database.
-* Detailed routing takes close to 3 hours, most of it on M2 in the densest bins.
+* Detailed routing took 2 h 48 min in run 12, most of it on M2 in the densest bins. Run 14's first three
+  passes took 68, 106 and 94 minutes and left 3,883 violations.
 * A later back end (run 14), which keeps setup through hold repair, had not finished its detailed
   route, so the figures above are still those of run 12.
 * The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
