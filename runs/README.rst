@@ -184,12 +184,13 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 8ccce63
      - one free site beside every cell, hold repaired in functional mode before the chain hops, a second
        setup and hold round on the global routes
-     - detailed route, fourth pass (when the work landed)
+     - detailed route, ninth pass (when the work landed)
      - +14.5 (global route, SS)
      - 0
      - +12.0 (SS), +5.0 (FF), global route
      - 0 (global route)
-     - 35,210, 5,144 and 3,883 after the first three passes (68, 106 and 94 min)
+     - 35,210, 5,144, 3,883, 93 and 16 after the first five passes (68, 106, 94, 49 and 15 min), 7 from
+       the seventh pass on
      - 85,668 (global route)
      - not recorded
    * - 15

@@ -157,11 +157,37 @@ The detailed route was started again from the database after global-route timing
      - 94 min
      - 12 h 14 min
      - 3,883
+   * - 3
+     - 49 min
+     - 6 h 13 min
+     - 93
+   * - 4
+     - 15 min
+     - 33 min
+     - 16
+   * - 5 to 7
+     - 4 to 5 min each
+     - 8 min each
+     - 8, 7, 7
 
 Run 12 took 31, 43, 37 and 25 minutes for its first four passes and ended at 0 violations after
 2 h 48 min. Run 14 holds almost the same number of violations after each of the first two passes but
 takes two to two and a half times as long for each, and its third pass removed only a quarter of what
-was left. The runs were made in different sessions, whose machines may differ in speed, so the flow's
+was left. The fourth pass then took 93 violations to 16, and from the sixth pass on seven held, so the
+route was still going after 5 h 55 min when the work landed, and the run has no routed database. The
+seven that held after the eighth pass::
+
+    Metal Spacing          clknet_0_u_bank_sched.g_bank[3].u_queue.g_entry[5].entry_clk   M5 (96.7, 69.4)
+    Lef58CutSpacingTable   the same net                                                 V4 (96.7, 69.5)
+    Metal Spacing          net8673 and VDD                                              M3 (7.0, 4.0)
+    Metal Spacing          VSS and clknet_2_2__leaf_u_bank_sched.g_bank[13]...entry_clk M3 (87.8, 51.3)
+    Metal Spacing          net10884 and the header RAM's obstruction                    M4 (172.0, 116.2)
+    Short                  _015601_ and VDD                                             M4 (71.7, 73.2)
+    Short                  VSS and clknet_0_u_bank_sched.g_bank[5]...entry_clk          M4 (71.5, 75.6)
+
+Four of the seven are clock nets of the gated queue entries, whose roots carry the tree's double
+spacing rule, and five are against a supply strap or a register file, where the router cannot move
+the other shape. The runs were made in different sessions, whose machines may differ in speed, so the flow's
 share of that cannot be told from these figures. The one change of run 14 that touches every cell's
 place is the free site beside each cell, which did not lower the first pass's violations either. It
 will be taken out of the next run.

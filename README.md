@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (stages of 304e1d9 up to the detailed route) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but its detailed route converges slowly (3,883 violations after three passes and 4 h 28 min) and has not ended, so the figures of the targets below are still run 12's. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 177429c and the commits after it, which change the views, the late change's scripts and records, not the stages that built runs 12 and 14.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (stages of 304e1d9 up to the detailed route) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but its detailed route converged slowly (3,883 violations after three passes and 4 h 28 min, then 93 and 16, and 7 that held from the seventh pass on) and had not ended after 5 h 55 min, so the figures of the targets below are still run 12's. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 177429c and the commits after it, which change the views, the late change's scripts and records, not the stages that built runs 12 and 14.
 
 ## RTL freeze
 
@@ -53,7 +53,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 
 - Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). It has no routed database yet, so no extraction, timing change or sign-off.
 - The timing change stage cannot yet be shown to route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. The stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, lists the routed cells that legalization moved, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
-- Detailed routing time, three attempts missed. Run 12 routed in 2 h 48 min and run 13 in 2 h 43 min. Extra M2 and M3 derates (run 13) and one free site beside every cell (run 14) left the first pass at 33,779 and 35,210 violations, and run 14's first three passes took 68, 106 and 94 minutes (3,883 violations left, the run still going when the work landed). The violations of the later passes follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%), but a lower placement target (run 15, `runs/run15_density_trial.rst`) left the densest bins at 79% after the tree and global route and cost 58 ps of setup there, so it was not adopted. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, not yet tried. The free site beside every cell will be taken out of the next run.
+- Detailed routing time, three attempts missed. Run 12 routed in 2 h 48 min and run 13 in 2 h 43 min. Extra M2 and M3 derates (run 13) and one free site beside every cell (run 14) left the first pass at 33,779 and 35,210 violations, and run 14's first three passes took 68, 106 and 94 minutes (3,883 violations left); seven violations, four on gated clock nets with the tree's double spacing and five against a supply strap or a register file, held from its seventh pass on, and the run was still going after 5 h 55 min when the work landed. The violations of the later passes follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%), but a lower placement target (run 15, `runs/run15_density_trial.rst`) left the densest bins at 79% after the tree and global route and cost 58 ps of setup there, so it was not adopted. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, not yet tried. The free site beside every cell will be taken out of the next run.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit.
 - Hand-off views: each views session now also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check now passes 258 of 258 lines (27 of 198 failed before, each an output hold line). The views have not been written from a final database since run 12. `make views` writes them for both levels, and `make views-check` checks both.
