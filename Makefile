@@ -99,7 +99,7 @@ $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
 	  || { tail -30 $(FLOW_DIR)/11_route_spef.log; exit 1; }
 	mv $@.new $@
 # the timing change stage, started again by its script when the router names a pin without access point
-$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
+$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
 	  SPEF=$(FLOW_DIR)/11_route.spef LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
@@ -135,7 +135,7 @@ $(ECO_FLOW)/1_logic.spef: $(ECO_FLOW)/1_logic_spef.stamp
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/1_logic_spef.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/1_logic_spef.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
+$(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
 $(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
 	  SPEF=$(ECO_FLOW)/1_logic.spef LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh

@@ -288,7 +288,12 @@ puts "$moved cells of the routed database moved"
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the routed database with that net's wires
 # removed as well.
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
+proc route_change {drc_file} {
+  global block reroute_file route_end_iter
+  if {![catch {detailed_route -output_drc $drc_file -drc_report_iter_step 1 -droute_end_iter $route_end_iter \
+      -verbose 1} message]} {
+    return
+  }
   flush stdout
   set stream [open $::env(LOG)]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
@@ -310,6 +315,22 @@ if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_ste
   puts "DRT-1231 on $pin_name, net [$net getName] added to $reroute_file"
   exit 3
 }
+
+# passes bounded as in the detailed route stage, and what they leave routed again from scratch
+source [file dirname [info script]]/route_violations.tcl
+set route_end_iter 12
+route_change $reports/eco_drc.rpt
+lassign [report_violations $reports/eco_drc.rpt] left nets
+puts "change route: $left violations after $route_end_iter passes, on [llength $nets] signal nets"
+for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+  puts "clean-up round $round: wires of [clear_nets $block $nets] nets removed"
+  route_change $reports/eco_drc_cleanup_$round.rpt
+  lassign [report_violations $reports/eco_drc_cleanup_$round.rpt] left nets
+  puts "clean-up round $round: $left violations left, on [llength $nets] signal nets"
+}
+set stream [open $reports/eco_violations_left.txt w]
+puts $stream "$left violations after the change's route"
+close $stream
 write_db $::env(OUTPUT)
 # extracted timing after the change
 define_process_corner -ext_model_index 0 X
