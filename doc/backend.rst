@@ -199,7 +199,14 @@ so a stage of its own (``flow/route_timing.tcl``) repairs setup and then hold on
 routes. It writes its database and then fails if the
 setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
-8 threads. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find
+8 threads and at most 12 passes. A few violations can hold for many passes (run 12: two through 20
+passes, run 14: seven from its seventh pass on, at 4 to 5 minutes a pass), so the nets named in
+what the 12 passes leave lose their wires and are routed again from scratch, in up to two clean-up
+rounds, and the count left is written to ``route_violations_left.txt`` for sign-off's DRC to judge.
+Clock nets shorter than 20 um lose the tree's double spacing rule before the route. Four of run 14's
+held violations were on such nets, the roots of the queue entries' gated clocks, whose wider spacing
+found no room between the queues' flops and the supply vias; a net that short gains nothing from it.
+The timing change stage bounds its route and cleans up in the same way. The kit has no antenna rules, so ``repair_antennas`` and ``check_antennas`` find
 nothing, and their reports are kept for the record. After the routed database is written,
 parasitics are extracted with the platform's rules, written as a SPEF and read for each corner,
 for the stage's timing reports.
