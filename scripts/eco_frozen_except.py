@@ -6,7 +6,8 @@ usage: scripts/eco_frozen_except.py LOGIC_CHANGES ECO_CHANGES TOML
 LOGIC_CHANGES is the logic stage's list (instance, change, master, unit, pins), ECO_CHANGES the timing
 change stage's (instance, change, before, after). The start cells that the change removes or moves are
 what the frozen placement check must not count: the logic stage's removed cells, and the timing change
-stage's removed and moved cells. The line after the marker comment in TOML is replaced; the script
+stage's removed and moved cells, and the fill (FILLER_*), which the logic stage takes out and the finish
+stage places again. The line after the marker comment in TOML is replaced; the script
 stops on a missing file, an unknown change or a missing marker, and leaves TOML as it was.
 """
 import sys
@@ -15,6 +16,7 @@ from pathlib import Path
 MARKER = "# except: written by scripts/eco_frozen_except.py"
 LOGIC = {"added", "rewired", "removed"}
 ECO = {"added", "swapped", "resized", "removed", "moved"}
+FILL = "FILLER_*"
 
 
 def rows(path, known, header):
@@ -36,7 +38,7 @@ def main():
     logic = rows(sys.argv[1], LOGIC, ["instance", "change"])
     eco = rows(sys.argv[2], ECO, ["instance", "change"])
     added = {name for name, change in logic + eco if change == "added"}
-    names = []
+    names = [FILL]
     for name, change in logic + eco:
         # a cell that the change itself added is no start cell, though legalization may move it
         if change in ("removed", "moved") and name not in added and name not in names:
@@ -49,7 +51,7 @@ def main():
     lines[marks[0] + 1] = "except = [" + ", ".join(f'"{name}"' for name in names) + "]"
     toml.write_text("\n".join(lines) + "\n")
     removed = sum(1 for _, change in logic + eco if change == "removed")
-    print(f"{toml}: {len(names)} cells under except ({removed} removed rows, "
+    print(f"{toml}: the fill and {len(names) - 1} cells under except ({removed} removed rows, "
           f"{sum(1 for _, change in eco if change == 'moved')} moved rows)")
 
 

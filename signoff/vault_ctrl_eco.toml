@@ -77,15 +77,15 @@ stage = "layout"
 reason = "the scan chains are stitched by location after placement"
 
 # The change adds no register and no port. Only the cells that it adds or resizes move. The cells under
-# except are the start cells that it removes or moves: the logic stage's removed rows (gates of the old
+# except holds the fill and the start cells that it removes or moves: the logic stage's removed rows (gates of the old
 # function, left without loads) and the timing change stage's removed and moved rows (cells that its repair
 # resized and legalization then moved), from the lists that `make eco-except` reads.
 [frozen]
 start = "$frozen"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 # except: written by scripts/eco_frozen_except.py from build/eco/flow/1_logic_changes.tsv and build/eco/flow/reports/2_eco/eco_changes.tsv
-except = ["_074166_", "_134229_", "_134231_", "hold13054"]
-reason = "start cells that the change removes (the old function's gates, left without loads) or that legalization moved after the timing change stage resized them"
+except = ["FILLER_*", "_074166_", "_134229_", "_134231_", "hold13054"]
+reason = "start cells that the change removes (the old function's gates, left without loads) or that legalization moved after the timing change stage resized them, and the fill, which the logic stage takes out so that new cells find sites and the finish stage places again"
 
 # size of the change: the logic stage added one cell and removed four on the database after global
 # routing; the bound on added cells leaves room for the timing change stage's repair (62 cells in run 12)
