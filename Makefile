@@ -32,11 +32,15 @@ build/lib/%.lib: scripts/regfile_lib_without_power.py
 	scripts/regfile_lib_without_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
 # sign-off's lock, design, bench, mutants and coverage checks, which need only the sources
+# In CI these and the bench's model check run beside synthesis and placement, which are single-threaded and
+# set the run's length, so they run at the lowest priority and take the cores that the flow leaves free.
+# Sign-off limits its bench, mutant and proof runs by processor time, so no verdict depends on the priority.
+BESIDE_FLOW := nice -n 19
 function: $(REGFILE_LIBS)
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+	$(BESIDE_FLOW) signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench-models:
-	scripts/check_bench_models.sh
+	$(BESIDE_FLOW) scripts/check_bench_models.sh
 
 # the Murphi models of the lock table, outside CI
 model:
@@ -52,9 +56,12 @@ endef
 
 # synthesis
 $(eval $(call stamp,$(SYNTH_DIR)/synth.stamp,$(VERILOG_FILES) flow/config.mk $(SDC)))
+# The kit flow's rule for the netlist has the SDC as a second target, so under make -j its synth target
+# runs yosys twice at once into the same files. Only the netlist is asked for, which also leaves out the
+# kit's database of it that nothing here reads.
 $(NETLIST): $(SYNTH_DIR)/synth.stamp
 	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR) clean_synth
-	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR) synth
+	$(ORFS) WORK_HOME=$(CURDIR)/$(SYNTH_DIR) $(CURDIR)/$(ORFS_NETLIST)
 	cp $(ORFS_NETLIST) $@
 synth: $(NETLIST)
 

@@ -78,7 +78,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test command: installs what it needs, then `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database (about 23 minutes on this machine) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks, the bench's model check, the flow through placement, the floorplan checks and their bad inputs, and the early sign-off on the placed database |
 | `make placed` | synthesis and the stages up to the placed database, rebuilt when an input's content changes |
 | `make routed`, `make final` | the back end to the routed database, and to the final database and GDS |
 | `make signoff` | every level to GDS, the whole sign-off run of the frozen design and of the late change, the project's own scripts, the hand-off views of both levels and their check (hours, outside CI) |
@@ -89,6 +89,8 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `scripts/throughput_sweep.sh` | bus busy at BANK_QUEUE_DEPTH 6, 8 and 12 |
 
 `build/` holds every product of the flow and of sign-off.
+
+CI's length is set by synthesis and placement, which the flow runs one after the other, on one thread for most of their time. The first timing-driven round of global placement takes about 19 of the placement stage's 25 minutes. The function checks take about 14 minutes (mutants 845 s, coverage 505 s, bench 489 s) and run beside the flow at the lowest priority, which changes no verdict, because sign-off bounds its runs by processor time. Synthesis used to run Yosys twice at once under `make -j`, since the kit flow's rule for the netlist also names the constraints, so only the netlist is asked for now. On 3 cores beside a detailed route, `bash .ci/run` from an empty build folder took 56 min 40 s before these two changes and 42 min 56 s after them (at 461b481 with the change). The aim of 20 minutes is not met. It needs a shorter placement stage, which would change the placement that the frozen design is built on, so it waits for the next rebuild of the placement.
 
 ## Documents
 
