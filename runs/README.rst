@@ -204,6 +204,19 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - not run
      - not recorded
      - not recorded
+   * - 16
+     - 8ccce63
+     - run 14's global routes routed again: clock nets under 20 um without the double spacing rule, at
+       most 12 passes with clean-up rounds
+     - routed (0 violations after 8 passes, 4 h 55 min); timing change stage in its route when the work
+       landed
+     - -8.8 (flow extraction, SS)
+     - -17.3
+     - -7.5 (SS), -6.1 (FF), flow extraction
+     - 0 (global route)
+     - 0 router violations; DRC not run
+     - 85,668 (global route)
+     - not recorded
 
 Records:
 
@@ -234,6 +247,9 @@ Records:
   Padding beside every cell did not shorten the detailed route's first pass.
 * ``run15_density_trial.rst``: the router's later passes follow cell density; a lower placement
   target left the densest bins as they were after the tree and global route, and cost setup there.
+* ``run16_bounded_route.rst``: run 14's global routes route to 0 violations in 8 passes (4 h 55 min)
+  with short gated-clock roots freed of the double spacing rule; the slow first passes are the design's
+  own. The timing change stage finds every pin accessible and moves no routed cell.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 14 (stages of 304e1d9 up to the detailed route) reached the detailed route with setup +14.5 ps and hold +12.0 ps (SS) and +5.0 ps (FF) on its global routes and no clock leaf 30 um wide, but its detailed route converged slowly (3,883 violations after three passes and 4 h 28 min, then 93 and 16, and 7 that held from the seventh pass on) and had not ended after 5 h 55 min, so the figures of the targets below are still run 12's. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 177429c and the commits after it, which change the views, the late change's scripts and records, not the stages that built runs 12 and 14.
+The design is **not signed off**. The RTL is frozen, and the frozen RTL is routed at full size with no router violation. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`. Runs 13 and 14 take the frozen RTL through a back end changed for those misses (`runs/run13_closure.rst`, `runs/run14_hold_rounds.rst`). Run 16 (`runs/run16_bounded_route.rst`) routed run 14's global routes (stages of 304e1d9, detailed route stage of 54ab09e) to 0 router violations in 8 passes and 4 h 55 min on 8 threads. The flow's extraction of that routed database reads setup -8.8 ps at SS and hold -7.5 ps (SS) and -6.1 ps (FF). The timing change stage then repaired it on the extracted wires to setup +5.4 ps and hold +13.5 ps (SS) and +5.0 ps (FF) with 124 cells added or resized and 14 swapped, found every pin accessible and moved no routed cell, but its detailed route was still in its first pass when the work landed. So the routed database and its SPEF are built, and finish and the whole sign-off run are not, and the figures of the targets below are still run 12's. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 028325c and the commits after it, which change records and documents, not the stages that built runs 12, 14 and 16.
 
 ## RTL freeze
 
@@ -51,11 +51,11 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, but its extraction read setup -77.7 ps at SS, because hold repair with `scan_en` free had put delay cells of about 200 ps on the register files' write pins. Run 14 repairs hold in functional mode first, which keeps setup (+20.2 ps after the tree against -99.3 ps on the same placement), and adds a second setup and hold round on the global routes (+14.5 ps). It has no routed database yet, so no extraction, timing change or sign-off.
-- The timing change stage cannot yet be shown to route what it adds. Its detailed route stopped with DRT-1231 on a scan enable pin of an unchanged flop in every try on runs 12 and 13. The stage now also removes the wires beside every pin of a net that it routes again, checks pin access before routing, lists the routed cells that legalization moved, and restarts from the routed database with the named net (`flow/run_eco.sh`). None of this has run on a routed database yet.
-- Detailed routing time, three attempts missed. Run 12 routed in 2 h 48 min and run 13 in 2 h 43 min. Extra M2 and M3 derates (run 13) and one free site beside every cell (run 14) left the first pass at 33,779 and 35,210 violations, and run 14's first three passes took 68, 106 and 94 minutes (3,883 violations left); seven violations, four on gated clock nets with the tree's double spacing and five against a supply strap or a register file, held from its seventh pass on, and the run was still going after 5 h 55 min when the work landed. The violations of the later passes follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%), but a lower placement target (run 15, `runs/run15_density_trial.rst`) left the densest bins at 79% after the tree and global route and cost 58 ps of setup there, so it was not adopted. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, not yet tried. The free site beside every cell will be taken out of the next run.
+- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, and run 14 repairs hold in functional mode first and adds a second setup and hold round on the global routes. Run 16 routed that database; its timing change stage had repaired the extracted misses (setup +5.4 ps, hold +13.5 ps at SS and +5.0 ps at FF, flow extraction) and was routing its 124 new and resized cells when the work landed. Next: `make final` (the timing change stage from `build/flow/11_route.odb`, then finish), the whole sign-off run with `--record`, the project's scripts, and `make routed-image`.
+- The timing change stage's route on a routed database has not ended yet. On run 16 pin access found no pin without an access point, where runs 12 and 13 stopped with DRT-1231, and the stage cleared the wires of 6,614 nets beside the pins of the 126 nets that it routes again. Its route is now bounded at 12 passes with clean-up rounds, as the detailed route stage is.
+- Detailed routing time, three attempts missed (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`). Run 16 took 4 h 55 min to 0 violations (passes of 62, 101, 79 and 43 minutes, then 11 minutes for the last four), against 2 h 48 min for run 12. Its first three passes were within 10% of run 14's on a machine shared only with a 3-core job, so the time is the design's own: the later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%). Bounding the passes and freeing the short gated-clock roots of the double spacing rule removed the hours that run 14 spent on its last seven violations, but not the slow first passes. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there, with the free site beside every cell taken out, are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's, with the fill (`FILLER_*`), which the logic stage takes out and finish places again. `make eco-report` writes the table of changed instances by unit.
 - Hand-off views: each views session now also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check now passes 258 of 258 lines (27 of 198 failed before, each an output hold line). The views have not been written from a final database since run 12. `make views` writes them for both levels, and `make views-check` checks both.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 85,668 at global route in run 14 (taps left out), against the planned 50,000.
