@@ -698,11 +698,14 @@ and what is open). These items are open:
 * In run 12 the timing change stage, which repairs hold and slew on the routed database, stopped in its
   detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
   changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed. The
-  stage has since been changed for that failure but has not yet run on a routed database.
-* Detailed routing took 2 h 48 min in run 12, most of it on M2 in the densest bins. Run 14's first three
-  passes took 68, 106 and 94 minutes and left 3,883 violations.
-* A later back end (run 14), which keeps setup through hold repair, had not finished its detailed
-  route, so the figures above are still those of run 12.
+  stage has since been changed for that failure. On run 16's routed database it found every pin
+  accessible, added or resized 124 cells and moved no routed cell, but its route had not ended when
+  these notes were last written.
+* Detailed routing took 2 h 48 min in run 12 and 4 h 55 min in run 16, most of it on M2 in the densest
+  bins.
+* Run 16 routed the later back end (run 14's, which keeps setup through hold repair) to 0 router
+  violations, but finish and sign-off have not run on it, so the figures above are still those of
+  run 12.
 * The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
 * Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
   runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on
