@@ -124,7 +124,7 @@ extracted wires it inserted 17 slew buffers, swapped 14 cells to another thresho
     0 cells of the routed database moved
 
 Pin access found every pin accessible, and no routed cell moved, so the changed cells' list has 119
-added, 5 resized and 14 swapped rows. Its detailed route's first pass took about an hour and a half and left 17,830 violations, about half of
+added, 5 resized and 14 swapped rows. Its detailed route's first pass took 57 minutes and left 17,830 violations, about half of
 a full route's first pass, because the wires of 6,614 neighbouring nets had been cleared around the pins
 of 126 changed nets. That clearing is far too broad for a change of this size and is the first thing
 to narrow. The route was in its second pass when the work landed, so the stage has no database yet, and finish, the sign-off run and the late
