@@ -165,45 +165,6 @@ puts "$named nets named by earlier attempts to route again"
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# wires beside every pin that is routed again
-# The router's pin access sees the kept wires, and the scan enable pins of rerouted scan_en branches
-# lost every access point to them (DRT-1231). The nets of the cells within a micron of such a pin, in
-# its row, are routed again too. Clock nets keep their wires.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [dbu 1.0]
-set cleared 0
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[dict exists $wired [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted $net
-  }
-}
-foreach net $unrouted {
-  foreach iterm [$net getITerms] {
-    if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} continue
-    set box [[$iterm getInst] getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry left right inst
-      if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
-      if {![string match CORE* [[$inst getMaster] getType]]} continue
-      foreach other [$inst getITerms] {
-        set neighbour [$other getNet]
-        if {$neighbour eq "NULL" || [$neighbour isSpecial] || [$neighbour getSigType] eq "CLOCK"} continue
-        if {[$neighbour getWire] ne "NULL"} {
-          odb::dbWire_destroy [$neighbour getWire]
-          incr cleared
-        }
-      }
-    }
-  }
-}
-puts "[llength $unrouted] nets without wire after the global route, $cleared nets beside their pins cleared"
-
 # pins without access point, found before the route
 # The router stopped about twenty minutes into its first pass with DRT-1231, a pin without access point,
 # on an unchanged flop. pin_access finds such pins in minutes, and changed cells near one are placed
@@ -285,6 +246,50 @@ foreach inst [$block getInsts] {
 close $listing
 puts "$moved cells of the routed database moved"
 
+# what the router may route again: the nets without wire, and the nets of the cells beside a changed
+# cell
+# The detailed router routes every net that has guides from those guides, wired or not: run 16's change
+# route assigned tracks to all 86,786 nets and its first pass took 57 minutes and 7 h 27 min of CPU,
+# the cost of a whole route. A net with wires and no guides it keeps as it is (tried on a small routed
+# design: the wires of 407 such nets came out as they went in). So only the nets below keep their
+# guides while the router works; the others' are set aside and put back after it. The nets of the cells
+# within a micron of a changed cell in its row keep theirs, so that the router can move their wires
+# away from the new pins; they keep their wires as a start. Clock nets are not among them.
+# Before this, the wires of the nets beside every pin of every net without wire were removed: 6,614
+# nets for 126 changed ones in run 16, which the router then had to route from scratch.
+source [file dirname [info script]]/route_violations.tcl
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 1.0]
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[dict exists $wired [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+set beside {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+    if {![string match CORE* [[$other getMaster] getType]]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      if {[$net getName] ni $beside} {
+        lappend beside [$net getName]
+      }
+    }
+  }
+}
+set route_set [concat $unrouted $beside]
+puts "[llength $unrouted] nets without wire after the global route, [llength $beside] wired nets beside changed cells"
+
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the routed database with that net's wires
 # removed as well.
@@ -317,17 +322,19 @@ proc route_change {drc_file} {
 }
 
 # passes bounded as in the detailed route stage, and what they leave routed again from scratch
-source [file dirname [info script]]/route_violations.tcl
 set route_end_iter 12
+puts "guides of [route_only $block $route_set] wired nets set aside for the change's route"
 route_change $reports/eco_drc.rpt
 lassign [report_violations $reports/eco_drc.rpt] left nets
 puts "change route: $left violations after $route_end_iter passes, on [llength $nets] signal nets"
 for {set round 1} {$left > 0 && $round <= 2} {incr round} {
   puts "clean-up round $round: wires of [clear_nets $block $nets] nets removed"
+  puts "clean-up round $round: guides of [route_only $block [net_names $block $nets]] more wired nets set aside"
   route_change $reports/eco_drc_cleanup_$round.rpt
   lassign [report_violations $reports/eco_drc_cleanup_$round.rpt] left nets
   puts "clean-up round $round: $left violations left, on [llength $nets] signal nets"
 }
+puts "guides of [restore_guides $block] nets put back"
 set stream [open $reports/eco_violations_left.txt w]
 puts $stream "$left violations after the change's route"
 close $stream
