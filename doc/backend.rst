@@ -233,15 +233,29 @@ are routed globally and incrementally, with congestion allowed because the detai
 The stage lists every change in ``eco_changes.tsv``.
 
 Run 12's detailed route after such changes stopped 21 minutes into its first pass with DRT-1231, a
-scan enable pin without an access point, on a net that the stage had not changed. Run 13's swaps-only stage stopped the same way. Pin access run alone on the routed database finds
-every pin accessible, and on run 14's global-route database 1,511 added cells left no pin without
-one, so the kept wires around a pin that is routed again are taken as the cause. Before the detailed
-route the stage therefore also removes the wires of every net on a cell within 1 um of a pin of a net
-to be routed again, in the same row (clock nets keep theirs), runs ``pin_access`` and moves changed
-cells further from any pin still without an access point. If the router still names a pin,
-``flow/run_eco.sh`` starts the stage again from the routed database with that pin's net on the list
-of nets routed anew, at most three times. A detailed route costs over half an hour a pass at this
-size however small the change (see runs/ run 11).
+scan enable pin without an access point, on a net that the stage had not changed. Run 13's swaps-only
+stage stopped the same way. Changed cells are therefore legalized one site from their neighbours, the
+stage runs ``pin_access`` before the route and moves changed cells further from any pin still without
+an access point, and if the router still names a pin, ``flow/run_eco.sh`` starts the stage again from
+the routed database with that pin's net on the list of nets routed anew, at most three times. On run
+16's routed database pin access found no pin without an access point.
+
+The detailed router routes every net that has guides from those guides, whether or not it has wires,
+and keeps the wires of a net without guides as they are. Run 16's first change route gave it the
+guides of all 86,786 nets: track assignment took every net, and its first pass took 57 minutes and
+7 h 27 min of processor time, the cost of a whole route. It had also removed the wires of the 6,614
+nets on the cells beside every pin of a net to be routed again. The stage now keeps the guides only
+of the nets without wire, of the nets of the cells within 1 um of a changed cell in its row (clock
+nets left out) and of the nets under a non-default rule, which keep their wires as a start, and sets aside the guides of every other wired net
+for the route (``route_only`` in ``flow/route_violations.tcl``); they are put back before the
+database is written, so that later stages find them. On a small routed design the wires of 407
+untouched nets came out of such a route identical, and the guides were put back exactly. The route
+is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
+guides given back, in up to two clean-up rounds. The nets under a non-default rule (the clock tree's
+longer nets) must be among those routed: kept without guides, the router read the tapered pieces at
+their pins at the rule's width and spacing, and in run 17's first try 171 of the 172 such nets stood
+in 790 of the 850 violations left after two passes, each against a supply rail at a clock pin. Every pass of the router still visits the whole die,
+so a first pass takes about as long as in a whole route (see ``runs/``).
 
 Finish
 ------
