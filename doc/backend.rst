@@ -252,9 +252,11 @@ database is written, so that later stages find them. On a small routed design th
 untouched nets came out of such a route identical, and the guides were put back exactly. The route
 is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
 guides given back, in up to two clean-up rounds. The nets under a non-default rule (the clock tree's
-longer nets) must be among those routed: kept without guides, the router read the tapered pieces at
-their pins at the rule's width and spacing, and in run 17's first try 171 of the 172 such nets stood
-in 790 of the 850 violations left after two passes, each against a supply rail at a clock pin. Every pass of the router still visits the whole die,
+longer nets) are routed again too, because run 17's first try left 790 of its 850 violations after two
+passes on 171 of those 172 nets, each against a supply rail at a clock pin. Its second try, with them
+routed again, left the same (796 of 857), and the router's own check (``drt::check_drc``) finds no
+violation anywhere on the routed database in a session of its own, so their source lies in the stage
+and is still open. Every pass of the router still visits the whole die,
 so a first pass takes about as long as in a whole route (see ``runs/``).
 
 Finish

@@ -699,8 +699,10 @@ and what is open). These items are open:
   detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
   changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed. The
   stage has since been changed for that failure. On run 16's routed database it found every pin
-  accessible, added or resized 124 cells and moved no routed cell, but its route had not ended when
-  these notes were last written.
+  accessible, added or resized 124 cells and moved no routed cell. Its route (run 17, two tries) left
+  about 850 violations after two passes of about an hour each, most of them clock nets of the tree
+  against supply rails at clock pins, which the routed database itself does not hold, and was
+  stopped; their source is open.
 * Detailed routing took 2 h 48 min in run 12 and 4 h 55 min in run 16, most of it on M2 in the densest
   bins.
 * Run 16 routed the later back end (run 14's, which keeps setup through hold repair) to 0 router

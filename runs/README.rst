@@ -217,6 +217,19 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations; DRC not run
      - 85,668 (global route)
      - not recorded
+   * - 17
+     - 8ccce63
+     - timing change stage on run 16's routed database, the router given only the changed and
+       neighbouring nets' guides (two tries)
+     - timing change stage stopped in its third pass both times (about 850 violations left after two
+       passes, most of them clock nets against supply rails)
+     - +5.4 (flow extraction, SS, after repair, before route)
+     - 0.0
+     - +13.5 (SS), +5.0 (FF), flow extraction after repair, before route
+     - 0 (global route)
+     - not run
+     - 85,668 and 124 added or resized
+     - not recorded
 
 Records:
 
@@ -250,6 +263,10 @@ Records:
 * ``run16_bounded_route.rst``: run 14's global routes route to 0 violations in 8 passes (4 h 55 min)
   with short gated-clock roots freed of the double spacing rule; the slow first passes are the design's
   own. The timing change stage finds every pin accessible and moves no routed cell.
+* ``run17_change_route.rst``: the timing change stage routes only the changed and neighbouring nets
+  (track assignment on 3% of the pieces, 2,400 violations after the first pass instead of 17,830), but a
+  pass still costs about an hour, and clock-net spacing violations against the supply rails that the
+  routed database does not hold stopped both tries.
 
 The CI row is the run of the CI test command that the README's figures come from.
 
