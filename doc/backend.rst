@@ -251,12 +251,14 @@ for the route (``route_only`` in ``flow/route_violations.tcl``); they are put ba
 database is written, so that later stages find them. On a small routed design the wires of 407
 untouched nets came out of such a route identical, and the guides were put back exactly. The route
 is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
-guides given back, in up to two clean-up rounds. The nets under a non-default rule (the clock tree's
-longer nets) are routed again too, because run 17's first try left 790 of its 850 violations after two
-passes on 171 of those 172 nets, each against a supply rail at a clock pin. Its second try, with them
-routed again, left the same (796 of 857), and the router's own check (``drt::check_drc``) finds no
-violation anywhere on the routed database in a session of its own, so their source lies in the stage
-and is still open. Every pass of the router still visits the whole die,
+guides given back, in up to two clean-up rounds. Nets under a non-default rule (the clock tree's
+longer nets) lose it before the route and keep their wires, which already have the spacing that it
+gave them; sign-off's deck does not read the rule. In both tries of run 17 the router's own passes left
+about 790 M1 and M2 spacing violations between such nets and the supply rails at clock pins, on 171 of
+the 172 nets, whether they kept their guides or not, while ``drt::check_drc`` over the whole die found
+none on the database just before the route. On a small routed design of the kit flow the same route
+left 4 such violations on the clock root through every pass with the rule, and none after the first
+pass without it. This change has not yet run on the design. Every pass of the router still visits the whole die,
 so a first pass takes about as long as in a whole route (see ``runs/``).
 
 Finish

@@ -702,7 +702,8 @@ and what is open). These items are open:
   accessible, added or resized 124 cells and moved no routed cell. Its route (run 17, two tries) left
   about 850 violations after two passes of about an hour each, most of them clock nets of the tree
   against supply rails at clock pins, which the routed database itself does not hold, and was
-  stopped; their source is open.
+  stopped. The stage now takes the tree's double spacing rule off before its route, which has not
+  run on the design yet.
 * Detailed routing took 2 h 48 min in run 12 and 4 h 55 min in run 16, most of it on M2 in the densest
   bins.
 * Run 16 routed the later back end (run 14's, which keeps setup through hold repair) to 0 router

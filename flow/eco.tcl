@@ -254,8 +254,7 @@ puts "$moved cells of the routed database moved"
 # design: the wires of 407 such nets came out as they went in). So only the nets below keep their
 # guides while the router works; the others' are set aside and put back after it. The nets of the cells
 # within a micron of a changed cell in its row keep theirs, so that the router can move their wires
-# away from the new pins; they keep their wires as a start. Clock nets are not among them, except those
-# under a non-default rule (below).
+# away from the new pins; they keep their wires as a start. Clock nets are not among them.
 # Before this, the wires of the nets beside every pin of every net without wire were removed: 6,614
 # nets for 126 changed ones in run 16, which the router then had to route from scratch.
 source [file dirname [info script]]/route_violations.tcl
@@ -288,20 +287,23 @@ foreach inst $changed {
     }
   }
 }
-# Nets under a non-default rule are routed again too. Kept without guides, the router read the
-# tapered pieces at their pins at the rule's width and spacing: after the first two passes of run 17's
-# first try, 171 of the 172 such nets (clock nets of the tree) stood in 790 of the 850 violations, each
-# against a supply rail at a clock pin.
+# Nets under a non-default rule lose it and keep their wires, as they were routed under it.
+# In both tries of run 17 the router's own passes put about 790 M1 and M2 spacing violations between
+# such clock nets and the supply rails at clock pins, on 171 of the 172 nets, whether they kept their
+# guides or not, while its check on the database just before the route (drt::check_drc over the whole
+# die) found none. On a small routed design of the kit flow the same route left 4 such violations on
+# the clock root through every pass with the rule, and none after the first pass without it. The rule
+# only widens spacing; the wires keep the spacing it gave them, and sign-off's deck does not read it.
 set ruled {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" \
-      && [$net getName] ni $beside} {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
     lappend ruled [$net getName]
   }
 }
-set route_set [concat $unrouted $beside $ruled]
+set route_set [concat $unrouted $beside]
 puts "[llength $unrouted] nets without wire after the global route, [llength $beside] wired nets beside changed\
-  cells, [llength $ruled] wired nets under a non-default rule"
+  cells, [llength $ruled] nets freed of a non-default rule"
 
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the routed database with that net's wires

@@ -55,6 +55,9 @@ Changes
      - 6,614 nets lost their wires for 126 changed ones
    * - nets under a non-default rule are routed again too (c4ff584)
      - the first try's violations named 171 of the 172 nets under the tree's double spacing rule
+   * - nets under a non-default rule lose it before the route and keep their wires without guides
+       (after the second try, not yet run)
+     - the second try left the same violations; see Probe and fix
 
 Route
 -----
@@ -94,12 +97,23 @@ violation, with or without the rule, so the violations arise in the timing chang
 its route, not in the routed database. Both tries were stopped in the third pass, since those
 violations did not move in the second and the 12-pass bound would have taken hours.
 
+Probe and fix
+-------------
+
+A copy of the stage that stops before the route, writes the database and runs ``drt::check_drc`` over
+the whole die found no violation on it either, so the clock-net violations are made by the router's
+own passes. On the small routed design of the kit flow (three buffers added by hand, untouched nets
+without guides) the route left 4 M1 spacing violations between the clock root, which carries the
+tree's rule, and a clock buffer's pin through all 12 passes, and 0 after the first pass once the rule
+was taken off every net. The stage now takes the rule off every net before its route (the wires keep
+the spacing that it gave them, and sign-off's deck does not read it) and keeps their wires without
+guides. This has not run on the design yet.
+
 What is open
 ------------
 
-* The source of the clock-net spacing violations in the stage: a probe that runs the stage up to the
-  route and then ``drt::check_drc`` was started at the landing and had not ended.
-* ``12_eco.odb``, finish, the whole sign-off run with ``--record``, the project's scripts and
-  ``make routed-image`` on the new final database; the late change's ``make eco-final`` on it.
+* ``12_eco.odb`` with the change above, then finish, the whole sign-off run with ``--record``, the
+  project's scripts and ``make routed-image`` on the new final database, and the late change's
+  ``make eco-final`` on it.
 * A pass of the router on this design costs about 50 to 60 minutes on 8 threads however small the
-  change, so each try of the timing change stage costs at least two hours.
+  change, so each try of the timing change stage costs about two hours with its repair.
