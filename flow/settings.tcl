@@ -40,9 +40,13 @@ set m9_resistance 8.9e-3
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_distance 25
 set place_density 0.62
-# sites kept free on each side of every cell at legalization, for pin access on M1 and M2 in the
-# densest bins (run 13: 79% cell area and 25 pins per um2 under the register files and in the queues)
-set cell_padding 1
+# sites kept free on each side of every cell at legalization (none)
+# Run 14 kept one site free on each side for pin access in the densest bins. It left the bins' density
+# and the first pass's violations as they were (35,210 against run 13's 33,779), but the router's first
+# pass took 68 minutes against run 12's 31, and runs 14 and 16 took 4 h 55 min or more to route where
+# runs 12 and 13, without it, took 2 h 40 min and 2 h 43 min. The timing change stage still places its
+# own new cells a site from their neighbours.
+set cell_padding 0
 set repair_utilization 80
 # ps kept for the clock tree's skew and for routing
 set repair_setup_margin 50
