@@ -1,0 +1,135 @@
+Run 18: a clean rebuild without the free site beside every cell
+===============================================================
+
+Run 18 is ``make final THREADS=8`` from an empty build folder, with the frozen RTL (8ccce63) and the
+stages of commit f2d17a4. The build folder of runs 16 and 17 was gone at the start (a new machine of
+the same kind), so every stage ran again from synthesis. The one change against run 16's stages is
+``cell_padding 0`` in ``flow/settings.tcl``: no free site is kept beside every cell at legalization.
+The timing change stage still places its own new cells one site from their neighbours.
+
+Reason
+------
+
+Run 14 added the free site for pin access in the densest bins. Its own record found that the bins'
+density and the first pass's violations stayed as they were (35,210 against run 13's 33,779), while
+the routes built with it (runs 14 and 16) took 4 h 55 min or more to reach zero violations, against
+2 h 40 min and 2 h 43 min for runs 12 and 13 without it. Taking it out is the fourth attempt at the
+detailed route's time.
+
+Placement, tree and global route
+--------------------------------
+
+Stage times on 8 threads: synthesis about 2 minutes, placement stage 11 minutes, the stages up to the
+placed database done at 19:28 UTC after a start at 19:11, clock tree 5 minutes, global route and its
+timing round 34 minutes.
+
+.. list-table:: Run 18 against run 14 (with the free site) and run 13 (without it)
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 14
+     - Run 13
+   * - wire (HPWL) after legalization
+     - 564,118 um
+     - 568,556 um
+     - not recorded
+   * - setup after placement, before and after repair (SS)
+     - -37.6 ps, +50.1 ps
+     - -38.4 ps, +49.8 ps
+     - -37.6 ps, +50.1 ps
+   * - after the tree and functional hold repair: setup (SS), hold (SS, FF)
+     - +21.7 ps, +13.7 ps, +5.0 ps
+     - +20.2 ps, +13.5 ps, +4.8 ps
+     - not recorded
+   * - clock leaves over 25 um cut, buffers added
+     - 277, 438
+     - not recorded
+     - not recorded
+   * - global route: wire; setup on the first routes (SS)
+     - 1,056,668 um; -295.8 ps
+     - 1,046,353 um; -152.7 ps
+     - 1,033,733 um; not recorded
+   * - after repair on the routes and the second round: setup (SS), hold (SS, FF)
+     - +40.1 ps, +15.6 ps, +5.0 ps
+     - +14.5 ps, +12.0 ps, +5.0 ps
+     - -29.3 ps, +5.0 ps (FF)
+
+Placement repeats run 13's figures to the tenth of a picosecond, as it should with the padding gone.
+Setup on the first global routes read worse than run 14's (-295.8 ps against -152.7 ps), and repair on
+the routes (456 buffers in 274 nets, 38 more buffers, 537 delay cells) and the second round (4 buffers,
+5 delay cells) left more margin than run 14's did.
+
+Detailed route
+--------------
+
+The detailed route started at 20:08 UTC on 8 threads and reached 0 violations after 10 passes, in
+2 h 48 min (21 h 28 min of CPU time), against run 16's 4 h 55 min (37 h 48 min) and run 12's
+2 h 48 min. Its log line "0 violations after 12 passes" names the bound. No clean-up round ran.
+
+.. list-table:: Detailed route passes of run 18, against run 16 (with the free site) and run 12
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - CPU time
+     - Violations after it
+     - Run 16
+     - Run 12
+   * - 0
+     - 33 min
+     - 4 h 15 min
+     - 33,565
+     - 34,771 (62 min)
+     - 36,502 (31 min)
+   * - 1
+     - 55 min
+     - 7 h 13 min
+     - 5,249
+     - 5,055 (101 min)
+     - 6,537 (43 min)
+   * - 2
+     - 44 min
+     - 5 h 45 min
+     - 4,015
+     - 3,764 (79 min)
+     - (37 min)
+   * - 3
+     - 25 min
+     - 3 h 15 min
+     - 123
+     - 128 (43 min)
+     - (25 min)
+   * - 4 to 6
+     - 3, 1 and 1 min
+     - 20, 2 and 1 min
+     - 13, 11, 11
+     - 11, 10, 10
+     -
+   * - 7 to 9
+     - 4 min, seconds, 1 min
+     - 32, 0 and 5 min
+     - 2, 2, 0
+     - 0 after pass 7
+     -
+
+The counts after each pass are within a few percent of run 16's, so the router met the same problem,
+and each pass took about half of run 16's time. The flow's extraction of the routed database
+(``11_route.spef``) reads::
+
+    == after detailed route, extracted
+    slow setup worst -3.0 ps, tns -3.0 ps, hold worst 14.5 ps, tns 0.0 ps
+    fast setup worst 316.0 ps, tns 0.0 ps, hold worst -2.8 ps, tns -4.8 ps
+
+(run 16: setup -8.8 ps, hold -7.5 ps at SS and -6.1 ps at FF), so the timing change stage has less to
+repair than it had on run 16.
+
+The machine
+-----------
+
+This machine is faster per core than the one that ran runs 14 and 16. The placement stage, which the
+padding does not touch (the global placer does not read it, and its first timing-driven round is most
+of the stage's time), took 11 minutes here against about 25 minutes in the CI measurements of the
+earlier machine. So about a factor of two in the route's time is the machine's, and this run does not
+separate the padding's own share. The first pass's CPU time (4 h 15 min against run 16's 8 h 03 min)
+halved at the same count of violations, which a per-core speed-up alone would also give.
