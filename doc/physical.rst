@@ -305,10 +305,12 @@ constraints. A density of 0.75 was slower (see the runs). Every input port excep
 gets a BUFx2 of its own (``buffer_ports``), so that an integrator sees one known load on each pin.
 ``buffer_ports`` passes over inputs under case analysis, so ``scan_mode`` is freed for it.
 ``scan_en`` gets its buffer tree in the scan stage, which stitches the chains on the port's own net. Slew, capacitance and fanout are repaired after it, and the cells are then legalized. Every
-stage repairs with the cells that synthesis may use. From run 14 on, every legalization keeps one
-free site on each side of each cell, because the first pass of the detailed router spent most of its
-violations on M2 pin access in bins of up to 79% cell area. On run 12's netlist the padding moved
-cells by 0.3 um on average and added 3% of wire length at placement.
+stage repairs with the cells that synthesis may use. Runs 14 to 17 kept one free site on each side of
+each cell at every legalization, because the first pass of the detailed router spent most of its
+violations on M2 pin access in bins of up to 79% cell area. The padding left those bins' density and
+the first pass's violations as they were, and the routes built with it took 4 h 55 min or more, so
+from run 18 on no legalization keeps it (``cell_padding`` in ``flow/settings.tcl``); only the timing
+change stage keeps its own changed cells apart from their neighbours.
 
 Spare cells are added after global placement for the late change of ``atomic_unit`` and
 ``rsp_path``: twelve sets around the centre of each of those units, found from the placed flops
