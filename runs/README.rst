@@ -231,6 +231,18 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 85,668 and 124 added or resized
      - not recorded
 
+   * - 18
+     - 8ccce63
+     - clean rebuild on a new machine, no free site beside every cell (stages of f2d17a4)
+     - routed (0 violations after 10 passes, 2 h 48 min); timing change stage in its route at the landing (third attempt, after two stopped with DRT-1231)
+     - -3.0 (flow extraction, SS, routed)
+     - -3.0
+     - +14.5 (SS), -2.8 (FF), flow extraction, routed
+     - 0 (global route)
+     - 0 router violations; DRC not run
+     - 85,953 (global route)
+     - not recorded
+
 Records:
 
 * ``run1_first_placement.rst``: the first full RTL misses by 859 ps in the scheduler.
@@ -267,6 +279,9 @@ Records:
   (track assignment on 3% of the pieces, 2,400 violations after the first pass instead of 17,830), but a
   pass still costs about an hour, and clock-net spacing violations against the supply rails that the
   routed database does not hold stopped both tries.
+* ``run18_rebuild.rst``: a clean rebuild without the free site beside every cell routes in 2 h 48 min
+  instead of 4 h 55 min at the same violation counts per pass, on a machine about twice as fast per
+  core, so the padding's own share is not separated.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

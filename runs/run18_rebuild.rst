@@ -133,3 +133,48 @@ of the stage's time), took 11 minutes here against about 25 minutes in the CI me
 earlier machine. So about a factor of two in the route's time is the machine's, and this run does not
 separate the padding's own share. The first pass's CPU time (4 h 15 min against run 16's 8 h 03 min)
 halved at the same count of violations, which a per-core speed-up alone would also give.
+
+Timing change stage
+-------------------
+
+``make final`` went on into the timing change stage at 23:02 UTC. On the extracted wires it found 9
+slew violations, 1 setup endpoint and 66 hold endpoints, and ended its repair at::
+
+    == after repair on extracted wires
+    slow setup worst 7.3 ps, tns 0.0 ps, hold worst 14.5 ps, tns 0.0 ps
+    fast setup worst 305.4 ps, tns 0.0 ps, hold worst 5.0 ps, tns 0.0 ps
+    1 cells swapped to another threshold voltage, 77 cells added or resized
+
+``eco_changes.tsv`` lists 76 added cells, 1 resized and 1 swapped. Pin access found every pin
+accessible and no routed cell moved; 157 nets had no wire after the incremental global route, 622
+wired nets stood beside changed cells, and the tree's 172 ruled nets were freed of the double spacing
+rule. The guides of 86,177 wired nets were set aside for the route.
+
+The router stopped twice with DRT-1231, a pin without access point, on the scan enable pin of an
+unchanged flop, although ``pin_access`` had just found none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Pin
+     - Where the route stopped
+   * - 1
+     - ``u_bank_sched.g_bank[4].u_queue.g_entry[5].entry_lock[3]$_DFF_P_/SE`` (flop at x 91.53 um,
+       y 59.13 um, a gap of three sites on its east side in the routed database)
+     - pin access of the route
+   * - 2
+     - ``u_bank_sched.g_bank[12].u_queue.col_wait[3]$_SDFF_PN0_/SE`` (flop at x 103.52 um, y 25.92 um,
+       a gap of eight sites on its east side)
+     - first pass, at 70%, after 25 minutes
+
+In runs 16 and 17 every cell kept a free site and changed cells one more, so a changed cell stood two
+sites from its neighbours, and neither of their routes met DRT-1231. Here no other cell keeps a site,
+so a changed cell in such a gap stands one site from the flop. The third attempt, with both nets'
+wires removed and routed anew, passed its first pass in 35 min 28 s (4 h 36 min of CPU time) with
+1,193 violations, against about 2,400 in run 17 (M1 and M2 Metal Spacing 792, shorts 191, the rest
+end-of-line and cut spacing), and was in its second pass when this record was written.
+
+Not yet in the stage: changed cells kept two sites from their neighbours, and a pin that an earlier
+attempt's router named counted as a pin without access point in the stage's own pin access rounds, so
+that the changed cells beside it are placed again further away.
