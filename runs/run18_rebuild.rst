@@ -170,7 +170,9 @@ unchanged flop, although ``pin_access`` had just found none:
 
 In runs 16 and 17 every cell kept a free site and changed cells one more, so a changed cell stood two
 sites from its neighbours, and neither of their routes met DRT-1231. Here no other cell keeps a site,
-so a changed cell in such a gap stands one site from the flop. The third attempt, with both nets'
+so a changed cell placed in such a gap can stand one site from the flop. That is the likely cause but
+was not seen: the stopped attempts write no database, and which changed cell stood beside each flop
+was not read. The third attempt, with both nets'
 wires removed and routed anew, passed its first pass in 35 min 28 s (4 h 36 min of CPU time) with
 1,193 violations, against about 2,400 in run 17 (M1 and M2 Metal Spacing 792, shorts 191, the rest
 end-of-line and cut spacing), and was in its second pass when this record was written.

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`, and the targets below are still run 12's. Run 18 (`runs/run18_rebuild.rst`) rebuilt the frozen RTL from an empty build folder with the stages of f2d17a4, which keep no free site beside every cell: detailed routing reached 0 router violations in 2 h 48 min on 8 threads (run 16, with the free site: 4 h 55 min), on a machine about twice as fast per core, so the padding's own share is not separated. The flow's extraction of that routed database reads setup -3.0 ps at SS and hold +14.5 ps (SS) and -2.8 ps (FF). The timing change stage repaired it to setup +7.3 ps and hold +14.5 ps (SS) and +5.0 ps (FF) with 77 cells added or resized and 1 swapped, and its router then stopped with DRT-1231 (a pin without access point) on the scan enable pins of two unchanged flops beside gaps where changed cells stood one site from their neighbours, in two attempts running. The third attempt, with those two flops' scan enable nets routed anew, got through the first pass (35 minutes, 1,193 violations, against about 2,400 in run 17) and was in its second pass when this text was written, so finish and the whole sign-off run have not run on run 18. Runs 16 and 17 are the earlier routed database and the change-route trials on it (`runs/run16_bounded_route.rst`, `runs/run17_change_route.rst`). The figures in this file come from the runs that each row names; the text was last brought up to date at commit 6b0314d and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`, and the targets below are still run 12's. Run 18 (`runs/run18_rebuild.rst`) rebuilt the frozen RTL from an empty build folder with the stages of f2d17a4, which keep no free site beside every cell: detailed routing reached 0 router violations in 2 h 48 min on 8 threads (run 16, with the free site: 4 h 55 min), on a machine about twice as fast per core, so the padding's own share is not separated. The flow's extraction of that routed database reads setup -3.0 ps at SS and hold +14.5 ps (SS) and -2.8 ps (FF). The timing change stage repaired it to setup +7.3 ps and hold +14.5 ps (SS) and +5.0 ps (FF) with 77 cells added or resized and 1 swapped, and its router then stopped with DRT-1231 (a pin without access point) on the scan enable pins of two unchanged flops beside gaps in the rows, in two attempts running (changed cells one site from such a flop are the likely cause, not yet seen). The third attempt, with those two flops' scan enable nets routed anew, got through the first pass (35 minutes, 1,193 violations, against about 2,400 in run 17) and was in its second pass when this text was written, so finish and the whole sign-off run have not run on run 18. Runs 16 and 17 are the earlier routed database and the change-route trials on it (`runs/run16_bounded_route.rst`, `runs/run17_change_route.rst`). The figures in this file come from the runs that each row names; the text was last brought up to date at commit 6b0314d and the commits after it, which change records and documents.
 
 ## RTL freeze
 
@@ -52,7 +52,7 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
 - Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, run 14 repairs hold in functional mode first and adds a second setup and hold round on the global routes, and run 18 rebuilt all of it without the free site beside every cell. The timing change stage repaired run 18's extracted misses (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF, flow extraction) before its route. Next: `make final` (the timing change stage, then finish), the whole sign-off run with `--record`, the project's scripts, and `make routed-image`.
-- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17) and takes the tree's double spacing rule off every net first. In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die), and in two attempts it stopped with DRT-1231 on the scan enable pin of an unchanged flop beside a changed cell that stood one site from its neighbours, although `pin_access` just before found every pin accessible. The third attempt, with the named nets routed anew, passed the first pass (35 minutes, 1,193 violations, 792 of them M1 and M2 spacing). Keeping changed cells two sites from their neighbours, as runs 16 and 17 effectively did, and treating a pin that an earlier attempt's router named as a pin without access point in the stage's own pin access rounds are the next change; it is not in the stage yet, since the running stage was built without it.
+- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17) and takes the tree's double spacing rule off every net first. In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die), and in two attempts it stopped with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row (likely a changed cell one site from it, not yet seen), although `pin_access` just before found every pin accessible. The third attempt, with the named nets routed anew, passed the first pass (35 minutes, 1,193 violations, 792 of them M1 and M2 spacing). Keeping changed cells two sites from their neighbours, as runs 16 and 17 effectively did, and treating a pin that an earlier attempt's router named as a pin without access point in the stage's own pin access rounds are the next change; it is not in the stage yet, since the running stage was built without it.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's, with the fill (`FILLER_*`), which the logic stage takes out and finish places again. `make eco-report` writes the table of changed instances by unit.
