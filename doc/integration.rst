@@ -702,13 +702,17 @@ and what is open). These items are open:
   accessible, added or resized 124 cells and moved no routed cell. Its route (run 17, two tries) left
   about 850 violations after two passes of about an hour each, most of them clock nets of the tree
   against supply rails at clock pins, which the routed database itself does not hold, and was
-  stopped. The stage now takes the tree's double spacing rule off before its route, which has not
-  run on the design yet.
-* Detailed routing took 2 h 48 min in run 12 and 4 h 55 min in run 16, most of it on M2 in the densest
+  stopped. The stage now takes the tree's double spacing rule off before its route. On run 18's
+  routed database it added or resized 77 cells (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF
+  in the flow's extraction before its route); its router stopped twice with DRT-1231 on scan enable
+  pins of unchanged flops, and the third attempt left 1,193 violations after a first pass of 35
+  minutes and had not ended when these notes were written.
+* Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
+  in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
-* Run 16 routed the later back end (run 14's, which keeps setup through hold repair) to 0 router
-  violations, but finish and sign-off have not run on it, so the figures above are still those of
-  run 12.
+* Runs 16 and 18 routed the later back end (run 14's, which keeps setup through hold repair) to 0
+  router violations, but finish and sign-off have not run on either, so the figures above are still
+  those of run 12.
 * The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
 * Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
   runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on
