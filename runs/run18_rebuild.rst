@@ -60,6 +60,14 @@ Setup on the first global routes read worse than run 14's (-295.8 ps against -15
 the routes (456 buffers in 274 nets, 38 more buffers, 537 delay cells) and the second round (4 buffers,
 5 delay cells) left more margin than run 14's did.
 
+Placement checks
+----------------
+
+On the placed database, the floorplan check (``scripts/check_floorplan.tcl``) passed 94 lines, each of
+its bad cases (``tests/cases/run_floorplan_cases.sh``) failed as it must, and
+``signoff run signoff/vault_ctrl.toml --early`` gave SIGNOFF PARTIAL with its 5 early checks passed.
+These were the commands of ``make check``, ``check-cases`` and ``early``, run by hand beside the route.
+
 Detailed route
 --------------
 
