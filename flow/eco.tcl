@@ -115,10 +115,15 @@ close $listing
 # Run 12's route after this stage stopped with DRT-1231 on the scan enable pin of an unchanged flop, once
 # in a first try and again with the wires of 5,705 nets around the changed cells removed: a delay cell
 # that abuts a flop can leave the flop's pins no access point in the router's pin patterns of the row.
+# Changed cells keep two free sites on each side. In runs 16 and 17 every cell kept one, so a changed
+# cell with one of its own stood two sites from its neighbours, and neither route met DRT-1231; in run 18
+# no other cell keeps a site, and with one site the router stopped on the scan enable pins of two flops
+# beside such gaps in two attempts running.
+set change_padding 2
 connect_supplies
 if {[llength $changed]} {
   foreach inst $changed {
-    dpl::set_padding_inst $inst 1 1
+    dpl::set_padding_inst $inst $change_padding $change_padding
   }
   detailed_placement
   foreach inst $changed {
@@ -184,10 +189,29 @@ proc pins_without_access {block} {
   }
   return $missing
 }
-set access_padding 1
+# The pins that an earlier attempt's router named (DRT-1231) count as pins without access point, so the
+# changed cells beside them are placed again further away; pin_access had found none of them.
+set named_pins {}
+if {[file exists $reports/reroute_pins.txt]} {
+  set stream [open $reports/reroute_pins.txt]
+  foreach pin_name [split [string trim [read $stream]] "\n"] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "pin $pin_name of an earlier attempt is not in the database"
+    }
+    lappend named_pins [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  }
+  close $stream
+}
+set access_padding $change_padding
 for {set round 1} {$round <= 3} {incr round} {
   pin_access
   set missing [pins_without_access $block]
+  if {$round == 1} {
+    puts "pin access round 1: [llength $named_pins] pins named by earlier attempts' routers"
+    set missing [concat $missing $named_pins]
+  }
   puts "pin access round $round: [llength $missing] pins without access point"
   if {![llength $missing]} break
   set crowding {}
@@ -287,23 +311,32 @@ foreach inst $changed {
     }
   }
 }
-# Nets under a non-default rule lose it and keep their wires, as they were routed under it.
+# Nets under a non-default rule lose it and their wires, and are routed again from their guides.
 # In both tries of run 17 the router's own passes put about 790 M1 and M2 spacing violations between
 # such clock nets and the supply rails at clock pins, on 171 of the 172 nets, whether they kept their
 # guides or not, while its check on the database just before the route (drt::check_drc over the whole
-# die) found none. On a small routed design of the kit flow the same route left 4 such violations on
-# the clock root through every pass with the rule, and none after the first pass without it. The rule
-# only widens spacing; the wires keep the spacing it gave them, and sign-off's deck does not read it.
+# die) found none. Run 18 took the rule off and kept the wires without guides: 775 of the 806 violations
+# after the second pass were the same kind, on the same nets (clknet_0_*). The detailed route stage's
+# clean-up rounds, which take the rule and the wires off the nets that a route leaves in violation and
+# route them again, end clean, so this stage does that to the ruled nets before its route.
 set ruled {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     lappend ruled [$net getName]
   }
 }
 set route_set [concat $unrouted $beside]
+foreach name $ruled {
+  if {$name ni $route_set} {
+    lappend route_set $name
+  }
+}
 puts "[llength $unrouted] nets without wire after the global route, [llength $beside] wired nets beside changed\
-  cells, [llength $ruled] nets freed of a non-default rule"
+  cells, [llength $ruled] nets freed of a non-default rule and their wires"
 
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the routed database with that net's wires
@@ -331,6 +364,9 @@ proc route_change {drc_file} {
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   set stream [open $reroute_file a]
   puts $stream [$net getName]
+  close $stream
+  set stream [open [file dirname $reroute_file]/reroute_pins.txt a]
+  puts $stream "[$inst getName]/[string range $pin_name [expr {$slash + 1}] end]"
   close $stream
   puts "DRT-1231 on $pin_name, net [$net getName] added to $reroute_file"
   exit 3

@@ -4,7 +4,7 @@
 # point (exit 3), with that pin's net added to the list of nets routed anew.
 set -u
 mkdir -p "$REPORTS"
-rm -f "$REPORTS/reroute_nets.txt"
+rm -f "$REPORTS/reroute_nets.txt" "$REPORTS/reroute_pins.txt"
 for attempt in 1 2 3 4; do
   INPUT=$INPUT OUTPUT=$OUTPUT SDC=$SDC REPORTS=$REPORTS SPEF=$SPEF LOG=$LOG \
     openroad -no_init -exit -threads "$THREADS" "$(dirname "$0")/eco.tcl" > "$LOG" 2>&1
