@@ -234,7 +234,7 @@ The stage lists every change in ``eco_changes.tsv``.
 
 Run 12's detailed route after such changes stopped 21 minutes into its first pass with DRT-1231, a
 scan enable pin without an access point, on a net that the stage had not changed. Run 13's swaps-only
-stage stopped the same way. Changed cells are therefore legalized one site from their neighbours, the
+stage stopped the same way. Changed cells are therefore legalized apart from their neighbours (two sites from run 18 on), the
 stage runs ``pin_access`` before the route and moves changed cells further from any pin still without
 an access point, and if the router still names a pin, ``flow/run_eco.sh`` starts the stage again from
 the routed database with that pin's net on the list of nets routed anew, at most three times. On run
@@ -246,19 +246,24 @@ guides of all 86,786 nets: track assignment took every net, and its first pass t
 7 h 27 min of processor time, the cost of a whole route. It had also removed the wires of the 6,614
 nets on the cells beside every pin of a net to be routed again. The stage now keeps the guides only
 of the nets without wire, of the nets of the cells within 1 um of a changed cell in its row (clock
-nets left out) and of the nets under a non-default rule, which keep their wires as a start, and sets aside the guides of every other wired net
+nets left out) and of the nets under a non-default rule, and sets aside the guides of every other wired net
 for the route (``route_only`` in ``flow/route_violations.tcl``); they are put back before the
 database is written, so that later stages find them. On a small routed design the wires of 407
 untouched nets came out of such a route identical, and the guides were put back exactly. The route
 is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
 guides given back, in up to two clean-up rounds. Nets under a non-default rule (the clock tree's
-longer nets) lose it before the route and keep their wires, which already have the spacing that it
-gave them; sign-off's deck does not read the rule. In both tries of run 17 the router's own passes left
-about 790 M1 and M2 spacing violations between such nets and the supply rails at clock pins, on 171 of
-the 172 nets, whether they kept their guides or not, while ``drt::check_drc`` over the whole die found
-none on the database just before the route. On a small routed design of the kit flow the same route
-left 4 such violations on the clock root through every pass with the rule, and none after the first
-pass without it. This change has not yet run on the design. Every pass of the router still visits the whole die,
+longer nets) lose it and their wires before the route and are routed again from their guides, as the
+detailed route stage's clean-up rounds route the nets that a route leaves in violation. In both tries
+of run 17 the router's own passes left about 790 M1 and M2 spacing violations between such nets and
+the supply rails at clock pins, on 171 of the 172 nets, whether they kept their guides or not, while
+``drt::check_drc`` over the whole die found none on the database just before the route. Run 18 took
+the rule off and kept their wires without guides: 775 of the 806 violations after the second pass were
+still of that kind, on the same nets, so the wires go as well now (not yet run through on the design).
+Changed cells are legalized two sites from their neighbours: in runs 16 and 17 every cell kept a site
+and changed cells one more, and no route met DRT-1231, while in run 18, where no other cell keeps a
+site and changed cells kept one, the router stopped twice on the scan enable pin of an unchanged flop.
+A pin that an earlier attempt's router named counts as a pin without access point in the stage's own
+pin access rounds, so the changed cells beside it are placed again further away. Every pass of the router still visits the whole die,
 so a first pass takes about as long as in a whole route (see ``runs/``).
 
 Finish
