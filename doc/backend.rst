@@ -228,7 +228,7 @@ a swap keeps its routes. Only where setup is still negative are cells resized (r
 global routes that a routed database no longer holds, RSZ-0074). Hold is repaired at both corners to a
 margin of 5 ps, first in functional mode and then with ``scan_en`` free, as in the clock tree stage.
 The cells that were added or took another footprint are legalized with every other cell locked in
-place and one site from their neighbours, the wires of their nets are removed, and the changed nets
+place and two sites from their neighbours, the wires of their nets are removed, and the changed nets
 are routed globally and incrementally, with congestion allowed because the detailed routes fill M2.
 The stage lists every change in ``eco_changes.tsv``.
 

@@ -183,8 +183,27 @@ was not seen: the stopped attempts write no database, and which changed cell sto
 was not read. The third attempt, with both nets'
 wires removed and routed anew, passed its first pass in 35 min 28 s (4 h 36 min of CPU time) with
 1,193 violations, against about 2,400 in run 17 (M1 and M2 Metal Spacing 792, shorts 191, the rest
-end-of-line and cut spacing), and was in its second pass when this record was written.
+end-of-line and cut spacing). Its second pass took 32 min 45 s and left 806::
 
-Not yet in the stage: changed cells kept two sites from their neighbours, and a pin that an earlier
-attempt's router named counted as a pin without access point in the stage's own pin access rounds, so
-that the changed cells beside it are placed again further away.
+    Viol/Layer          M1     M2     M3     V3     M4     M5     V5     V6
+    CutSpcTbl            0      0      0      1      0      0      9      1
+    Metal Spacing      232    547      2      0      0      1      0      0
+
+Of the 782 Metal Spacing violations, 775 name a clock net and 636 a supply net (``VDD`` or ``VSS``);
+the nets are the roots of gated clocks (``clknet_0_*``, up to 11 violations each), the nets that had
+the tree's double spacing rule. So taking the rule off and keeping their wires did not end the
+violations that run 17 found on them, and the route, at half an hour a pass, was stopped at 01:29 UTC
+in its third pass, since it was not converging.
+
+Changes for the next attempt (commit 4a6e2fe)
+---------------------------------------------
+
+* Changed cells are legalized two sites from their neighbours (one before), as they effectively were
+  in runs 16 and 17.
+* A pin that an earlier attempt's router named with DRT-1231 counts as a pin without access point in
+  the stage's own pin access rounds, so the changed cells beside it are placed again further away.
+* The ruled nets lose their wires as well as the rule and are routed again from their guides, as the
+  detailed route stage's clean-up rounds do with the nets that a route leaves in violation.
+
+The stage was started again with these changes at 01:30 UTC (``make final THREADS=8``, only the
+timing change stage out of date). RESULT_NEXT

@@ -52,7 +52,8 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
 - Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, run 14 repairs hold in functional mode first and adds a second setup and hold round on the global routes, and run 18 rebuilt all of it without the free site beside every cell. The timing change stage repaired run 18's extracted misses (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF, flow extraction) before its route. Next: `make final` (the timing change stage, then finish), the whole sign-off run with `--record`, the project's scripts, and `make routed-image`.
-- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17) and takes the tree's double spacing rule off every net first. In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die), and in two attempts it stopped with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row (likely a changed cell one site from it, not yet seen), although `pin_access` just before found every pin accessible. The third attempt, with the named nets routed anew, passed the first pass (35 minutes, 1,193 violations, 792 of them M1 and M2 spacing). Keeping changed cells two sites from their neighbours, as runs 16 and 17 effectively did, and treating a pin that an earlier attempt's router named as a pin without access point in the stage's own pin access rounds are the next change; it is not in the stage yet, since the running stage was built without it.
+- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17). In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die). Its router stopped twice with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row, although `pin_access` just before found every pin accessible (a changed cell one site from the flop is the likely cause, not yet seen). The third attempt left 1,193 violations after its first pass and 806 after its second (33 minutes), 775 of them M1 and M2 spacing between the roots of gated clocks and the supply rails, the same kind as in run 17, although the stage had taken the tree's double spacing rule off those nets and kept their wires; it was stopped as not converging. The stage now keeps changed cells two sites from their neighbours, counts a pin that an earlier attempt's router named as a pin without access point, and takes the wires of the ruled nets off with their rule so that they are routed again (4a6e2fe); its run on run 18's routed database was started at 01:30 UTC and had not reached the end of its route when this text was written.
+- The stage reads the routed database's SPEF with over 1,000 warnings (STA-1652) of pins not found, such as `clock_leaf_split_139:58`: the tree's leaf-split buffers and their output nets share a name, so the SPEF name map holds each name twice, and coupling entries on those nets' nodes are read as instance pins and dropped. Sign-off extracts its own parasitics. Naming the nets apart changes the tree, so it waits for the next rebuild.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's, with the fill (`FILLER_*`), which the logic stage takes out and finish places again. `make eco-report` writes the table of changed instances by unit.
