@@ -206,4 +206,18 @@ Changes for the next attempt (commit 4a6e2fe)
   detailed route stage's clean-up rounds do with the nets that a route leaves in violation.
 
 The stage was started again with these changes at 01:30 UTC (``make final THREADS=8``, only the
-timing change stage out of date). RESULT_NEXT
+timing change stage out of date). Its first attempt stopped again with DRT-1231 on the
+same pin as before (``g_bank[4].u_queue.g_entry[5].entry_lock[3]`` SE), this time in the route's pin
+access, so two free sites beside the changed cells did not prevent it. In the second attempt that pin
+counted as a pin without access point, and the stage's pin access round found no changed cell within
+2 um of the flop in its row, so nothing was placed again: no changed cell stands beside that flop, and
+the likely cause named above is wrong. What the two named pins share is the kind of net: each is the
+scan enable pin of a flop on a leaf net of the scan enable tree (``net12759``, 29 pins over 3.7 by
+5.8 um; ``net12674``, 26 pins over 12.8 by 7.4 um). Such a net joins the route set when any flop on it
+stands within 1 um of a changed cell, and the router then routes it whole and needs an access point on
+each of its pins, also on flops that no change stands beside. Whether these two nets joined the route
+set that way was not read (the stage does not list the nets beside changed cells). The next step is to
+list them, and to route again only the changed cells' own nets and those neighbours' nets whose pins
+the change can reach. The second attempt
+was in its first pass when the work landed, with the named net routed anew, as in the third attempt
+above; it ends with the session.
