@@ -262,7 +262,9 @@ still of that kind, on the same nets, so the wires go as well now (not yet run t
 Changed cells are legalized two sites from their neighbours: in runs 16 and 17 every cell kept a site
 and changed cells one more, and no route met DRT-1231, while in run 18, where no other cell keeps a
 site and changed cells kept one, the router stopped twice on the scan enable pin of an unchanged flop.
-A pin that an earlier attempt's router named counts as a pin without access point in the stage's own
+Two sites did not prevent it: the next attempt stopped on the same pin, and no changed cell stood within
+2 um of that flop in its row. Both pins named so far are on leaf nets of the scan enable tree, which
+the router routes whole when any flop on them stands beside a changed cell (not yet confirmed). A pin that an earlier attempt's router named counts as a pin without access point in the stage's own
 pin access rounds, so the changed cells beside it are placed again further away. Every pass of the router still visits the whole die,
 so a first pass takes about as long as in a whole route (see ``runs/``).
 

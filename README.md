@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`, and the targets below are still run 12's. Run 18 (`runs/run18_rebuild.rst`) rebuilt the frozen RTL from an empty build folder with the stages of f2d17a4, which keep no free site beside every cell: detailed routing reached 0 router violations in 2 h 48 min on 8 threads (run 16, with the free site: 4 h 55 min), on a machine about twice as fast per core, so the padding's own share is not separated. The flow's extraction of that routed database reads setup -3.0 ps at SS and hold +14.5 ps (SS) and -2.8 ps (FF). The timing change stage repaired it to setup +7.3 ps and hold +14.5 ps (SS) and +5.0 ps (FF) with 77 cells added or resized and 1 swapped, and its router then stopped with DRT-1231 (a pin without access point) on the scan enable pins of two unchanged flops beside gaps in the rows, in two attempts running (changed cells one site from such a flop are the likely cause, not yet seen). The third attempt, with those two flops' scan enable nets routed anew, got through the first pass (35 minutes, 1,193 violations, against about 2,400 in run 17) and was in its second pass when this text was written, so finish and the whole sign-off run have not run on run 18. Runs 16 and 17 are the earlier routed database and the change-route trials on it (`runs/run16_bounded_route.rst`, `runs/run17_change_route.rst`). The figures in this file come from the runs that each row names; the text was last brought up to date at commit 6b0314d and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`, and the targets below are still run 12's. Run 18 (`runs/run18_rebuild.rst`) rebuilt the frozen RTL from an empty build folder with the stages of f2d17a4, which keep no free site beside every cell: detailed routing reached 0 router violations in 2 h 48 min on 8 threads (run 16, with the free site: 4 h 55 min), on a machine about twice as fast per core, so the padding's own share is not separated. The flow's extraction of that routed database reads setup -3.0 ps at SS and hold +14.5 ps (SS) and -2.8 ps (FF). The timing change stage repaired it to setup +7.3 ps and hold +14.5 ps (SS) and +5.0 ps (FF) with 77 cells added or resized and 1 swapped, and its router then stopped with DRT-1231 (a pin without access point) on the scan enable pins of two unchanged flops beside gaps in the rows, in two attempts running. The third attempt, with those two flops' scan enable nets routed anew, got through the first pass (35 minutes, 1,193 violations, against about 2,400 in run 17) and was in its second pass when this text was written, so finish and the whole sign-off run have not run on run 18. Runs 16 and 17 are the earlier routed database and the change-route trials on it (`runs/run16_bounded_route.rst`, `runs/run17_change_route.rst`). The figures in this file come from the runs that each row names; the text was last brought up to date at commit 6b0314d and the commits after it, which change records and documents.
 
 ## RTL freeze
 
@@ -52,7 +52,7 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
 - Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, run 14 repairs hold in functional mode first and adds a second setup and hold round on the global routes, and run 18 rebuilt all of it without the free site beside every cell. The timing change stage repaired run 18's extracted misses (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF, flow extraction) before its route. Next: `make final` (the timing change stage, then finish), the whole sign-off run with `--record`, the project's scripts, and `make routed-image`.
-- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17). In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die). Its router stopped twice with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row, although `pin_access` just before found every pin accessible (a changed cell one site from the flop is the likely cause, not yet seen). The third attempt left 1,193 violations after its first pass and 806 after its second (33 minutes), 775 of them M1 and M2 spacing between the roots of gated clocks and the supply rails, the same kind as in run 17, although the stage had taken the tree's double spacing rule off those nets and kept their wires; it was stopped as not converging. The stage now keeps changed cells two sites from their neighbours, counts a pin that an earlier attempt's router named as a pin without access point, and takes the wires of the ruled nets off with their rule so that they are routed again (4a6e2fe); its run on run 18's routed database was started at 01:30 UTC and had not reached the end of its route when this text was written.
+- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17). In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die). Its router stopped twice with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row, although `pin_access` just before found every pin accessible (see below). The third attempt left 1,193 violations after its first pass and 806 after its second (33 minutes), 775 of them M1 and M2 spacing between the roots of gated clocks and the supply rails, the same kind as in run 17, although the stage had taken the tree's double spacing rule off those nets and kept their wires; it was stopped as not converging. The stage now keeps changed cells two sites from their neighbours, counts a pin that an earlier attempt's router named as a pin without access point, and takes the wires of the ruled nets off with their rule so that they are routed again (4a6e2fe). Its run on run 18's routed database (started 01:30 UTC) stopped in its first attempt with DRT-1231 on the same flop's scan enable pin, and no changed cell stood within 2 um of that flop, so the neighbouring cell is not the cause. Both named pins are on leaf nets of the scan enable tree (26 and 29 pins), which the router routes whole when any flop on them stands beside a changed cell; listing those nets and routing again only the nets that the change can reach is the next step. The second attempt was in its first pass when the work landed.
 - The stage reads the routed database's SPEF with over 1,000 warnings (STA-1652) of pins not found, such as `clock_leaf_split_139:58`: the tree's leaf-split buffers and their output nets share a name, so the SPEF name map holds each name twice, and coupling entries on those nets' nodes are read as instance pins and dropped. Sign-off extracts its own parasitics. Naming the nets apart changes the tree, so it waits for the next rebuild.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
