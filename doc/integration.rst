@@ -706,7 +706,9 @@ and what is open). These items are open:
   routed database it added or resized 77 cells (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF
   in the flow's extraction before its route); its router stopped twice with DRT-1231 on scan enable
   pins of unchanged flops, and the third attempt left 1,193 violations after a first pass of 35
-  minutes and had not ended when these notes were written.
+  minutes and 806 after its second, most of them the roots of gated clocks against the supply rails,
+  and was stopped. The stage now routes those clock roots again; its next run was in its route when
+  these notes were written.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
