@@ -100,18 +100,26 @@ $(eval $(call stage,10_global_route,global_route,$(FLOW_DIR)/9_cts.odb,$(BACKEND
 $(eval $(call stage,10_route_timing,route_timing,$(FLOW_DIR)/10_global_route.odb,$(BACKEND)))
 $(eval $(call stage,11_route,detail_route,$(FLOW_DIR)/10_route_timing.odb,$(BACKEND)))
 # parasitics of the routed database, extracted in a session of their own
-$(eval $(call stamp,$(FLOW_DIR)/11_route_spef.stamp,flow/extract.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/11_route.odb))
+$(eval $(call stamp,$(FLOW_DIR)/11_route_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/11_route.odb))
 $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/11_route_spef.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/11_route_spef.log; exit 1; }
 	mv $@.new $@
-# the timing change stage, started again by its script when the router names a pin without access point
-$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
-$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
+# the timing change stage: repair on the extracted wires, then the route, which its script starts again
+# when the router names a pin without access point
+$(eval $(call stamp,$(FLOW_DIR)/12_eco_repair.stamp,flow/eco_repair.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
+$(FLOW_DIR)/12_eco_repair.odb: $(FLOW_DIR)/12_eco_repair.stamp
+	mkdir -p $(FLOW_DIR)/reports/12_eco
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
-	  SPEF=$(FLOW_DIR)/11_route.spef LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	  SPEF=$(FLOW_DIR)/11_route.spef THREADS=$(THREADS) $(OPENROAD) flow/eco_repair.tcl > $(FLOW_DIR)/12_eco_repair.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_eco_repair.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
+$(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/12_eco_repair.odb $(BACKEND)))
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
+	INPUT=$(FLOW_DIR)/12_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
+	  LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
 	INPUT=$(FLOW_DIR)/12_eco.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
@@ -137,17 +145,24 @@ $(ECO_FLOW)/1_logic.odb: $(ECO_FLOW)/1_logic.stamp
 	  CHANGES=$(ECO_FLOW)/1_logic_changes.tsv $(OPENROAD) flow/eco_logic.tcl > $(ECO_FLOW)/1_logic.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/1_logic.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/1_logic_spef.stamp,flow/extract.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/1_logic.odb))
+$(eval $(call stamp,$(ECO_FLOW)/1_logic_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/1_logic.odb))
 $(ECO_FLOW)/1_logic.spef: $(ECO_FLOW)/1_logic_spef.stamp
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/1_logic_spef.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/1_logic_spef.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
-$(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
+$(eval $(call stamp,$(ECO_FLOW)/2_eco_repair.stamp,flow/eco_repair.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
+$(ECO_FLOW)/2_eco_repair.odb: $(ECO_FLOW)/2_eco_repair.stamp
+	mkdir -p $(ECO_FLOW)/reports/2_eco
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
-	  SPEF=$(ECO_FLOW)/1_logic.spef LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	  SPEF=$(ECO_FLOW)/1_logic.spef THREADS=$(THREADS) $(OPENROAD) flow/eco_repair.tcl > $(ECO_FLOW)/2_eco_repair.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/2_eco_repair.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/2_eco.odb))
+$(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/2_eco_repair.odb $(BACKEND)))
+$(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
+	INPUT=$(ECO_FLOW)/2_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
+	  LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/2_eco.odb))
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.stamp
 	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/final.log; exit 1; }

@@ -2,7 +2,7 @@ Back end
 ========
 
 The placed vault controller is taken through scan stitching, the clock tree, global and detailed
-routing, a timing change on the routed database and fill to a GDS in seven stages of its own. Each stage reads the database of the one
+routing, a timing change on the routed database and fill to a GDS in stages of their own. Each stage reads the database of the one
 before from ``build/flow`` and writes its own there, and ``make`` reruns a stage only when the
 content of its script, its settings or its input database has changed.
 
@@ -29,9 +29,13 @@ content of its script, its settings or its input database has changed.
      - ``flow/detail_route.tcl``
      - ``10_global_route.odb``
      - ``11_route.odb``
-   * - timing change
-     - ``flow/eco.tcl``
-     - ``11_route.odb``
+   * - timing change, repair
+     - ``flow/eco_repair.tcl``
+     - ``11_route.odb``, ``11_route.spef``
+     - ``12_eco_repair.odb``
+   * - timing change, route
+     - ``flow/eco_route.tcl`` (by ``flow/run_eco.sh``)
+     - ``12_eco_repair.odb``
      - ``12_eco.odb``
    * - finish
      - ``flow/finish.tcl``
@@ -232,41 +236,50 @@ place and two sites from their neighbours, the wires of their nets are removed, 
 are routed globally and incrementally, with congestion allowed because the detailed routes fill M2.
 The stage lists every change in ``eco_changes.tsv``.
 
-Run 12's detailed route after such changes stopped 21 minutes into its first pass with DRT-1231, a
-scan enable pin without an access point, on a net that the stage had not changed. Run 13's swaps-only
-stage stopped the same way. Changed cells are therefore legalized apart from their neighbours (two sites from run 18 on), the
-stage runs ``pin_access`` before the route and moves changed cells further from any pin still without
-an access point, and if the router still names a pin, ``flow/run_eco.sh`` starts the stage again from
-the routed database with that pin's net on the list of nets routed anew, at most three times. On run
-16's routed database pin access found no pin without an access point.
+The stage has two parts. The repair part (``flow/eco_repair.tcl``) does all of the above and writes
+``12_eco_repair.odb``, the names of the changed cells and its list of changes. The route part
+(``flow/eco_route.tcl``, started by ``flow/run_eco.sh``) routes them on that database. When the router
+stops with DRT-1231, a pin without access point, ``flow/run_eco.sh`` starts the route part again, at
+most three times, with that pin's net on the list of nets routed anew, so that a stopped route does not
+repeat the 20 minutes of repair. The nets named as an instance (the tree's leaf-split buffers give a
+buffer and its net one name) are renamed in the extraction's session before its SPEF is written and in
+the repair part before that SPEF is read (``flow/net_names.tcl``). Before this, the SPEF's name map
+held each such name once for both, and the timer dropped the net's nodes as pins of the buffer
+(STA-1652, over a thousand warnings on run 18's routed SPEF).
 
 The detailed router routes every net that has guides from those guides, whether or not it has wires,
 and keeps the wires of a net without guides as they are. Run 16's first change route gave it the
 guides of all 86,786 nets: track assignment took every net, and its first pass took 57 minutes and
 7 h 27 min of processor time, the cost of a whole route. It had also removed the wires of the 6,614
-nets on the cells beside every pin of a net to be routed again. The stage now keeps the guides only
+nets on the cells beside every pin of a net to be routed again. The route part keeps the guides only
 of the nets without wire, of the nets of the cells within 1 um of a changed cell in its row (clock
-nets left out) and of the nets under a non-default rule, and sets aside the guides of every other wired net
-for the route (``route_only`` in ``flow/route_violations.tcl``); they are put back before the
+nets left out) and of the nets under a non-default rule, and sets aside the guides of every other wired
+net for the route (``route_only`` in ``flow/route_violations.tcl``); they are put back before the
 database is written, so that later stages find them. On a small routed design the wires of 407
 untouched nets came out of such a route identical, and the guides were put back exactly. The route
 is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
-guides given back, in up to two clean-up rounds. Nets under a non-default rule (the clock tree's
-longer nets) lose it and their wires before the route and are routed again from their guides, as the
-detailed route stage's clean-up rounds route the nets that a route leaves in violation. In both tries
-of run 17 the router's own passes left about 790 M1 and M2 spacing violations between such nets and
-the supply rails at clock pins, on 171 of the 172 nets, whether they kept their guides or not, while
-``drt::check_drc`` over the whole die found none on the database just before the route. Run 18 took
-the rule off and kept their wires without guides: 775 of the 806 violations after the second pass were
-still of that kind, on the same nets, so the wires go as well now (not yet run through on the design).
-Changed cells are legalized two sites from their neighbours: in runs 16 and 17 every cell kept a site
-and changed cells one more, and no route met DRT-1231, while in run 18, where no other cell keeps a
-site and changed cells kept one, the router stopped twice on the scan enable pin of an unchanged flop.
-Two sites did not prevent it: the next attempt stopped on the same pin, and no changed cell stood within
-2 um of that flop in its row. Both pins named so far are on leaf nets of the scan enable tree, which
-the router routes whole when any flop on them stands beside a changed cell (not yet confirmed). A pin that an earlier attempt's router named counts as a pin without access point in the stage's own
-pin access rounds, so the changed cells beside it are placed again further away. Every pass of the router still visits the whole die,
-so a first pass takes about as long as in a whole route (see ``runs/``).
+guides given back, in up to two clean-up rounds.
+
+Every net that keeps its guides also loses its wires. A net with its wires kept and its guides given
+stops the router with DRT-1231. Runs 12, 13 and 18 stopped so on the scan enable pins of unchanged
+flops; in run 18 no changed cell stood within 2 um of the named flop, and keeping changed cells one or
+two sites from their neighbours did not prevent it. A probe on run 18's routed database itself, with no
+cell changed and only the two named scan enable nets given their guides, wires kept, stopped on the
+same pin in the first minute of the router's first pass. Routed from its guides alone, as after an
+earlier attempt's router had named it, the net did not stop the router. Those pins lie on leaf nets of
+the scan enable tree (29 and 26 pins), which were among the nets beside changed cells.
+
+Nets under a non-default rule (the clock tree's longer nets) lose it and their wires before the route
+and are routed again from their guides, as the detailed route stage's clean-up rounds route the nets
+that a route leaves in violation. In both tries of run 17 the router's own passes left about 790 M1
+and M2 spacing violations between such nets and the supply rails at clock pins, on 171 of the 172
+nets, whether they kept their guides or not, while ``drt::check_drc`` over the whole die found none on
+the database just before the route. Run 18 took the rule off and kept their wires without guides: 775
+of the 806 violations after the second pass were still of that kind, on the same nets. The route part
+also runs ``pin_access`` before the route and places changed cells again further from any pin without
+an access point, counting the pins that an earlier attempt's router named among them. Every pass of
+the router still visits the whole die, so a first pass takes about as long as in a whole route (see
+the runs table).
 
 Finish
 ------

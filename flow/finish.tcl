@@ -12,16 +12,9 @@ check_placement -verbose
 check_supplies
 
 # nets named as an instance
-# The clock leaves that the tree stage splits give a buffer and its net one name, and Yosys then reads no
-# netlist ("Cannot add cell ... because a signal with the same name"). Such nets take a suffix.
+source [file dirname [info script]]/net_names.tcl
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart $block]
 puts "$renamed nets renamed apart from their instances"
 
 write_db $out/final.odb

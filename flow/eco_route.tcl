@@ -1,3 +1,6 @@
+# The timing change stage, second part: the route of the changed cells' nets on the database that
+# eco_repair.tcl wrote. flow/run_eco.sh starts this part again when the router stops on a pin without
+# access point (DRT-1231), with that pin's net routed anew.
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/util.tcl
 source [file dirname [info script]]/backend_settings.tcl
@@ -6,148 +9,25 @@ open_corners $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set reports $::env(REPORTS)
-file mkdir $reports
 set block [ord::get_db_block]
 
-# extracted timing of the routed design
-# The parasitics come from a session of their own, because extract_parasitics drops the router's patches
-# from the database, and the detailed route below then found over a million violations.
-read_corner_spef $::env(SPEF)
-report_corners "routed, extracted"
-
-# every cell and wire as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set wired [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set wired [$net getName] 1
-  }
-}
-
-# slew and capacitance on the extracted wires
-# The global router follows every change from here on, and a swap without it crashes (signal 11).
-# repair_design builds its trees from global routes, which it no longer finds once swaps have marked
-# their nets (RSZ-0074), so it goes first.
-global_route -start_incremental
-repair_design
-report_corners "after slew repair"
-
-# setup by threshold voltage first
-# A cell of another threshold voltage has the same footprint and pins, so its routes stand as they are.
-set eco_setup_margin 5
-set eco_hold_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
-report_corners "after threshold voltage swaps"
-
-# what is left is mended by sizing alone, since rebuffering needs global routes that the routed
-# database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en free
-# for the chain hops.
-if {[sta::worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
-}
-unset_dont_use [get_lib_cells $hold_cells]
-if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-}
-unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-}
-set_dont_use [get_lib_cells $hold_cells]
-read_constraints $::env(SDC)
-report_corners "after repair on extracted wires"
-
-# new cells and new footprints, and the threshold voltage swaps that keep their routes
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
-  return $name
-}
-set locked {}
+# the cells that the repair part added or resized, and every cell's place as it left them
 set changed {}
-set swapped 0
+set stream [open $reports/changed_cells.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "changed cell $name of the repair part is not in the database"
+  }
+  lappend changed $inst
+}
+close $stream
+set repaired [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $routed $name]} {
-    lappend changed $inst
-    continue
-  }
-  set before [lindex [dict get $routed $name] 0]
-  if {$before ne $master} {
-    if {[footprint $before] ne [footprint $master]} {
-      lappend changed $inst
-      continue
-    }
-    incr swapped
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set repaired [$inst getName] [$inst getLocation]
 }
-puts "$swapped cells swapped to another threshold voltage, [llength $changed] cells added or resized"
-
-# the stage's own list of what it changed
-set listing [open $reports/eco_changes.tsv w]
-puts $listing "instance\tchange\tbefore\tafter"
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $routed $name]} {
-    puts $listing "$name\tadded\t\t$master"
-  } elseif {[lindex [dict get $routed $name] 0] ne $master} {
-    set before [lindex [dict get $routed $name] 0]
-    puts $listing "$name\t[expr {[footprint $before] eq [footprint $master] ? "swapped" : "resized"}]\t$before\t$master"
-  }
-}
-foreach name [dict keys $routed] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $listing "$name\tremoved\t[lindex [dict get $routed $name] 0]\t"
-  }
-}
-close $listing
-
-# only new and resized cells move, and never onto a site next to another cell
-# Run 12's route after this stage stopped with DRT-1231 on the scan enable pin of an unchanged flop, once
-# in a first try and again with the wires of 5,705 nets around the changed cells removed: a delay cell
-# that abuts a flop can leave the flop's pins no access point in the router's pin patterns of the row.
-# Changed cells keep two free sites on each side. In runs 16 and 17 every cell kept one, so a changed
-# cell with one of its own stood two sites from its neighbours, and neither route met DRT-1231; in run 18
-# no other cell keeps a site, and with one site the router stopped on the scan enable pins of two flops
-# beside such gaps in two attempts running.
 set change_padding 2
-connect_supplies
-if {[llength $changed]} {
-  foreach inst $changed {
-    dpl::set_padding_inst $inst $change_padding $change_padding
-  }
-  detailed_placement
-  foreach inst $changed {
-    dpl::set_padding_inst $inst $cell_padding $cell_padding
-  }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net on a changed cell are routed again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-puts "$rerouted nets to route again"
 
 # nets that an earlier attempt's router found a pin without access point on (DRT-1231)
 set reroute_file $reports/reroute_nets.txt
@@ -164,11 +44,6 @@ if {[file exists $reroute_file]} {
   close $stream
 }
 puts "$named nets named by earlier attempts to route again"
-# The guides of some routed nets do not cover their pins once cells are resized (GRT-0304), and the
-# incremental global route then reports congestion on a design whose detailed routes fill M2. The
-# detailed router resolves what is left.
-global_route -end_incremental -allow_congestion
-check_placement -verbose
 
 # pins without access point, found before the route
 # The router stopped about twenty minutes into its first pass with DRT-1231, a pin without access point,
@@ -257,18 +132,19 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -allow_congestion
 }
 
-# cells of the routed database that legalization moved, for the change's list and the frozen placement
+# the repair part's list of changes, and the cells that this part placed again
+file copy -force $reports/eco_changes_repair.tsv $reports/eco_changes.tsv
 set listing [open $reports/eco_changes.tsv a]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [$inst getLocation] ne [lindex [dict get $routed $name] 1]} {
-    puts $listing "$name\tmoved\t[join [lmap v [lindex [dict get $routed $name] 1] {um $v}] ,]\t[join [lmap v [$inst getLocation] {um $v}] ,]"
+  if {[dict exists $repaired $name] && [$inst getLocation] ne [dict get $repaired $name]} {
+    puts $listing "$name\tmoved\t[join [lmap v [dict get $repaired $name] {um $v}] ,]\t[join [lmap v [$inst getLocation] {um $v}] ,]"
     incr moved
   }
 }
 close $listing
-puts "$moved cells of the routed database moved"
+puts "$moved cells placed again before the route"
 
 # what the router may route again: the nets without wire, and the nets of the cells beside a changed
 # cell
@@ -277,8 +153,13 @@ puts "$moved cells of the routed database moved"
 # the cost of a whole route. A net with wires and no guides it keeps as it is (tried on a small routed
 # design: the wires of 407 such nets came out as they went in). So only the nets below keep their
 # guides while the router works; the others' are set aside and put back after it. The nets of the cells
-# within a micron of a changed cell in its row keep theirs, so that the router can move their wires
-# away from the new pins; they keep their wires as a start. Clock nets are not among them.
+# within a micron of a changed cell in its row keep theirs, so that the router can move them away from
+# the new pins. Clock nets are not among them.
+# Those nets lose their wires too. With its wires kept and its guides given, a net stops the router with
+# DRT-1231 (a pin without access point): run 18's change route stopped so on the scan enable pin of a
+# flop on such a net in every attempt, and a probe on the routed database itself, no cell changed and
+# only that net and one other given guides, stopped on the same pin in the first minute of the first
+# pass. Routed from its guides alone, as after an earlier attempt's router had named it, it did not.
 # Before this, the wires of the nets beside every pin of every net without wire were removed: 6,614
 # nets for 126 changed ones in run 16, which the router then had to route from scratch.
 source [file dirname [info script]]/route_violations.tcl
@@ -291,7 +172,7 @@ set reach [dbu 1.0]
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[dict exists $wired [$net getName]] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unrouted [$net getName]
   }
 }
@@ -310,6 +191,9 @@ foreach inst $changed {
       }
     }
   }
+}
+foreach name $beside {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 # Nets under a non-default rule lose it and their wires, and are routed again from their guides.
 # In both tries of run 17 the router's own passes put about 790 M1 and M2 spacing violations between
@@ -335,11 +219,11 @@ foreach name $ruled {
     lappend route_set $name
   }
 }
-puts "[llength $unrouted] nets without wire after the global route, [llength $beside] wired nets beside changed\
-  cells, [llength $ruled] nets freed of a non-default rule and their wires"
+puts "[llength $unrouted] nets without wire after the global route, [llength $beside] nets beside changed\
+  cells that lost their wires, [llength $ruled] nets freed of a non-default rule and their wires"
 
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
-# the stage exits with 3, for make to start it again from the routed database with that net's wires
+# the stage exits with 3, for make to start it again from the repaired database with that net's wires
 # removed as well.
 proc route_change {drc_file} {
   global block reroute_file route_end_iter
