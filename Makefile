@@ -107,7 +107,7 @@ $(FLOW_DIR)/11_route.spef: $(FLOW_DIR)/11_route_spef.stamp
 	mv $@.new $@
 # the timing change stage: repair on the extracted wires, then the route, which its script starts again
 # when the router names a pin without access point
-$(eval $(call stamp,$(FLOW_DIR)/12_eco_repair.stamp,flow/eco_repair.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
+$(eval $(call stamp,$(FLOW_DIR)/12_eco_repair.stamp,flow/eco_repair.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/11_route.odb $(BACKEND) $(FLOW_DIR)/11_route.spef))
 $(FLOW_DIR)/12_eco_repair.odb: $(FLOW_DIR)/12_eco_repair.stamp
 	mkdir -p $(FLOW_DIR)/reports/12_eco
 	INPUT=$(FLOW_DIR)/11_route.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
@@ -150,7 +150,7 @@ $(ECO_FLOW)/1_logic.spef: $(ECO_FLOW)/1_logic_spef.stamp
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/1_logic_spef.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/1_logic_spef.log; exit 1; }
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/2_eco_repair.stamp,flow/eco_repair.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
+$(eval $(call stamp,$(ECO_FLOW)/2_eco_repair.stamp,flow/eco_repair.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(ECO_FLOW)/1_logic.odb $(BACKEND) $(ECO_FLOW)/1_logic.spef))
 $(ECO_FLOW)/2_eco_repair.odb: $(ECO_FLOW)/2_eco_repair.stamp
 	mkdir -p $(ECO_FLOW)/reports/2_eco
 	INPUT=$(ECO_FLOW)/1_logic.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \

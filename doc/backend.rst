@@ -226,22 +226,35 @@ extracting, every flow script sets the platform's via resistance on the cut laye
 on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above), which the technology LEF leaves out.
 With it, the flow's extracted timing of run 10 equals sign-off's.
 
-The stage first repairs slew and capacitance, then setup at the slow corner to a margin of 5 ps by
-threshold-voltage swaps. The kit's cells of the three threshold voltages share footprint and pins, so
-a swap keeps its routes. Only where setup is still negative are cells resized (rebuffering needs
-global routes that a routed database no longer holds, RSZ-0074). Hold is repaired at both corners to a
-margin of 5 ps, first in functional mode and then with ``scan_en`` free, as in the clock tree stage.
-The cells that were added or took another footprint are legalized with every other cell locked in
-place and two sites from their neighbours, the wires of their nets are removed, and the changed nets
-are routed globally and incrementally, with congestion allowed because the detailed routes fill M2.
-The stage lists every change in ``eco_changes.tsv``.
+The stage repairs setup at the slow corner and hold at both corners, each to a margin of 5 ps, by
+threshold-voltage swaps alone (``flow/vt_swap.tcl``). The kit's cells of the three threshold voltages
+share footprint and pins, so a swap keeps every wire, and the stage then has nothing to route. For
+setup, each round takes the worst path of every endpoint under the margin and moves its slowest
+driving cell one threshold voltage faster (R to L, L to SL), if that cell's output keeps 10 ps of hold
+slack. For hold, each round takes the worst path of every endpoint under the margin at either corner
+and moves the driving cell with the most setup slack at its output one threshold voltage slower (SL
+to L, L to R), if that slack is over 20 ps; on a chain hop the only such cell is the launching flop.
+Hold is swapped in functional mode first and then with ``scan_en`` free, as in the clock tree stage.
+The swaps are made on the database (``swapMaster``), which the timer follows, without the incremental
+global route: with it, the nets of a cell that ``repair_timing`` swapped lost their wires at its end,
+and a route would have been needed.
+
+The stage can also add and resize cells (``eco_new_cells`` in ``flow/eco_repair.tcl``): slew and
+capacitance repair, setup by swaps and then sizing (rebuffering needs global routes that a routed
+database no longer holds, RSZ-0074), and hold repair with delay cells. The cells that were added or
+took another footprint are then legalized with every other cell locked in place and two sites from
+their neighbours, the wires of their nets are removed, and the changed nets are routed globally and
+incrementally, with congestion allowed because the detailed routes fill M2, and by the route part
+below. That mode is off: no route of such changes on the routed database has ended (runs 12, 13, 16,
+17, 18 and 19), and run 19's stopped with DRT-1231 in its third pass (see below). The stage lists
+every change in ``eco_changes.tsv``.
 
 The stage has two parts. The repair part (``flow/eco_repair.tcl``) does all of the above and writes
 ``12_eco_repair.odb``, the names of the changed cells and its list of changes. The route part
 (``flow/eco_route.tcl``, started by ``flow/run_eco.sh``) routes them on that database. When the router
 stops with DRT-1231, a pin without access point, ``flow/run_eco.sh`` starts the route part again, at
 most three times, with that pin's net on the list of nets routed anew, so that a stopped route does not
-repeat the 20 minutes of repair. The nets named as an instance (the tree's leaf-split buffers give a
+repeat the repair. The nets named as an instance (the tree's leaf-split buffers give a
 buffer and its net one name) are renamed in the extraction's session before its SPEF is written and in
 the repair part before that SPEF is read (``flow/net_names.tcl``). Before this, the SPEF's name map
 held each such name once for both, and the timer dropped the net's nodes as pins of the buffer
@@ -260,14 +273,28 @@ untouched nets came out of such a route identical, and the guides were put back 
 is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
 guides given back, in up to two clean-up rounds.
 
-Every net that keeps its guides also loses its wires. A net with its wires kept and its guides given
-stops the router with DRT-1231. Runs 12, 13 and 18 stopped so on the scan enable pins of unchanged
-flops; in run 18 no changed cell stood within 2 um of the named flop, and keeping changed cells one or
-two sites from their neighbours did not prevent it. A probe on run 18's routed database itself, with no
-cell changed and only the two named scan enable nets given their guides, wires kept, stopped on the
-same pin in the first minute of the router's first pass. Routed from its guides alone, as after an
-earlier attempt's router had named it, the net did not stop the router. Those pins lie on leaf nets of
-the scan enable tree (29 and 26 pins), which were among the nets beside changed cells.
+The nets beside changed cells lose their wires, and so does every scan enable leaf net (the nets on
+the scan flops' SE pins: 754 nets with 18,529 pins in run 18). Every pin that the router has named with
+DRT-1231 in runs 12, 13 and 18 is the scan enable pin of an unchanged flop on such a net with its wires.
+In run 18 no changed cell stood within 2 um of the first named flop, and keeping changed cells one or
+two sites from their neighbours did not prevent it. A probe on run 18's routed database itself, with
+no cell changed and only two named scan enable nets given their guides, wires kept, stopped on the same
+pin in the first minute of the router's first pass, and so did the route part's first attempt, in
+which that net kept its wires without guides. Routed from its guides with its wires removed, in the
+next attempt, it did not stop the router. Why the router finds no access point on these pins while
+the net has its wires was not found; the pins are accessible to ``pin_access``.
+
+Run 19 routed the scan enable leaf nets anew with the rest and met DRT-1231 again, in its third pass,
+on the D pin of an unchanged flop (``u_datapath.u_atomic_unit.hold4[70]``) whose net kept its wires.
+All four pins named in runs 18 and 19 have one thing in common, read from their shapes on the routed
+database: each crosses the edge between two of the router's worker boxes (7 global-route cells of
+0.57 um, at the offset of the pass that stopped: 0 for the first pass, -5 cells for the third). Two
+scan enable pins crossed an edge of the first pass's boxes and stopped it; the other scan enable pin
+and the D pin crossed an edge of the third pass's boxes and stopped that pass. So every stop so far
+was on a wired net whose pin crosses a worker edge of that pass; that this is the cause is likely but
+not shown. Such pins are common (37,441 of the 86,880 wired nets
+have one at one of the first three passes' offsets), and only some stop the router, so removing the
+wires of every such net would come close to a whole route. Which of them stop it was not worked out.
 
 Nets under a non-default rule (the clock tree's longer nets) lose it and their wires before the route
 and are routed again from their guides, as the detailed route stage's clean-up rounds route the nets

@@ -27,37 +27,54 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# slew and capacitance on the extracted wires
-# The global router follows every change from here on, and a swap without it crashes (signal 11).
-# repair_design builds its trees from global routes, which it no longer finds once swaps have marked
-# their nets (RSZ-0074), so it goes first.
-global_route -start_incremental
-repair_design
-report_corners "after slew repair"
-
-# setup by threshold voltage first
-# A cell of another threshold voltage has the same footprint and pins, so its routes stand as they are.
+# Cells are added or resized only with eco_new_cells set. Without it the stage repairs setup and hold by
+# threshold voltage swaps alone (flow/vt_swap.tcl), which keep every cell's footprint, pins and wires,
+# and the route part has nothing to route. Run 19's route of 73 added or resized cells stopped with
+# DRT-1231 in its third pass after 1 h 10 min on a pin of an unchanged net, as every change route since
+# run 12 has stopped on such pins (see the back-end document, Timing change on the routed database).
+# Slew is then not repaired here; what the detailed route leaves goes to sign-off's electrical check.
+set eco_new_cells 0
 set eco_setup_margin 5
 set eco_hold_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
-report_corners "after threshold voltage swaps"
+if {!$eco_new_cells} {
+  source [file dirname [info script]]/vt_swap.tcl
+  puts "setup: [setup_by_vt_swap $eco_setup_margin 10 10] threshold voltage swaps"
+  report_corners "after threshold voltage swaps for setup"
+  puts "hold, functional mode: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
+  unset_case_analysis [get_ports scan_en]
+  puts "hold, scan_en free: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
+} else {
+  # slew and capacitance on the extracted wires
+  # The global router follows every change from here on, and a swap without it crashes (signal 11).
+  # repair_design builds its trees from global routes, which it no longer finds once swaps have marked
+  # their nets (RSZ-0074), so it goes first.
+  global_route -start_incremental
+  repair_design
+  report_corners "after slew repair"
 
-# what is left is mended by sizing alone, since rebuffering needs global routes that the routed
-# database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en free
-# for the chain hops.
-if {[sta::worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
+  # setup by threshold voltage first
+  # A cell of another threshold voltage has the same footprint and pins, so its routes stand as they
+  # are.
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
+  report_corners "after threshold voltage swaps"
+
+  # what is left is mended by sizing alone, since rebuffering needs global routes that the routed
+  # database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en
+  # free for the chain hops.
+  if {[sta::worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
+      -skip_gate_cloning -skip_buffer_removal
+  }
+  unset_dont_use [get_lib_cells $hold_cells]
+  if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+  }
+  set_dont_use [get_lib_cells $hold_cells]
 }
-unset_dont_use [get_lib_cells $hold_cells]
-if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-}
-unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-}
-set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 report_corners "after repair on extracted wires"
 
@@ -151,7 +168,9 @@ puts "$rerouted nets to route again"
 # The guides of some routed nets do not cover their pins once cells are resized (GRT-0304), and the
 # incremental global route then reports congestion on a design whose detailed routes fill M2. The
 # detailed router resolves what is left.
-global_route -end_incremental -allow_congestion
+if {$eco_new_cells} {
+  global_route -end_incremental -allow_congestion
+}
 check_placement -verbose
 
 # cells of the routed database that legalization moved, for the change's list and the frozen placement

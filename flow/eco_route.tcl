@@ -11,6 +11,34 @@ read_constraints $::env(SDC)
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
+# With no changed cell (threshold voltage swaps alone) and no net without wire there is nothing to
+# route, and the repaired database is the stage's result. The late change's logic stage leaves nets
+# without wire, which are routed.
+proc nets_without_wire {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+if {[file size $reports/changed_cells.txt] == 0 && ![llength [nets_without_wire $block]]} {
+  file copy -force $reports/eco_changes_repair.tsv $reports/eco_changes.tsv
+  set stream [open $reports/eco_violations_left.txt w]
+  puts $stream "0 violations after the change's route: nothing to route"
+  close $stream
+  puts "no changed cell and no net without wire: nothing to route"
+  write_db $::env(OUTPUT)
+  define_process_corner -ext_model_index 0 X
+  read_extracted $reports/eco.spef
+  report_corners "after the change, extracted"
+  report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/eco_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/eco_hold.rpt
+  exit 0
+}
+
 # the cells that the repair part added or resized, and every cell's place as it left them
 set changed {}
 set stream [open $reports/changed_cells.txt]
@@ -155,13 +183,13 @@ puts "$moved cells placed again before the route"
 # guides while the router works; the others' are set aside and put back after it. The nets of the cells
 # within a micron of a changed cell in its row keep theirs, so that the router can move them away from
 # the new pins. Clock nets are not among them.
-# Those nets lose their wires too. With its wires kept and its guides given, a net stops the router with
-# DRT-1231 (a pin without access point): run 18's change route stopped so on the scan enable pin of a
-# flop on such a net in every attempt, and a probe on the routed database itself, no cell changed and
-# only that net and one other given guides, stopped on the same pin in the first minute of the first
-# pass. Routed from its guides alone, as after an earlier attempt's router had named it, it did not.
-# Before this, the wires of the nets beside every pin of every net without wire were removed: 6,614
-# nets for 126 changed ones in run 16, which the router then had to route from scratch.
+# Those nets lose their wires too, and so does every scan enable leaf net (the nets on the scan flops'
+# SE pins). Every pin that the router has named with DRT-1231 (a pin without access point) in runs 12,
+# 13 and 18 is a scan enable pin of an unchanged flop, on such a net with its wires. In run 18 the net of
+# the first named pin stopped the router in the first minute of its first pass with its wires kept,
+# whether it had its guides (a probe on the routed database itself, no cell changed, two nets given
+# their guides) or not (the route part's first attempt, where it was not beside a changed cell); with
+# its wires removed and its guides kept, the next attempt routed past it.
 source [file dirname [info script]]/route_violations.tcl
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -195,6 +223,17 @@ foreach inst $changed {
 foreach name $beside {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
+set scan_enable {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend scan_enable [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      break
+    }
+  }
+}
 # Nets under a non-default rule lose it and their wires, and are routed again from their guides.
 # In both tries of run 17 the router's own passes put about 790 M1 and M2 spacing violations between
 # such clock nets and the supply rails at clock pins, on 171 of the 172 nets, whether they kept their
@@ -213,14 +252,14 @@ foreach net [$block getNets] {
     lappend ruled [$net getName]
   }
 }
-set route_set [concat $unrouted $beside]
+set route_set [concat $unrouted $beside $scan_enable]
 foreach name $ruled {
   if {$name ni $route_set} {
     lappend route_set $name
   }
 }
 puts "[llength $unrouted] nets without wire after the global route, [llength $beside] nets beside changed\
-  cells that lost their wires, [llength $ruled] nets freed of a non-default rule and their wires"
+  cells that lost their wires, [llength $scan_enable] scan enable leaf nets that lost theirs, [llength $ruled] nets freed of a non-default rule and their wires"
 
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the repaired database with that net's wires
