@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 12: both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN with three checks open: slack (hold on a few scan data inputs, -8.4 ps at worst), electrical (slew on 79 pins at SS) and clocks (clock slew at two clock pins, 86.6 ps against 60 ps at TT). Every other check passes. Its main figures are recorded in `runs/signoff.csv`, and the targets below are still run 12's. Run 18 (`runs/run18_rebuild.rst`) rebuilt the frozen RTL from an empty build folder with the stages of f2d17a4, which keep no free site beside every cell: detailed routing reached 0 router violations in 2 h 48 min on 8 threads (run 16, with the free site: 4 h 55 min), on a machine about twice as fast per core, so the padding's own share is not separated. The flow's extraction of that routed database reads setup -3.0 ps at SS and hold +14.5 ps (SS) and -2.8 ps (FF). The timing change stage repaired it to setup +7.3 ps and hold +14.5 ps (SS) and +5.0 ps (FF) with 77 cells added or resized and 1 swapped, and its router then stopped with DRT-1231 (a pin without access point) on the scan enable pins of two unchanged flops beside gaps in the rows, in two attempts running. The third attempt, with those two flops' scan enable nets routed anew, got through the first pass (35 minutes, 1,193 violations, against about 2,400 in run 17) and was in its second pass when this text was written, so finish and the whole sign-off run have not run on run 18. Runs 16 and 17 are the earlier routed database and the change-route trials on it (`runs/run16_bounded_route.rst`, `runs/run17_change_route.rst`). The figures in this file come from the runs that each row names; the text was last brought up to date at commit 6b0314d and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which that run found met; those rows are gone, and a second whole run with the pending list as it now stands was under way when this text was written. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage in its present form: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire, so that nothing is routed on the routed database. Every route of added cells on a routed database since run 12 has stopped with DRT-1231 (a pin without access point) on a pin of an unchanged net; run 19's stopped in its third pass, and every pin named so far crosses an edge of the router's worker boxes. The figures in this file come from the runs that each row names; the text was last brought up to date at commit d1b595a and the commits after it, which change records and documents.
 
 ## RTL freeze
 
@@ -14,53 +14,51 @@ The RTL was frozen at commit 8ccce63, once run 12's reports called for no furthe
 |---|---|
 | Die | 244.080 x 124.200 um |
 | Core | 241.920 x 121.500 um, 53.0% utilization at floorplan |
-| Cells | 77,669 synthesized (77,653 as sign-off counts them), 78,389 placed, 89,851 after scan, the clock tree and repair, tap and fill cells left out |
+| Cells | 77,669 synthesized (77,653 as sign-off counts them), 78,389 placed, 85,953 after scan, the clock tree and repair in runs 18 and 19, tap and fill cells left out |
 
 Coverage is part of the CI test command.
 
 ## Targets and results
 
-Rows marked run 12 come from `make final` on a clean build folder (RTL 8ccce63, flow at 134f9cf), judged by one whole `signoff run signoff/vault_ctrl.toml --record` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts on the same files. Figures that rest on the register files' typical-only Liberty are estimates.
+Rows marked run 19 come from run 18's routed database (`make final` from an empty build folder, RTL 8ccce63, stages of f2d17a4) taken through the timing change stage and finish of d1b595a, judged by one whole `signoff run signoff/vault_ctrl.toml --record` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts on the same files. Figures that rest on the register files' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 900 MHz at SS, 0.63 V, 100 C | setup met at SS, TT and FF in both modes | sign-off, run 12 |
-| Hold | no miss at any corner | -8.4 ps at SS (5 endpoints), -1.8 ps at TT (4), -2.2 ps at FF (7), in func and shift, at scan data inputs of chain hops (miss) | sign-off, run 12 |
-| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | port budgets, exceptions and constraints pass; core_clk port-register skew 41.5 ps at SS (at most 55.6); clock slew 86.6 ps at TT on 2 of 16,813 clock pins, against 60 ps (miss) | sign-off, run 12 |
-| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 12 |
-| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 70.2% at depth 6, 72.2% at 8, 72.9% at 12 (4,000 requests); over eight runs of 40,000 requests (seeds 1 to 8), mean 71.05% and worst 70.6% at depth 6, 72.88% and 72.4% at 8, 73.41% and 73.2% at 12 | `scripts/throughput_sweep.sh` and `REQUESTS=40000 SEEDS="1 2 3 4 5 6 7 8" scripts/throughput_sweep.sh` at b7265a6 (the frozen RTL) |
-| Lock lookup of a registered request | one cycle | one cycle; at SS in sign-off's extraction the lookup's hit vector has +10.4 ps of setup on its waiter bits (`dispatch_waiter_hit[12]`, the lock table's worst endpoint) and +208.7 ps on its entry bits (`dispatch_entry_hit[29]`) | sign-off, run 12 |
-| SLVT share of cells | at most 32% | 10.6% (9,556 of 89,851) | `scripts/check_physical.sh`, run 12 |
-| Utilization | 53% at floorplan | 53.0% at floorplan; 59.3% of the free core after the back end, fill left out | run 12 |
-| Cells | about 50,000 | 77,669 synthesized, 89,851 after scan, the tree and repair (over the plan) | run 12 |
-| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 378.1 ps, spread 55.0 ps (227.5 ps at FF) | `scripts/check_physical.sh`, run 12 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 79 pins over 0.32 ns at SS in both modes, worst 0.464 ns (miss); every input port buffered | sign-off, run 12 |
-| Static IR drop | at most 3% per rail | 1.58% on VDD (11.0 mV), 1.22% on VSS (8.6 mV) at 57.9 mW | sign-off, run 12 (estimate) |
-| Power, sustained workload | | 57.9 mW at TT, the register files at the specification's 2.0 and 1.2 mW | sign-off, run 12 (estimate) |
-| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; the DRC deck ran 258 rules with 0 violations; antennas not applicable, the kit has no antenna rules | sign-off, run 12 |
-| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs) | sign-off, run 12 |
-| Netlist against RTL | proved equal | pass; 25 of 53,007 compare points rest on 20,000 random cycles rather than a proof (bits of `u_datapath.u_atomic_unit.e_beat`) | sign-off, run 12 |
-| Scan shift through every chain, four-state reset | pass | pass (8 chains; no control output unknown in 3,000 core cycles, netlist and RTL) | `make scan-sim reset-x-sim reset-x-rtl`, run 12 |
-| Scan chain trace | 8 chains, no clock mixed | pass | `make scan-check`, run 12 |
-| RTL coverage | 90% of lines and branches | pass | sign-off, run 12 |
-| Mutants | 85% of 30, 70% of 20 in control | pass; 29 of 30 and 20 of 20 in control caught, the one survivor listed below | `signoff run signoff/vault_ctrl.toml --only mutants` at be22862 |
+| core_clk | 900 MHz at SS, 0.63 V, 100 C | setup met at SS, TT and FF in both modes; +7.3 ps at SS (`u_bank_sched.pin_addr[6]`) | sign-off, run 19 |
+| Hold | no miss at any corner | met: +14.5 ps at SS, +10.9 ps at TT, +5.0 ps at FF, in func and shift | sign-off, run 19 |
+| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass; core_clk port-register skew 45.6 ps; clock skew 127.9 ps; clock slew 41.5 ps (at most 60) | sign-off, run 19 |
+| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 19 |
+| Data bus busy, sustained workload | at least 70% at depths 6 to 12 | 72.2% at the bench's default depth (sign-off, run 19); 70.2% at depth 6, 72.2% at 8, 72.9% at 12 (4,000 requests); over eight runs of 40,000 requests (seeds 1 to 8), mean 71.05% and worst 70.6% at depth 6, 72.88% and 72.4% at 8, 73.41% and 73.2% at 12 | `scripts/throughput_sweep.sh` and `REQUESTS=40000 SEEDS="1 2 3 4 5 6 7 8" scripts/throughput_sweep.sh` at b7265a6 (the frozen RTL) |
+| Lock lookup of a registered request | one cycle | one cycle; at SS in sign-off's extraction the lookup's hit vector has +144.9 ps of setup on its waiter bits (`dispatch_waiter_hit[8]`) and +224.8 ps on its entry bits (`dispatch_entry_hit[2]`); the lock table's worst endpoint has +33.2 ps | sign-off's timing facts, run 19 |
+| SLVT share of cells | at most 32% | 11.8% (10,143 of 85,953) | `scripts/check_physical.sh`, run 19 |
+| Utilization | 53% at floorplan | 53.0% at floorplan; 57.9% of the core outside the macros and their halos after the back end, fill left out | `scripts/check_physical.sh`, run 19 |
+| Cells | about 50,000 | 77,653 synthesized, 85,953 placed after scan, the tree and repair, taps left out (over the plan) | sign-off, run 19 |
+| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 377.4 ps, spread 51.7 ps (227.5 ps at FF) | `scripts/check_physical.sh`, run 19 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 24 pins over 0.32 ns at SS in both modes (8 at TT, 1 at FF), worst 0.530 ns, on 4 nets (miss, see the open list); every input port buffered | sign-off, run 19 |
+| Static IR drop | at most 3% per rail | 1.58% (11.0 mV) at 58.3 mW | sign-off, run 19 (estimate) |
+| Power, sustained workload | | 58.3 mW at TT, 29.6 mW of it the register files at the specification's 2.0 and 1.2 mW | sign-off, run 19 (estimate) |
+| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; 0 router violations; the DRC deck ran on 65 of the die's 325 windows with 0 violations; antennas not applicable, the kit has no antenna rules | sign-off, run 19 |
+| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs) | sign-off, run 19 |
+| Netlist against RTL | proved equal | pass, compared with scan_en and scan_mode at 0 (the scan_out ports not compared) | sign-off, run 19 |
+| Scan shift through every chain, four-state reset | pass | pass (8 chains; no control output unknown in 3,000 core cycles, netlist and RTL) | `make scan-sim reset-x-sim reset-x-rtl`, run 19 |
+| Scan chain trace | 8 chains, no clock mixed | pass | `make scan-check`, run 19 |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, run 19 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% in control; the one survivor listed below | sign-off, run 19 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL (frozen), the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` to the GDS: scan stitching, the clock tree with timing repair at both corners, global route with repair on its wires and no overflow, detailed routing to zero router violations, threshold voltage swaps on the routed database, and fill. The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets, the scan chain trace and the throughput at depths 6, 8 and 12 pass on run 12, and each was seen to fail on a bad input.
+Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL (frozen), the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing, the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` to the GDS: scan stitching, the clock tree with timing repair at both corners, global route with repair on its wires and no overflow, detailed routing to zero router violations, setup and hold repair by threshold voltage swaps on the routed database, and fill. In sign-off run 19, setup, hold, clocks (clock slew 41.5 ps), IR drop, DRC, LVS and every other check pass except electrical. The project's own scripts for the scan shift through every chain, the four-state reset check, the physical targets, the scan chain trace and the throughput at depths 6, 8 and 12 pass on run 19 (throughput on the frozen RTL), and each was seen to fail on a bad input.
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Hold, slew and clock slew as run 12 left them (see the status above). Run 13 ordered the chain hops by clock gate and cut every clock leaf to 25 um, run 14 repairs hold in functional mode first and adds a second setup and hold round on the global routes, and run 18 rebuilt all of it without the free site beside every cell. The timing change stage repaired run 18's extracted misses (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF, flow extraction) before its route. Next: `make final` (the timing change stage, then finish), the whole sign-off run with `--record`, the project's scripts, and `make routed-image`.
-- The timing change stage's route on a routed database has not ended yet. It routes only the changed nets and those of their neighbours (run 17). In run 18 its first pass took about as long as a full route's first pass (the router visits the whole die). Its router stopped twice with DRT-1231 on the scan enable pin of an unchanged flop beside a gap in its row, although `pin_access` just before found every pin accessible (see below). The third attempt left 1,193 violations after its first pass and 806 after its second (33 minutes), 775 of them M1 and M2 spacing between the roots of gated clocks and the supply rails, the same kind as in run 17, although the stage had taken the tree's double spacing rule off those nets and kept their wires; it was stopped as not converging. The stage now keeps changed cells two sites from their neighbours, counts a pin that an earlier attempt's router named as a pin without access point, and takes the wires of the ruled nets off with their rule so that they are routed again (4a6e2fe). Its run on run 18's routed database (started 01:30 UTC) stopped in its first attempt with DRT-1231 on the same flop's scan enable pin, and no changed cell stood within 2 um of that flop, so the neighbouring cell is not the cause. Both named pins are on leaf nets of the scan enable tree (26 and 29 pins), which the router routes whole when any flop on them stands beside a changed cell; listing those nets and routing again only the nets that the change can reach is the next step. The second attempt was in its first pass when the work landed.
-- The stage reads the routed database's SPEF with over 1,000 warnings (STA-1652) of pins not found, such as `clock_leaf_split_139:58`: the tree's leaf-split buffers and their output nets share a name, so the SPEF name map holds each name twice, and coupling entries on those nets' nodes are read as instance pins and dropped. Sign-off extracts its own parasitics. Naming the nets apart changes the tree, so it waits for the next rebuild.
+- Slew (electrical): 24 pins over 0.32 ns at SS on 4 nets: `_042944_` (a BUFx2 driving 10 loads spread over 217.8 x 52.9 um, 11 pins over), `_042590_` (an INVx1 driving 6 loads over 89.0 x 18.9 um, 7 pins), `_001225_` (the QN of the scan flop `u_bank_sched.g_bank[4].u_queue.read_work`, 4 loads over 57.5 um, 5 pins) and `net13578` (a delay cell driving one load, 1 pin). They need buffers, and so a route on the routed database, which the timing change stage cannot yet do (next item). Run 12 had 79 such pins.
+- The timing change stage's route of added cells on a routed database (class of its own since run 12; runs 12, 13, 16, 17, 18 and 19). Run 19 found, by probes on run 18's routed database with no cell changed, that the router stops with DRT-1231 on a wired net's pin whether that net keeps its guides, has none, or is marked FIXED, and routes past it once the net's wires are removed. With the scan enable leaf nets (whose pins stopped it three times) routed anew, the route went 14,272 and 1,782 violations after two passes (30 and 39 minutes) and stopped in its third pass on the D pin of an unchanged flop. All four pins named in runs 18 and 19 cross an edge of the router's worker boxes at the offset of the pass that stopped (`doc/backend.rst`, Timing change on the routed database); 37,441 of the 86,880 wired nets have such a pin, and which of them stop the router was not worked out. The stage therefore repairs by threshold voltage swaps alone (`eco_new_cells 0` in `flow/eco_repair.tcl`). The late change still needs a route, for its new cells.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
-- The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run on a final database, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's, with the fill (`FILLER_*`), which the logic stage takes out and finish places again. `make eco-report` writes the table of changed instances by unit.
-- Hand-off views: each views session now also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check now passes 258 of 258 lines (27 of 198 failed before, each an output hold line). The views have not been written from a final database since run 12. `make views` writes them for both levels, and `make views-check` checks both.
+- The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree. The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run through on a final database: its route of the new cells meets the route problem above, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. Release 1.0 has not started.
+- Hand-off views: each views session also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check passes 258 of 258 lines. `make views` writes them for both levels, and `make views-check` checks both; the frozen level's views were being written from run 19's final database when this text was written.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
-- Cells: 85,668 at global route in run 14 (taps left out), against the planned 50,000.
-- CI: the CI test command passed on the landing of b8fc4f2 in 1,168 s (19.5 minutes), within the aim of 20, and on the landing of 90e7d36 in 2,660 s with run 14's detailed route on 8 threads beside it.
+- Cells: 85,953 after the back end in runs 18 and 19 (taps left out), against the planned 50,000.
 
 ## Layout
 
@@ -91,7 +89,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 `build/` holds every product of the flow and of sign-off.
 
-CI's length is set by synthesis and placement, which the flow runs one after the other, on one thread for most of their time. The first timing-driven round of global placement takes about 19 of the placement stage's 25 minutes. The function checks take about 14 minutes (mutants 845 s, coverage 505 s, bench 489 s) and run beside the flow at the lowest priority, which changes no verdict, because sign-off bounds its runs by processor time. Synthesis used to run Yosys twice at once under `make -j`, since the kit flow's rule for the netlist also names the constraints, so only the netlist is asked for now. On 3 cores beside a detailed route, `bash .ci/run` from an empty build folder took 56 min 40 s before these two changes and 42 min 56 s after them (at 461b481 with the change). The aim of 20 minutes is not met. It needs a shorter placement stage, which would change the placement that the frozen design is built on, so it waits for the next rebuild of the placement.
+CI's length is set by synthesis and placement, which the flow runs one after the other, on one thread for most of their time. The first timing-driven round of global placement takes about 19 of the placement stage's 25 minutes. The function checks take about 14 minutes (mutants 845 s, coverage 505 s, bench 489 s) and run beside the flow at the lowest priority, which changes no verdict, because sign-off bounds its runs by processor time. Synthesis used to run Yosys twice at once under `make -j`, since the kit flow's rule for the netlist also names the constraints, so only the netlist is asked for now. On 3 cores beside a detailed route, `bash .ci/run` from an empty build folder took 56 min 40 s before these two changes and 42 min 56 s after them (at 461b481 with the change). On this machine, which is about twice as fast per core, `bash .ci/run` on a clean clone of 248b701 with an empty HOME took 19 min 54 s (with the timing change stage's pin access and router running beside it part of the time), within the aim of 20 minutes; the placement stage took 11 minutes here. On the earlier machine the aim was not met, and a shorter placement stage would change the placement that the frozen design is built on.
 
 ## Documents
 
