@@ -4,9 +4,11 @@ Vault controller integration
 The vault controller (``vault_ctrl``) is a flat ASAP7 hard block on the cube's logic die that serves
 one of the cube's 32 vaults. It is timed at 900 MHz at the slow corner (SS, 0.63 V, 100 C). Its switch and
 PHY ports leave through the south edge in the bit order of those neighbours' own pins, and its APB,
-reset and scan ports leave through the west edge. The figures below are those of run 12, which took
-the frozen RTL (commit 8ccce63) through the flow at commit 134f9cf to the GDS and the hand-off views.
-The block is not signed off, and the items that keep it open are listed under Open items. Figures that
+reset and scan ports leave through the west edge. The figures below are those of run 19 where a table
+or sentence says so: the frozen RTL (commit 8ccce63) rebuilt in run 18 and taken to the GDS through
+the timing change stage and finish of commit d1b595a, with sign-off's whole run on it. The others are
+those of run 12 (the flow at commit 134f9cf), whose outline, pins and ports are the same, and whose
+hand-off views are the last that were checked. The block is not signed off, and the items that keep it open are listed under Open items. Figures that
 rest on the register files' typical-only Liberty are marked as estimates.
 
 Block
@@ -30,7 +32,7 @@ Coordinates are in microns from the lower left corner of the die.
    * - Routing inside the block
      - signals on M2 to M7, clocks on M4 to M7, M8 and M9 for the supply mesh only
    * - Cells
-     - 89,851 after scan, the clock tree and repair, tap and fill cells left out
+     - 85,953 after scan, the clock tree and repair (runs 18 and 19), tap and fill cells left out
    * - Macros
      - 16 two-port register files in one row along the north edge
 
@@ -212,21 +214,21 @@ constraints carry 35 ps of setup and 10 ps of hold uncertainty on both clocks in
 Each clock has one tree of BUFx12 (LVT) inside the block, and each of the 202 clock gates drives a
 subtree of its own. The register files hang on the register tree, each on a BUFx12 of its own. The
 late arrival of the rising ``core_clk`` edge at the port registers, the 5% late derate included, was
-measured on run 12 by the project's physical check:
+measured on run 19 by the project's physical check:
 
-.. list-table:: ``core_clk`` at the port registers, run 12
+.. list-table:: ``core_clk`` at the port registers, run 19
    :header-rows: 1
 
    * - Figure
      - Value
    * - Insertion delay at SS (latest arrival)
-     - 378.1 ps, against the project's bar of 444 ps (40% of the period)
+     - 377.4 ps, against the project's bar of 444 ps (40% of the period)
    * - Spread at SS (latest less earliest)
-     - 55.0 ps
+     - 51.7 ps
    * - Insertion delay at FF
      - 227.5 ps
    * - Port-register skew at SS, by sign-off
-     - 41.5 ps, against the specification's limit of 55.6 ps
+     - 45.6 ps, against the specification's limit of 55.6 ps
 
 The port budgets of the constraints are counted from the mean clock arrival at the block's registers
 (the register files left out), not from the clock pin. The integrator therefore treats the block's
@@ -398,19 +400,18 @@ to 240.68 um). Each bump is taken as a 16 um pad along an M9 strap of its rail a
 points 4 um apart along that strap (y = 12 to 28 um for the row at 20 um). A top that feeds the block
 elsewhere needs the analysis again.
 
-.. list-table:: Power and static drop, run 12 (estimates)
+.. list-table:: Power and static drop, run 19 (estimates)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power at TT, sustained workload
-     - 57.9 mW
+     - 58.3 mW, 29.6 mW of it in the register files
    * - Register files
      - the specification's 2.0 mW for each 128x64 and 1.2 mW for each 64x64
-   * - Static drop on ``VDD``
-     - 1.58% (11.0 mV), against the specification's limit of 3%
-   * - Static drop on ``VSS``
-     - 1.22% (8.6 mV), against the specification's limit of 3%
+   * - Worst static drop
+     - 1.58% (11.0 mV), against the specification's limit of 3% (run 12: 1.58% on ``VDD``, 1.22% on
+       ``VSS``)
 
 The kit's Liberty of the register files adds a placeholder energy of 1.345 pJ on every edge of either
 clock, about 5 mW a macro at 900 MHz. The figures above come from a copy of that Liberty without its
@@ -682,40 +683,26 @@ change to BIT_WRITE).
 Open items
 ----------
 
-Sign-off's whole run on run 12 (both modes, SS, TT and FF, extracted parasitics) ended SIGNOFF OPEN.
-The block is not signed off until the project's overview says so (see cranesbill-vc, What is closed
-and what is open). These items are open:
+Sign-off's whole run on run 19 (both modes, SS, TT and FF, extracted parasitics) passed every check
+but electrical. Setup is met by 7.3 ps at SS, hold by 14.5 ps at SS, 10.9 ps at TT and 5.0 ps at FF in
+both modes, and clock slew is 41.5 ps against 60 ps. The block is not signed off until the project's
+overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
 
-* Hold misses at the scan data inputs of chain hops, the same in both modes, of -8.4 ps at SS (5 of
-  35,022 endpoints, -15.2 ps in all), -1.8 ps at TT (4) and -2.2 ps at FF (7). The worst runs from
-  ``u_bank_sched.g_bank[11].u_queue.g_entry[2].entry_valid`` to ``g_entry[5].entry_rmw``. Setup is met
-  at every corner.
-* Slew over the Liberty's limit of 0.32 ns on 79 pins at SS in both modes, the worst 0.464 ns. Every input port
-  is buffered.
-* Clock slew of 86.6 ps at TT against the specification's 60 ps, on 2 of 16,813 clock pins. Both are
-  on a leaf of a bank queue entry's gated clock whose 8 flops lie over 57 um, driven by one BUFx12.
-  SS and FF pass.
-* In run 12 the timing change stage, which repairs hold and slew on the routed database, stopped in its
-  detailed route with DRT-1231 (a scan enable pin without an access point on a net that it had not
-  changed). It therefore made threshold voltage swaps alone, and the misses stayed as routed. The
-  stage has since been changed for that failure. On run 16's routed database it found every pin
-  accessible, added or resized 124 cells and moved no routed cell. Its route (run 17, two tries) left
-  about 850 violations after two passes of about an hour each, most of them clock nets of the tree
-  against supply rails at clock pins, which the routed database itself does not hold, and was
-  stopped. The stage now takes the tree's double spacing rule off before its route. On run 18's
-  routed database it added or resized 77 cells (setup +7.3 ps, hold +14.5 ps at SS and +5.0 ps at FF
-  in the flow's extraction before its route); its router stopped twice with DRT-1231 on scan enable
-  pins of unchanged flops, and the third attempt left 1,193 violations after a first pass of 35
-  minutes and 806 after its second, most of them the roots of gated clocks against the supply rails,
-  and was stopped. The stage now routes those clock roots again; its next run was in its route when
-  these notes were written.
+* Slew over the Liberty's limit of 0.32 ns on 24 pins at SS in both modes (8 at TT, 1 at FF), the
+  worst 0.530 ns, all on four nets: a BUFx2 driving 10 loads spread over 217.8 by 52.9 um, an INVx1
+  driving 6 loads over 89.0 by 18.9 um, the output of the scan flop
+  ``u_bank_sched.g_bank[4].u_queue.read_work`` driving 4 loads over 57.5 um, and a delay cell driving
+  one load. Every input port is buffered. Run 12 had 79 such pins.
+* The timing change stage, which mends the last misses on the routed database, repairs setup and hold
+  by threshold voltage swaps alone, which keep every wire. Its route of added cells on a routed
+  database has stopped with DRT-1231 (a pin without access point, on a net that it had not changed) in
+  every run since run 12, the last (run 19) in its third pass; every pin named so far crosses an edge
+  of the router's worker boxes. The slew above needs buffers, and so that route.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
-* Runs 16 and 18 routed the later back end (run 14's, which keeps setup through hold repair) to 0
-  router violations, but finish and sign-off have not run on either, so the figures above are still
-  those of run 12.
-* The block has 89,851 cells after the back end and 77,669 synthesized, well above the planned 50,000.
+* The block has 85,953 cells after the back end (runs 18 and 19) and 77,669 synthesized, well above
+  the planned 50,000.
 * Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
   runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on
   average over the same runs).
@@ -723,6 +710,6 @@ and what is open). These items are open:
   no word is written and read in one cycle. The core-reset test that kills the start-up wait mutant
   runs ``core_clk`` at 40 ns rather than at 900 MHz.
 * The late change to BIT_WRITE has its RTL and bench patches and a logic stage tried on stand-in
-  databases, but no routed database or sign-off run.
+  databases, but no routed database or sign-off run: its new cells need the route named above.
 * The hand-off views are not judged by sign-off. The project's view check passes on the views of a
   clock-tree database with the early models, but has not yet run on views of a routed database.
