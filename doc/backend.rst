@@ -291,8 +291,9 @@ database: each crosses the edge between two of the router's worker boxes (7 glob
 0.57 um, at the offset of the pass that stopped: 0 for the first pass, -5 cells for the third). Two
 scan enable pins crossed an edge of the first pass's boxes and stopped it; the other scan enable pin
 and the D pin crossed an edge of the third pass's boxes and stopped that pass. So every stop so far
-was on a wired net whose pin crosses a worker edge of that pass; that this is the cause is likely but
-not shown. Such pins are common (37,441 of the 86,880 wired nets
+was on a wired net whose pin crosses a worker edge of that pass, each by a sliver of 4 to 29 nm on the
+side away from its preferred access point; that this is the cause is likely but not shown, and 8,151
+wired nets have such a sliver, most of which did not stop the router. Such pins are common (37,441 of the 86,880 wired nets
 have one at one of the first three passes' offsets), and only some stop the router, so removing the
 wires of every such net would come close to a whole route. Which of them stop it was not worked out.
 

@@ -102,10 +102,15 @@ from the pins' shapes on the routed database:
      - offset -5 cells
      - third (run 19)
 
-So every stop so far was on a wired net whose pin crosses a worker edge of that pass. That this is the
-cause is likely, not shown. Such pins are common: 37,441 of the 86,880 wired nets have one at the
-offsets of the first three passes (0, -2 and -5 cells), so removing their wires would come close to a
-whole route, and which of them stop the router was not worked out.
+So every stop so far was on a wired net whose pin crosses a worker edge of that pass. In each case only
+a sliver of the pin, 4 to 29 nm, lies across the edge, on the side away from the pin's preferred access
+point (from ``pin_access`` on the routed database: x = 92.745, 104.733, 196.641 and 136.917 um). That
+this is the cause is likely, not shown. Such pins are common: 37,441 of the 86,880 wired nets have a
+pin across an edge at the offsets of the first three passes (0, -2 and -5 cells), and 8,151 nets have
+a sliver of 30 nm or less so (9,105 crossings, on every kind of pin: 737 Y pins and 206 SE pins at
+offset 0 alone). With the scan enable nets routed anew, run 19's first pass met none of the others at
+offset 0, so the sliver alone does not decide which pins stop the router, and removing the wires of all
+such nets would come close to a whole route.
 
 Threshold voltage swaps alone
 -----------------------------
