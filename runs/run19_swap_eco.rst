@@ -218,3 +218,20 @@ shifted through ``final.v``; no control output unknown in 3,000 core cycles, net
 cases of both simulations failed as they must, ``scripts/check_physical.sh build/flow/final.odb``
 passed at SS, TT and FF (SLVT 11.8%, core_clk insertion at the port registers 377.4 ps at SS, spread
 51.7 ps), and each of its bad cases failed as it must. ``make routed-image`` drew ``runs/routed.png``.
+
+With run 12's slack and clocks rows taken out of ``signoff/pending``, a second
+``signoff run signoff/vault_ctrl.toml -j 7 --record`` on the same files gave::
+
+    SIGNOFF OPEN vault_ctrl (not signed off): 27 passed; open: electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+and wrote the same figures to ``runs/signoff.csv``.
+
+Hand-off views
+--------------
+
+``make views-frozen`` wrote the frozen level's views from this final database (six sessions, one for
+each corner and mode, about 5 minutes each). ``scripts/check_views.sh`` on them passed 258 of 258 lines
+(LEF pins against the database by name, layer, edge and order; Liberty ports and arcs against the
+netlist; port slacks of the models in a wrapper against the block's own timing, within 10 ps, at SS,
+TT and FF in both modes), and ``make views-cases`` saw each of its bad cases fail.

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which that run found met; those rows are gone, and a second whole run with the pending list as it now stands was under way when this text was written. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage in its present form: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire, so that nothing is routed on the routed database. Every route of added cells on a routed database since run 12 has stopped with DRT-1231 (a pin without access point) on a pin of an unchanged net; run 19's stopped in its third pass, and every pin named so far crosses an edge of the router's worker boxes. The figures in this file come from the runs that each row names; the text was last brought up to date at commit d1b595a and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The first such run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which it found met; with those rows gone, a second whole run on the same files gave SIGNOFF OPEN (27 checks passed, electrical open). The frozen level's hand-off views were written from run 19's final database, and the project's view check passes all 258 of its lines on them, its bad cases failing as they must. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage in its present form: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire, so that nothing is routed on the routed database. Every route of added cells on a routed database since run 12 has stopped with DRT-1231 (a pin without access point) on a pin of an unchanged net; run 19's stopped in its third pass, and every pin named so far crosses an edge of the router's worker boxes. The figures in this file come from the runs that each row names; the text was last brought up to date at commit d1b595a and the commits after it, which change records and documents.
 
 ## RTL freeze
 
@@ -56,7 +56,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree. The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run through on a final database: its route of the new cells meets the route problem above, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. Release 1.0 has not started.
-- Hand-off views: each views session also writes an early model with the block's earliest clock-to-output delays, read with `read_liberty -min` (see `doc/integration.rst`, Timing models). On a clock-tree stand-in the view check passes 258 of 258 lines. `make views` writes them for both levels, and `make views-check` checks both; the frozen level's views were being written from run 19's final database when this text was written.
+- Hand-off views: `make views` writes them for both levels, and `make views-check` checks both. The frozen level's views from run 19's final database pass the view check (258 of 258 lines: LEF pins against the database, Liberty ports and arcs against the netlist, and the models' port slacks in a wrapper against the block's own timing, at SS, TT and FF in both modes), and `make views-cases` saw each bad case fail. The late change's views wait for its routed database.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 85,953 after the back end in runs 18 and 19 (taps left out), against the planned 50,000.
 
