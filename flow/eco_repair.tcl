@@ -27,13 +27,22 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Cells are added or resized only with eco_new_cells set. Without it the stage repairs setup and hold by
-# threshold voltage swaps alone (flow/vt_swap.tcl), which keep every cell's footprint, pins and wires,
-# and the route part has nothing to route. Run 19's route of 73 added or resized cells stopped with
-# DRT-1231 in its third pass after 1 h 10 min on a pin of an unchanged net, as every change route since
-# run 12 has stopped on such pins (see the back-end document, Timing change on the routed database).
-# Slew is then not repaired here; what the detailed route leaves goes to sign-off's electrical check.
+# Cells are added or resized only when the database must be routed anyway: when some net of two pins
+# or more has no wire, as after the late change's logic stage. Otherwise the stage repairs setup and
+# hold by threshold voltage swaps alone (flow/vt_swap.tcl), which keep every cell's footprint, pins and
+# wires, and the route part has nothing to route. Run 19's route of 73 added or resized cells on the
+# frozen routed database stopped with DRT-1231 in its third pass after 1 h 10 min on a pin of an
+# unchanged net, as every change route since run 12 has stopped on such pins (see the back-end
+# document, Timing change on the routed database). Slew is then not repaired here; what the detailed
+# route leaves goes to sign-off's electrical check.
 set eco_new_cells 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set eco_new_cells 1
+    break
+  }
+}
+puts "cells may be added or resized: [expr {$eco_new_cells ? "yes, the database has nets without wire" : "no"}]"
 set eco_setup_margin 5
 set eco_hold_margin 5
 if {!$eco_new_cells} {
