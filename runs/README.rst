@@ -256,6 +256,19 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 85,953
      - 13,848.3
 
+   * - 20
+     - 8ccce63 (patched copy)
+     - the late change on run 19's final database: logic stage on spare cells, then the timing change
+       stage with 18 cells added or resized (cfcf44d)
+     - route in its sixth pass at the landing (12,926, 1,725, 960, 231 and 138 violations after five)
+     - +7.3 (flow extraction, SS, after repair, before route)
+     - 0.0
+     - +14.6 (SS), +5.0 (FF), flow extraction after repair, before route
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+
 Records:
 
 * ``run1_first_placement.rst``: the first full RTL misses by 859 ps in the scheduler.
@@ -298,6 +311,8 @@ Records:
 * ``run19_swap_eco.rst``: the change route stops on pins that cross the router's worker edges; the
   timing change stage by threshold voltage swaps alone meets setup and hold, and the whole sign-off
   run leaves only slew on 4 nets.
+* ``run20_late_change.rst``: the late change on the final database: 1 cell added, 10 spares used, 5
+  removed; its route met no DRT-1231 in five passes and was still running at the landing.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

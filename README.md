@@ -55,7 +55,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - The timing change stage's route of added cells on a routed database (class of its own since run 12; runs 12, 13, 16, 17, 18 and 19). Run 19 found, by probes on run 18's routed database with no cell changed, that the router stops with DRT-1231 on a wired net's pin whether that net keeps its guides, has none, or is marked FIXED, and routes past it once the net's wires are removed. With the scan enable leaf nets (whose pins stopped it three times) routed anew, the route went 14,272 and 1,782 violations after two passes (30 and 39 minutes) and stopped in its third pass on the D pin of an unchanged flop. All four pins named in runs 18 and 19 cross an edge of the router's worker boxes at the offset of the pass that stopped (`doc/backend.rst`, Timing change on the routed database); 37,441 of the 86,880 wired nets have such a pin, and which of them stop the router was not worked out. The stage therefore repairs by threshold voltage swaps alone (`eco_new_cells 0` in `flow/eco_repair.tcl`). The late change still needs a route, for its new cells.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree. The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. `make eco-final` has not run through on a final database: its route of the new cells meets the route problem above, so the change has no routed database or sign-off run. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. Release 1.0 has not started.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. Run 20 (`runs/run20_late_change.rst`) ran `make eco-final` on run 19's final database: the logic stage added 1 cell, used 10 spares, rewired 4 cells and removed 5, and the timing change stage added 18 cells (7 delay cells for the -61.3 ps of hold left where two delay cells were removed, 10 slew buffers), reaching hold +5.0 ps at FF and setup +7.3 ps at SS before its route. Its route met no DRT-1231 in five passes (12,926, 1,725, 960, 231 and 138 violations) and was in its sixth pass when the work landed, so the change has no routed database, sign-off run or views yet. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. Release 1.0 has not started.
 - Hand-off views: `make views` writes them for both levels, and `make views-check` checks both. The frozen level's views from run 19's final database pass the view check (258 of 258 lines: LEF pins against the database, Liberty ports and arcs against the netlist, and the models' port slacks in a wrapper against the block's own timing, at SS, TT and FF in both modes), and `make views-cases` saw each bad case fail. The late change's views wait for its routed database.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 85,953 after the back end in runs 18 and 19 (taps left out), against the planned 50,000.
