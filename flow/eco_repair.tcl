@@ -27,52 +27,56 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Cells are added or resized only when the database must be routed anyway: when some net of two pins
-# or more has no wire, as after the late change's logic stage. Otherwise the stage repairs setup and
-# hold by threshold voltage swaps alone (flow/vt_swap.tcl), which keep every cell's footprint, pins and
-# wires, and the route part has nothing to route. Run 19's route of 73 added or resized cells on the
-# frozen routed database stopped with DRT-1231 in its third pass after 1 h 10 min on a pin of an
-# unchanged net, as every change route since run 12 has stopped on such pins (see the back-end
-# document, Timing change on the routed database). Slew is then not repaired here; what the detailed
-# route leaves goes to sign-off's electrical check.
-set eco_new_cells 0
+# Cells are added or resized only when the database must be routed anyway, or when the extracted wires
+# break the slew limit, which only buffers mend: when some net of two pins or more has no wire, as after
+# the late change's logic stage, or when a net's slew is over the limit at some corner, as on four long
+# nets of run 19's frozen database (sign-off's electrical check, 24 pins over 0.32 ns at SS). Setup and
+# hold are repaired first by threshold voltage swaps (flow/vt_swap.tcl), which keep every cell's
+# footprint, pins and wires; delay cells are added only for what the swaps leave. With nothing to add
+# the route part has nothing to route. Run 19's route of 73 added or resized cells (63 of them delay
+# cells) on the frozen routed database stopped with DRT-1231 in its third pass; run 20's route of 18
+# added cells on the late change's database passed five passes without it (see the back-end document,
+# Timing change on the routed database), so the stage adds as few cells as it can.
+set nets_without_wire 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    set eco_new_cells 1
-    break
+    incr nets_without_wire
   }
 }
-puts "cells may be added or resized: [expr {$eco_new_cells ? "yes, the database has nets without wire" : "no"}]"
+set slew_violations [sta::max_slew_violation_count]
+set eco_new_cells [expr {$nets_without_wire > 0 || $slew_violations > 0}]
+puts "nets without wire: $nets_without_wire; pins over the slew limit on the extracted wires: $slew_violations"
+puts "cells may be added or resized: [expr {$eco_new_cells ? "yes" : "no"}]"
 set eco_setup_margin 5
 set eco_hold_margin 5
-if {!$eco_new_cells} {
-  source [file dirname [info script]]/vt_swap.tcl
-  puts "setup: [setup_by_vt_swap $eco_setup_margin 10 10] threshold voltage swaps"
-  report_corners "after threshold voltage swaps for setup"
-  puts "hold, functional mode: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
-  unset_case_analysis [get_ports scan_en]
-  puts "hold, scan_en free: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
-} else {
+source [file dirname [info script]]/vt_swap.tcl
+puts "setup: [setup_by_vt_swap $eco_setup_margin 10 10] threshold voltage swaps"
+report_corners "after threshold voltage swaps for setup"
+puts "hold, functional mode: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
+unset_case_analysis [get_ports scan_en]
+puts "hold, scan_en free: [hold_by_vt_swap $eco_hold_margin 20 10] threshold voltage swaps"
+read_constraints $::env(SDC)
+report_corners "after threshold voltage swaps for hold"
+if {$eco_new_cells} {
   # slew and capacitance on the extracted wires
-  # The global router follows every change from here on, and a swap without it crashes (signal 11).
-  # repair_design builds its trees from global routes, which it no longer finds once swaps have marked
-  # their nets (RSZ-0074), so it goes first.
+  # The swaps above are made before the incremental global route starts, so that their nets keep their
+  # wires (flow/vt_swap.tcl). The global router follows every change from here on, and a resizer swap
+  # without it crashes (signal 11). repair_design builds its trees from global routes, which it no
+  # longer finds once resizer swaps have marked their nets (RSZ-0074), so it goes first.
   global_route -start_incremental
   repair_design
   report_corners "after slew repair"
-
-  # setup by threshold voltage first
-  # A cell of another threshold voltage has the same footprint and pins, so its routes stand as they
-  # are.
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
-  report_corners "after threshold voltage swaps"
+  puts "pins over the slew limit after slew repair: [sta::max_slew_violation_count]"
 
   # what is left is mended by sizing alone, since rebuffering needs global routes that the routed
   # database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en
   # free for the chain hops.
   if {[sta::worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
-      -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_utilization $repair_utilization
+    if {[sta::worst_slack -max -corner slow] < 0} {
+      repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal
+    }
   }
   unset_dont_use [get_lib_cells $hold_cells]
   if {[sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin} {
