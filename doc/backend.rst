@@ -226,28 +226,34 @@ extracting, every flow script sets the platform's via resistance on the cut laye
 on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above), which the technology LEF leaves out.
 With it, the flow's extracted timing of run 10 equals sign-off's.
 
-The stage repairs setup at the slow corner and hold at both corners, each to a margin of 5 ps, by
-threshold-voltage swaps alone (``flow/vt_swap.tcl``). The kit's cells of the three threshold voltages
-share footprint and pins, so a swap keeps every wire, and the stage then has nothing to route. For
-setup, each round takes the worst path of every endpoint under the margin and moves its slowest
-driving cell one threshold voltage faster (R to L, L to SL), if that cell's output keeps 10 ps of hold
-slack. For hold, each round takes the worst path of every endpoint under the margin at either corner
-and moves the driving cell with the most setup slack at its output one threshold voltage slower (SL
-to L, L to R), if that slack is over 20 ps; on a chain hop the only such cell is the launching flop.
-Hold is swapped in functional mode first and then with ``scan_en`` free, as in the clock tree stage.
-The swaps are made on the database (``swapMaster``), which the timer follows, without the incremental
-global route: with it, the nets of a cell that ``repair_timing`` swapped lost their wires at its end,
-and a route would have been needed.
+The stage repairs setup at the slow corner and hold at both corners, each to a margin of 5 ps, first
+by threshold-voltage swaps (``flow/vt_swap.tcl``). The kit's cells of the three threshold voltages
+share footprint and pins, so a swap keeps every wire. For setup, each round takes the worst path of
+every endpoint under the margin and moves its slowest driving cell one threshold voltage faster (R to
+L, L to SL), if that cell's output keeps 10 ps of hold slack. For hold, each round takes the worst path
+of every endpoint under the margin at either corner and moves the driving cell with the most setup
+slack at its output one threshold voltage slower (SL to L, L to R), if that slack is over 20 ps; on a
+chain hop the only such cell is the launching flop. Hold is swapped in functional mode first and then
+with ``scan_en`` free, as in the clock tree stage. The swaps are made on the database
+(``swapMaster``), which the timer follows, before the incremental global route starts: with it, the
+nets of a cell that ``repair_timing`` swapped lost their wires at its end, and a route would have been
+needed.
 
-The stage can also add and resize cells (``eco_new_cells`` in ``flow/eco_repair.tcl``): slew and
-capacitance repair, setup by swaps and then sizing (rebuffering needs global routes that a routed
-database no longer holds, RSZ-0074), and hold repair with delay cells. The cells that were added or
-took another footprint are then legalized with every other cell locked in place and two sites from
-their neighbours, the wires of their nets are removed, and the changed nets are routed globally and
-incrementally, with congestion allowed because the detailed routes fill M2, and by the route part
-below. That mode is off: no route of such changes on the routed database has ended (runs 12, 13, 16,
-17, 18 and 19), and run 19's stopped with DRT-1231 in its third pass (see below). The stage lists
-every change in ``eco_changes.tsv``.
+The stage adds and resizes cells (``eco_new_cells`` in ``flow/eco_repair.tcl``) only when the database
+must be routed anyway or when only buffers can mend it: when some net of two pins or more has no wire,
+as after the late change's logic stage, or when the extracted wires break the slew limit at some
+corner, as on four long nets of run 19 (24 pins). It then repairs slew and capacitance
+(``repair_design``), setup by sizing if the swaps left a miss (rebuffering needs global routes that a
+routed database no longer holds, RSZ-0074), and hold with delay cells for what the swaps left. The
+cells that were added or took another footprint are legalized with every other cell locked in place
+and two sites from their neighbours, the wires of their nets are removed, and the changed nets are
+routed globally and incrementally, with congestion allowed because the detailed routes fill M2, and by
+the route part below. The timer reads the old parasitics of a net that a buffer has split until the
+next extraction, so the stage's own count of pins over the slew limit after ``repair_design`` is not
+the result; the route's extraction and sign-off are. Setup and hold go to swaps first so that as few
+cells as possible are routed: run 19's route of 73 changed cells, 63 of them delay cells, stopped with
+DRT-1231 in its third pass, while run 20's route of 18 changed cells passed five passes without it.
+The stage lists every change in ``eco_changes.tsv``.
 
 The stage has two parts. The repair part (``flow/eco_repair.tcl``) does all of the above and writes
 ``12_eco_repair.odb``, the names of the changed cells and its list of changes. The route part
@@ -296,6 +302,15 @@ side away from its preferred access point; that this is the cause is likely but 
 wired nets have such a sliver, most of which did not stop the router. Such pins are common (37,441 of the 86,880 wired nets
 have one at one of the first three passes' offsets), and only some stop the router, so removing the
 wires of every such net would come close to a whole route. Which of them stop it was not worked out.
+
+Run 21 added 10 slew buffers and resized 1 cell on run 18's routed database, after the swaps that met
+setup and hold, and routed them with the scan enable leaf nets and the ruled nets freed as above. It met
+no DRT-1231 in any of its 13 bounded iterations (3 h 8 min; 12,482 violations after the first, 1,738
+after the second, 59 after the twelfth and 18 after the thirteenth, which alone took 51 minutes), as run
+20's route of 18 changed cells had met none, while run 19's route of 73 changed cells stopped in its
+third. What it left lay mostly on the roots of gated clocks that the stage had freed (``clknet_0_*``),
+and its first clean-up round, routing the 28 nets of those violations again from their guides, went
+752, 88, 60, 57 and 44 on the same kind of nets before the work landed.
 
 Nets under a non-default rule (the clock tree's longer nets) lose it and their wires before the route
 and are routed again from their guides, as the detailed route stage's clean-up rounds route the nets

@@ -694,10 +694,12 @@ overview says so (see cranesbill-vc, What is closed and what is open). These ite
   ``u_bank_sched.g_bank[4].u_queue.read_work`` driving 4 loads over 57.5 um, and a delay cell driving
   one load. Every input port is buffered. Run 12 had 79 such pins.
 * The timing change stage, which mends the last misses on the routed database, repairs setup and hold
-  by threshold voltage swaps alone, which keep every wire. Its route of added cells on a routed
-  database has stopped with DRT-1231 (a pin without access point, on a net that it had not changed) in
-  every run since run 12, the last (run 19) in its third pass; every pin named so far crosses an edge
-  of the router's worker boxes. The slew above needs buffers, and so that route.
+  by threshold voltage swaps first, which keep every wire, and now adds buffers where the slew limit
+  is broken. Its route of added cells on a routed database stopped with DRT-1231 (a pin without access
+  point, on a net that it had not changed) in every run from run 12 to run 19. In run 21, with 10
+  buffers and 1 resize for the slew above, it met none, but left 18 violations on the roots of gated
+  clocks after its bounded passes, and its clean-up was still running when the work landed, so the
+  slew above stays open.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
