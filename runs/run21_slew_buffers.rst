@@ -81,6 +81,14 @@ first five iterations (28, 27, 3, 6 and 4 minutes), again mostly on gated-clock 
 running when the work landed and was stopped there (see below), so run 21 has no routed database, no
 finish and no sign-off run.
 
+The 11 changed cells stand at y = 86 to 109 um (the north half, under the register files), except one
+delay cell at (80.4, 44.3) um. The violations left after iteration 12 and after the clean-up round's
+fifth iteration lie at x = 80 to 172 um and y = 20 to 66 um, in the lock table's waiter fields and the
+bank queues, none within 20 um of a changed cell (cell origins from ``12_eco_repair.odb``, violation
+boxes from ``eco_drc.rpt`` and ``eco_drc_cleanup_1.rpt-4.rpt``). Each names a gated-clock root
+against a signal net. So what is left comes from the nets that the route part frees to avoid DRT-1231
+and the clock-to-rail violations, not from the change.
+
 What it shows
 -------------
 
