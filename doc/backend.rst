@@ -310,7 +310,7 @@ after the second, 59 after the twelfth and 18 after the thirteenth, which alone 
 20's route of 18 changed cells had met none, while run 19's route of 73 changed cells stopped in its
 third. What it left lay mostly on the roots of gated clocks that the stage had freed (``clknet_0_*``),
 and its first clean-up round, routing the 28 nets of those violations again from their guides, went
-752, 88, 60, 57 and 44 on the same kind of nets before the work landed. None of those violations lay within 20 um of a
+752, 88, 60, 57, 44 and 44 on the same kind of nets before it was stopped for the landing. None of those violations lay within 20 um of a
 changed cell: they come from the freed gated-clock roots themselves, not from the change.
 
 Nets under a non-default rule (the clock tree's longer nets) lose it and their wires before the route

@@ -698,7 +698,7 @@ overview says so (see cranesbill-vc, What is closed and what is open). These ite
   is broken. Its route of added cells on a routed database stopped with DRT-1231 (a pin without access
   point, on a net that it had not changed) in every run from run 12 to run 19. In run 21, with 10
   buffers and 1 resize for the slew above, it met none, but left 18 violations on the roots of gated
-  clocks after its bounded passes, and its clean-up was still running when the work landed, so the
+  clocks after its bounded passes, and its clean-up was stopped at 40 to 44 at the landing, so the
   slew above stays open.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest

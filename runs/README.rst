@@ -274,7 +274,7 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - run 18's routed database; timing change stage with swaps first and slew buffers (00af291): 64
        swaps, 10 buffers and 1 resize
      - route of 13 bounded iterations in 3 h 8 min, no DRT-1231, 18 violations left on gated-clock roots;
-       clean-up round stopped at the landing
+       clean-up round stopped at 40 to 44 before the landing
      - +7.3 (flow extraction, SS, after repair, before route)
      - 0.0
      - +14.5 (SS), +5.0 (FF), flow extraction after repair, before route

@@ -77,9 +77,10 @@ So the bounded route took 3 h 8 min and left 18 violations (metal spacing and sh
 (``clknet_0_*`` of the lock table's waiter fields and the bank queues' entries), the nets that lost
 the tree's double spacing rule and their wires for this route. The stage's first clean-up round
 removed the wires of those 28 nets and routed them again: 752, 88, 60, 57 and 44 violations after its
-first five iterations (28, 27, 3, 6 and 4 minutes), again mostly on gated-clock roots. It was still
-running when the work landed and was stopped there (see below), so run 21 has no routed database, no
-finish and no sign-off run.
+first five iterations (28, 27, 3, 6 and 4 minutes), 44 again after its sixth (5 minutes), again mostly
+on gated-clock roots. Its seventh iteration stood at 40 violations at 70% after 13 minutes when the run
+was stopped at 14:18 UTC, before the landing, so run 21 has no routed database, no finish and no
+sign-off run.
 
 The 11 changed cells stand at y = 86 to 109 um (the north half, under the register files), except one
 delay cell at (80.4, 44.3) um. The violations left after iteration 12 and after the clean-up round's
