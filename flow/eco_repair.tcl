@@ -49,6 +49,7 @@ puts "nets without wire: $nets_without_wire; pins over the slew limit on the ext
 puts "cells may be added or resized: [expr {$eco_new_cells ? "yes" : "no"}]"
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_slew_margin 10
 source [file dirname [info script]]/vt_swap.tcl
 puts "setup: [setup_by_vt_swap $eco_setup_margin 10 10] threshold voltage swaps"
 report_corners "after threshold voltage swaps for setup"
@@ -63,8 +64,12 @@ if {$eco_new_cells} {
   # wires (flow/vt_swap.tcl). The global router follows every change from here on, and a resizer swap
   # without it crashes (signal 11). repair_design builds its trees from global routes, which it no
   # longer finds once resizer swaps have marked their nets (RSZ-0074), so it goes first.
+  # The route part routes every net again from its global route, so wires near the limit can come out
+  # over it. On run 18's extracted wires 24 pins were over 320 ps at SS, 50 over 304 and 92 over 288
+  # (a probe with set_max_transition on the database and SPEF of the detailed route stage), so nets are
+  # repaired to 10% under the limit.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   report_corners "after slew repair"
   puts "pins over the slew limit after slew repair: [sta::max_slew_violation_count]"
 

@@ -1,6 +1,7 @@
-# The timing change stage, second part: the route of the changed cells' nets on the database that
-# eco_repair.tcl wrote. flow/run_eco.sh starts this part again when the router stops on a pin without
-# access point (DRT-1231), with that pin's net routed anew.
+# The timing change stage, second part: the route, on the database that eco_repair.tcl wrote, of every
+# signal net again from its global route once a cell was added or resized. flow/run_eco.sh starts this
+# part again when the router stops on a pin without access point (DRT-1231), with the changed cells
+# beside that pin placed further away.
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/util.tcl
 source [file dirname [info script]]/backend_settings.tcl
@@ -174,92 +175,41 @@ foreach inst [$block getInsts] {
 close $listing
 puts "$moved cells placed again before the route"
 
-# what the router may route again: the nets without wire, and the nets of the cells beside a changed
-# cell
-# The detailed router routes every net that has guides from those guides, wired or not: run 16's change
-# route assigned tracks to all 86,786 nets and its first pass took 57 minutes and 7 h 27 min of CPU,
-# the cost of a whole route. A net with wires and no guides it keeps as it is (tried on a small routed
-# design: the wires of 407 such nets came out as they went in). So only the nets below keep their
-# guides while the router works; the others' are set aside and put back after it. The nets of the cells
-# within a micron of a changed cell in its row keep theirs, so that the router can move them away from
-# the new pins. Clock nets are not among them.
-# Those nets lose their wires too, and so does every scan enable leaf net (the nets on the scan flops'
-# SE pins). Every pin that the router has named with DRT-1231 (a pin without access point) in runs 12,
-# 13 and 18 is a scan enable pin of an unchanged flop, on such a net with its wires. In run 18 the net of
-# the first named pin stopped the router in the first minute of its first pass with its wires kept,
-# whether it had its guides (a probe on the routed database itself, no cell changed, two nets given
-# their guides) or not (the route part's first attempt, where it was not beside a changed cell); with
-# its wires removed and its guides kept, the next attempt routed past it.
+# what the router routes: the whole design again, from its global routes
+# Runs 16 to 21 routed only some nets (those without wire, those beside changed cells, the scan enable
+# leaf nets and, from run 19 on, the nets under a non-default rule) and kept every other net's wires,
+# with the other nets' guides set aside. None of them ended clean. Run 21 (11 changed cells) needed 31
+# minutes for its first pass, as long as the detailed route stage's first pass over the whole design
+# (32 minutes in run 18), and after 13 passes (3 h 8 min) and a clean-up round still left 40 spacing
+# violations and shorts, all between freed gated-clock roots (clknet_0_*) and signal nets 20 um or more
+# from every changed cell. Keeping those roots' wires had put about 790 violations between them and the
+# supply rails in runs 17 and 18. The detailed route stage, from the same kind of guides and with no net
+# wired, routed run 18's design clean in its tenth pass (2 h 48 min). So every signal net loses its
+# wires here and the router routes them all from their guides, with the non-default rules as the
+# detailed route stage left them; placement, the clock tree and the global routes stay as they are.
 source [file dirname [info script]]/route_violations.tcl
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [dbu 1.0]
-set unrouted {}
+set cleared 0
+set unguided {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
   }
 }
-set beside {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
-    if {![string match CORE* [[$other getMaster] getType]]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-      if {[$net getName] ni $beside} {
-        lappend beside [$net getName]
-      }
-    }
-  }
+if {[llength $unguided]} {
+  error "[llength $unguided] nets of two pins or more have no global route, such as [lrange $unguided 0 4]"
 }
-foreach name $beside {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-set scan_enable {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend scan_enable [$net getName]
-      odb::dbWire_destroy [$net getWire]
-      break
-    }
-  }
-}
-# Nets under a non-default rule lose it and their wires, and are routed again from their guides.
-# In both tries of run 17 the router's own passes put about 790 M1 and M2 spacing violations between
-# such clock nets and the supply rails at clock pins, on 171 of the 172 nets, whether they kept their
-# guides or not, while its check on the database just before the route (drt::check_drc over the whole
-# die) found none. Run 18 took the rule off and kept the wires without guides: 775 of the 806 violations
-# after the second pass were the same kind, on the same nets (clknet_0_*). The detailed route stage's
-# clean-up rounds, which take the rule and the wires off the nets that a route leaves in violation and
-# route them again, end clean, so this stage does that to the ruled nets before its route.
-set ruled {}
+set ruled 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend ruled [$net getName]
+    incr ruled
   }
 }
-set route_set [concat $unrouted $beside $scan_enable]
-foreach name $ruled {
-  if {$name ni $route_set} {
-    lappend route_set $name
-  }
-}
-puts "[llength $unrouted] nets without wire after the global route, [llength $beside] nets beside changed\
-  cells that lost their wires, [llength $scan_enable] scan enable leaf nets that lost theirs, [llength $ruled] nets freed of a non-default rule and their wires"
+puts "wires of $cleared signal nets removed; every net is routed again from its guides, $ruled of them under a non-default rule"
 
 # The router can still stop with DRT-1231. Its state is then lost, so the net is added to the list and
 # the stage exits with 3, for make to start it again from the repaired database with that net's wires
@@ -297,7 +247,6 @@ proc route_change {drc_file} {
 
 # passes bounded as in the detailed route stage, and what they leave routed again from scratch
 set route_end_iter 12
-puts "guides of [route_only $block $route_set] wired nets set aside for the change's route"
 route_change $reports/eco_drc.rpt
 lassign [report_violations $reports/eco_drc.rpt] left nets
 puts "change route: $left violations after $route_end_iter passes, on [llength $nets] signal nets"
