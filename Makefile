@@ -119,10 +119,31 @@ $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
 	INPUT=$(FLOW_DIR)/12_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
 	  LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
-$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/12_eco.odb))
+# a second round of the timing change stage on the first round's database and its own extraction, since
+# the first round's route moves every wire: threshold voltage swaps mend what that route leaves (run 22:
+# hold -7.2 ps at FF), and cells are added, and the design routed again, only for nets without wire or
+# pins over the slew limit
+$(eval $(call stamp,$(FLOW_DIR)/12_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/12_eco.odb))
+$(FLOW_DIR)/12_eco.spef: $(FLOW_DIR)/12_eco_spef.stamp
+	INPUT=$(FLOW_DIR)/12_eco.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/12_eco_spef.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_eco_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/13_eco_repair.stamp,flow/eco_repair.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(FLOW_DIR)/12_eco.odb $(BACKEND) $(FLOW_DIR)/12_eco.spef))
+$(FLOW_DIR)/13_eco_repair.odb: $(FLOW_DIR)/13_eco_repair.stamp
+	mkdir -p $(FLOW_DIR)/reports/13_eco
+	INPUT=$(FLOW_DIR)/12_eco.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/13_eco \
+	  SPEF=$(FLOW_DIR)/12_eco.spef THREADS=$(THREADS) $(OPENROAD) flow/eco_repair.tcl > $(FLOW_DIR)/13_eco_repair.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/13_eco_repair.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/13_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/13_eco_repair.odb $(BACKEND)))
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.stamp
+	INPUT=$(FLOW_DIR)/13_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/13_eco \
+	  LOG=$(FLOW_DIR)/13_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/13_eco.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
-	INPUT=$(FLOW_DIR)/12_eco.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	INPUT=$(FLOW_DIR)/13_eco.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
 routed: $(FLOW_DIR)/11_route.odb
 final: $(FLOW_DIR)/final.gds

@@ -37,9 +37,13 @@ content of its script, its settings or its input database has changed.
      - ``flow/eco_route.tcl`` (by ``flow/run_eco.sh``)
      - ``12_eco_repair.odb``
      - ``12_eco.odb``
+   * - timing change, second round
+     - ``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl``
+     - ``12_eco.odb``, ``12_eco.spef``
+     - ``12_eco.spef``, ``13_eco_repair.odb``, ``13_eco.odb``
    * - finish
      - ``flow/finish.tcl``
-     - ``12_eco.odb``
+     - ``13_eco.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
 ``make routed`` builds the design to ``11_route.odb`` and ``make final`` to the GDS. Every script
@@ -257,73 +261,63 @@ The stage lists every change in ``eco_changes.tsv``.
 
 The stage has two parts. The repair part (``flow/eco_repair.tcl``) does all of the above and writes
 ``12_eco_repair.odb``, the names of the changed cells and its list of changes. The route part
-(``flow/eco_route.tcl``, started by ``flow/run_eco.sh``) routes them on that database. When the router
-stops with DRT-1231, a pin without access point, ``flow/run_eco.sh`` starts the route part again, at
-most three times, with that pin's net on the list of nets routed anew, so that a stopped route does not
-repeat the repair. The nets named as an instance (the tree's leaf-split buffers give a
-buffer and its net one name) are renamed in the extraction's session before its SPEF is written and in
-the repair part before that SPEF is read (``flow/net_names.tcl``). Before this, the SPEF's name map
-held each such name once for both, and the timer dropped the net's nodes as pins of the buffer
-(STA-1652, over a thousand warnings on run 18's routed SPEF).
+(``flow/eco_route.tcl``, started by ``flow/run_eco.sh``) routes that database. When the router stops
+with DRT-1231, a pin without access point, ``flow/run_eco.sh`` starts the route part again, at most
+three times, with the changed cells beside that pin placed further away, so that a stopped route does
+not repeat the repair. The nets named as an instance (the tree's leaf-split buffers give a buffer and
+its net one name) are renamed in the extraction's session before its SPEF is written and in the repair
+part before that SPEF is read (``flow/net_names.tcl``). Before this, the SPEF's name map held each such
+name once for both, and the timer dropped the net's nodes as pins of the buffer (STA-1652, over a
+thousand warnings on run 18's routed SPEF).
 
-The detailed router routes every net that has guides from those guides, whether or not it has wires,
-and keeps the wires of a net without guides as they are. Run 16's first change route gave it the
-guides of all 86,786 nets: track assignment took every net, and its first pass took 57 minutes and
-7 h 27 min of processor time, the cost of a whole route. It had also removed the wires of the 6,614
-nets on the cells beside every pin of a net to be routed again. The route part keeps the guides only
-of the nets without wire, of the nets of the cells within 1 um of a changed cell in its row (clock
-nets left out) and of the nets under a non-default rule, and sets aside the guides of every other wired
-net for the route (``route_only`` in ``flow/route_violations.tcl``); they are put back before the
-database is written, so that later stages find them. On a small routed design the wires of 407
-untouched nets came out of such a route identical, and the guides were put back exactly. The route
-is bounded at 12 passes, and the nets of the violations left are routed again from scratch, their
-guides given back, in up to two clean-up rounds.
+``repair_design`` works to 10% under the slew limit (``eco_slew_margin``), because the route part
+routes every net again and a wire near the limit can come out over it. On run 18's extracted wires, 24
+pins were over 320 ps at SS, 50 over 304 ps and 92 over 288 ps (a probe with ``set_max_transition`` on
+the detailed route stage's database and SPEF). For this repair the stage bars the flow's unused cells
+and the delay cells (``dont_use_cells`` and ``hold_cells``), and frees ``scan_mode`` and ``scan_en``
+of their case analysis. Run 22 had neither: ``repair_design`` skipped the two nets that carry the
+inverted ``scan_mode`` (an INVx1 driving 6 loads over 89 um, and a BUFx2 driving 10 loads over 218 um),
+whose value the constraints fix, and it took HB1xp67 delay cells as buffers; after the route 25 pins
+were over the limit, all on those four nets. The same repair with both changes, on run 18's database
+and SPEF, found 34 violations and added 24 buffers (BUFx2 to BUFx16f) in 29 nets and resized 8 cells,
+after which the timer counted no pin over the limit, and hold repair then added 4 delay cells for the
+-21.3 ps at FF that resizing 4 delay cells to buffers had left.
 
-The nets beside changed cells lose their wires, and so does every scan enable leaf net (the nets on
-the scan flops' SE pins: 754 nets with 18,529 pins in run 18). Every pin that the router has named with
-DRT-1231 in runs 12, 13 and 18 is the scan enable pin of an unchanged flop on such a net with its wires.
-In run 18 no changed cell stood within 2 um of the first named flop, and keeping changed cells one or
-two sites from their neighbours did not prevent it. A probe on run 18's routed database itself, with
-no cell changed and only two named scan enable nets given their guides, wires kept, stopped on the same
-pin in the first minute of the router's first pass, and so did the route part's first attempt, in
-which that net kept its wires without guides. Routed from its guides with its wires removed, in the
-next attempt, it did not stop the router. Why the router finds no access point on these pins while
-the net has its wires was not found; the pins are accessible to ``pin_access``.
+Once a cell has been added or resized, the route part removes the wires of every signal net and routes
+the whole design again from its global routes, with the non-default rules as the detailed route stage
+left them; placement, the clock tree and the global routes stay. The router's passes visit the whole
+die whatever they route: a first pass of a change route took about as long as the detailed route
+stage's first pass over the whole design (31 and 32 minutes in runs 21 and 18), so a whole route costs
+about the same time as a partial one, and it is the route that has ended clean. Runs 16 to 21 routed
+only some nets and kept the wires of the others, whose guides were set aside while the router worked
+(``route_only`` in ``flow/route_violations.tcl``; the router routes every net that has guides, wired
+or not, and keeps the wires of a net without guides). None of them ended clean:
 
-Run 19 routed the scan enable leaf nets anew with the rest and met DRT-1231 again, in its third pass,
-on the D pin of an unchanged flop (``u_datapath.u_atomic_unit.hold4[70]``) whose net kept its wires.
-All four pins named in runs 18 and 19 have one thing in common, read from their shapes on the routed
-database: each crosses the edge between two of the router's worker boxes (7 global-route cells of
-0.57 um, at the offset of the pass that stopped: 0 for the first pass, -5 cells for the third). Two
-scan enable pins crossed an edge of the first pass's boxes and stopped it; the other scan enable pin
-and the D pin crossed an edge of the third pass's boxes and stopped that pass. So every stop so far
-was on a wired net whose pin crosses a worker edge of that pass, each by a sliver of 4 to 29 nm on the
-side away from its preferred access point; that this is the cause is likely but not shown, and 8,151
-wired nets have such a sliver, most of which did not stop the router. Such pins are common (37,441 of the 86,880 wired nets
-have one at one of the first three passes' offsets), and only some stop the router, so removing the
-wires of every such net would come close to a whole route. Which of them stop it was not worked out.
+* Runs 12, 13, 18 and 19 stopped with DRT-1231 on pins of unchanged flops whose nets kept their wires:
+  three scan enable pins and one D pin (``u_datapath.u_atomic_unit.hold4[70]``). Each such pin crosses
+  the edge between two of the router's worker boxes, by a sliver of 4 to 29 nm on the side away from
+  its preferred access point; that this is the cause is likely but not shown, since 37,441 of the
+  86,880 wired nets have such a pin at one of the first three passes' offsets and most did not stop the
+  router. Removing the wires of every scan enable leaf net let runs 20 and 21 route without a stop.
+* Kept with their wires, the nets under the tree's non-default rule gave about 790 M1 and M2 spacing
+  violations against the supply rails at clock pins in both tries of run 17 (171 of the 172 nets, with
+  or without guides), and 775 of 806 in run 18 with the rule taken off, while ``drt::check_drc`` over
+  the whole die found none on the database before the route.
+* Freed of their rule and wires, as in run 21, those nets (the gated-clock roots ``clknet_0_*`` of the
+  lock table's waiter fields and the bank queues' entries) held the last violations: 18 after 13
+  bounded passes (3 h 8 min), then 752, 88, 60, 57, 44 and 44 in the first clean-up round, all 20 um or
+  more from every changed cell, until the run was stopped.
 
-Run 21 added 10 slew buffers and resized 1 cell on run 18's routed database, after the swaps that met
-setup and hold, and routed them with the scan enable leaf nets and the ruled nets freed as above. It met
-no DRT-1231 in any of its 13 bounded iterations (3 h 8 min; 12,482 violations after the first, 1,738
-after the second, 59 after the twelfth and 18 after the thirteenth, which alone took 51 minutes), as run
-20's route of 18 changed cells had met none, while run 19's route of 73 changed cells stopped in its
-third. What it left lay mostly on the roots of gated clocks that the stage had freed (``clknet_0_*``),
-and its first clean-up round, routing the 28 nets of those violations again from their guides, went
-752, 88, 60, 57, 44 and 44 on the same kind of nets before it was stopped for the landing. None of those violations lay within 20 um of a
-changed cell: they come from the freed gated-clock roots themselves, not from the change.
+Because the route moves every wire, the stage runs a second time on the first round's database and a
+SPEF of it (``12_eco.spef``, ``13_eco_repair.odb``, ``13_eco.odb``): threshold voltage swaps mend the
+setup and hold that the new wires leave, and the second round adds cells, and so routes the design
+again, only if some net has no wire or some pin is over the slew limit.
 
-Nets under a non-default rule (the clock tree's longer nets) lose it and their wires before the route
-and are routed again from their guides, as the detailed route stage's clean-up rounds route the nets
-that a route leaves in violation. In both tries of run 17 the router's own passes left about 790 M1
-and M2 spacing violations between such nets and the supply rails at clock pins, on 171 of the 172
-nets, whether they kept their guides or not, while ``drt::check_drc`` over the whole die found none on
-the database just before the route. Run 18 took the rule off and kept their wires without guides: 775
-of the 806 violations after the second pass were still of that kind, on the same nets. The route part
-also runs ``pin_access`` before the route and places changed cells again further from any pin without
-an access point, counting the pins that an earlier attempt's router named among them. Every pass of
-the router still visits the whole die, so a first pass takes about as long as in a whole route (see
-the runs table).
+The route is bounded at 12 passes, as in the detailed route stage, and the nets of the violations left
+are routed again from scratch in up to two clean-up rounds, with the guides of every other wired net set
+aside. The route part also runs ``pin_access`` before the route and places changed cells again further
+from any pin without an access point, counting the pins that an earlier attempt's router named among
+them.
 
 Finish
 ------

@@ -68,10 +68,22 @@ if {$eco_new_cells} {
   # over it. On run 18's extracted wires 24 pins were over 320 ps at SS, 50 over 304 and 92 over 288
   # (a probe with set_max_transition on the database and SPEF of the detailed route stage), so nets are
   # repaired to 10% under the limit.
+  # repair_design skips a net whose value the constraints fix by case analysis: in run 22 it left both
+  # of the longest nets over the limit, the inverted scan_mode (an INVx1 driving 6 loads over 89 um) and
+  # its buffered copy (a BUFx2 driving 10 loads over 218 um). It also took HB1xp67 delay cells as
+  # buffers, since no cell was barred here, and two of them came out over the limit after the route
+  # (25 pins in all). So the stage bars the flow's unused cells and the delay cells and frees scan_mode
+  # and scan_en for this repair. The resizer times the routed nets on the SPEF.
+  set_dont_use $dont_use_cells
+  set_dont_use [get_lib_cells $hold_cells]
+  unset_case_analysis [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
+  puts "pins over the slew limit with scan_mode and scan_en free: [sta::max_slew_violation_count]"
   repair_design -slew_margin $eco_slew_margin
+  read_constraints $::env(SDC)
   report_corners "after slew repair"
-  puts "pins over the slew limit after slew repair: [sta::max_slew_violation_count]"
+  puts "pins over the slew limit after slew repair (nets that a buffer split keep their old parasitics): [sta::max_slew_violation_count]"
 
   # what is left is mended by sizing alone, since rebuffering needs global routes that the routed
   # database no longer has (RSZ-0074). Hold is repaired in functional mode first, then with scan_en
