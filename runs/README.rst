@@ -282,6 +282,19 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 18 router violations after the bounded route
      - 85,964 (85,953 and 11)
      - not recorded
+   * - 22
+     - 8ccce63
+     - run 18's routed database; the route part routes the whole design again, slew repair to 10% under
+       the limit (5dc3239): 64 swaps, 22 buffers and 8 resizes; second round of 20 swaps (5896bb3)
+     - final, whole sign-off run: SIGNOFF FAIL (hold), electrical open; second round stopped before
+       its route
+     - +0.8 (sign-off, SS)
+     - 0.0
+     - -7.2 (FF, sign-off, 1 endpoint), +5.1 after the second round's swaps (flow extraction)
+     - 0 (global route)
+     - 0 router violations after 10 passes (2 h 55 min); sign-off's DRC passes
+     - 85,983 (85,953 and 30)
+     - 13,850 (sign-off)
 
 Records:
 
@@ -330,6 +343,9 @@ Records:
 * ``run21_slew_buffers.rst``: slew buffers on the frozen routed database after swaps for setup and
   hold; the first route of added cells there without DRT-1231, left with 18 violations on the
   gated-clock roots that the route part frees itself.
+* ``run22_whole_change_route.rst``: the timing change routed as a whole design ends clean in 2 h 55 min;
+  sign-off leaves hold -7.2 ps at FF and 25 slew pins on the inverted ``scan_mode`` nets, which
+  ``repair_design`` skipped under case analysis, and on delay cells that it used as buffers.
 
 The CI row is the run of the CI test command that the README's figures come from.
 
