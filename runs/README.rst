@@ -280,7 +280,7 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - +14.5 (SS), +5.0 (FF), flow extraction after repair, before route
      - 0 (global route)
      - 18 router violations after the bounded route
-     - 85,964 (85,953 and 11)
+     - 85,963 (85,953 and 10 buffers; the row first counted the resized cell too)
      - not recorded
    * - 22
      - 8ccce63
@@ -293,7 +293,7 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - -7.2 (FF, sign-off, 1 endpoint), +5.1 after the second round's swaps (flow extraction)
      - 0 (global route)
      - 0 router violations after 10 passes (2 h 55 min); sign-off's DRC passes
-     - 85,983 (85,953 and 30)
+     - 85,975 (85,953 and 22 buffers)
      - 13,850 (sign-off)
 
 Records:
