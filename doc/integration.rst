@@ -689,17 +689,18 @@ both modes, and clock slew is 41.5 ps against 60 ps. The block is not signed off
 overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
 
 * Slew over the Liberty's limit of 0.32 ns on 24 pins at SS in both modes (8 at TT, 1 at FF), the
-  worst 0.530 ns, all on four nets: a BUFx2 driving 10 loads spread over 217.8 by 52.9 um, an INVx1
-  driving 6 loads over 89.0 by 18.9 um, the output of the scan flop
-  ``u_bank_sched.g_bank[4].u_queue.read_work`` driving 4 loads over 57.5 um, and a delay cell driving
-  one load. Every input port is buffered. Run 12 had 79 such pins.
-* The timing change stage, which mends the last misses on the routed database, repairs setup and hold
-  by threshold voltage swaps first, which keep every wire, and now adds buffers where the slew limit
-  is broken. Its route of added cells on a routed database stopped with DRT-1231 (a pin without access
-  point, on a net that it had not changed) in every run from run 12 to run 19. In run 21, with 10
-  buffers and 1 resize for the slew above, it met none, but left 18 violations on the roots of gated
-  clocks after its bounded passes, and its clean-up was stopped at 40 to 44 at the landing, so the
-  slew above stays open.
+  worst 0.530 ns, in run 19. In run 22 the 25 pins over the limit lay on the two nets that carry the
+  inverted ``scan_mode`` (an INVx1 driving 6 loads over 89.0 by 18.9 um, and a BUFx2 driving 10 loads
+  over 217.8 by 52.9 um) and on two delay cells used as buffers. The timing change stage's slew repair
+  had skipped the ``scan_mode`` nets because the functional constraints hold ``scan_mode`` at 0. It now
+  repairs them, but its result has not been routed. Every input port is buffered. Run 12 had 79 such
+  pins.
+* The timing change stage mends the last misses on the routed database. Threshold voltage swaps come
+  first, because they keep every wire; buffers are added where the slew limit is broken. Runs 12 to 21
+  routed only the changed nets and never ended clean. Run 22 routed the whole design again from its
+  global routes and ended with no violation in 2 h 55 min. The new wires then left one hold miss of
+  7.2 ps at FF, which the stage's second round mends by swaps; that round has not yet been through
+  sign-off.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
@@ -712,6 +713,7 @@ overview says so (see cranesbill-vc, What is closed and what is open). These ite
   no word is written and read in one cycle. The core-reset test that kills the start-up wait mutant
   runs ``core_clk`` at 40 ns rather than at 900 MHz.
 * The late change to BIT_WRITE has its RTL and bench patches and a logic stage tried on stand-in
-  databases, but no routed database or sign-off run: its new cells need the route named above.
+  databases, but no routed database or sign-off run. It is to be made on the frozen level's next final
+  database, and its new cells need a whole route (about 3 hours).
 * The hand-off views are not judged by sign-off. The project's view check passes on the views of a
   clock-tree database with the early models, but has not yet run on views of a routed database.

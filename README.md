@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The first such run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which it found met; with those rows gone, a second whole run on the same files gave SIGNOFF OPEN (27 checks passed, electrical open). The frozen level's hand-off views were written from run 19's final database, and the project's view check passes all 258 of its lines on them, its bad cases failing as they must. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage of d1b595a: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire. Run 21 (`runs/run21_slew_buffers.rst`) took the same routed database through the present stage, which after the same swaps adds 10 slew buffers and resizes 1 cell for the electrical miss: its route on the routed database met no DRT-1231 for the first time on the frozen level, but left 18 violations on gated-clock roots after 13 bounded iterations (3 h 8 min), and its clean-up round, at 40 to 44 violations, was stopped before the landing, so run 21 has no final database or sign-off run. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 00af291 (the stage of run 21) and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The first such run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which it found met; with those rows gone, a second whole run on the same files gave SIGNOFF OPEN (27 checks passed, electrical open). The frozen level's hand-off views were written from run 19's final database, and the project's view check passes all 258 of its lines on them, its bad cases failing as they must. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage of d1b595a: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire. Run 21 (`runs/run21_slew_buffers.rst`) and run 22 (`runs/run22_whole_change_route.rst`) took the same routed database through the stage as it now adds slew buffers. Run 22's route part routes the whole design again once a cell is added, and it ended clean in 2 h 55 min, the first clean route of the timing change stage; but its whole sign-off run gave SIGNOFF FAIL, with hold at -7.2 ps at FF on one endpoint and electrical open with 25 pins over the slew limit. The slew pins lie on the two nets of the inverted `scan_mode`, which `repair_design` skipped because the constraints fix `scan_mode` by case analysis, and on two delay cells that it had used as buffers. The stage now frees `scan_mode` and `scan_en` and bars delay cells for that repair (5896bb3), and runs a second round of swaps on its rerouted database for the hold that the new wires leave; that stage's repair was run (24 buffers in 29 nets, no pin left over as the timer counts it) but its route was not, so the fix is not yet signed off. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 5896bb3 (the stage after run 22) and the commits after it, which change records and documents.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ Coverage is part of the CI test command.
 
 ## Targets and results
 
-Rows marked run 19 come from run 18's routed database (`make final` from an empty build folder, RTL 8ccce63, stages of f2d17a4) taken through the timing change stage and finish of d1b595a, judged by one whole `signoff run signoff/vault_ctrl.toml --record` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts on the same files. Figures that rest on the register files' typical-only Liberty are estimates. `make final` at this commit runs run 21's timing change stage (swaps, then slew buffers and their route), whose route has not yet ended; run 19's final database is made by the stage of cfcf44d.
+Rows marked run 19 come from run 18's routed database (`make final` from an empty build folder, RTL 8ccce63, stages of f2d17a4) taken through the timing change stage and finish of d1b595a, judged by one whole `signoff run signoff/vault_ctrl.toml --record` (both modes, SS, TT and FF, with parasitics that sign-off extracted) and by the project's own scripts on the same files. Figures that rest on the register files' typical-only Liberty are estimates. `make final` at this commit runs the timing change stage of 5896bb3 (swaps, slew buffers with `scan_mode` free, a whole-design route, then a second round of swaps), whose route has not yet been run; run 19's final database is made by the stage of cfcf44d, and run 22's by that of 5dc3239.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,11 +51,11 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Slew (electrical): 24 pins over 0.32 ns at SS on 4 nets in sign-off run 19: `_042944_` (a BUFx2 driving 10 loads spread over 217.8 x 52.9 um, 11 pins over), `_042590_` (an INVx1 driving 6 loads over 89.0 x 18.9 um, 7 pins), `_001225_` (the QN of the scan flop `u_bank_sched.g_bank[4].u_queue.read_work`, 4 loads over 57.5 um, 5 pins) and `net13578` (a delay cell driving one load, 1 pin). They need buffers, and so a route on the routed database (next item). The timing change stage now adds them (run 21: 10 buffers in 9 nets and 1 resize, after the swaps that meet setup and hold); their route has not yet ended. Run 12 had 79 such pins.
-- The timing change stage's route of added cells on a routed database (class of its own since run 12; runs 12, 13, 16 to 19 and 21). Run 19 found, by probes on run 18's routed database with no cell changed, that the router stops with DRT-1231 on a wired net's pin whether that net keeps its guides, has none, or is marked FIXED, and routes past it once the net's wires are removed; all four pins named in runs 18 and 19 cross an edge of the router's worker boxes (`doc/backend.rst`, Timing change on the routed database). The stage therefore removes the wires of every scan enable leaf net (748) and of the tree's 172 ruled nets before it routes, and adds as few cells as it can: swaps first, buffers only for slew or for nets without wire. With 73 changed cells (run 19) the route stopped with DRT-1231 in its third pass; with 18 (run 20, the late change) and 11 (run 21, the frozen level) it met none. Run 21's bounded route left 18 violations after 13 iterations (3 h 8 min; the last iteration alone 51 minutes), mostly on the roots of gated clocks that the stage had freed itself, and its first clean-up round went 752, 88, 60, 57, 44 and 44 on the same kind of nets, 20 um or more from every changed cell, before it was stopped for the landing. How to route those roots so that the change route ends, and a shorter bound, are open.
+- Slew (electrical): 24 pins over 0.32 ns at SS on 4 nets in sign-off run 19, and 25 in sign-off run 22 (10 at TT, 1 at FF, worst 0.5225 ns, and one pin over the capacitance limit). Run 22 traced them: the inverted `scan_mode` (an INVx1 driving 6 loads over 89 um, net `_042590_`) and its buffered copy (a BUFx2 driving 10 loads over 218 um, `_042944_`), which `repair_design` skips because the functional constraints fix `scan_mode` by case analysis, and two HB1xp67 delay cells that the timing change stage's repair had used as buffers, since it barred no cell. The stage now frees `scan_mode` and `scan_en` and bars the flow's unused and delay cells for its slew repair (5896bb3): on run 18's database and SPEF it then added 24 buffers in 29 nets and resized 8 cells, leaving no pin over the limit as the timer counts it (nets that a buffer split keep their old parasitics until extraction). Those cells are not yet routed, so the fix is not signed off. The global route stage's own repair runs under the same case analysis and is the likely first cause; it was left as it is so that run 18's routed database stays usable.
+- The timing change stage's route (class of its own since run 12). Runs 12, 13 and 16 to 21 routed only some nets on the routed database and kept the others' wires; none ended clean (DRT-1231 on pins of unchanged flops, spacing violations of the kept clock roots against the rails, or violations on the freed gated-clock roots; `doc/backend.rst`, Timing change on the routed database). Run 22 routed the whole design again from its global routes and ended with 0 violations in 2 h 55 min (`runs/run22_whole_change_route.rst`), so that item is closed; the cost is a whole detailed route for every round that adds a cell. The second round of the stage (swaps on the rerouted database, 19 for hold in run 22 for the -7.2 ps at FF that the new wires left) ran to its repair but has not yet been through sign-off.
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations (passes of 33, 55, 44 and 25 minutes, then 10 minutes for six more) against 4 h 55 min for run 16, with the same violation counts after each pass, on a machine about twice as fast per core; run 12 took 2 h 48 min on the earlier machine. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead, for the next rebuild of the placement.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). Both wait for a run that rebuilds the tree. The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. Run 20 (`runs/run20_late_change.rst`) ran `make eco-final` on run 19's final database: the logic stage added 1 cell, used 10 spares, rewired 4 cells and removed 5, and the timing change stage added 18 cells (7 delay cells for the -61.3 ps of hold left where two delay cells were removed, 10 slew buffers), reaching hold +5.0 ps at FF and setup +7.3 ps at SS before its route. Its route met no DRT-1231 in five passes (12,926, 1,725, 960, 231 and 138 violations) and was in its sixth pass when the work landed, so the change has no routed database, sign-off run or views yet. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. Release 1.0 has not started.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy, `signoff run signoff/vault_ctrl_eco.toml --only lock,design,bench,mutants,coverage` passes at 177429c (bus busy 72.3%, atomic turnaround 6, the same mutant survivor as the frozen design), and the patched bench fails on the frozen RTL. The patched RTL synthesizes to 79,469 cells (frozen 77,669). The logic stage maps the change onto spare cells (10 spares, 1 new AND2 and 4 gates removed on a stand-in database), and sign-off's equiv and frozen checks passed on the stand-ins. Run 20 (`runs/run20_late_change.rst`) ran `make eco-final` on run 19's final database: the logic stage added 1 cell, used 10 spares, rewired 4 cells and removed 5, and the timing change stage added 18 cells (7 delay cells for the -61.3 ps of hold left where two delay cells were removed, 10 slew buffers), reaching hold +5.0 ps at FF and setup +7.3 ps at SS before its route. Its route met no DRT-1231 in five passes (12,926, 1,725, 960, 231 and 138 violations) and was in its sixth pass when the work landed, so the change has no routed database, sign-off run or views yet. `make eco-except` writes the `[frozen]` except list of `signoff/vault_ctrl_eco.toml` from the stages' own lists (`scripts/eco_frozen_except.py`); the list now in that file is the stand-in's. `make eco-report` writes the table of changed instances by unit. The late change must be made again on the frozen level's next final database; its timing change stage now routes the whole design too (about 3 hours), and its make chain does not yet have the second round of swaps that the frozen level's has. Release 1.0 has not started.
 - Hand-off views: `make views` writes them for both levels, and `make views-check` checks both. The frozen level's views from run 19's final database pass the view check (258 of 258 lines: LEF pins against the database, Liberty ports and arcs against the netlist, and the models' port slacks in a wrapper against the block's own timing, at SS, TT and FF in both modes), and `make views-cases` saw each bad case fail. The late change's views wait for its routed database.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 85,953 after the back end in runs 18 and 19 (taps left out), against the planned 50,000.
