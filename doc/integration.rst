@@ -685,7 +685,9 @@ Open items
 
 Sign-off's whole run on run 19 (both modes, SS, TT and FF, extracted parasitics) passed every check
 but electrical. Setup is met by 7.3 ps at SS, hold by 14.5 ps at SS, 10.9 ps at TT and 5.0 ps at FF in
-both modes, and clock slew is 41.5 ps against 60 ps. The block is not signed off until the project's
+both modes, and clock slew is 41.5 ps against 60 ps. The later whole run on run 22, whose design was
+routed again, failed on hold (-7.2 ps at FF on one endpoint) and left electrical open (25 slew pins);
+see below. The block is not signed off until the project's
 overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
 
 * Slew over the Liberty's limit of 0.32 ns on 24 pins at SS in both modes (8 at TT, 1 at FF), the
