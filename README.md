@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen. The last whole sign-off run (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The first such run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which it found met; with those rows gone, a second whole run on the same files gave SIGNOFF OPEN (27 checks passed, electrical open). The frozen level's hand-off views were written from run 19's final database, and the project's view check passes all 258 of its lines on them, its bad cases failing as they must. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage of d1b595a: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire. Run 21 (`runs/run21_slew_buffers.rst`) and run 22 (`runs/run22_whole_change_route.rst`) took the same routed database through the stage as it now adds slew buffers. Run 22's route part routes the whole design again once a cell is added, and it ended clean in 2 h 55 min, the first clean route of the timing change stage; but its whole sign-off run gave SIGNOFF FAIL, with hold at -7.2 ps at FF on one endpoint and electrical open with 25 pins over the slew limit. The slew pins lie on the two nets of the inverted `scan_mode`, which `repair_design` skipped because the constraints fix `scan_mode` by case analysis, and on two delay cells that it had used as buffers. The stage now frees `scan_mode` and `scan_en` and bars delay cells for that repair (5896bb3), and runs a second round of swaps on its rerouted database for the hold that the new wires leave; that stage's repair was run (24 buffers in 29 nets, no pin left over as the timer counts it) but its route was not, so the fix is not yet signed off. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 5896bb3 (the stage after run 22) and the commits after it, which change records and documents.
+The design is **not signed off**. The RTL is frozen. The best whole sign-off run so far (run 19, `runs/run19_swap_eco.rst`: both modes, SS, TT and FF, parasitics that sign-off extracted) passes every check but one: electrical, with 24 pins over the 0.32 ns slew limit at SS on 4 nets, which need buffers. Setup is met by 7.3 ps at SS and hold by 5.0 ps at FF, and clock slew is 41.5 ps against 60 ps. The first such run's verdict was SIGNOFF FAIL only because `signoff/pending` still held run 12's hold and clock slew rows, which it found met; with those rows gone, a second whole run on the same files gave SIGNOFF OPEN (27 checks passed, electrical open). The frozen level's hand-off views were written from run 19's final database, and the project's view check passes all 258 of its lines on them, its bad cases failing as they must. Run 19 is run 18's routed database (`runs/run18_rebuild.rst`, rebuilt from an empty build folder) with the timing change stage of d1b595a: threshold voltage swaps alone (1 for setup, 63 for hold), which keep every wire. Run 21 (`runs/run21_slew_buffers.rst`) and run 22 (`runs/run22_whole_change_route.rst`) took the same routed database through the stage as it now adds slew buffers. Run 22's route part routes the whole design again once a cell is added, and it ended clean in 2 h 55 min, the first clean route of the timing change stage; but its whole sign-off run, the latest, gave SIGNOFF FAIL, with hold at -7.2 ps at FF on one endpoint and electrical open with 25 pins over the slew limit. The slew pins lie on the two nets of the inverted `scan_mode`, which `repair_design` skipped because the constraints fix `scan_mode` by case analysis, and on two delay cells that it had used as buffers. The stage now frees `scan_mode` and `scan_en` and bars delay cells for that repair (5896bb3), and runs a second round of swaps on its rerouted database for the hold that the new wires leave; that stage's repair was run (24 buffers in 29 nets, no pin left over as the timer counts it) but its route was not, so the fix is not yet signed off. The figures in this file come from the runs that each row names; the text was last brought up to date at commit 5896bb3 (the stage after run 22) and the commits after it, which change records and documents.
 
 ## RTL freeze
 
