@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells were planned and the frozen RTL synthesizes to about 78,000; this is a ceiling
-cells = 100000
+# planned size, as the requirements give it
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
