@@ -56,8 +56,9 @@ module bank_sched #(
   input  [5:0]   rmw_done_id,
   input          rmw_done_drop,
 
-  // write completion
+  // write completion, and the last write-back of a parked result
   output         wc_valid,
+  output         wb_valid,
   output [5:0]   wc_id,
 
   // DRAM command
@@ -103,7 +104,6 @@ module bank_sched #(
   reg  [7:0]   trtp_m1;
   reg  [7:0]   trrd_m1;
   reg  [8:0]   twr_m1;
-  reg  [8:0]   settle_m1;
   reg  [8:0]   wtr_m1;
   reg  [7:0]   rtw_m1;
   reg  [7:0]   pin_m1;
@@ -118,7 +118,6 @@ module bank_sched #(
     trtp_m1 <= cfg_trtp - 8'd1;
     trrd_m1 <= cfg_trrd - 8'd1;
     twr_m1 <= {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd1;
-    settle_m1 <= ({1'b0, cfg_tras} > {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd2) ? {1'b0, cfg_tras} - 9'd1 : {1'b0, cfg_wl} + {1'b0, cfg_twr} + 9'd1;
     wtr_m1 <= {1'b0, cfg_wl} + {1'b0, cfg_twtr} + 9'd1;
     rtw_m1 <= cfg_rl + 8'd3 - cfg_wl;
     pin_m1 <= cfg_rl + 8'd5 - cfg_wl;
@@ -197,12 +196,14 @@ module bank_sched #(
   reg          wtr_clear;
   reg          rrd_clear;
   reg          rfc_clear;
+  reg  [15:0]  settle_age;
+  reg          settle_clear;
   reg          refresh_ready;
   reg          pin_allowed;
   wire         batch_start;
   wire         col_write = phase[1];
   wire         row_write = phase[0];
-  wire         prea_go = (init_state == INIT_WRITE) & rfc_clear;
+  wire         prea_go = (init_state == INIT_WRITE) & settle_clear;
 
   // bank queues
   wire [15:0]  bank_full;
@@ -546,11 +547,7 @@ module bank_sched #(
 
       init_done_q <= (init_state == INIT_REFRESH) & rfc_clear | init_done_q;
 
-      // a row opened just before the reset may still need its tRAS, and a write its tWR
-      if (init_state == INIT_SETTLE) begin
-        ref_wait <= {7'd0, settle_m1};
-        rfc_clear <= settle_m1 == 9'd0;
-      end else if (ref_go) begin
+      if (ref_go) begin
         ref_wait <= trfc_m1;
         rfc_clear <= trfc_m1 == 16'd0;
       end else begin
@@ -579,6 +576,27 @@ module bank_sched #(
   end
 
   assign init_done = init_done_q;
+
+  // start-up settle
+  // Commands issued just before the core reset still bind the DRAM, so PREA waits until every rule of
+  // the timing table has run out since the settle began, whatever the registers hold.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      settle_age <= 16'd0;
+      settle_clear <= 1'b0;
+    end else begin
+      if (init_state != INIT_WRITE)
+        settle_age <= 16'd0;
+      else if (settle_age != 16'hffff)
+        settle_age <= settle_age + 16'd1;
+
+      settle_clear <= (init_state == INIT_WRITE) &
+                      (settle_age >= {8'd0, tras_m1}) & (settle_age >= {8'd0, trc_m1}) &
+                      (settle_age >= {8'd0, trrd_m1}) & (settle_age >= {8'd0, trtp_m1}) &
+                      (settle_age >= {7'd0, twr_m1}) & (settle_age >= {7'd0, wtr_m1}) &
+                      (settle_age >= {8'd0, rtw_m1}) & (settle_age >= trfc_m1);
+    end
+  end
 
   // vault timers, each with a registered clear flag
   always @(posedge clk) begin
@@ -671,6 +689,7 @@ module bank_sched #(
   reg  [5:0]   wr_id;
   reg          wr_pinned;
   reg          done_valid;
+  reg          writeback_valid;
   reg          rel_valid_q;
   reg  [4:0]   rel_entry_q;
 
@@ -691,6 +710,7 @@ module bank_sched #(
       wr_id <= 6'd0;
       wr_pinned <= 1'b0;
       done_valid <= 1'b0;
+      writeback_valid <= 1'b0;
       rel_valid_q <= 1'b0;
       rel_entry_q <= 5'd0;
     end else begin
@@ -719,6 +739,7 @@ module bank_sched #(
       wr_pinned <= pin_write;
 
       done_valid <= grant_wr & ~grant_rmw & grant_last;
+      writeback_valid <= grant_writeback;
 
       rel_valid_q <= pin_write | grant_writeback | report_release;
       if (pin_write)
@@ -745,6 +766,7 @@ module bank_sched #(
   assign wri_col = cmd_addr[1:0];
   assign wri_pinned = wr_pinned;
   assign wc_valid = done_valid;
+  assign wb_valid = writeback_valid;
   assign wc_id = rd_id;
   assign rel_valid = rel_valid_q;
   assign rel_entry = rel_entry_q;
