@@ -13,18 +13,18 @@ index 15077f6..f599dbb 100644
    wire        operation_clk;
    reg [127:0] o_data;
 diff --git a/rtl/rsp_path.v b/rtl/rsp_path.v
-index 4e860af..a13263d 100644
+index 52df670..5aeede5 100644
 --- a/rtl/rsp_path.v
 +++ b/rtl/rsp_path.v
-@@ -59,6 +59,7 @@ module rsp_path (
+@@ -62,6 +62,7 @@ module rsp_path (
    localparam CMD_READ_LOCK = 4'd2;
    localparam CMD_ADD = 4'd5;
    localparam CMD_CAS = 4'd6;
 +  localparam CMD_BIT_WRITE = 4'd7;
+   localparam STATUS_OK = 3'd0;
+   localparam STATUS_CORRECTED = 3'd1;
    localparam STATUS_NOT_LOCKED = 3'd3;
-   localparam STATUS_BAD_REQUEST = 3'd4;
- 
-@@ -216,7 +217,7 @@ module rsp_path (
+@@ -240,7 +241,7 @@ module rsp_path (
  
    wire head_valid = table_head != table_ready;
    wire head_read = (head_cmd == CMD_READ) | (head_cmd == CMD_READ_LOCK);

@@ -425,7 +425,7 @@ module rd_path (
     if (!rst_n)
       done_valid <= 1'b0;
     else
-      done_valid <= phase[9] && column_last;
+      done_valid <= phase[9] && column_last && !(column_parked && !request_uncorrectable);
   end
 
   always @(posedge clk) begin
@@ -446,7 +446,7 @@ module rd_path (
   assign dc_id = done_id;
   assign dc_status = done_status;
 
-  // a parked request keeps its slot until its write-back has read the buffer
+  // a parked request is answered at its write-back and keeps its slot until that has read the buffer
   reg       parked_done;
   reg [1:0] parked_last_col;
 

@@ -9,10 +9,13 @@ module rsp_path (
   input  [5:0]   lc_id,
   input  [2:0]   lc_status,
   input          wc_valid,
+  input          wb_valid,
   input  [5:0]   wc_id,
   input          dc_valid,
   input  [5:0]   dc_id,
   input  [2:0]   dc_status,
+  input          parked_valid,
+  input  [5:0]   parked_id,
 
   // header memory, the completion queue
   output         hdr_wr_en,
@@ -59,14 +62,31 @@ module rsp_path (
   localparam CMD_READ_LOCK = 4'd2;
   localparam CMD_ADD = 4'd5;
   localparam CMD_CAS = 4'd6;
+  localparam STATUS_OK = 3'd0;
+  localparam STATUS_CORRECTED = 3'd1;
   localparam STATUS_NOT_LOCKED = 3'd3;
   localparam STATUS_BAD_REQUEST = 3'd4;
+  localparam STATUS_COMPARE_FAILED = 3'd5;
+
+  // status of parked results, until their last write-back
+  // The read path has the status of a parked result a cycle before bank_sched can grant its first
+  // write-back, so the entry is always written before the completion reads it.
+  reg  [63:0] parked_corrected;
+  reg  [63:0] parked_compare_failed;
+
+  always @(posedge clk) begin
+    if (parked_valid) begin
+      parked_corrected[parked_id] <= dc_status == STATUS_CORRECTED;
+      parked_compare_failed[parked_id] <= dc_status == STATUS_COMPARE_FAILED;
+    end
+  end
 
   // completion holding registers
   // bank_sched and datapath completions are at least two cycles apart each,
   // so one register each is enough if the one that waited goes first
   reg       write_pending;
   reg [5:0] write_id;
+  reg       write_parked;
   reg       write_waited;
   reg       data_pending;
   reg [5:0] data_id;
@@ -88,16 +108,18 @@ module rsp_path (
       data_pending <= 1'b0;
       lock_pending <= 1'b0;
     end else begin
-      write_pending <= wc_valid | (write_pending & ~pick_write);
-      write_waited <= write_pending & ~pick_write & ~wc_valid;
+      write_pending <= wc_valid | wb_valid | (write_pending & ~pick_write);
+      write_waited <= write_pending & ~pick_write & ~wc_valid & ~wb_valid;
       data_pending <= dc_valid | (data_pending & ~pick_data);
       lock_pending <= (lc_valid & lc_ready) | (lock_pending & ~pick_lock);
     end
   end
 
   always @(posedge clk) begin
-    if (wc_valid)
+    if (wc_valid | wb_valid) begin
       write_id <= wc_id;
+      write_parked <= wb_valid;
+    end
     if (dc_valid) begin
       data_id <= dc_id;
       data_status <= dc_status;
@@ -112,11 +134,13 @@ module rsp_path (
   reg  [6:0] queue_tail;
   reg  [5:0] entry_write_id;
   reg  [2:0] entry_write_status;
+  wire [2:0] parked_status = parked_compare_failed[write_id] ? STATUS_COMPARE_FAILED :
+                             parked_corrected[write_id] ? STATUS_CORRECTED : STATUS_OK;
 
   always @(*) begin
     if (pick_write) begin
       entry_write_id = write_id;
-      entry_write_status = 3'd0;
+      entry_write_status = write_parked ? parked_status : STATUS_OK;
     end else if (pick_data) begin
       entry_write_id = data_id;
       entry_write_status = data_status;

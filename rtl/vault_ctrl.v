@@ -178,6 +178,7 @@ module vault_ctrl #(
   wire [5:0]   lc_id;
   wire [2:0]   lc_status;
   wire         wc_valid;
+  wire         wb_valid;
   wire [5:0]   wc_id;
   wire         dc_valid;
   wire [5:0]   dc_id;
@@ -369,6 +370,7 @@ module vault_ctrl #(
     .rmw_done_id    (rmw_done_id),
     .rmw_done_drop  (rmw_done_drop),
     .wc_valid       (wc_valid),
+    .wb_valid       (wb_valid),
     .wc_id          (wc_id),
     .phy_cmd_code   (phy_cmd_code),
     .phy_cmd_bank   (phy_cmd_bank),
@@ -437,10 +439,13 @@ module vault_ctrl #(
     .lc_id             (lc_id),
     .lc_status         (lc_status),
     .wc_valid          (wc_valid),
+    .wb_valid          (wb_valid),
     .wc_id             (wc_id),
     .dc_valid          (dc_valid),
     .dc_id             (dc_id),
     .dc_status         (dc_status),
+    .parked_valid      (parked_valid),
+    .parked_id         (parked_id),
     .hdr_wr_en         (hdr_wr_en),
     .hdr_wr_addr       (hdr_wr_addr),
     .hdr_wr_data       (hdr_wr_data),
