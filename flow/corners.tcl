@@ -28,6 +28,10 @@ proc open_corners {odb} {
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  # the cells that synthesis and placement bar stay barred in every later repair; the hold stages free
+  # the delay cells for their own rounds only
+  global dont_use_cells
+  set_dont_use $dont_use_cells
   # every legalization keeps the padding; the timing change stage overrides it for its new cells
   global cell_padding
   set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -25,8 +25,13 @@ report_corners "after global route"
 # tree, so that the first round keeps the setup of functional paths.
 # Placement estimates missed long nets to the register files by up to 100 ps, where hold repair had put a
 # delay cell on a wire. Cells that repair adds or resizes are legalized and their nets routed again.
+# repair_design passes over a net whose value case analysis fixes, so scan_mode and scan_en are freed
+# for it: the inverted scan_mode drives long nets to the test muxes that must keep the slew limit too.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
+read_constraints $::env(SDC)
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization

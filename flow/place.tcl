@@ -17,11 +17,12 @@ global_placement -timing_driven -density $place_density
 # buffer tree in the scan stage, which stitches the chains on the port's own net.
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs
-read_constraints $::env(SDC)
 
 # slew, capacitance and fanout repair, then legal positions
+# scan_mode stays free here, since repair_design passes over a net whose value case analysis fixes.
 estimate_parasitics -placement
 repair_design
+read_constraints $::env(SDC)
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

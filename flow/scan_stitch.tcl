@@ -270,6 +270,7 @@ if {$stitched != [dict size $seen]} {
 # buffer scan_en and the chain hops
 # The functional constraints hold scan_en at 0, so placement never buffered its 17,000 loads. It is freed here.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 
 # tie cells next to their loads
 # A single TIEHI drove all 1,025 write-mask pins of the register files across the die.
