@@ -183,18 +183,36 @@ $(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
 	INPUT=$(ECO_FLOW)/2_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
 	  LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/2_eco.odb))
+# the second round, as on the frozen level
+$(eval $(call stamp,$(ECO_FLOW)/2_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/2_eco.odb))
+$(ECO_FLOW)/2_eco.spef: $(ECO_FLOW)/2_eco_spef.stamp
+	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/2_eco_spef.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/2_eco_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/3_eco_repair.stamp,flow/eco_repair.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(ECO_FLOW)/2_eco.odb $(BACKEND) $(ECO_FLOW)/2_eco.spef))
+$(ECO_FLOW)/3_eco_repair.odb: $(ECO_FLOW)/3_eco_repair.stamp
+	mkdir -p $(ECO_FLOW)/reports/3_eco
+	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/3_eco \
+	  SPEF=$(ECO_FLOW)/2_eco.spef THREADS=$(THREADS) $(OPENROAD) flow/eco_repair.tcl > $(ECO_FLOW)/3_eco_repair.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/3_eco_repair.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/3_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/3_eco_repair.odb $(BACKEND)))
+$(ECO_FLOW)/3_eco.odb: $(ECO_FLOW)/3_eco.stamp
+	INPUT=$(ECO_FLOW)/3_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/3_eco \
+	  LOG=$(ECO_FLOW)/3_eco.log THREADS=$(THREADS) flow/run_eco.sh
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/3_eco.odb))
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.stamp
-	INPUT=$(ECO_FLOW)/2_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
+	INPUT=$(ECO_FLOW)/3_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
 eco-final: $(ECO_FLOW)/final.gds
 # the start cells that the change removes or moves, written into the late change's [frozen] except list
-eco-except: $(ECO_FLOW)/2_eco.odb
-	scripts/eco_frozen_except.py $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_SIGNOFF)
+ECO_CHANGES := $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_FLOW)/reports/3_eco/eco_changes.tsv
+eco-except: $(ECO_FLOW)/3_eco.odb
+	scripts/eco_frozen_except.py $(ECO_CHANGES) $(ECO_SIGNOFF)
 # the changed instances by stage and unit, for the run record
-eco-report: $(ECO_FLOW)/2_eco.odb
-	scripts/eco_change_table.py $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv \
-	  > $(ECO_FLOW)/changes_by_unit.rst
+eco-report: $(ECO_FLOW)/3_eco.odb
+	scripts/eco_change_table.py $(ECO_CHANGES) > $(ECO_FLOW)/changes_by_unit.rst
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail
 check: $(FLOW_DIR)/7_placed.odb

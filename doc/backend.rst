@@ -311,7 +311,9 @@ or not, and keeps the wires of a net without guides). None of them ended clean:
 Because the route moves every wire, the stage runs a second time on the first round's database and a
 SPEF of it (``12_eco.spef``, ``13_eco_repair.odb``, ``13_eco.odb``): threshold voltage swaps mend the
 setup and hold that the new wires leave, and the second round adds cells, and so routes the design
-again, only if some net has no wire or some pin is over the slew limit.
+again, only if some net has no wire or some pin is over the slew limit. The late change runs the same
+two rounds under ``build/eco/flow`` (``2_eco_repair.odb`` and ``2_eco.odb``, then ``2_eco.spef``,
+``3_eco_repair.odb`` and ``3_eco.odb``), and its finish reads ``3_eco.odb``.
 
 The route is bounded at 12 passes, as in the detailed route stage, and the nets of the violations left
 are routed again from scratch in up to two clean-up rounds, with the guides of every other wired net set
@@ -359,7 +361,7 @@ Both resets are held low for 16 cycles of ``apb_clk`` (144 of ``core_clk``), whi
 synchronizers and every synchronously reset flop, and are released off the clock edges. From the
 release on, for 3,000 cycles of ``core_clk``, every change of a control output and every clock edge
 is sampled, and a single X or Z on a control output fails the check. The window covers start-up,
-so ``sw_req_ready`` rises in it (cycle 440). ``--rtl`` runs the same testbench on the files that
+so ``sw_req_ready`` rises in it (cycle 560 on the RTL). ``--rtl`` runs the same testbench on the files that
 ``design.json`` lists.
 
 .. list-table:: Outputs of the reset check

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Counts of the late change's changed instances by unit, as an RST table.
 
-usage: scripts/eco_change_table.py LOGIC_CHANGES ECO_CHANGES
+usage: scripts/eco_change_table.py LOGIC_CHANGES ECO_CHANGES [ECO_CHANGES ...]
 
-LOGIC_CHANGES is the logic stage's list (instance, change, master, unit, pins) and ECO_CHANGES the timing
-change stage's (instance, change, before, after). The timing change stage's cells are counted by the unit
+LOGIC_CHANGES is the logic stage's list (instance, change, master, unit, pins) and each ECO_CHANGES the list
+of one round of the timing change stage (instance, change, before, after). The timing change stage's cells are counted by the unit
 that their name gives (the first level of a hierarchical name), and under "repair" when the name is flat.
 """
 import re
@@ -38,13 +38,14 @@ def unit_of(name):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         raise SystemExit(__doc__.strip().splitlines()[2])
     counts = defaultdict(lambda: defaultdict(int))
     for fields in rows(sys.argv[1], {"added", "removed", "rewired"}):
         counts[("logic stage", fields[3] or "top")][fields[1]] += 1
-    for fields in rows(sys.argv[2], {"added", "removed", "resized", "swapped", "moved"}):
-        counts[("timing change stage", unit_of(fields[0]))][fields[1]] += 1
+    for path in sys.argv[2:]:
+        for fields in rows(path, {"added", "removed", "resized", "swapped", "moved"}):
+            counts[("timing change stage", unit_of(fields[0]))][fields[1]] += 1
     print(".. list-table:: Changed instances by stage and unit")
     print("   :header-rows: 1\n")
     print("   * - Stage")

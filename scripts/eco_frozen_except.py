@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Writes the except list of the late change's [frozen] table from the stages' own change lists.
 
-usage: scripts/eco_frozen_except.py LOGIC_CHANGES ECO_CHANGES TOML
+usage: scripts/eco_frozen_except.py LOGIC_CHANGES ECO_CHANGES [ECO_CHANGES ...] TOML
 
-LOGIC_CHANGES is the logic stage's list (instance, change, master, unit, pins), ECO_CHANGES the timing
-change stage's (instance, change, before, after). The start cells that the change removes or moves are
+LOGIC_CHANGES is the logic stage's list (instance, change, master, unit, pins), and each ECO_CHANGES the
+list of one round of the timing change stage (instance, change, before, after). The start cells that the change removes or moves are
 what the frozen placement check must not count: the logic stage's removed cells, and the timing change
 stage's removed and moved cells, and the fill (FILLER_*), which the logic stage takes out and the finish
 stage places again. The line after the marker comment in TOML is replaced; the script
@@ -33,17 +33,17 @@ def rows(path, known, header):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__.strip().splitlines()[2])
     logic = rows(sys.argv[1], LOGIC, ["instance", "change"])
-    eco = rows(sys.argv[2], ECO, ["instance", "change"])
+    eco = [row for path in sys.argv[2:-1] for row in rows(path, ECO, ["instance", "change"])]
     added = {name for name, change in logic + eco if change == "added"}
     names = [FILL]
     for name, change in logic + eco:
         # a cell that the change itself added is no start cell, though legalization may move it
         if change in ("removed", "moved") and name not in added and name not in names:
             names.append(name)
-    toml = Path(sys.argv[3])
+    toml = Path(sys.argv[-1])
     lines = toml.read_text().splitlines()
     marks = [index for index, line in enumerate(lines) if line.startswith(MARKER)]
     if len(marks) != 1 or marks[0] + 1 >= len(lines) or not lines[marks[0] + 1].startswith("except = ["):
