@@ -259,8 +259,9 @@ low. Both resets are asynchronous, and ``scan_mode`` holds both synchronized res
        less than WL + 2 cycles before the reset took effect holds undefined data, and every other
        column keeps its data.
      - The core has the APB side send every copied register again and waits for them. It then waits
-       the longer of tRAS and WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC,
-       raises both ready signals and sets STATUS bit 0. It holds no response credits until CREDIT is
+       at least the longest of tRAS, tRC, tRRD, tRTP, WL + 2 + tWR, WL + 2 + tWTR, RL + 4 - WL and
+       tRFC cycles, so that commands issued before the reset keep their timing rules, issues PREA,
+       waits tRP, issues REF, waits tRFC, raises both ready signals and sets STATUS bit 0. It holds no response credits until CREDIT is
        written.
    * - ``apb_rst_n``
      - No APB transfer completes. The APB registers take their reset values, and the core keeps
@@ -272,9 +273,9 @@ low. Both resets are asynchronous, and ``scan_mode`` holds both synchronized res
 The start-up after a core reset runs on ``core_clk`` and waits for the APB side's resend, so
 ``apb_clk`` must run through it. The project's four-state reset check holds both resets low for 16
 cycles of ``apb_clk`` (144 of ``core_clk``) at the nominal clock rates and releases them off the clock
-edges. With the reset values of the timing registers, ``sw_req_ready`` rises in cycle 440 after the
-release, and no control output may be unknown in the 3,000 ``core_clk`` cycles that the check watches
-(see Back end, Scan shift and reset simulation). Run 12's netlist passes it.
+edges. With the reset values of the timing registers, ``sw_req_ready`` rises in cycle 560 after the
+release on the RTL, and no control output may be unknown in the 3,000 ``core_clk`` cycles that the check watches
+(see Back end, Scan shift and reset simulation).
 
 Response credits
 ----------------

@@ -200,7 +200,7 @@ Every request gets exactly one response: a header flit, then the data flits of i
      - malformed request; no effect
    * - 5
      - COMPARE_FAILED
-     - CAS whose compare value did not match; nothing written
+     - CAS whose compare value did not match; the word is not changed
 
 READ and READ_LOCK return their bytes in ``length + 1`` data flits, in address order. ADD and CAS return one flit: the 16 bytes of the granule before the operation. WRITE, WRITE_UNLOCK, UNLOCK and BIT_WRITE return no data. A BAD_REQUEST or NOT_LOCKED response has no data flits.
 
@@ -212,7 +212,7 @@ A request completes:
 
 * READ and READ_LOCK, when the last of its data has been read and corrected,
 * WRITE that covers whole 32-byte columns, when the last of its WR commands has been issued,
-* ADD, CAS, BIT_WRITE and a WRITE that covers part of a column, when the read data of its last column has been operated on,
+* ADD, CAS, BIT_WRITE and a WRITE that covers part of a column, when the read data of its last column has been operated on and its last WR has been issued, or, when it writes nothing because a column holds an uncorrectable word, when the read data of its last column has been operated on,
 * UNLOCK, and any NOT_LOCKED or BAD_REQUEST, when it is looked up,
 * WRITE_UNLOCK, as a WRITE of the same size.
 
@@ -222,8 +222,8 @@ Memory semantics
 The vault holds bytes at addresses of the vault's capacity. Writes change the bytes they cover and nothing else.
 
 * READ returns the bytes.
-* WRITE writes the bytes. A WRITE that covers part of a 32-byte column is done as a read-modify-write of that column, because the PHY has no write mask.
-* ADD adds the addend to the word modulo 2\ :sup:`64`. CAS writes the swap value if the word equals the compare value, else writes nothing and returns COMPARE_FAILED. Both return the granule before the operation.
+* WRITE writes the bytes. A WRITE that covers part of a 32-byte column is done as a read-modify-write of that column, because the PHY has no write mask. A WRITE that covers part of any column reads and counts every column that it covers, and writes none of them if any holds an uncorrectable word.
+* ADD adds the addend to the word modulo 2\ :sup:`64`. CAS writes the swap value if the word equals the compare value, else the word is not changed and the status is COMPARE_FAILED. Both return the granule before the operation.
 * BIT_WRITE replaces each bit of the granule whose mask bit is 1 with the bit of the new data.
 * READ_LOCK returns the bytes, and locks them.
 * WRITE_UNLOCK writes the bytes, and unlocks a READ_LOCK of the same address and length.
@@ -236,13 +236,14 @@ Locks
 
 A READ_LOCK holds its granules until an UNLOCK or WRITE_UNLOCK with the same address and length arrives on the unlock channel. Any other request that covers a locked granule waits until the lock is released, and then runs in arrival order among the requests that waited for that granule. A READ_LOCK of a locked granule waits in the same way and takes the lock when its turn comes. Requests to other granules, including the other half of the same 32-byte column, do not wait. The vault does not know which requester holds a lock: an UNLOCK from any requester releases it.
 
-At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one is released, and waiting READ_LOCKs are granted in arrival order. UNLOCK and WRITE_UNLOCK are never held behind requests that wait for a lock or for a resource that such requests hold.
+At most 24 READ_LOCKs are held at once. A READ_LOCK beyond that waits until one is released, and READ_LOCKs that wait only for the quota are granted in arrival order. UNLOCK and WRITE_UNLOCK are never held behind requests that wait for a lock or for a resource that such requests hold.
 
 A read-modify-write (ADD, CAS, BIT_WRITE, and a WRITE or WRITE_UNLOCK that covers part of a column) excludes every other write to its 32-byte column from its read to its write-back, so no update is lost between two read-modify-writes of one column or between one and a write. A read of the other granule of the column may run meanwhile, because that granule is written back unchanged.
 
 The vault does not know which requester holds a lock. A holder may send other requests while it holds the lock and wait for their responses before it unlocks, with three exceptions, in which the request is held until the unlock and the holder must therefore not wait for it:
 
 * a request that covers one of the holder's own locked granules,
+* a READ_LOCK while 24 READ_LOCKs are held,
 * a request that overlaps, unless both are READs, an earlier request that is waiting: one that covers a locked granule, a READ_LOCK beyond the quota, or one that overlaps such a request in turn,
 * any ordinary request while requests waiting for locks fill the waiter store (see Resource limits).
 
@@ -253,17 +254,19 @@ Order
 
 Requests whose bytes overlap take effect in their order of arrival on their channel. In particular a READ after a WRITE of the same bytes returns the written data, and two ADDs to one word both take effect. Two requests to different bytes take effect in any order. Between the two channels the order is free, but a READ_LOCK's lock holds back every later request to its granules until the unlock arrives, so software that waits for each response before it sends the next request sees its own order.
 
+The vault sets no bound on how long a write (a WRITE, WRITE_UNLOCK or the write-back of a read-modify-write) can wait behind reads to other bytes. A write batch can end before the row of a write is open, and the write then waits for a later batch.
+
 Errors
 ~~~~~~
 
-Every 64 bits in the DRAM are stored as a (72,64) code word. A single-bit error is corrected in the data returned and counted in ECC_CORRECTED, and the status is CORRECTED. A code word with an uncorrectable error is counted in ECC_UNCORRECTABLE, its address is kept in ERROR_ADDRESS, and the status is UNCORRECTABLE. A READ then returns the data as read, uncorrected. A read-modify-write whose column holds any uncorrectable word does no operation and writes nothing new: its column keeps the code words as read, so a later READ still reports UNCORRECTABLE. Read data that the PHY does not deliver at RD + RL is taken as uncorrectable.
+Every 64 bits in the DRAM are stored as a (72,64) code word. A single-bit error is corrected in the data returned and counted in ECC_CORRECTED, and the status is CORRECTED. A code word with an uncorrectable error is counted in ECC_UNCORRECTABLE, its address is kept in ERROR_ADDRESS, and the status is UNCORRECTABLE. A READ returns each word corrected where it can be, an uncorrectable word as read, and zeros for a beat that the PHY did not deliver. A read-modify-write whose column holds any uncorrectable word does no operation. If its WR was issued RL + 6 - WL cycles after its RD (one column on an idle vault), that WR writes the code words as read, with data 0 and check bits 0x03 for each word of a beat that the PHY did not deliver (both beats when beat 0 was missing), so a later READ still reports UNCORRECTABLE. Otherwise nothing is written. Read data that the PHY does not deliver at RD + RL is taken as uncorrectable.
 
-A READ or READ_LOCK counts, for its status and for the error counters, only the code words of its own granules. A read-modify-write counts all four code words of its 32-byte column, because it rewrites the column. ADD and CAS return the granule as read when it holds an uncorrectable word. A READ_LOCK takes its lock whatever the status of its data, and a partial WRITE_UNLOCK whose column holds an uncorrectable word writes nothing but still releases its lock.
+A READ or READ_LOCK counts, for its status and for the error counters, only the code words of its own granules. A read-modify-write counts all four code words of its 32-byte column, because it rewrites the column. ADD and CAS return the granule as read when it holds an uncorrectable word. A READ_LOCK takes its lock whatever the status of its data, and a partial WRITE_UNLOCK whose column holds an uncorrectable word writes no new data (see above) but still releases its lock.
 
 Resource limits
 ~~~~~~~~~~~~~~~
 
-The vault holds up to 64 requests in flight, of which 4 are kept for the unlock channel, and up to 16 requests that wait for locks, of which 2 are kept for the unlock channel. A channel's ready is low while the request it would take cannot be held. Ready then rises again without any action of the switch, except where responses wait for credits, or where the ordinary channel waits for a lock to be released because its waiter store is full.
+The vault holds up to 64 requests in its request slots, of which 4 are kept for the unlock channel, and each channel's capture stage takes up to two more, so up to 62 ordinary requests and 68 in all can be accepted and not yet answered. It holds up to 16 requests that wait for locks, of which 2 are kept for the unlock channel. A channel's ready is low while the request it would take cannot be held. Ready then rises again without any action of the switch, except where responses wait for credits, or where the ordinary channel waits for a lock to be released because its waiter store is full.
 
 PHY interface
 -------------
@@ -366,12 +369,12 @@ A column command moves two beats, the lower 16 bytes first. The read beats of a 
      - ACT or REF
      - tRFC
 
-ACT needs its bank closed. RD and WR need it open. PRE of a closed bank is allowed. A REF is due every tREFI cycles from the first REF after reset, and each due REF is issued within tREFI cycles of becoming due, so at most one is pending. The vault drives NOP in every other cycle.
+ACT needs its bank closed. RD and WR need it open. PRE of a closed bank is allowed. A REF is due every tREFI cycles from the first REF after reset, and each due REF is issued within tREFI cycles of becoming due, so at most one is pending. Each due point lies tREFI after the one before, with tREFI as it stands at the earlier point, whether or not refresh is enabled, and a REF is due at a point only while enable is 1. The vault drives NOP in every other cycle.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reserved bits read 0. An access to an unmapped address completes with ``apb_pslverr``. A write that sets a field outside its range completes with ``apb_pslverr`` and changes nothing. A write to a read-only register changes nothing and completes without error.
+Registers are 32 bits wide at byte addresses. Reserved bits read 0, and writes to reserved bits are ignored. An address that the table does not list, including one that is not a multiple of 4, is unmapped. An access to an unmapped address completes with ``apb_pslverr``. A write that sets a field outside its range completes with ``apb_pslverr`` and changes nothing. A write to a read-only register changes nothing and completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +426,13 @@ Registers are 32 bits wide at byte addresses. Reserved bits read 0. An access to
    * - 0x048
      - ERROR_ADDRESS
      - RO, core
-     - 29:0 address bits 33:4 of the granule of the last uncorrectable code word (0)
+     - 29:0 address bits 33:4 of the granule of the last uncorrectable code word, the last in the order read; a request reads its columns and words in address order (0)
    * - 0x050
      - LOCK_STATUS
      - RO, core
      - 5:0 lock entries in use; 13:8 READ_LOCKs held (0)
 
-Timing fields not given a range take 1 to their field's maximum. The default timing set is an assumption of this specification, because the reference documents give no DRAM timing figures: tRCD 13, tRP 13, RL 13, WL 9, tRAS 30, tRC 43, tWR 14, tWTR 7, tRTP 7, tRRD 4, tRFC 144, tREFI 3510. Software changes DENSITY and the timing registers only while the vault is idle, so that no request is in flight.
+Timing fields not given a range take 1 to their field's maximum. The default timing set is an assumption of this specification, because the reference documents give no DRAM timing figures: tRCD 13, tRP 13, RL 13, WL 9, tRAS 30, tRC 43, tWR 14, tWTR 7, tRTP 7, tRRD 4, tRFC 144, tREFI 3510. Software changes DENSITY and the timing registers only while the vault is idle, so that no request is in flight, and DENSITY only while no READ_LOCK is held.
 
 Address map
 ~~~~~~~~~~~
@@ -446,9 +449,9 @@ Resets
 
 Each reset is asserted and released through a two-stage synchronizer of its own clock, so it takes effect two to three cycles after the pin changes, and each clock must run while its reset is low.
 
-While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response, and a response cut by the reset can leave the switch holding a header whose data flits never come. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
+While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response, and a core reset releases every lock. A response cut by the reset can leave the switch holding a header whose data flits never come. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
 
-When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits the longer of tRAS and WL + 2 + tWR cycles, so that a row opened or a column written just before the reset is closed legally, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
+When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits at least the longest of tRAS, tRC, tRRD, tRTP, WL + 2 + tWR, WL + 2 + tWTR, RL + 4 - WL and tRFC cycles, so that every rule of the timing table holds against the commands issued before the reset, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
 
 A reset of the APB side alone sets the APB registers to their reset values, and the core keeps running on the copy that it holds. While ``apb_rst_n`` is low no APB transfer completes. After the APB reset the registers read their reset values until software writes them again.
 
@@ -503,14 +506,14 @@ The status does not change with the ECO. A BIT_WRITE counts all four code words 
    * - an uncorrectable word in the granule or in the other granule of the column
      - UNCORRECTABLE
      - the granule as read
-     - unchanged, so a later READ still reports UNCORRECTABLE
+     - no new data, as Errors gives for a read-modify-write with an uncorrectable word
 
 Read data that the PHY does not deliver at RD + RL is taken as uncorrectable, as for every read-modify-write. In the granule as read, a single-bit error in its other word is corrected and a beat that the PHY did not deliver reads as zeros, as for ADD and CAS.
 
 Order
 ~~~~~
 
-A BIT_WRITE is still a read-modify-write and keeps the rules of Locks and Order. It excludes every other write to its column from its read to its write-back, and requests whose bytes overlap take effect in their order of arrival. Its data flit therefore shows the effect of every overlapping request that arrived before it on the ordinary channel and of none that arrived after it there. A WRITE_UNLOCK on the unlock channel that releases a software lock that the BIT_WRITE waits for takes effect first, and the data flit shows it. After an ADD, CAS or WRITE of the granule, a BIT_WRITE returns the bytes that they left, and of two BIT_WRITEs to one granule the second returns the granule as the first left it. A BIT_WRITE completes, as before, when the read data of its column has been operated on.
+A BIT_WRITE is still a read-modify-write and keeps the rules of Locks and Order. It excludes every other write to its column from its read to its write-back, and requests whose bytes overlap take effect in their order of arrival. Its data flit therefore shows the effect of every overlapping request that arrived before it on the ordinary channel and of none that arrived after it there. A WRITE_UNLOCK on the unlock channel that releases a software lock that the BIT_WRITE waits for takes effect first, and the data flit shows it. After an ADD, CAS or WRITE of the granule, a BIT_WRITE returns the bytes that they left, and of two BIT_WRITEs to one granule the second returns the granule as the first left it. A BIT_WRITE completes, as before, as a read-modify-write does (see Responses).
 
 Credits and resources
 ~~~~~~~~~~~~~~~~~~~~~

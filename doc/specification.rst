@@ -77,7 +77,7 @@ Units
 Request slots
 ~~~~~~~~~~~~~
 
-Every request in flight holds one of 64 request slots from decode until its response has been sent. A plain write, and a read-modify-write whose result is parked, also keep the slot until their last WR has read its data from the write data buffer (at WR + WL - 2), because the next request in the slot would overwrite those beats. The response of a plain write is sent at its last WR and does not wait for that read. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
+Every request in flight holds one of 64 request slots from decode until its response has been sent. A plain write, and a read-modify-write whose result is parked, also keep the slot until their last WR has read its data from the write data buffer (at WR + WL - 2), because the next request in the slot would overwrite those beats. The response of a plain write is sent at its last WR and does not wait for that read, and that of a parked read-modify-write at its last write-back WR. The slot number ``id`` indexes the other per-request stores, so no further allocator is needed for them:
 
 .. list-table::
    :header-rows: 1
@@ -163,15 +163,15 @@ Each bank queue keeps its requests in arrival order. The pick stage takes, for e
 
 A request needs ACT if its row is not open, PRE first if another row is, and one column command for each 32-byte column that it covers. Banks are left open after the last column (open-page policy) and closed when a request for another row is picked or for refresh.
 
-Writes wait in their queues, and a write batch starts when 32 writes are pending, when any bank queue has fewer than 2 free entries, or when no read can issue. A batch issues every pending write and parked write-back, then reads resume. The bank queues hold only requests that can run, so every batch ends.
+Writes wait in their queues, and a write batch starts when 32 writes are pending, when any bank queue has fewer than 2 free entries, or when no read can issue. A batch takes the writes and parked write-backs pending at its start. It ends when it has issued all of them, or earlier as given below, and reads then resume. The bank queues hold only requests that can run, so every batch ends.
 
-A read-modify-write issues one RD for each of its columns. When the vault is idle (no other request queued and the data bus free) and the request has one column, its WR is issued RL + 6 - WL cycles after the RD, with the bank held open, and the result goes from the atomic pipeline straight to the pins. Otherwise the result of each column is parked in the write data buffer and the request's write-backs are issued in the next batch. The request's entry is released when its last write-back has been issued, or when ``atomic_unit`` reports that a column held an uncorrectable word, in which case no write-back is issued.
+A read-modify-write issues one RD for each of its columns. When the vault is idle (no other request queued and the data bus free) and the request has one column, its WR is issued RL + 6 - WL cycles after the RD, with the bank held open, and the result goes from the atomic pipeline straight to the pins. Otherwise the result of each column is parked in the write data buffer and the request's write-backs are issued in the next batch. The request's entry is released, and a parked request completes, when its last write-back has been issued, or when ``atomic_unit`` reports that a column held an uncorrectable word, in which case no write-back is issued and the request completes with its read data.
 
-The vault pick takes banks in round-robin order at each level, with banks that have fewer than 2 free entries first and ACT above PRE, while each bank serves its own oldest request first. A request that may share a column with a queued request of the other direction waits until it is the oldest in its bank. The comparison uses the block and four row bits, so it can hold a request that shares no column, which costs time but never order. A batch follows the writes pending at its start. It may end after 16 cycles once they lie in six banks or fewer and no full bank holds any of them, or once a full bank holds reads but no batched writes. A batch that ended with a full bank of writes would leave that bank full through the read phase, and every later request for it would wait in the waiter store until the store stops the ordinary channel. A batch starts at the earliest after a read phase of 64 cycles, or after 512 cycles of waiting. Around each turn, open rows finish their hits while the rows for the other direction are opened. The pinned write-back is chosen only when exactly one request is queued, nothing is arriving, no refresh is pending and no other pinned write-back is active. These are the conditions of the cycle before the RD is picked, and the RD is issued in the cycle after its pick. A request is arriving in the cycle in which dispatch sends it to its bank queue, and is queued from the next cycle until its last command is picked. A request that is sent two or more cycles before the atomic's RD is issued, and whose last command is issued after that RD, therefore parks the result, while one sent in the cycle before the RD is not seen. A write-back that would release its entry waits one cycle while a dropped atomic's release goes out, so at most one release leaves in a cycle.
+The vault pick takes banks in round-robin order at each level, with banks that have fewer than 2 free entries first and ACT above PRE, while each bank serves its own oldest request first. A request that may share a column with a queued request of the other direction waits until it is the oldest in its bank. The comparison uses the block and four row bits, so it can hold a request that shares no column, which costs time but never order. A batch follows the writes pending at its start. It may end after 16 cycles once they lie in six banks or fewer and no full bank holds any of them, or once a full bank holds reads but no batched writes. A batch that ends early leaves the writes of its start that it has not issued, and every write that arrived during it, for a later batch. Such a write can be left again by each later batch when its bank cannot open the write's row within the batch (tRAS after a read's ACT, then tRP and tRCD, against at least 18 cycles of the turn and the batch) while reads keep the bank busy in between, so the scheduler sets no bound on a write's wait behind reads. A batch that ended with a full bank of writes would leave that bank full through the read phase, and every later request for it would wait in the waiter store until the store stops the ordinary channel. A batch starts at the earliest after a read phase of 64 cycles, or after 512 cycles of waiting. Around each turn, open rows finish their hits while the rows for the other direction are opened. The pinned write-back is chosen only when exactly one request is queued, nothing is arriving, no refresh is pending and no other pinned write-back is active. These are the conditions of the cycle before the RD is picked, and the RD is issued in the cycle after its pick. A request is arriving in the cycle in which dispatch sends it to its bank queue, and is queued from the next cycle until its last command is picked. A request that is sent two or more cycles before the atomic's RD is issued, and whose last command is issued after that RD, therefore parks the result, while one sent in the cycle before the RD is not seen. A write-back that would release its entry waits one cycle while a dropped atomic's release goes out, so at most one release leaves in a cycle.
 
 Refresh is due every tREFI cycles. A due refresh closes every bank and issues REF as soon as the timing rules allow, and no ACT is issued in between.
 
-After reset the scheduler waits for the configuration copy, then the longer of tRAS and WL + 2 + tWR cycles, issues PREA, waits tRP, issues REF, waits tRFC, and then signals the request channels to open.
+After reset the scheduler waits for the configuration copy, then until a count from that point reaches each of tRAS, tRC, tRRD, tRTP, WL + 2 + tWR, WL + 2 + tWTR, RL + 4 - WL and tRFC, so that every timing rule holds against commands issued before the reset, whatever the registers hold. It then issues PREA, waits tRP, issues REF, waits tRFC, and then signals the request channels to open.
 
 Read data and atomics
 ~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ A read-modify-write counts all four code words of its column for its status and 
 Responses
 ~~~~~~~~~
 
-``lock_table``, ``bank_sched`` and ``atomic_unit`` and ``rd_path`` report completions to ``rsp_path``, which writes them into the completion queue. ``rsp_path`` reads the head's descriptor and response slot, sends the header and data flits while it holds credits, and then returns the request slot and response slot to ``req_decode``. The descriptor memory's read port serves the datapath first, and ``rsp_path`` in the other cycles.
+``lock_table``, ``bank_sched`` and ``rd_path`` report completions to ``rsp_path``, which writes them into the completion queue. For a parked read-modify-write, ``rd_path`` reports only its status (OK, CORRECTED or COMPARE_FAILED), which ``rsp_path`` keeps by request slot, and ``bank_sched`` reports the completion when it issues the last write-back. ``rd_path`` reports the status in the cycle in which ``bank_sched`` registers the result of the last column, before any write-back of it can be granted, so the kept status is always written first. ``rsp_path`` reads the head's descriptor and response slot, sends the header and data flits while it holds credits, and then returns the request slot and response slot to ``req_decode``. The descriptor memory's read port serves the datapath first, and ``rsp_path`` in the other cycles.
 
 Clocks and resets
 -----------------
