@@ -419,8 +419,11 @@ module vault_ctrl_tb;
     model.density = density;
   endtask
 
+  // The APB side learns of a core reset through a two-stage synchronizer on apb_clk, so for a few apb_clk cycles
+  // after a short reset ends it still answers STATUS with pslverr. The first poll waits that out.
   task automatic wait_ready(int polls = 400);
     logic [31:0] status;
+    repeat (8) @(posedge apb_clk);
     for (int poll = 0; poll < polls; poll++) begin
       register_read(REG_STATUS, status);
       if (status[0]) return;
@@ -1590,6 +1593,176 @@ module vault_ctrl_tb;
     send_wait(make(CMD_READ, written_block, 64));
   endtask
 
+  // timing rules across a core reset
+
+  task automatic reset_and_restart(int low_cycles);
+    core_rst_n <= 1'b0;
+    clocks(low_cycles);
+    core_rst_n <= 1'b1;
+    wait_ready();
+    while (u_switch.buffer_count > 0) @(posedge core_clk);
+    load_credits(u_switch.buffer_size);
+  endtask
+
+  task automatic test_reset_refresh();
+    longint ref_cycle;
+    int refs, reads, writes, first_bank;
+    real nominal;
+    custom_config = 1'b1;
+    timing.trfc = 600;
+    timing.trefi = 2400;
+    timing.refresh_en = 1'b1;
+    start_vault(32);
+
+    $display("reset_refresh: core reset in the cycle after a REF, tRFC %0d, tREFI %0d", timing.trfc, timing.trefi);
+    refs = u_dram.command_count[DRAM_REF];
+    while (u_dram.command_count[DRAM_REF] == refs) @(posedge core_clk);
+    ref_cycle = u_dram.last_ref;
+    reset_and_restart(4);
+    $display("reset_refresh: REF in cycle %0d, start-up REF %0d cycles later", ref_cycle, u_dram.last_ref - ref_cycle);
+    for (int i = 0; i < 16; i++) send(make(CMD_READ, address_at(i, 100 + i, 2 * i), 64));
+    drain();
+
+    // At the rated clocks the resend of the copied registers outlasts every rule of the table, so the bursts run
+    // with core_clk at a quarter of the APB rate, where the start-up wait alone must keep the rules.
+    nominal = core_period;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) begin
+        timing.tras = 200;
+        timing.twr = 255;
+        timing.twtr = 255;
+        timing.trrd = 60;
+      end else begin
+        timing.tras = 30;
+        timing.twr = 14;
+        timing.twtr = 7;
+        timing.trrd = 255;
+      end
+      timing.trc = 255;
+      timing.trtp = 255;
+      timing.trfc = 20;
+      $display("reset_refresh: core reset right after a RD and a WR, core_clk at 40 ns, tRAS %0d, tRC %0d, tRTP %0d, %s",
+               timing.tras, timing.trc, timing.trtp,
+               $sformatf("tWR %0d, tWTR %0d, tRRD %0d", timing.twr, timing.twtr, timing.trrd));
+
+      // software changes timing only while the vault is idle, and the wait lets every rule of the old set run out
+      core_period = nominal;
+      register_write(REG_TIMING1, timing1_value(timing));
+      register_write(REG_TIMING2, timing2_value(timing));
+      use_config();
+      clocks(800);
+      core_period = 40.0;
+      clocks(4);
+
+      // from the second round on the burst stays in one bank, since with tRRD long a second bank would push its
+      // RDs far ahead of the reset
+      reads = u_dram.command_count[DRAM_RD];
+      writes = u_dram.command_count[DRAM_WR];
+      send(make(CMD_READ, address_at(3, 200 + round, 8), 64));
+      send(make(CMD_WRITE, address_at(round == 0 ? 5 : 3, 200 + round, 12), 32));
+      while (u_dram.command_count[DRAM_RD] < reads + 2 || u_dram.command_count[DRAM_WR] < writes + 1)
+        @(posedge core_clk);
+      $display("reset_refresh: reset in cycle %0d, last ACT %0d, RD %0d, WR %0d", cycle,
+               u_dram.last_act[5] > u_dram.last_act[3] ? u_dram.last_act[5] : u_dram.last_act[3], u_dram.last_rd_any,
+               u_dram.last_wr_any);
+      reset_and_restart(4);
+
+      // after the start-up the bank of the burst is asked for first, for tRC, or in the last round another bank,
+      // for tRRD
+      first_bank = round == 2 ? 5 : 3;
+      send(make(CMD_READ, address_at(first_bank, 210 + round, 8), 32));
+      send(make(CMD_READ, address_at(8 - first_bank, 210 + round, 12), 32));
+      send(make(CMD_WRITE, address_at(3, 210 + round, 16), 32));
+      drain();
+    end
+    core_period = nominal;
+  endtask
+
+  // answered read-modify-writes across a core reset
+
+  int rmw_judged = 0;
+  int rmw_undefined = 0;
+
+  function automatic logic [127:0] rmw_result(vault_request request, logic [127:0] value);
+    case (request.command)
+      CMD_ADD:       value[63:0] = value[63:0] + request.data[0][63:0];
+      CMD_CAS:       if (value[63:0] == request.data[0][63:0]) value[63:0] = request.data[0][127:64];
+      CMD_BIT_WRITE: value = (value & ~request.data[1]) | (request.data[0] & request.data[1]);
+      default:       value = request.data[0];
+    endcase
+    return value;
+  endfunction
+
+  // The granule is touched by this request alone, so its value after the reset depends on no request that the
+  // reset cut. The READs around it keep the vault busy, so that the write-back is parked for a later batch.
+  task automatic rmw_before_reset(logic [3:0] command, int attempt, int delay);
+    vault_request rmw, check;
+    logic [33:0] granule;
+    logic [127:0] old_value, new_value;
+    bit [31:0] column;
+    longint write_cycle;
+    string write_text;
+    granule = address_at(attempt % 16, 3000 + attempt, (5 * attempt) % 32, 16 * (attempt % 2));
+    column = column_of(granule);
+    old_value = {model.word_value(granule, 1), model.word_value(granule, 0)};
+    case (command)
+      CMD_ADD:       rmw = make_add(granule, random.next());
+      CMD_CAS:       rmw = make_cas(granule, old_value[63:0], random.next());
+      CMD_BIT_WRITE: rmw = make_bit_write(granule, random.flit(), random.flit());
+      default:       rmw = make(CMD_WRITE, granule);
+    endcase
+    new_value = rmw_result(rmw, old_value);
+
+    for (int i = 0; i < 20; i++) send(make(CMD_READ, random_block(), 64));
+    send(rmw);
+    for (int i = 0; i < 20; i++) send(make(CMD_READ, random_block(), 64));
+    wait_answer(rmw, 4000);
+    if (!rmw.answered) return;
+    clocks(delay);
+    reset_and_restart(4);
+
+    // a WR cut by the reset leaves its column undefined, so that attempt says nothing about the data
+    write_cycle = u_dram.column_wr.exists(column) ? u_dram.column_wr[column] : -1;
+    if (write_cycle > rmw.accept_cycle) write_text = $sformatf("its column written in cycle %0d", write_cycle);
+    else write_text = "no WR of its column before the reset";
+    if (u_dram.column_cut.exists(column) && u_dram.column_cut[column] > rmw.accept_cycle) begin
+      rmw_undefined++;
+      $display("reset_rmw: %s answered in cycle %0d, its WR in cycle %0d cut by the reset %0d cycles later",
+               rmw.describe(), rmw.response_cycle, u_dram.column_cut[column], delay);
+      drain();
+      return;
+    end
+
+    check = make(CMD_READ, granule);
+    send_wait(check);
+    drain();
+    if (!check.answered) return;
+    rmw_judged++;
+    if (int'(check.status) != ST_OK || check.response_data.size() != 1 || check.response_data[0] != new_value)
+      bench_fail($sformatf("%s after a core reset: %s 0x%h, expected 0x%h from %s answered in cycle %0d, %s, 0x%h before",
+                           check.describe(), status_name(int'(check.status)),
+                           check.response_data.size() > 0 ? check.response_data[0] : 128'h0, new_value, rmw.describe(),
+                           rmw.response_cycle, write_text, old_value));
+  endtask
+
+  // A reset at once can cut the beats of a write-back issued just before the response. A reset WL + 2 cycles
+  // later leaves whole every WR issued before the response, so those attempts are always judged.
+  task automatic test_reset_rmw();
+    logic [3:0] commands[4] = '{CMD_ADD, CMD_CAS, CMD_BIT_WRITE, CMD_WRITE};
+    int delays[2];
+    start_vault(255);
+    delays = '{0, timing.wl + 2};
+    for (int round = 0; round < 2; round++)
+      foreach (commands[i])
+        foreach (delays[j]) begin
+          $display("reset_rmw: %s in round %0d, core reset %0d cycles after its response", command_name(commands[i]),
+                   round, delays[j]);
+          rmw_before_reset(commands[i], 8 * round + 2 * i + j, delays[j]);
+        end
+    $display("reset_rmw: %0d attempts judged, %0d with the write-back cut by the reset", rmw_judged, rmw_undefined);
+    if (rmw_judged == 0) bench_fail("reset_rmw: every write-back was cut by the reset, so no attempt was judged");
+  endtask
+
   // APB reset alone in mid-traffic
 
   task automatic test_apb_reset();
@@ -1940,6 +2113,8 @@ module vault_ctrl_tb;
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
       "mixed":      test_mixed();
+      "reset_refresh": test_reset_refresh();
+      "reset_rmw":  test_reset_rmw();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

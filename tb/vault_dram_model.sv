@@ -64,6 +64,8 @@ module vault_dram_model (
   // cycle of the last RD and WR of each column
   longint column_rd[bit [31:0]];
   longint column_wr[bit [31:0]];
+  // issue cycle of a WR whose beats a core reset cut
+  longint column_cut[bit [31:0]];
 
   int     command_count[8];
 
@@ -88,6 +90,7 @@ module vault_dram_model (
     read_beat0.delete();
     column_rd.delete();
     column_wr.delete();
+    column_cut.delete();
     refresh_started = 1'b0;
     refresh_late = 1'b0;
   endfunction
@@ -243,9 +246,11 @@ module vault_dram_model (
     write_beats.delete(cycle);
     if (!wr_valid) begin
       // a core reset may cut the beats of a WR issued just before it
-      if (last_reset_low >= expected.issued) cut_columns.push_back(expected.column);
-      else bench_fail($sformatf("DRAM write data: beat %0d of the WR issued in cycle %0d is missing",
-                                expected.beat, expected.issued));
+      if (last_reset_low >= expected.issued) begin
+        cut_columns.push_back(expected.column);
+        column_cut[expected.column] = expected.issued;
+      end else bench_fail($sformatf("DRAM write data: beat %0d of the WR issued in cycle %0d is missing",
+                                    expected.beat, expected.issued));
       return;
     end
     tsv_unpack(wr_data, word0, word1);
@@ -271,6 +276,8 @@ module vault_dram_model (
       $display("%0d dram %s bank %0d addr 0x%0h", cycle, cmd_code == DRAM_ACT ? "ACT" : cmd_code == DRAM_RD ? "RD" :
                cmd_code == DRAM_WR ? "WR" : cmd_code == DRAM_PRE ? "PRE" : cmd_code == DRAM_PREA ? "PREA" : "REF",
                cmd_bank, cmd_addr);
+    // The DRAM does not reset with the core: bank states and every timing rule carry over, and only the
+    // refresh schedule starts again from the next REF.
     if (!core_rst_n) begin
       last_reset_low = cycle;
       refresh_started = 1'b0;
