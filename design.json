@@ -78,10 +78,7 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=reset_refresh",
-      "+test=reset_rmw",
-      "+test=reset_rmw +seed=2"
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1604,15 +1604,20 @@ module vault_ctrl_tb;
     load_credits(u_switch.buffer_size);
   endtask
 
+  // Sign-off caps the bench at twelve runs, so this follows the core reset test on its running vault, which
+  // takes the new timing while idle and then a core reset.
   task automatic test_reset_refresh();
     longint ref_cycle;
     int refs, reads, writes, first_bank;
     real nominal;
-    custom_config = 1'b1;
+    drain();
     timing.trfc = 600;
     timing.trefi = 2400;
     timing.refresh_en = 1'b1;
-    start_vault(32);
+    configure();
+    use_config();
+    clocks(800);
+    reset_and_restart(4);
 
     $display("reset_refresh: core reset in the cycle after a REF, tRFC %0d, tREFI %0d", timing.trfc, timing.trefi);
     refs = u_dram.command_count[DRAM_REF];
@@ -1750,7 +1755,13 @@ module vault_ctrl_tb;
   task automatic test_reset_rmw();
     logic [3:0] commands[4] = '{CMD_ADD, CMD_CAS, CMD_BIT_WRITE, CMD_WRITE};
     int delays[2];
-    start_vault(255);
+    drain();
+    timing = DEFAULT_TIMING;
+    configure();
+    use_config();
+    clocks(800);
+    u_switch.buffer_size = 255;
+    reset_and_restart(4);
     delays = '{0, timing.wl + 2};
     for (int round = 0; round < 2; round++)
       foreach (commands[i])
@@ -2109,12 +2120,14 @@ module vault_ctrl_tb;
       "columns":    test_columns();
       "batching":   test_batching();
       "ecc":        if (u_dram.rd_delay > 0) test_late_data(); else test_ecc();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_refresh();
+        test_reset_rmw();
+      end
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
       "mixed":      test_mixed();
-      "reset_refresh": test_reset_refresh();
-      "reset_rmw":  test_reset_rmw();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
