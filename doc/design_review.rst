@@ -53,7 +53,7 @@ First review
    * - DR-10. A core reset alone loses the configuration copy and the banks' state.
      - high
      - After a core reset the APB side resends the configuration, then the core waits at least the longest of tRAS, tRC, tRRD, tRTP, WL + 2 + tWR, WL + 2 + tWTR, RL + 4 - WL and tRFC, precharges every bank, waits tRP and refreshes before it opens the request channels.
-     - ``core_reset``: non-default density and timing, a request in the first cycle after the reset ends, DRAM model checks of bank state, tRAS, tWR and tRP. ``reset_refresh``: a core reset in the cycle after a REF with tRFC 600, and resets just after a RD and a WR with large tRAS, tRC, tRTP, tWR, tWTR and tRRD at a slow ``core_clk``, where the resend no longer covers the rules, with the DRAM model keeping every rule across the reset.
+     - ``core_reset``: non-default density and timing, a request in the first cycle after the reset ends, DRAM model checks of bank state, tRAS, tWR and tRP. The same run then resets the core in the cycle after a REF with tRFC 600, and resets just after a RD and a WR with large tRAS, tRC, tRTP, tWR, tWTR and tRRD at a slow ``core_clk``, where the resend no longer covers the rules, with the DRAM model keeping every rule across the reset.
    * - DR-11. The late change would reach into the request decoder, far from the spare cells.
      - medium
      - Every BIT_WRITE holds a response slot from decode on, so the change touches only ``atomic_unit`` and ``rsp_path``. Spare cells are placed near those units and thinly elsewhere.

@@ -6,27 +6,45 @@ threshold=${1:-70}
 # long runs, outside CI: REQUESTS=40000 SEEDS="1 2 3 4" gives each depth's mean and worst over the seeds
 requests=${REQUESTS:-}
 seeds=${SEEDS:-}
-out=build/bench/sweep
+# the delivered design is the late change, so the sweep runs on the patched copy; DESIGN=frozen runs the
+# frozen RTL instead
+design=${DESIGN:-delivered}
+out=build/bench/sweep/$design
+rm -rf "$out"
 mkdir -p "$out"
+case $design in
+  delivered)
+    root=$out/patched
+    eco/apply.sh "$root" > "$out/patched.log" 2>&1 || { echo "eco/apply.sh failed, see $out/patched.log"; exit 1; }
+    ;;
+  frozen)
+    root=.
+    ;;
+  *)
+    echo "unknown DESIGN $design"
+    exit 2
+    ;;
+esac
+echo "design $design, sources in $root"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
-models="models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/unit/ICGx1_ASAP7_75t_R.sv"
+rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root") || exit 1
+bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["bench"]["files"]))' "$root") || exit 1
+models="$root/models/fakeregfile_128x64.v $root/models/fakeregfile_64x64.v $root/tb/unit/ICGx1_ASAP7_75t_R.sv"
 
 # the bench takes the depth from the parameter default of a copy, never from an override
 status=0
 for depth in 6 8 12; do
   dir=$out/depth_$depth
   mkdir -p "$dir"
-  sed -E "s/(parameter +BANK_QUEUE_DEPTH *= *)[0-9]+/\1$depth/" rtl/vault_ctrl.v > "$dir/vault_ctrl.v"
+  sed -E "s/(parameter +BANK_QUEUE_DEPTH *= *)[0-9]+/\1$depth/" "$root/rtl/vault_ctrl.v" > "$dir/vault_ctrl.v"
   if ! grep -Eq "parameter +BANK_QUEUE_DEPTH *= *$depth\b" "$dir/vault_ctrl.v"; then
-    echo "depth $depth: no BANK_QUEUE_DEPTH default found in rtl/vault_ctrl.v"
+    echo "depth $depth: no BANK_QUEUE_DEPTH default found in $root/rtl/vault_ctrl.v"
     status=1
     continue
   fi
-  sources=$(echo "$rtl" | sed "s#rtl/vault_ctrl.v#$dir/vault_ctrl.v#")
+  sources=$(echo "$rtl" | sed "s#$root/rtl/vault_ctrl.v#$dir/vault_ctrl.v#")
 
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module vault_ctrl_tb -Itb \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module vault_ctrl_tb -I"$root/tb" \
     -Mdir "$dir/obj" -o vault_ctrl_tb $sources $models $bench > "$dir/build.log" 2>&1
   if [ $? -ne 0 ]; then
     echo "depth $depth: build failed, see $dir/build.log"
