@@ -451,6 +451,8 @@ Each reset is asserted and released through a two-stage synchronizer of its own 
 
 While the core is in reset, ``sw_req_ready`` and ``sw_req_unlock_ready`` are low, ``sw_rsp_valid`` and ``phy_wr_valid`` are low, ``phy_cmd_code`` is NOP, ``sw_rsp_credit`` and the read data are ignored, and an APB access to a core register completes with ``apb_pslverr``. Requests in flight are lost without a response, and a core reset releases every lock. A response cut by the reset can leave the switch holding a header whose data flits never come. A column whose WR was issued less than WL + 2 cycles before the reset took effect holds undefined data, and every other column keeps its data.
 
+The APB side learns that the core reset has ended through a two-stage synchronizer on ``apb_clk``, so an access to a core register can still complete with ``apb_pslverr`` for a few ``apb_clk`` cycles after the core reset ends. Software polls STATUS until it answers without error.
+
 When the core reset ends, the core has the APB side send every copied register again and waits for them. It then waits at least the longest of tRAS, tRC, tRRD, tRTP, WL + 2 + tWR, WL + 2 + tWTR, RL + 4 - WL and tRFC cycles, so that every rule of the timing table holds against the commands issued before the reset, issues PREA, waits tRP, issues REF, waits tRFC, and only then raises both ready signals. The credit count is not resent (see Responses). STATUS bit 0 is set at that point.
 
 A reset of the APB side alone sets the APB registers to their reset values, and the core keeps running on the copy that it holds. While ``apb_rst_n`` is low no APB transfer completes. After the APB reset the registers read their reset values until software writes them again.
