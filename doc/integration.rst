@@ -684,34 +684,36 @@ change to BIT_WRITE).
 Open items
 ----------
 
-Sign-off's whole run on run 19 (both modes, SS, TT and FF, extracted parasitics) passed every check
-but electrical. Setup is met by 7.3 ps at SS, hold by 14.5 ps at SS, 10.9 ps at TT and 5.0 ps at FF in
-both modes, and clock slew is 41.5 ps against 60 ps. The later whole run on run 22, whose design was
-routed again, failed on hold (-7.2 ps at FF on one endpoint) and left electrical open (25 slew pins);
-see below. The block is not signed off until the project's
-overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
+The RTL changed after the freeze to mend two defects (the start-up after a core reset, and answered
+read-modify-writes lost at a core reset). Run 23 laid it out again and routed it clean, and sign-off's
+whole run on that routed database, without the timing change stage, passed every check but four:
+setup (-84.6 ps at SS on the scheduler's vault pick), electrical (12 pins over the slew limit), the die
+area (the outline grew with the synthesized area) and the record of the last run. Run 19, on the RTL
+before the change, had passed every check but electrical. The block is not signed off until the
+project's overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
 
-* Slew over the Liberty's limit of 0.32 ns on 24 pins at SS in both modes (8 at TT, 1 at FF), the
-  worst 0.530 ns, in run 19. In run 22 the 25 pins over the limit lay on the two nets that carry the
-  inverted ``scan_mode`` (an INVx1 driving 6 loads over 89.0 by 18.9 um, and a BUFx2 driving 10 loads
-  over 217.8 by 52.9 um) and on two delay cells used as buffers. The timing change stage's slew repair
-  had skipped the ``scan_mode`` nets because the functional constraints hold ``scan_mode`` at 0. It now
-  repairs them, but its result has not been routed. Every input port is buffered. Run 12 had 79 such
-  pins.
-* The timing change stage mends the last misses on the routed database. Threshold voltage swaps come
-  first, because they keep every wire; buffers are added where the slew limit is broken. Runs 12 to 21
-  routed only the changed nets and never ended clean. Run 22 routed the whole design again from its
-  global routes and ended with no violation in 2 h 55 min. The new wires then left one hold miss of
-  7.2 ps at FF, which the stage's second round mends by swaps; that round has not yet been through
-  sign-off.
+* Setup misses by 84.6 ps at SS on run 23's routed database, on the path from a bank queue's candidate
+  to ``phy_cmd_addr`` through the vault pick, whose worst stage drives a 132 um wire. The timing change
+  stage's swaps, sizing and buffers reach -18.6 ps but are not yet routed.
+* Slew is over the Liberty's limit of 0.32 ns on 12 pins at SS on that database, worst 0.4115 ns, none
+  of them on the ``scan_mode`` nets that held the earlier misses. The timing change stage buffers them,
+  and its route has not run. Every input port is buffered.
+* The outline of run 23 is 246.672 by 126.360 um, larger than the frozen 244.080 by 124.200 um, because
+  the floorplan stage sizes it from the synthesized cell area. The next layout must keep the frozen
+  outline.
 * Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
   in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
   bins.
-* The block has 85,953 cells after the back end (runs 18 and 19) and 77,669 synthesized, well above
-  the planned 50,000.
-* Throughput at a bank queue depth of 6 is 70.2% on the bench's workload of 4,000 requests. Over eight
-  runs of 40,000 requests it averaged 71.05%, the worst 70.6%. The block uses depth 8 (72.88% on
-  average over the same runs).
+* The block synthesizes to 80,273 cells (74,379 without buffers and ties, which sign-off's size check
+  holds to 75,000), well above the planned 50,000.
+* Throughput of the delivered design (with the late change) at a bank queue depth of 6 is 70.0% on the
+  bench's workload of 4,000 requests. Over eight runs of 40,000 requests it averaged 70.71%, the worst
+  70.2%, so the margin over 70% is small. The block uses depth 8 (72.29% on average over the same
+  runs, the worst 71.6%).
+* An access to a core register in the first few ``apb_clk`` cycles after ``core_rst_n`` rises can still
+  complete with ``apb_pslverr``, because the APB side sees the end of a core reset through its
+  synchronizer. The bench saw it on STATUS polls right after a reset of 4 and 10 cycles; software polls
+  STATUS until it answers without error. The number of cycles was not measured.
 * One mutant survives, the write buffer's inverted write clock, which is equivalent at the ports while
   no word is written and read in one cycle. The core-reset test that kills the start-up wait mutant
   runs ``core_clk`` at 40 ns rather than at 900 MHz.
