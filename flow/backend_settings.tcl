@@ -1,7 +1,8 @@
 # clock tree
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
-set cts_setup_margin 20
+# Global routes read run 23's worst paths 100 ps slower than the placement estimate after the tree.
+set cts_setup_margin 40
 set hold_margin 5
 # largest Manhattan distance between two sinks of one clock leaf (um); the free leaves that the tree
 # builder clusters stay under it

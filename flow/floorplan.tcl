@@ -13,7 +13,7 @@ read_libraries SS
 read_verilog $::env(NETLIST)
 link_design vault_ctrl
 
-# outline from the synthesized cell area and the macros
+# cell and macro area, for the utilization at floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,13 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# height in pairs of rows, so that every row pair starts on VSS; width on the common grid of sites and tracks
-set row_pair 0.54
-set grid 0.432
-set core_height [expr {$row_pair * round(sqrt($core_area * $aspect_ratio) / $row_pair)}]
-set core_width [expr {$grid * round($core_area / $core_height / $grid)}]
+# The outline was fixed at RTL freeze, from that synthesis at 53% utilization, and is a sign-off
+# target. A later RTL change keeps it and raises the utilization instead.
+lassign $frozen_core core_width core_height
 
 # the bottom margin, in rows, puts the core top on the M4 grid, so that a macro flush with it has its pins on track
 set row_height 0.27

@@ -30,7 +30,7 @@ report_corners "after global route"
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -max_wire_length $max_wire_length
 read_constraints $::env(SDC)
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 unset_dont_use [get_lib_cells $hold_cells]

@@ -21,7 +21,7 @@ buffer_ports -inputs
 # slew, capacitance and fanout repair, then legal positions
 # scan_mode stays free here, since repair_design passes over a net whose value case analysis fixes.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 read_constraints $::env(SDC)
 detailed_placement
 estimate_parasitics -placement

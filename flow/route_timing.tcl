@@ -22,6 +22,12 @@ repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_uti
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 set_dont_use [get_lib_cells $hold_cells]
+
+# slew of the delay cells' wires
+# Nothing repaired slew after the hold rounds, and in run 23 an HB4xp67 driving 20 um read 330 ps at
+# global route and 409 ps once extracted, over the limit of 320 ps.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $route_slew_margin -max_wire_length $max_wire_length
 read_constraints $::env(SDC)
 connect_supplies
 detailed_placement

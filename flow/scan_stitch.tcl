@@ -277,7 +277,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 connect_supplies
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # floorplan
 set utilization 0.53
 set aspect_ratio 0.5
+set frozen_core {241.920 121.500}
 set core_margin 1.08
 set site asap7sc7p5t
 set min_routing_layer M2
@@ -40,6 +41,10 @@ set m9_resistance 8.9e-3
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_distance 25
 set place_density 0.62
+# Wires longer than this get repeaters at every slew repair. Run 23's worst path at global route had a
+# BUFx12f driving 132 um to one gate (170 ps), a net that timing repair at the tree had passed over,
+# since the placement estimate read it 56 ps faster.
+set max_wire_length 80
 # sites kept free on each side of every cell at legalization (none)
 # Run 14 kept one site free on each side for pin access in the densest bins. It left the bins' density
 # and the first pass's violations as they were (35,210 against run 13's 33,779), but the router's first

@@ -45,12 +45,19 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+expect {abs($die_width - 244.080) < 0.001 && abs($die_height - 124.200) < 0.001} \
+  [format "die %.3f x %.3f um, the outline frozen at RTL freeze (244.080 x 124.200 um)" $die_width $die_height]
+lassign $frozen_core frozen_width frozen_height
+expect {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001} \
+  [format "core %.3f x %.3f um as the outline setting (%.3f x %.3f um)" $core_width $core_height $frozen_width $frozen_height]
 set synthesized [odb::dbDoubleProperty_find $block synthesized_cell_area]
 expect {$synthesized ne "NULL"} "floorplan recorded the synthesized cell area"
 if {$synthesized ne "NULL"} {
   set floorplan_utilization [expr {([$synthesized getValue] + $macro_area) / ($core_width * $core_height)}]
-  expect {abs($floorplan_utilization - $utilization) < 0.005} \
-    [format "utilization at floorplan %.2f%%" [expr {100 * $floorplan_utilization}]]
+  expect {$floorplan_utilization >= $utilization - 0.005 && $floorplan_utilization < 0.60} \
+    [format "utilization at floorplan %.2f%%, from 53%% at freeze to under 60%%" [expr {100 * $floorplan_utilization}]]
 }
 set ratio [expr {$core_width / $core_height}]
 expect {$ratio > 1.9 && $ratio < 2.1} [format "core %.2f x %.2f um, %.2f:1 with the long edge south" $core_width $core_height $ratio]

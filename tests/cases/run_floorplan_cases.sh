@@ -28,6 +28,9 @@ expect_failure signal_m8 "^FAIL .*signals route on M2 to M7" scripts/check_floor
 INPUT="$placed" OUTPUT="$work/pin_north.odb" openroad -no_init -exit tests/cases/move_pin_north.tcl > "$work/pin_north_make.log" 2>&1 \
   || { echo "case pin_north: could not be made"; exit 1; }
 expect_failure pin_north "^FAIL .*every port on its edge" scripts/check_floorplan.tcl DB="$work/pin_north.odb" SDC="$sdc"
+INPUT="$placed" OUTPUT="$work/grow_die.odb" openroad -no_init -exit tests/cases/grow_die.tcl > "$work/grow_die_make.log" 2>&1 \
+  || { echo "case grow_die: could not be made"; exit 1; }
+expect_failure grow_die "^FAIL .*the outline frozen at RTL freeze" scripts/check_floorplan.tcl DB="$work/grow_die.odb" SDC="$sdc"
 INPUT="$placed" OUTPUT="$work/scan_enable_tied.odb" openroad -no_init -exit tests/cases/scan_enable_tied.tcl \
   > "$work/scan_enable_tied_make.log" 2>&1 || { echo "case scan_enable_tied: could not be made"; exit 1; }
 expect_failure scan_enable_tied "^FAIL .*every scan enable on scan_en" scripts/check_floorplan.tcl \
