@@ -107,7 +107,9 @@ chain minus one place.
 
 ``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement
 never buffered it. The scan stage frees it and runs ``repair_design``, which buffers it and the
-new hops, and then legalizes the cells. Before that, every load of a tie cell gets a tie cell of its
+new hops, and then legalizes the cells. Every slew repair, from placement to global route, also puts
+repeaters on wires longer than 80 um. Run 23's worst path at global route had a BUFx12f driving
+132 um to a single gate (170 ps), which no repair had buffered. Before that, every load of a tie cell gets a tie cell of its
 own next to it (``repair_tie_fanout``), because synthesis left one TIEHI driving the 1,025 write
 mask pins of all the register files.
 
@@ -172,7 +174,9 @@ leaf of a database.
 
 Once the tree is placed, the constraints are read again with ``::clock_tree_built`` set, which
 propagates the clocks and adds the reference pins of the port budgets. Setup is then repaired at
-the slow corner to a margin of 20 ps, with ``scan_en`` held at 0 as in functional mode. Hold is
+the slow corner to a margin of 40 ps, with ``scan_en`` held at 0 as in functional mode. Run 23
+used 20 ps, and its global routes read the worst paths of the vault pick about 100 ps slower than
+the placement estimate after the tree. Hold is
 repaired at the fast corner to a margin of 5 ps in two rounds, first with ``scan_en`` held and then
 with it freed, so that the hops of the chains (QN to SI) get their hold buffers too. With
 ``scan_en`` free its tree reads about -2.2 ns of setup, and hold repair then no longer guards the
@@ -204,7 +208,9 @@ routes. The cells that repair adds or resizes are legalized and their nets route
 incrementally. The delay cells and the legalization after them can cost setup on the new routes (run 14
 went from +21.7 ps to -101.7 ps, through a delay cell driving 23 um to a register file's read address),
 so a stage of its own (``flow/route_timing.tcl``) repairs setup and then hold once more on those
-routes. It writes its database and then fails if the
+routes, and then slew, because a delay cell driving 20 um in run 23 read 330 ps at global route and
+409 ps once extracted, over the limit of 320 ps. That slew repair sizes some delay cells to buffers,
+so a last hold round in both modes follows it. It writes its database and then fails if the
 setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
 8 threads and at most 12 passes. A few violations can hold for many passes (run 12: two through 20

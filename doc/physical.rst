@@ -45,34 +45,41 @@ names survive flattening as ``unit.register$_DFF_P_`` and the like.
 Outline
 -------
 
-The outline follows from the synthesized cell area at 53% utilization, counted over the core with
-the macros, and from an aspect of 2:1 with the long edge south. The height is rounded to a pair of
-rows (0.54 um) and the width to 0.432 um, the common grid of sites (0.054 um) and of the M3, M4 and
-M5 tracks. The bottom margin is then raised by whole rows until the core top lies on the M4 grid
-(0.048 um), so that a macro flush with the core top has its pins on track. The other margins are
-1.08 um.
+The outline was fixed at RTL freeze and is a sign-off target. It came from that synthesis at 53%
+utilization, counted over the core with the macros, and from an aspect of 2:1 with the long edge
+south. The height was rounded to a pair of rows (0.54 um) and the width to 0.432 um, the common grid
+of sites and of the M3, M4 and M5 tracks. The bottom margin is raised by whole rows until the core top
+lies on the M4 grid (0.048 um), so that a macro flush with the core top has its pins on track. The
+other margins are 1.08 um. The floorplan stage takes the core size from the settings and no longer
+from the synthesized area, so a later RTL change keeps the outline and raises the utilization.
 
-.. list-table:: Outline of run 12, the frozen RTL
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Value
+     - At freeze (run 12)
+     - RTL of 6caaa10 (run 24)
    * - Synthesized cell area
      - 11,230 um2 (77,669 cells)
+     - 11,530 um2 (80,273 cells)
    * - Macro area
-     - 4,354 um2 (13 of 8.36 x 33.6 um, 3 of 8.36 x 28.0 um)
+     - 4,354 um2
+     - 4,354 um2
    * - Core
      - 241.920 x 121.500 um, 29,393 um2
+     - the same
    * - Die
      - 244.080 x 124.200 um
+     - the same
    * - Utilization at floorplan
      - 53.0%
+     - 54.0%
 
-The plan assumed 7,000 um2 of cells and a core of 207 x 103 um. The outline is recomputed from
-every synthesis, so it follows the RTL, and it is fixed with the RTL at freeze.
+The macros are 13 of 8.36 x 33.6 um and 3 of 8.36 x 28.0 um. The plan assumed 7,000 um2 of cells and
+a core of 207 x 103 um. The floorplan check holds the die to 244.080 x 124.200 um and the utilization
+at floorplan to between 53% and 60%.
 
-The macro row needs 197.2 um (see below), so a core narrower than that cannot hold it. At 53% and
-2:1 this sets a floor of 5,950 um2 of synthesized cells, below which the macro stage stops.
+The macro row needs 197.2 um of the core's 241.920 um (see below).
 
 Rows use the site asap7sc7p5t (0.054 x 0.27 um). The tracks are the platform's.
 

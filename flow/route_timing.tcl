@@ -25,9 +25,18 @@ set_dont_use [get_lib_cells $hold_cells]
 
 # slew of the delay cells' wires
 # Nothing repaired slew after the hold rounds, and in run 23 an HB4xp67 driving 20 um read 330 ps at
-# global route and 409 ps once extracted, over the limit of 320 ps.
+# global route and 409 ps once extracted, over the limit of 320 ps. repair_design sizes some delay cells
+# to buffers (a first try of run 24 then left hold at -13.9 ps), so a last hold round follows. Holding
+# the delay cells with dont_touch instead stops repair_design (RSZ-3006) where one is a load.
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -max_wire_length $max_wire_length
+read_constraints $::env(SDC)
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
+set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies
 detailed_placement
@@ -37,6 +46,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_skew -setup
 report_corners "after the second round"
+puts "pins over the slew limit: [sta::max_slew_violation_count]"
+report_check_types -max_slew -violators
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack > $reports/route_timing_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/route_timing_hold.rpt
 write_db $::env(OUTPUT)
