@@ -309,6 +309,19 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations after 6 passes (2 h 52 min); sign-off's DRC passes
      - 89,181 in the layout picture's count
      - 14,217 (sign-off)
+   * - 24
+     - 6caaa10
+     - the frozen outline again (b09a59b); repeaters on wires over 80 um, the tree's setup margin at 40 ps,
+       slew repair and a last hold round after the second round's delay cells (79f1f85)
+     - detailed route: 15 violations on 10 nets after 12 passes at two register files' pin edges;
+       stopped in the first clean-up round at the end of the session, no routed database
+     - +4.5 (global route, SS)
+     - 0
+     - -3.5 (global route, FF, one register file data pin)
+     - 0 (global route)
+     - 15 router violations after 12 passes (3 h 4 min)
+     -
+     -
 
 Records:
 
@@ -363,6 +376,9 @@ Records:
 * ``run23_rtl_change.rst``: the changed RTL laid out again routes clean and is proved equal to its RTL;
   setup misses by 84.6 ps on the vault pick, 12 slew pins (none on ``scan_mode``) wait for the timing
   change stage's route, and the outline grew with the synthesized area past the frozen die.
+* ``run24_frozen_outline.rst``: the frozen outline again; repeaters on long wires and slew repair after
+  the delay cells take the global route stage from -41.4 ps to +4.5 ps, but the detailed route leaves 15
+  violations at two register files' pin edges and the run ends in its clean-up round.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze), so the block is being laid out again: run 23 (`runs/run23_rtl_change.rst`) is `make final THREADS=8` from an empty build folder with the RTL of 6caaa10 and the flow of af5a9d9, whose placement, scan and global route stages now repair slew with `scan_mode` and `scan_en` free. Its detailed route ended clean (2 h 52 min), but setup on the extracted routes missed by 84.6 ps at SS on the vault pick of `bank_sched`, whose worst stage drives a 132 um wire, and 12 pins were over the slew limit, none of them on the `scan_mode` nets any more. The timing change stage then brought setup to -18.6 ps with swaps, sizing and slew buffers, but its whole-design route (about 3 hours) could not end within the session, so it was stopped and its database is not routed. A whole sign-off run on the routed database finished without the timing change stage gave SIGNOFF FAIL with 25 checks passed: setup -84.6 ps at SS, electrical open on those 12 pins, the die area over the frozen outline (31,169 against 30,315 um2, because the floorplan stage sizes the outline from the synthesized area, which the change raised), and the record of run 19 no longer matched; equivalence with the changed RTL, the gate-level bench, LVS, DRC, IR drop, clocks and every other check passed. Run 23 therefore has no final database, and the block has no sign-off run of the changed RTL beyond that one. The figures of run 19 and run 22 below belong to the RTL before the change (8ccce63) and are kept as the last whole sign-off runs of the block; run 19 passed every check but electrical (24 pins over the slew limit on the inverted `scan_mode` nets). The late change has not yet been made on run 23's layout. The figures in this file come from the runs that each row names; the text was last brought up to date at the commit that adds run 23's record (`runs/run23_rtl_change.rst`).
+The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze), so the block is being laid out again. Run 23 (`runs/run23_rtl_change.rst`, `make final THREADS=8` from an empty build folder with the RTL of 6caaa10 and the flow of af5a9d9) routed clean, but its whole sign-off run gave SIGNOFF FAIL: setup -84.6 ps at SS on the vault pick of `bank_sched`, whose worst stage drives a 132 um wire, 12 pins over the slew limit, the die over the frozen outline (the floorplan stage sized it from the synthesized area), and the record. Equivalence with the changed RTL, the gate-level bench, LVS, DRC, IR drop, clocks and every other check passed. Run 24 (`runs/run24_frozen_outline.rst`, b09a59b and 79f1f85) keeps the frozen outline, puts repeaters on wires over 80 um and repairs slew after the last delay cells; it ended the global route stage at +4.5 ps of setup at SS, -3.5 ps of hold at FF on one register file data pin and no pin over the slew limit (the flow's figures on global routes), but its detailed route left 15 violations at two register files' pin edges after 12 passes and was stopped in its clean-up round at the end of the session, so run 24 has no routed database and no sign-off run. Run 23's sign-off run is therefore the latest of the changed RTL. The figures of run 19 and run 22 below belong to the RTL before the change (8ccce63); run 19 passed every check but electrical. The late change has not yet been made on a layout of the changed RTL. The figures in this file come from the runs that each row names; the text was last brought up to date at the commit that adds run 24's record (`runs/run24_frozen_outline.rst`).
 
 ## RTL freeze
 
@@ -15,12 +15,12 @@ Two failing cases changed it once since, in one change that is laid out once (ru
 - 1d205b3: the start-up after a core reset waits until every rule of the DRAM timing table has run out, tRFC among them, against commands issued before the reset. It had waited only the longer of tRAS and WL + 2 + tWR, and with tRFC 600 it issued its REF 306 cycles after a REF issued just before the reset.
 - 6caaa10: a read-modify-write whose result is parked is answered at its last write-back WR, so a core reset can no longer lose an answered ADD, CAS, BIT_WRITE or partial WRITE.
 
-The `core_reset` bench run holds both (228f35a): it fails 21 times on the RTL before the change and passes on the changed RTL. The late change's RTL patch (`eco/rtl.patch`) was regenerated for the new context of `rsp_path`; the ECO scripts are unchanged and are to run on run 23's final database once it exists.
+The `core_reset` bench run holds both (228f35a): it fails 21 times on the RTL before the change and passes on the changed RTL. The late change's RTL patch (`eco/rtl.patch`) was regenerated for the new context of `rsp_path`; the ECO scripts are unchanged and are to run on the changed RTL's final database once it exists.
 
 | Item | Value |
 |---|---|
 | Die | 244.080 x 124.200 um |
-| Core | 241.920 x 121.500 um, 53.0% utilization at floorplan |
+| Core | 241.920 x 121.500 um, 53.0% utilization at floorplan at freeze, 54.0% with the RTL of 6caaa10 (the floorplan stage keeps the outline from b09a59b on) |
 | Cells | 80,273 synthesized at 6caaa10 as sign-off counts them, 74,379 of them without buffers and ties (77,653 before the change) |
 
 Coverage is part of the CI test command.
@@ -38,7 +38,7 @@ Rows marked run 23 come from run 23's routed database (`make final THREADS=8` fr
 | Data bus busy, sustained workload | at least 70% at depths 6 to 12 | delivered design (the late change's patched copy, RTL of 6caaa10): 70.0% at depth 6, 71.2% at 8, 71.7% at 12 on the bench's workload of 4,000 requests; over eight runs of 40,000 requests (seeds 1 to 8), mean 70.71% and worst 70.2% at depth 6, 72.29% and 71.6% at 8, 72.71% and 72.3% at 12; sign-off's bench at the default depth of 8 gives 71.2% (patched copy) and 71.1% (frozen RTL) | `scripts/throughput_sweep.sh` and `REQUESTS=40000 SEEDS="1 2 3 4 5 6 7 8" scripts/throughput_sweep.sh` at 42b2bd5; `signoff run --only design,bench,mutants,coverage` of the frozen level at 228f35a and of the late change at 42b2bd5 |
 | Lock lookup of a registered request | one cycle | one cycle; at SS in sign-off's extraction the lookup's hit vector has +144.9 ps of setup on its waiter bits (`dispatch_waiter_hit[8]`) and +224.8 ps on its entry bits (`dispatch_entry_hit[2]`); the lock table's worst endpoint has +33.2 ps | sign-off's timing facts, run 19 |
 | SLVT share of cells | at most 32% | 11.70% | `scripts/check_physical.sh`, run 23 |
-| Utilization | 53% at floorplan | 53% at floorplan, but of an outline that grew with the changed RTL's area (die 31,169 against the frozen 30,315 um2, a miss); 58.0% of the core without fill after the back end | `scripts/check_physical.sh`, sign-off's goals, run 23 |
+| Utilization | 53% at floorplan | run 23: 53% at floorplan, but of an outline that grew with the changed RTL's area (die 31,169 against the frozen 30,315 um2, a miss); 58.0% of the core without fill after the back end. Run 24 keeps the frozen die at 54.0% at floorplan (the floorplan check passes in CI), but has no final database | `scripts/check_physical.sh`, sign-off's goals, run 23; `scripts/check_floorplan.tcl`, run 24 |
 | Cells | about 50,000 | 80,273 synthesized (74,379 without buffers and ties, which sign-off's size check holds to 75,000: pass) for the frozen RTL, 79,051 (73,064) for the late change, 1.6 times the plan (miss, listed as `cells` in `signoff/pending`) | `signoff run --only size` of both levels on the netlists of 6caaa10 |
 | Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 394.5 ps, spread 64.4 ps (242.5 ps at FF) | `scripts/check_physical.sh`, run 23 |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 12 pins over 0.32 ns at SS in both modes, worst 0.4115 ns, none on the `scan_mode` nets (miss; the timing change stage's buffers for them are not routed); every input port buffered | sign-off, run 23 |
@@ -58,10 +58,10 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- Run 23's timing closure (`runs/run23_rtl_change.rst`): setup -84.6 ps at SS on the vault pick of `bank_sched` on the routed database, 12 pins over the slew limit, and the die over the frozen outline. The timing change stage's swaps, sizing and 16 slew buffers reach -18.6 ps on the extracted wires and leave no slew pin as the timer counts it, but its whole-design route (about 3 hours) has not run, and the last 18.6 ps needs more than sizing (the worst stage drives a 132 um wire). The global route stage's setup repair ended 80 ps worse than run 18's, 38 ps of it already with the RTL before the change and the flow change (a trial up to that stage), so the slew repair with `scan_mode` and `scan_en` free at global route is a suspect; it was not isolated. The floorplan stage must keep the frozen die of 244.080 x 124.200 um rather than size it from the synthesized area. Each item stands in `signoff/pending`.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (now with a second round, as on the frozen level) and finish (`make eco-final`) have not yet run on run 23's final database, so the change has no routed database, sign-off run or views of the changed RTL; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
-- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The views of run 19's final database (258 of 258 lines of the view check passed) belong to the RTL before the change; views of run 23 have not been written.
-- Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
+- Timing closure of the changed RTL. Run 23's sign-off misses (setup -84.6 ps at SS, 12 slew pins, the die area and the record) stand in `signoff/pending`. Run 24 mends the outline, and its global route stage ends at +4.5 ps of setup with no slew pin, but hold reads -3.5 ps at FF on one register file data pin there, and its detailed route left 15 violations after 12 passes at the shared pin channel of `u_header_ram` (the tie cells' nets of its write mask pins, on M4 and M6) and beside `u_descriptor_ram` (a gated clock root and two read data nets). Run 23 routed the same tie scheme clean, so the repeaters and buffers that run 24 adds in and beside the register files' channels are the first suspect, not yet measured. The next run keeps them out of those channels and needs a detailed route of about 3 hours, then the timing change stage, finish and the whole sign-off run.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (now with a second round, as on the frozen level) and finish (`make eco-final`) have not yet run on a final database of the changed RTL, so the change has no routed database, sign-off run or views of the changed RTL; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
+- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The views of run 19's final database (258 of 258 lines of the view check passed) belong to the RTL before the change; no final database of the changed RTL has views yet.
+- Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min, and run 24 left 15 violations after 12 passes (3 h 4 min). The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
