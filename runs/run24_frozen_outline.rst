@@ -114,9 +114,9 @@ scheme clean, so the repeaters and slew buffers that this run's repairs put in a
 channels are the first suspect; the cell density in the channels was not measured.
 
 The first clean-up round removed the wires of the 10 nets and routed them again. Its first pass took
-longer than 26 minutes over the whole die and reported 102 violations at 90% of its workers. The
-session's time ran out there, so the run was stopped at 20:45 UTC in that round, and it wrote no
-routed database. Extraction, the timing change stage, finish and sign-off did not run on run 24, and
+about 30 minutes over the whole die and left 136 violations, and its second pass still had 132 at 40%
+of its workers after 11 minutes. The round was not converging and the session's time ran out, so the
+run was stopped at 20:25 UTC, and it wrote no routed database. Extraction, the timing change stage, finish and sign-off did not run on run 24, and
 the figures above are the flow's own, on global routes.
 
 Next
