@@ -57,7 +57,10 @@ proc report_violations {file} {
 # The passes are bounded: run 14's last passes took 4 to 5 minutes each for the same 7 violations, and
 # the router's default of 64 passes would have spent hours on them. What a bounded route leaves is
 # routed again from scratch below, net by net.
-set route_end_iter 12
+# Run 24's passes 4 to 12 took 2 to 8 minutes each and were still falling (86, 41, 35, 35, 15) at the
+# bound of 12, while its clean-up round spent 30 minutes on its first pass over the whole die and rose to
+# 136 violations, so the bound is 20 passes.
+set route_end_iter 20
 set_thread_count $route_threads
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 1 \
   -droute_end_iter $route_end_iter -verbose 1

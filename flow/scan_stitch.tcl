@@ -276,6 +276,55 @@ unset_case_analysis [get_ports scan_mode]
 # A single TIEHI drove all 1,025 write-mask pins of the register files across the die.
 repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
+# a register file's tied pins share one tie cell per run of up to $tie_group_size neighbouring pins
+# One tie to a pin put 1,096 tie cells beside the register files (run 24). Where a pair's pins face a channel
+# without rows, the nearest rows are beyond the pair's other macro: in run 24 the 200 ties of u_header_ram
+# and u_descriptor_ram sat in a strip 2 um wide east of u_header_ram, each net crossing the macro on M6,
+# whose M1 to M4 are blocked, and 11 of its last 15 route violations were on those nets at that macro.
+# The pins of a run lie 0.096 um apart on one edge, so a short wire along the edge joins them.
+proc join_register_file_ties {block size} {
+  set kept 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach kind {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L} {
+      set tied {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $others] != 1} continue
+        set tie [[lindex $others 0] getInst]
+        if {[[$tie getMaster] getName] ne $kind} continue
+        set box [$iterm getBBox]
+        lappend tied [list [$box yMin] [$box xMin] $iterm $tie $net]
+      }
+      set tied [lsort -integer -index 1 [lsort -integer -index 0 $tied]]
+      for {set first 0} {$first < [llength $tied]} {incr first $size} {
+        set run [lrange $tied $first [expr {$first + $size - 1}]]
+        # the tie of the run's middle pin drives the run
+        lassign [lindex $run [expr {[llength $run] / 2}]] - - - driver shared
+        foreach entry $run {
+          lassign $entry - - iterm tie net
+          if {$net eq $shared} continue
+          $iterm disconnect
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          $iterm connect $shared
+          incr removed
+        }
+        incr kept
+      }
+    }
+  }
+  puts "register file ties: $kept kept, each for up to $size pins, $removed removed"
+  if {$kept == 0} {
+    error "no register file pin is on a tie cell"
+  }
+}
+set tie_group_size 16
+join_register_file_ties $block $tie_group_size
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 connect_supplies
