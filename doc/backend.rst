@@ -111,7 +111,13 @@ new hops, and then legalizes the cells. Every slew repair, from placement to glo
 repeaters on wires longer than 80 um. Run 23's worst path at global route had a BUFx12f driving
 132 um to a single gate (170 ps), which no repair had buffered. Before that, every load of a tie cell gets a tie cell of its
 own next to it (``repair_tie_fanout``), because synthesis left one TIEHI driving the 1,025 write
-mask pins of all the register files.
+mask pins of all the register files. The tied pins of each register file then share one tie cell
+for each run of up to 16 neighbouring pins, 70 ties in all instead of 1,096. A pair of register
+files faces a channel that has no rows, so a tie cell lands in the nearest row, which for the
+middle pair is beyond the other macro: run 24 had the 200 ties of ``u_header_ram`` and
+``u_descriptor_ram`` in a strip 2 um wide east of ``u_header_ram``, each net crossing that macro on
+M6 (its M1 to M4 are blocked), and 11 of its last 15 route violations lay on those nets. The pins of
+a run lie 0.096 um apart on one macro edge, so a short wire along the edge joins them.
 
 The chain order is written to ``build/flow/scan_chains.tsv``, one line for each flop, with a
 header line:

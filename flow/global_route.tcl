@@ -20,6 +20,13 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_corners "after global route"
 
+# how far legalization may move a cell that repair added, in um across and up or down
+# The legalizer's default reach is 500 sites across and 100 rows (27 um) up or down, less than the register
+# files' height (33.6 um) over rows cut from their channels. A repeater that the slew repair put on a long
+# wire over the macro row found no site within it (run 25's first try: DPL-0036 on wire17029 and
+# wire17033), and the stage stopped.
+set legalize_reach {30 40}
+
 # repair on routed wires
 # Hold is repaired in functional mode first and then with scan_en free for the chain hops, as after the
 # tree, so that the first round keeps the setup of functional paths.
@@ -40,7 +47,7 @@ repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_uti
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 
@@ -56,7 +63,7 @@ repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_uti
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 

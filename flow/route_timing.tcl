@@ -39,7 +39,8 @@ repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_uti
 set_dont_use [get_lib_cells $hold_cells]
 read_constraints $::env(SDC)
 connect_supplies
-detailed_placement
+# as far as the global route stage lets legalization move a cell (see there)
+detailed_placement -max_displacement {30 40}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
