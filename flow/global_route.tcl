@@ -20,11 +20,22 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_corners "after global route"
 
+# the end of an incremental global route, with the whole design routed again where it leaves overflow
+# Run 25's first try ended this stage's first incremental route with GRT-0116, where the whole route
+# before the repair had ended without overflow after ten extra iterations.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "incremental global route: $message; the whole design is routed again"
+    global_route -congestion_report_file $report -verbose
+  }
+}
+
 # how far legalization may move a cell that repair added, in um across and up or down
 # The legalizer's default reach is 500 sites across and 100 rows (27 um) up or down, less than the register
 # files' height (33.6 um) over rows cut from their channels. A repeater that the slew repair put on a long
-# wire over the macro row found no site within it (run 25's first try: DPL-0036 on wire17029 and
-# wire17033), and the stage stopped.
+# wire over the macro row found no site within it, and the stage stopped (run 25's first try: DPL-0036 on
+# wire17029 and wire17033, both put at the core's top edge, y = 123.12 um, over the write buffer's second
+# column, about 34 um above the nearest row).
 set legalize_reach {30 40}
 
 # repair on routed wires
@@ -49,7 +60,7 @@ read_constraints $::env(SDC)
 connect_supplies
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+end_incremental_route $reports/congestion_incremental.rpt
 
 # hold once more, on the global routes of the cells just added
 # The round above timed its own delay cells on estimated wires, and their routes to the register files'
@@ -65,7 +76,7 @@ read_constraints $::env(SDC)
 connect_supplies
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+end_incremental_route $reports/congestion_hold.rpt
 
 # no antenna rules in the kit, so this is expected to do nothing
 repair_antennas

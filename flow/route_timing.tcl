@@ -11,6 +11,16 @@ file mkdir $reports
 estimate_parasitics -global_routing
 report_corners "global routes as repaired"
 
+# the end of an incremental global route, with the whole design routed again where it leaves overflow
+# Run 25's first try ended the global route stage's first incremental route with GRT-0116, where the whole route
+# before the repair had ended without overflow after ten extra iterations.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "incremental global route: $message; the whole design is routed again"
+    global_route -congestion_report_file $report -verbose
+  }
+}
+
 # setup once more, on the routes of the delay cells
 # In run 14 the hold repair at global route and the legalization after it took setup from +21.7 ps to
 # -101.7 ps: a delay cell driving 23 um to a register file's read address, and a buffer with 14 loads
@@ -42,7 +52,7 @@ connect_supplies
 # as far as the global route stage lets legalization move a cell (see there)
 detailed_placement -max_displacement {30 40}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+end_incremental_route $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_clock_skew -setup
