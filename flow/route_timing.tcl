@@ -42,6 +42,11 @@ unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -max_wire_length $max_wire_length
 read_constraints $::env(SDC)
+# setup once more, on the slew repair's repeaters
+# In run 25's first try the slew repair found 256 wires over 80 um after the setup repair (the global
+# route stage had routed the whole design again after its first incremental route) and put 292 repeaters
+# on them, which took setup from +24.5 ps to -21.3 ps at SS with nothing to repair it.
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilization
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_utilization
 unset_case_analysis [get_ports scan_en]
