@@ -22,6 +22,8 @@ if {[dict size $chains] != 8} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # whether a net is scan_en itself or reached from it through buffers, as repair buffers its 17,000 loads
+# Delay cells count as buffers here, as in trace_back below: in run 25 the hold round with scan_en free put
+# an HB4xp67 on the scan_en branch to scan_out[0]'s gate, and the check had read that gate as the chain's end.
 proc on_scan_enable {net} {
   global scan_enable
   while {$net ne "NULL" && $net ne $scan_enable} {
@@ -31,7 +33,7 @@ proc on_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
