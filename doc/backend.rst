@@ -211,17 +211,21 @@ global routing leaves any overflow. On the global routes, slew and capacitance a
 slew margin of 20%, setup at the slow corner to a margin of 40 ps and hold as in the clock tree
 stage, in two rounds. The setup margin covers the 35 ps by which extraction read run 10 worse than its global
 routes. The cells that repair adds or resizes are legalized and their nets routed again
-incrementally. The delay cells and the legalization after them can cost setup on the new routes (run 14
+incrementally. Legalization there may move a cell 30 um across and 40 um up or down, since a repeater
+that the slew repair puts on a long wire over the macro row can lie 34 um above the nearest row, beyond
+the legalizer's default of 100 rows (run 25's first try). An incremental route that ends with overflow
+is followed by a global route of the whole design, which fails the stage if it leaves overflow too. The delay cells and the legalization after them can cost setup on the new routes (run 14
 went from +21.7 ps to -101.7 ps, through a delay cell driving 23 um to a register file's read address),
 so a stage of its own (``flow/route_timing.tcl``) repairs setup and then hold once more on those
 routes, and then slew, because a delay cell driving 20 um in run 23 read 330 ps at global route and
-409 ps once extracted, over the limit of 320 ps. That slew repair sizes some delay cells to buffers,
-so a last hold round in both modes follows it. It writes its database and then fails if the
+409 ps once extracted, over the limit of 320 ps. Setup is repaired once more after that slew repair,
+since its repeaters on long wires cost setup too (run 25's first try: from +24.5 ps to -21.3 ps), and
+the slew repair sizes some delay cells to buffers, so a last hold round in both modes follows. It writes its database and then fails if the
 setup slack at the slow corner is worse than 5% of the ``core_clk`` period (55.6 ps), so that
 detailed routing is started only on a design within reach of closure. Detailed routing runs on
-8 threads and at most 12 passes. A few violations can hold for many passes (run 12: two through 20
-passes, run 14: seven from its seventh pass on, at 4 to 5 minutes a pass), so the nets named in
-what the 12 passes leave lose their wires and are routed again from scratch, in up to two clean-up
+8 threads and at most 20 passes. A few violations can hold for many passes (run 12: two through 20
+passes, run 14: seven from its seventh pass on, at 4 to 5 minutes a pass), while run 24's were still
+falling at 12 passes; so the nets named in what the passes leave lose their wires and are routed again from scratch, in up to two clean-up
 rounds, and the count left is written to ``route_violations_left.txt`` for sign-off's DRC to judge.
 Clock nets shorter than 20 um lose the tree's double spacing rule before the route. Four of run 14's
 held violations were on such nets, the roots of the queue entries' gated clocks, whose wider spacing
@@ -327,7 +331,7 @@ again, only if some net has no wire or some pin is over the slew limit. The late
 two rounds under ``build/eco/flow`` (``2_eco_repair.odb`` and ``2_eco.odb``, then ``2_eco.spef``,
 ``3_eco_repair.odb`` and ``3_eco.odb``), and its finish reads ``3_eco.odb``.
 
-The route is bounded at 12 passes, as in the detailed route stage, and the nets of the violations left
+The route is bounded at 12 passes, and the nets of the violations left
 are routed again from scratch in up to two clean-up rounds, with the guides of every other wired net set
 aside. The route part also runs ``pin_access`` before the route and places changed cells again further
 from any pin without an access point, counting the pins that an earlier attempt's router named among
