@@ -192,5 +192,17 @@ Next
 Threshold voltage swaps on clock leaf buffers keep every footprint and wire, so they need no route:
 a slower leaf buffer for the early port register and for the three capture flops, or a faster one for
 the launching flop, each checked for the hold and skew of the other flops on the same leaf, as a
-scripted stage on the final database. Then the late change (``make eco-final``, with its whole route
+scripted stage on the final database.
+
+A probe after the landing's sign-off run read this on ``13_eco.odb`` with the flow's extraction
+(``12_eco.spef``), in a session of its own, nothing written back: the capture flop's leaf buffer
+``clkbuf_leaf_200_core_clk_regs`` (8 loads) from BUFx12 L to R took setup at SS from -9.3 to -6.2 ps,
+and the launching flop's ``clkbuf_leaf_325_core_clk_regs`` (10 loads) from L to SL took it to
+-4.5 ps, with hold unchanged (+5.0 ps at FF, +18.4 ps at SS). The worst endpoint is then
+``u_bank_sched.phy_cmd_addr[1]`` (leaf ``clkbuf_leaf_201_core_clk_regs``, a port register), launched
+from bank 13's ``cand_active`` (leaf ``clkbuf_leaf_539_core_clk_regs``). The early port register
+``buffer_beat[3]`` hangs on ``clkbuf_4_2__f_u_datapath.u_wr_path.buffer_clk`` (BUFx12 L, 4 loads).
+Port register skew was not read in the probe.
+
+Then the late change (``make eco-final``, with its whole route
 of about 2.5 hours), its sign-off and the views of both levels.
