@@ -140,10 +140,22 @@ $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.stamp
 	INPUT=$(FLOW_DIR)/13_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/13_eco \
 	  LOG=$(FLOW_DIR)/13_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
-$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/13_eco.odb))
+# the clock skew stage: threshold voltage swaps of clock tree cells for the setup endpoints and port
+# registers that the timing change stage leaves, on the second round's own extraction
+$(eval $(call stamp,$(FLOW_DIR)/13_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/13_eco.odb))
+$(FLOW_DIR)/13_eco.spef: $(FLOW_DIR)/13_eco_spef.stamp
+	INPUT=$(FLOW_DIR)/13_eco.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/13_eco_spef.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/13_eco_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/14_skew.stamp,flow/clock_skew.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.spef))
+$(FLOW_DIR)/14_skew.odb: $(FLOW_DIR)/14_skew.stamp
+	INPUT=$(FLOW_DIR)/13_eco.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/14_skew SPEF=$(FLOW_DIR)/13_eco.spef \
+	  $(OPENROAD) flow/clock_skew.tcl > $(FLOW_DIR)/14_skew.log 2>&1 || { tail -30 $(FLOW_DIR)/14_skew.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(FLOW_DIR)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(FLOW_DIR)/14_skew.odb))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.stamp
-	INPUT=$(FLOW_DIR)/13_eco.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	INPUT=$(FLOW_DIR)/14_skew.odb OUTPUT_DIR=$(FLOW_DIR) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/final.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/final.log; exit 1; }
 routed: $(FLOW_DIR)/11_route.odb
 final: $(FLOW_DIR)/final.gds
@@ -201,17 +213,29 @@ $(ECO_FLOW)/3_eco.odb: $(ECO_FLOW)/3_eco.stamp
 	INPUT=$(ECO_FLOW)/3_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/3_eco \
 	  LOG=$(ECO_FLOW)/3_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
-$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/3_eco.odb))
+# the clock skew stage, as on the frozen level
+$(eval $(call stamp,$(ECO_FLOW)/3_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/3_eco.odb))
+$(ECO_FLOW)/3_eco.spef: $(ECO_FLOW)/3_eco_spef.stamp
+	INPUT=$(ECO_FLOW)/3_eco.odb OUTPUT=$@.new $(OPENROAD) flow/extract.tcl > $(ECO_FLOW)/3_eco_spef.log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/3_eco_spef.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/4_skew.stamp,flow/clock_skew.tcl flow/vt_swap.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/3_eco.odb $(ECO_FLOW)/3_eco.spef))
+$(ECO_FLOW)/4_skew.odb: $(ECO_FLOW)/4_skew.stamp
+	INPUT=$(ECO_FLOW)/3_eco.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/4_skew SPEF=$(ECO_FLOW)/3_eco.spef \
+	  $(OPENROAD) flow/clock_skew.tcl > $(ECO_FLOW)/4_skew.log 2>&1 || { tail -30 $(ECO_FLOW)/4_skew.log; exit 1; }
+	mv $@.new $@
+$(eval $(call stamp,$(ECO_FLOW)/final.stamp,flow/finish.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl flow/backend_settings.tcl $(ECO_FLOW)/4_skew.odb))
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.stamp
-	INPUT=$(ECO_FLOW)/3_eco.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
+	INPUT=$(ECO_FLOW)/4_skew.odb OUTPUT_DIR=$(ECO_FLOW) $(OPENROAD) flow/finish.tcl > $(ECO_FLOW)/final.log 2>&1 \
 	  || { tail -30 $(ECO_FLOW)/final.log; exit 1; }
 eco-final: $(ECO_FLOW)/final.gds
 # the start cells that the change removes or moves, written into the late change's [frozen] except list
-ECO_CHANGES := $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_FLOW)/reports/3_eco/eco_changes.tsv
-eco-except: $(ECO_FLOW)/3_eco.odb
+ECO_CHANGES := $(ECO_FLOW)/1_logic_changes.tsv $(ECO_FLOW)/reports/2_eco/eco_changes.tsv $(ECO_FLOW)/reports/3_eco/eco_changes.tsv \
+  $(ECO_FLOW)/reports/4_skew/clock_skew_changes.tsv
+eco-except: $(ECO_FLOW)/4_skew.odb
 	scripts/eco_frozen_except.py $(ECO_CHANGES) $(ECO_SIGNOFF)
 # the changed instances by stage and unit, for the run record
-eco-report: $(ECO_FLOW)/3_eco.odb
+eco-report: $(ECO_FLOW)/4_skew.odb
 	scripts/eco_change_table.py $(ECO_CHANGES) > $(ECO_FLOW)/changes_by_unit.rst
 
 # floorplan and scan targets on the placed design, and the inputs on which the check must fail

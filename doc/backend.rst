@@ -2,7 +2,7 @@ Back end
 ========
 
 The placed vault controller is taken through scan stitching, the clock tree, global and detailed
-routing, a timing change on the routed database and fill to a GDS in stages of their own. Each stage reads the database of the one
+routing, a timing change and a clock skew stage on the routed database and fill to a GDS in stages of their own. Each stage reads the database of the one
 before from ``build/flow`` and writes its own there, and ``make`` reruns a stage only when the
 content of its script, its settings or its input database has changed.
 
@@ -41,9 +41,13 @@ content of its script, its settings or its input database has changed.
      - ``flow/extract.tcl``, ``flow/eco_repair.tcl``, ``flow/eco_route.tcl``
      - ``12_eco.odb``, ``12_eco.spef``
      - ``12_eco.spef``, ``13_eco_repair.odb``, ``13_eco.odb``
+   * - clock skew
+     - ``flow/extract.tcl``, ``flow/clock_skew.tcl``
+     - ``13_eco.odb``
+     - ``13_eco.spef``, ``14_skew.odb``
    * - finish
      - ``flow/finish.tcl``
-     - ``13_eco.odb``
+     - ``14_skew.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
 
 ``make routed`` builds the design to ``11_route.odb`` and ``make final`` to the GDS. Every script
@@ -329,13 +333,38 @@ SPEF of it (``12_eco.spef``, ``13_eco_repair.odb``, ``13_eco.odb``): threshold v
 setup and hold that the new wires leave, and the second round adds cells, and so routes the design
 again, only if some net has no wire or some pin is over the slew limit. The late change runs the same
 two rounds under ``build/eco/flow`` (``2_eco_repair.odb`` and ``2_eco.odb``, then ``2_eco.spef``,
-``3_eco_repair.odb`` and ``3_eco.odb``), and its finish reads ``3_eco.odb``.
+``3_eco_repair.odb`` and ``3_eco.odb``), followed by the clock skew stage below.
 
 The route is bounded at 12 passes, and the nets of the violations left
 are routed again from scratch in up to two clean-up rounds, with the guides of every other wired net set
 aside. The route part also runs ``pin_access`` before the route and places changed cells again further
 from any pin without an access point, counting the pins that an earlier attempt's router named among
 them.
+
+Clock skew on the routed database
+---------------------------------
+
+The last stage before finish (``flow/clock_skew.tcl``; ``13_eco.spef`` and ``14_skew.odb`` on the
+frozen level, ``3_eco.spef`` and ``4_skew.odb`` on the late change) moves clock edges rather than data
+paths, by threshold voltage swaps of clock tree cells, which keep every wire. It serves the two misses
+that the timing change stage cannot mend with swaps on the data path: a setup path whose every stage is
+already SLVT, and a register on a port path whose clock arrives too far from the mean arrival of
+core_clk's registers (the clocks bar is 5% of the period, 55.55 ps, at every corner).
+
+A register's clock path is the chain of buffers, inverters and clock gates from its clock pin back to
+the clock port. For a register on a port path that is more than the bar less 3 ps from the mean at
+either corner, each cell of its own clock path is tried one threshold voltage slower (when the register
+is early) or faster (when it is late). For a setup endpoint under 3 ps at the slow corner, each cell on
+the capture register's clock path that the launch register does not share is tried one threshold
+voltage slower, and each cell on the launch path that the capture register does not share one faster.
+Every trial is timed on the whole design and undone; of an endpoint's trials the one that improves the
+endpoint most is kept, provided that the design's worst setup slack does not fall, that hold at both
+corners stays at 5 ps or where it was, also with ``scan_en`` free for the chain hops, and that no port
+register goes past the bar less 3 ps. The clock paths of the registers that the constraints take as the
+reference of the port budgets are not touched, since a swap there would move every budget. The port
+registers are those whose D is reached from an input, or whose output reaches an output, through logic
+alone, the scan ports included: sign-off's clocks check counts the first register of each chain in the
+functional mode too. The stage lists its swaps in ``clock_skew_changes.tsv``.
 
 Finish
 ------
