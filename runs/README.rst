@@ -335,6 +335,18 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations after 8 passes (2 h 16 min); sign-off's DRC, LVS and routing pass
      - 89,455
      - 14,444.1
+   * - 26
+     - 6caaa10
+     - clock skew stage on run 25's database: 6 threshold voltage swaps of clock tree cells (6a40a7b)
+     - final; whole sign-off run with ``--record``: slack and clocks pass (see the record for the
+       verdict)
+     - +4.0
+     - 0
+     - +5.0 (FF)
+     - 0 (global route)
+     - run 25's routes, unchanged; sign-off's DRC, LVS and routing pass
+     - 89,455
+     - 14,444.1
 
 Records:
 
@@ -395,6 +407,9 @@ Records:
 * ``run25_register_file_ties.rst``: one tie cell for each run of up to 16 tied register file pins
   (70 instead of 1,096) routes the frozen outline clean in 2 h 16 min; sign-off misses setup by 9.3 ps
   on 3 endpoints and core_clk's port register skew by 3.6 ps on one register, and passes the rest.
+* ``run26_clock_skew.rst``: threshold voltage swaps of five clock leaves and one gated clock's root
+  buffer on run 25's routed database take setup at SS to +4.0 ps and core_clk's port register skew
+  to 49.6 ps, with hold unchanged and nothing routed.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

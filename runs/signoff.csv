@@ -9,8 +9,8 @@ vault_ctrl,exceptions,20
 vault_ctrl,hold_slack_ns,0.005035
 vault_ctrl,max_delays_ns,11.111
 vault_ctrl,period_ns,1.111
-vault_ctrl,power_mw,58.6087
-vault_ctrl,setup_slack_ns,-0.009332
+vault_ctrl,power_mw,58.6141
+vault_ctrl,setup_slack_ns,0.003995
 vault_ctrl,synth_cells,80273
 vault_ctrl,timed_endpoints,71286
 vault_ctrl,wire_length_um,821786
