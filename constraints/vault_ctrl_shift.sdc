@@ -14,8 +14,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # shift mode: the scan logic is on
 set_case_analysis 1 [get_ports scan_mode]
-# scan enable high selects the scan input of every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held at 1 here, though it is 1 while the chains shift: the kit's clock gate gives its
+# clock-to-gated-clock rise only by an arc without a condition, beside conditional fall arcs, and with
+# scan_en held at 1 the condition of one of those is true, so the timer drops the unconditional arc and
+# passes no rising edge through any clock gate. On run 26's final database 9,357 of 17,017 register
+# clock pins then had no rising clock in this mode, and their chain hops were not timed. With scan_en
+# free (an input on core_clk like the others) every clock gate passes its edges, and this mode times the
+# scan and the functional paths alike at the shift period.
 
 # on-chip variation
 set_timing_derate -cell_delay -early 0.95

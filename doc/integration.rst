@@ -442,7 +442,9 @@ from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks.
      - 219
 
 To shift, ``scan_mode`` is held at 1, which holds both synchronized resets off, and ``scan_en`` at 1,
-which selects the scan input of every flop and opens every clock gate. Both clocks run at 10 ns, and
+which selects the scan input of every flop and opens every clock gate (the shift constraints leave
+``scan_en`` free, so that the timer passes the clock through the clock gates; see Hand-off views).
+Both clocks run at 10 ns, and
 each chain shifts on its own clock. Every hop inverts, but the chains are built so that ``scan_out[n]``
 gives back the bits of ``scan_in[n]`` uninverted after exactly the chain's length in shifts. Which
 flops hold the shifted bit inverted is given in the chain file of the scan stage (see Back end, Scan
@@ -543,8 +545,9 @@ model was mended:
   ``voltage_map`` at the corner's voltage, and the semicolon is added.
 
 The shift models give ``scan_in`` and ``scan_out`` their arcs; in functional mode ``scan_out`` is held
-at 0 and has none. In shift mode every scan flop takes its scan input, so an input that reaches only
-functional data pins has no arc in the shift model (147 of the 463 inputs on a clock-tree database).
+at 0 and has none. The shift constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free (see the
+limits below), so the shift models time the functional paths at the shift period as well as the scan
+paths.
 
 Each session also writes an early model of its mode and corner, ``vault_ctrl_<corner>_early.lib`` for
 the functional mode and ``vault_ctrl_shift_<corner>_early.lib`` for shift. The generator builds each
@@ -608,12 +611,13 @@ earliest arrival.
        constraints' loads.
      - Time the paths that leave the block with the netlist and SPEF where a port's load at the top is
        far from its load in the constraints (3 to 6 fF).
-   * - In shift mode OpenSTA passes no clock edge through a clock gate whose scan enable is held at 1.
-     - Registers behind a clock gate are untimed in shift mode, in the model as in OpenSTA's timing of
-       the block. On a clock-tree database three of the eight chains began and three ended on such a
-       register, so their ``scan_in`` and ``scan_out`` had no shift arc; 275 of the 341 outputs had
-       none either.
-     - Time shift mode with the netlist, the SPEF and the shift constraints.
+   * - OpenSTA passes no rising clock edge through the kit's clock gate when its scan enable is held at 1
+       by case analysis: the gate's rising arc has no condition, one of its conditional fall arcs is then
+       true, and the timer drops the unconditional arc.
+     - The shift constraints therefore leave ``scan_en`` free, and the shift models are written so. With
+       ``scan_en`` held at 1, 9,357 of 17,017 register clock pins of run 26's final database had no
+       rising clock in shift mode, and ``scan_out[0]``, ``[2]``, ``[4]`` and ``[5]`` had no shift arc.
+     - Leave ``scan_en`` free in the shift analysis at the top, as the block's shift constraints do.
 
 Sign-off does not judge the views. The project's view check compares the LEF with the database, and
 each model's ports, supply pins, syntax and arcs with the netlist and with the ports that the block's

@@ -368,7 +368,11 @@ clock arrival at the registers, and every input is driven by BUFx4_ASAP7_75t_R.
      - 4,000 ps
      - 4 fF
 
-Both modes carry 5% derates, early and late, on cells and nets, and 10% on the register files.
+The functional mode holds ``scan_mode`` and ``scan_en`` at 0. The shift mode holds ``scan_mode``
+at 1 and leaves ``scan_en`` free, since with ``scan_en`` held at 1 the timer passes no rising clock
+edge through the kit's clock gates (the constraints' comment gives the cause), so it times the scan
+and the functional paths at the shift period. Both modes carry 5% derates, early and late, on cells
+and nets, and 10% on the register files.
 The resets enter two-flop synchronizers through D, so each is bounded from its port by one period
 of its own clock with ``set_max_delay -ignore_clock_latency``, and has no hold check. The crossings
 between ``core_clk`` and ``apb_clk`` are request and acknowledge handshakes on two-flop
