@@ -93,5 +93,9 @@ pending row vault_ctrl:slack: remove the row", and alike for clocks):
 * clocks: core_clk's port register skew 49.6 ps at SS (``buffer_beat[3]`` at 294.8 ps, mean
   344.3 ps), 38.8 ps at TT and 32.8 ps at FF, against 55.55 ps; 0 of 709 port registers over.
 
-Every other check passed as in run 25. Both rows were removed from ``signoff/pending`` and the run was
-made again (below).
+Every other check passed as in run 25. Both rows were removed from ``signoff/pending``. The whole run
+was not made again on this database: a probe of its shift-mode clocks then found that the shift
+constraints left 9,357 register clock pins without a rising clock (c4ac6eb, which leaves ``scan_en``
+free in shift mode), and with the new constraints ``signoff run --only
+sdc,constrained,exceptions,slack,clocks`` passed on the same database (shift hold +5.0 ps at FF). The
+whole run with the current files is that of the rebuild, runs 27 and 28 (``run27_rebuild.rst``).
