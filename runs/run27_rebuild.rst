@@ -68,4 +68,4 @@ Run 28
 
 Started at 12:26 UTC on the next machine, again from an empty build folder, with the same command.
 
-@@R28@@
+This record does not yet hold its figures.
