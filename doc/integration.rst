@@ -626,8 +626,8 @@ in the same way, and requires it to have the normal model's pins, arcs and table
 clock-to-output table later than the normal model's. A missing early model fails the check. It then
 times the port slacks of each mode and corner in a wrapper, the normal model read for max analysis and
 the early model for min, against the block's own timing, with the same derates, at a tolerance of
-10 ps, inputs and outputs apart. On run 12's views it failed 35 of 102 lines. The changes above have
-not been run on a routed database.
+10 ps, inputs and outputs apart. On run 12's views it failed 35 of 102 lines. With the changes above it passed 258 of 258 lines on
+the views of run 19's final database, the RTL before the change (written by ``make views-frozen``).
 
 The runs in the table below used the clock-tree database of the current flow, ``9_cts.odb``, with
 parasitics estimated from placement (``estimate_parasitics -placement``) in place of extraction. The
@@ -689,25 +689,22 @@ Open items
 ----------
 
 The RTL changed after the freeze to mend two defects (the start-up after a core reset, and answered
-read-modify-writes lost at a core reset). Run 23 laid it out again and routed it clean, and sign-off's
-whole run on that routed database, without the timing change stage, passed every check but four:
-setup (-84.6 ps at SS on the scheduler's vault pick), electrical (12 pins over the slew limit), the die
-area (the outline grew with the synthesized area) and the record of the last run. Run 19, on the RTL
-before the change, had passed every check but electrical. The block is not signed off until the
+read-modify-writes lost at a core reset). Run 25 laid it out again on the frozen outline and routed it
+clean, and run 26 added the clock skew stage on that routed database. Sign-off's whole run on run 26's
+final database met setup (+4.0 ps at SS), hold (+5.0 ps at FF) and core_clk's port register skew
+(49.6 ps against 55.55 ps), and passed every other check of its own; it failed only on two pending rows
+that nothing failed under any more, which were removed. The shift constraints changed after that run
+(``scan_en`` left free, see Hand-off views), and the checks that read the constraints passed again on
+the same database, but the whole run has not been made again. The block is not signed off until the
 project's overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
 
-* Setup misses by 84.6 ps at SS on run 23's routed database, on the path from a bank queue's candidate
-  to ``phy_cmd_addr`` through the vault pick, whose worst stage drives a 132 um wire. The timing change
-  stage's swaps, sizing and buffers reach -18.6 ps but are not yet routed.
-* Slew is over the Liberty's limit of 0.32 ns on 12 pins at SS on that database, worst 0.4115 ns, none
-  of them on the ``scan_mode`` nets that held the earlier misses. The timing change stage buffers them,
-  and its route has not run. Every input port is buffered.
-* The outline of run 23 is 246.672 by 126.360 um, larger than the frozen 244.080 by 124.200 um, because
-  the floorplan stage sizes it from the synthesized cell area. The next layout must keep the frozen
-  outline.
-* Detailed routing took 2 h 48 min in run 12, 4 h 55 min in run 16 (cells a site apart) and 2 h 48 min
-  in run 18 (no site kept, on a machine about twice as fast per core), most of it on M2 in the densest
-  bins.
+* A whole sign-off run of the current files with the verdict SIGNOFF PASS.
+* The hand-off views of a final database of the changed RTL have not been written or checked. The
+  project's view check passes on the views of a clock-tree database with the early models (below the
+  table of Hand-off views) and passed on run 19's final database, before the change.
+* Detailed routing took 2 h 16 min in run 25 (8 passes to 0 violations); on a machine about 1.45 times
+  slower per core its first pass takes 45 minutes, and the whole flow from an empty build folder about
+  5 hours.
 * The block synthesizes to 80,273 cells (74,379 without buffers and ties, which sign-off's size check
   holds to 75,000), well above the planned 50,000.
 * Throughput of the delivered design (with the late change) at a bank queue depth of 6 is 70.0% on the
@@ -721,8 +718,7 @@ project's overview says so (see cranesbill-vc, What is closed and what is open).
 * One mutant survives, the write buffer's inverted write clock, which is equivalent at the ports while
   no word is written and read in one cycle. The core-reset test that kills the start-up wait mutant
   runs ``core_clk`` at 40 ns rather than at 900 MHz.
-* The late change to BIT_WRITE has its RTL and bench patches and a logic stage tried on stand-in
-  databases, but no routed database or sign-off run. It is to be made on the frozen level's next final
-  database, and its new cells need a whole route (about 3 hours).
-* The hand-off views are not judged by sign-off. The project's view check passes on the views of a
-  clock-tree database with the early models, but has not yet run on views of a routed database.
+* The late change to BIT_WRITE has its RTL and bench patches, and was made on run 19's final database
+  before the RTL change (run 20), but has no routed database or sign-off run of the changed RTL. It is to
+  be made on the frozen level's final database, and its new cells need a whole route (about 2.5 hours
+  on the machine of run 25).
