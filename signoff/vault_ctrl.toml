@@ -51,14 +51,14 @@ reason = "held on core_clk from the acknowledge until the request falls; the APB
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset, asserted and released through the D input of a two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "asynchronous reset, asserted and released through the D input of a two-stage synchronizer; in shift mode too, whose constraints leave scan_en free and keep the reset asynchronous"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset, asserted and released through the D input of a two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "asynchronous reset, asserted and released through the D input of a two-stage synchronizer; in shift mode too, whose constraints leave scan_en free and keep the reset asynchronous"
 
 # supply bumps on a 43.2 um by 42 um array, each a 16 um pad over an M9 strap of its rail, given as five
 # points along the strap under the pad, because M9 alone spreads a single point's current poorly
