@@ -690,21 +690,20 @@ Open items
 
 The RTL changed after the freeze to mend two defects (the start-up after a core reset, and answered
 read-modify-writes lost at a core reset). Run 25 laid it out again on the frozen outline and routed it
-clean, and run 26 added the clock skew stage on that routed database. Sign-off's whole run on run 26's
-final database met setup (+4.0 ps at SS), hold (+5.0 ps at FF) and core_clk's port register skew
-(49.6 ps against 55.55 ps), and passed every other check of its own; it failed only on two pending rows
-that nothing failed under any more, which were removed. The shift constraints changed after that run
-(``scan_en`` left free, see Hand-off views), and the checks that read the constraints passed again on
-the same database, but the whole run has not been made again. The block is not signed off until the
-project's overview says so (see cranesbill-vc, What is closed and what is open). These items are open:
+clean, run 26 added the clock skew stage on that routed database, and run 28 made the same final
+database again from an empty build folder. Sign-off's whole run on run 28's final database met setup
+(+4.0 ps at SS), hold (+5.0 ps at FF) and core_clk's port register skew (49.6 ps against 55.55 ps), and
+passed every check but one item. The block is not signed off until the project's overview says so (see
+cranesbill-vc, What is closed and what is open). These items are open:
 
-* A whole sign-off run of the current files with the verdict SIGNOFF PASS.
-* The hand-off views of a final database of the changed RTL have not been written or checked. The
-  project's view check passes on the views of a clock-tree database with the early models (below the
-  table of Hand-off views) and passed on run 19's final database, before the change.
-* Detailed routing took 2 h 16 min in run 25 (8 passes to 0 violations); on a machine about 1.45 times
-  slower per core its first pass takes 45 minutes, and the whole flow from an empty build folder about
-  5 hours.
+* ``scan_en`` has no buffer at its port: its net drives 13 scan flops' SE pins, a delay cell and three
+  slew buffers directly, so sign-off's electrical check fails on port buffers. The integrator sees a
+  larger and less even input load on ``scan_en`` than on the other ports until the scan stitch stage
+  puts a buffer there, which needs a new route.
+* The hand-off views of run 28's final database pass the project's view check (258 of 258 lines). The
+  late change's level has no views.
+* Detailed routing took 2 h 16 min in run 25 and 2 h 44 min in run 28 (8 passes to 0 violations), and
+  the whole flow from an empty build folder 4 h 51 min in run 28.
 * The block synthesizes to 80,273 cells (74,379 without buffers and ties, which sign-off's size check
   holds to 75,000), well above the planned 50,000.
 * Throughput of the delivered design (with the late change) at a bank queue depth of 6 is 70.0% on the
@@ -722,3 +721,5 @@ project's overview says so (see cranesbill-vc, What is closed and what is open).
   before the RTL change (run 20), but has no routed database or sign-off run of the changed RTL. It is to
   be made on the frozen level's final database, and its new cells need a whole route (about 2.5 hours
   on the machine of run 25).
+* Sign-off proves 16,912 of the netlist's 16,936 registers' next states equal to the RTL; the other 24,
+  in the atomic unit's ``e_beat``, rest on 64 random runs of 20,000 cycles with no difference.

@@ -4,13 +4,13 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze), so the block was laid out again. Run 25 (`runs/run25_register_file_ties.rst`, `make final THREADS=8` with the RTL of 6caaa10) keeps the frozen outline and routes clean in 2 h 16 min (0 router violations after 8 passes). Run 26 (`runs/run26_clock_skew.rst`, at 6a40a7b on run 25's database) adds the clock skew stage, six threshold voltage swaps of clock tree cells on the routed database, and its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 6`) passes setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps) and every check but two: slack and clocks failed only because their pending rows, under which nothing failed any more, were still listed (SIGNOFF FAIL), and those rows were then removed. After that run the shift constraints were changed (c4ac6eb: `scan_en` is left free in shift mode, since with it held at 1 the timer drops the kit's clock gate's rising arc and 9,357 register clock pins had no clock); `signoff run --only sdc,constrained,exceptions,slack,clocks` with the new constraints passes on run 26's final database. No whole sign-off run of the current files has yet given SIGNOFF PASS: the whole run has not been made again on a final database since. The late change has not yet been made on a layout of the changed RTL. The figures in this file come from the runs that each row names; the text was last brought up to date at the commit that follows c4ac6eb (run 26's figures, and CI at c4ac6eb).
+The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze), so the block was laid out again. Run 28 (`runs/run27_rebuild.rst`, `make final THREADS=8` with the flow files of c4ac6eb and the RTL of 6caaa10, from an empty build folder in 4 h 51 min) repeats runs 25 and 26 stage for stage: the frozen outline, 0 router violations after 8 passes, the timing change stage's 22 threshold voltage swaps and the clock skew stage's 6 swaps of clock tree cells. Its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 10`, 1,650 s, with the signoff configuration of 3022673) passes 27 checks, setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps), DRC, LVS, equivalence and the benches among them, and fails one item: electrical's port buffers, since `scan_en` reaches 13 scan flops, a delay cell and three slew buffers with no buffer at its port (SIGNOFF FAIL). That item showed only once the shift constraints left `scan_en` free (c4ac6eb); it needs a buffer at the port in the scan stitch stage and a new route, and is listed in `signoff/pending` (with the row, `signoff run --only electrical` reads it as open). A first whole run on the same database failed crossings too, on the resets' synchronizers in shift mode, which 3022673 lists. The hand-off views of run 28's final database pass the view check (258 of 258 lines). The late change has not yet been made on a layout of the changed RTL. The figures in this file come from the runs that each row names; the text was last brought up to date at the commit that adds run 28's sign-off (this README's figures: run 28 at c4ac6eb, CI at c4ac6eb).
 
 ## RTL freeze
 
 The RTL was frozen at commit 8ccce63, once run 12's reports called for no further RTL change. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it.
 
-Two failing cases changed it once since, in one change, laid out in runs 23 to 26 (run 25's routes with run 26's clock skew stage are the layout that the figures below come from), with the late change's patch carried onto it:
+Two failing cases changed it once since, in one change, laid out in runs 23 to 28 (run 28, a rebuild of runs 25 and 26, is the layout that the figures below come from), with the late change's patch carried onto it:
 
 - 1d205b3: the start-up after a core reset waits until every rule of the DRAM timing table has run out, tRFC among them, against commands issued before the reset. It had waited only the longer of tRAS and WL + 2 + tWR, and with tRFC 600 it issued its REF 306 cycles after a REF issued just before the reset.
 - 6caaa10: a read-modify-write whose result is parked is answered at its last write-back WR, so a core reset can no longer lose an answered ADD, CAS, BIT_WRITE or partial WRITE.
@@ -27,41 +27,41 @@ Coverage is part of the CI test command.
 
 ## Targets and results
 
-Rows marked run 26 come from run 26's final database (run 25's routed database, `make final THREADS=8` with the RTL of 6caaa10 and the stages of accc5fd from the scan stitch stage on, then the clock skew stage and finish of 6a40a7b), judged by one whole `signoff run signoff/vault_ctrl.toml --record -j 6` (both modes, SS, TT and FF, with parasitics that sign-off extracted, 1,763 s) and by the project's own scripts on the same files; those marked run 25 come from run 25's final database, whose routes run 26 keeps. Rows marked run 19 belong to the RTL before the change (run 18's routed database through the timing change stage of d1b595a, `runs/run19_swap_eco.rst`), the last final database before the change. Figures that rest on the register files' typical-only Liberty are estimates.
+Rows marked run 28 come from run 28's final database (`make final THREADS=8` from an empty build folder, RTL of 6caaa10, flow files of c4ac6eb), judged by one whole `signoff run signoff/vault_ctrl.toml --record -j 10` (both modes, SS, TT and FF, with parasitics that sign-off extracted; configuration of 3022673) and by the project's own scripts on the same files. Run 28 repeats runs 25 and 26 (its stage figures equal theirs), whose sign-off run gave the same figures. Rows marked run 19 belong to the RTL before the change (run 18's routed database through the timing change stage of d1b595a, `runs/run19_swap_eco.rst`), the last final database before the change. Figures that rest on the register files' typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 900 MHz at SS, 0.63 V, 100 C | met: +4.0 ps at SS in func (`u_bank_sched.rrd_clear` to `phy_cmd_addr[4]`), +241.1 ps at TT, +311.9 ps at FF, both modes (run 26, after the clock skew stage's swaps of three capture leaves to R and three launch leaves to SL; run 25 missed by 9.3 ps on 3 endpoints) | sign-off, run 26 |
-| Hold | no miss at any corner | met: +5.0 ps at FF, +10.1 ps at TT, +18.4 ps at SS (run 26) | sign-off, run 26 |
-| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass: core_clk's port register skew 49.6 ps at SS (38.8 ps at TT, 32.8 ps at FF) against 55.55 ps, 0 of 709 port registers over (run 26; run 25 had 59.1 ps); port budgets, sdc, constrained and exceptions pass (run 26); with the shift constraints of c4ac6eb, sdc, constrained, exceptions, slack and clocks pass again on run 26's final database (shift hold +5.0 ps at FF) | sign-off, run 26; `signoff run --only sdc,constrained,exceptions,slack,clocks` at c4ac6eb |
-| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 26 |
+| core_clk | 900 MHz at SS, 0.63 V, 100 C | met: +4.0 ps at SS in func (`u_bank_sched.rrd_clear` to `phy_cmd_addr[4]`), +241.1 ps at TT, +311.9 ps at FF, both modes (run 28, after the clock skew stage's swaps of three capture leaves to R and three launch leaves to SL; run 25 missed by 9.3 ps on 3 endpoints) | sign-off, run 28 |
+| Hold | no miss at any corner | met: +5.0 ps at FF, +10.1 ps at TT, +18.4 ps at SS (run 28) | sign-off, run 28 |
+| Port budgets, clocks at port registers, exceptions, constraints | as the limits file | pass: core_clk's port register skew 49.6 ps at SS (38.8 ps at TT, 32.8 ps at FF) against 55.55 ps, 0 of 709 port registers over (run 28 as run 26; run 25 had 59.1 ps); port budgets, sdc, constrained and exceptions pass (run 28); with the shift constraints of c4ac6eb (shift hold +5.0 ps at FF, 88,440 endpoints timed) | sign-off, run 28 |
+| Atomic turnaround, PHY read pins to write pins | at most 6 cycles | 6 | `+test=atomic`, sign-off, run 28 |
 | Data bus busy, sustained workload | at least 70% at depths 6 to 12 | delivered design (the late change's patched copy, RTL of 6caaa10): 70.0% at depth 6, 71.2% at 8, 71.7% at 12 on the bench's workload of 4,000 requests; over eight runs of 40,000 requests (seeds 1 to 8), mean 70.71% and worst 70.2% at depth 6, 72.29% and 71.6% at 8, 72.71% and 72.3% at 12; sign-off's bench at the default depth of 8 gives 71.2% (patched copy) and 71.1% (frozen RTL) | `scripts/throughput_sweep.sh` and `REQUESTS=40000 SEEDS="1 2 3 4 5 6 7 8" scripts/throughput_sweep.sh` at 42b2bd5; `signoff run --only design,bench,mutants,coverage` of the frozen level at 228f35a and of the late change at 42b2bd5 |
 | Lock lookup of a registered request | one cycle | one cycle; at SS in sign-off's extraction the lookup's hit vector has +144.9 ps of setup on its waiter bits (`dispatch_waiter_hit[8]`) and +224.8 ps on its entry bits (`dispatch_entry_hit[2]`); the lock table's worst endpoint has +33.2 ps | sign-off's timing facts, run 19 |
-| SLVT share of cells | at most 32% | 12.04% | `scripts/check_physical.sh`, run 26 |
-| Utilization | 53% at floorplan | 54.0% at floorplan with the RTL of 6caaa10 on the frozen outline (die 30,315 um2, sign-off's goals pass); 60.4% of the core without fill after the back end | `scripts/check_floorplan.tcl`, `scripts/check_physical.sh`, sign-off's goals, run 26 |
+| SLVT share of cells | at most 32% | 12.04% | `scripts/check_physical.sh`, run 28 |
+| Utilization | 53% at floorplan | 54.0% at floorplan with the RTL of 6caaa10 on the frozen outline (die 30,315 um2, sign-off's goals pass); 60.4% of the core without fill after the back end | `scripts/check_floorplan.tcl`, `scripts/check_physical.sh`, sign-off's goals, run 28 |
 | Cells | about 50,000 | 80,273 synthesized (74,379 without buffers and ties, which sign-off's size check holds to 75,000: pass) for the frozen RTL, 79,051 (73,064) for the late change, 1.6 times the plan (miss, listed as `cells` in `signoff/pending`) | `signoff run --only size` of both levels on the netlists of 6caaa10 |
-| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 386.9 ps, spread 66.3 ps (233.7 ps at FF) | `scripts/check_physical.sh`, run 26 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass: no pin over the limit in either mode at any corner, every input port buffered (run 26) | sign-off, run 26 |
-| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) on VDD, 1.22% on VSS (run 26) | sign-off, run 26 (estimate) |
-| Power, sustained workload | | 58.61 mW at TT (run 26); 58.3 mW in run 19, 29.6 mW of it the register files at the specification's 2.0 and 1.2 mW | sign-off, runs 26 and 19 (estimate) |
-| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; 0 router violations after 8 passes; the DRC deck ran on 65 of the die's 325 windows; antennas not applicable, the kit has no antenna rules | sign-off, run 26 |
-| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs) | sign-off, run 26 |
-| Netlist against RTL | proved equal | pass against the changed RTL, compared with scan_en and scan_mode at 0 (the scan_out ports not compared) | sign-off, run 26 |
-| Scan shift through every chain, four-state reset | pass | scan shift passes on run 26's netlist (8 chains); the reset check passes on the changed RTL (`sw_req_ready` in cycle 560) and on run 26's netlist | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh --netlist`, `make reset-x-rtl`, run 26 |
-| Scan chain trace | 8 chains, no clock mixed | pass (after eaff0ba, which reads a delay cell on the scan_en branch as a buffer; at accc5fd it failed on chain 0 for that cell) | `scripts/check_scan_chains.tcl`, run 26 |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | sign-off, run 26 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% in control; the one survivor listed below | sign-off, run 26 |
+| Clock insertion at core_clk port registers | at most 444 ps at SS (own bar) | 386.9 ps, spread 66.3 ps (233.7 ps at FF) | `scripts/check_physical.sh`, run 28 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | slew and capacitance pass: no pin over the limit in either mode at any corner; port buffers missed on `scan_en` only, which meets 13 scan flops' SE pins, a delay cell and three slew buffers directly (listed in `signoff/pending`); every other input port buffered | sign-off, run 28 |
+| Static IR drop | at most 3% per rail | 1.59% (11.1 mV) on VDD, 1.22% on VSS (run 28) | sign-off, run 28 (estimate) |
+| Power, sustained workload | | 58.61 mW at TT (run 28); 58.3 mW in run 19, 29.6 mW of it the register files at the specification's 2.0 and 1.2 mW | sign-off, runs 28 and 19 (estimate) |
+| Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; 0 router violations after 8 passes; the DRC deck ran on 65 of the die's 325 windows; antennas not applicable, the kit has no antenna rules | sign-off, run 28 |
+| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs) | sign-off, run 28 |
+| Netlist against RTL | proved equal | pass against the changed RTL: 333 of 333 outputs and 16,912 of 16,936 registers' next states proved equal; the other 24 (the atomic unit's `e_beat[128]` and on) rest on 64 random runs of 20,000 cycles with no difference, which sign-off notes as not a full proof; compared with scan_en and scan_mode at 0 (the scan_out ports not compared) | sign-off, run 28 |
+| Scan shift through every chain, four-state reset | pass | scan shift passes on run 28's netlist (8 chains, 0 mismatches, 794 s); the reset check passes on the changed RTL and on run 28's netlist (`sw_req_ready` in cycle 560) | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh --netlist`, `make reset-x-rtl`, run 28 |
+| Scan chain trace | 8 chains, no clock mixed | pass (after eaff0ba, which reads a delay cell on the scan_en branch as a buffer; at accc5fd it failed on chain 0 for that cell) | `scripts/check_scan_chains.tcl`, run 28 |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | sign-off, run 28 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% in control; the one survivor listed below | sign-off, run 28 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL (frozen, and changed once since for two failing cases, see RTL freeze), the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing (at 228f35a: 99.4% of lines, 98.9% of branches, 29 of 30 mutants caught), the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` to the GDS: scan stitching, the clock tree with timing repair at both corners, global route with repair on its wires and no overflow, detailed routing to zero router violations, setup and hold repair by threshold voltage swaps on the routed database, and fill. The four-state reset check passes on the changed RTL (`sw_req_ready` in cycle 560) and its bad case fails as it must. Run 25 routes the changed RTL on the frozen outline to zero router violations; run 26's clock skew stage, threshold voltage swaps of clock tree cells on the routed database (`flow/clock_skew.tcl`), closes setup (+4.0 ps at SS) and core_clk's port register skew (49.6 ps) on it, and sign-off's whole run of run 26's final database passes every check of its own, with the netlist proved equal to the changed RTL; the scan chain trace, the scan shift through every chain, the reset check on the netlist and the physical targets pass on it.
+Closed: the specification and interface (`doc/`), the model checking of the lock rules (`make model`), the RTL (frozen, and changed once since for two failing cases, see RTL freeze), the self-checking testbench with its twelve runs and its own model check, coverage and mutation testing (at 228f35a: 99.4% of lines, 98.9% of branches, 29 of 30 mutants caught), the constraints of both modes, synthesis, the flow through placement with its floorplan checks and their bad inputs, the early sign-off, and the back end in `make` to the GDS: scan stitching, the clock tree with timing repair at both corners, global route with repair on its wires and no overflow, detailed routing to zero router violations, setup and hold repair by threshold voltage swaps on the routed database, and fill. The four-state reset check passes on the changed RTL (`sw_req_ready` in cycle 560) and its bad case fails as it must. Run 25 routes the changed RTL on the frozen outline to zero router violations; run 26's clock skew stage, threshold voltage swaps of clock tree cells on the routed database (`flow/clock_skew.tcl`), closes setup (+4.0 ps at SS) and core_clk's port register skew (49.6 ps) on it; run 28 makes the same final database again from an empty build folder, and sign-off's whole run of it passes every check but electrical's port buffers on `scan_en` (see Open); the scan chain trace, the scan shift through every chain, the reset check on the netlist, the physical targets and the view check of its hand-off views pass on it.
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- A whole sign-off run with SIGNOFF PASS. Run 26's whole run failed only on two pending rows that nothing failed under any more, which were then removed, and the shift constraints changed after it (c4ac6eb); the checks that read the constraints pass again on run 26's database (`--only sdc,constrained,exceptions,slack,clocks`), but the whole run has not been made since. From an empty build folder `make final THREADS=8` takes about 5 hours on this machine (its detailed route's first pass took 45 min against 31 min for run 25's, the same work, so it is about 1.45 times slower per core); run 27, such a rebuild, was cut in its detailed route's second pass when its machine was replaced, and no final database of it exists.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not yet run on a final database of the changed RTL (the late change's whole route took about 2.5 hours on the machines of runs 22 and 25, about 4 hours on this one by the ratio above, after the frozen level's 5 hours from an empty build folder), so the change has no routed database, sign-off run or views of the changed RTL; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
-- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The views of run 19's final database (258 of 258 lines of the view check passed) belong to the RTL before the change; no final database of the changed RTL has views yet (`make views` was not run on runs 25 and 26).
-- Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min, run 24 left 15 violations after 12 passes (3 h 4 min), and run 25, with one tie cell for each run of up to 16 tied register file pins, took 2 h 16 min to 0 violations after 8 passes. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
+- A buffer at the `scan_en` port. Sign-off's whole run of run 28 fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly. Placement's port buffering skipped `scan_en` because the functional constraints hold it at 0, and the check passed in run 26 only because the shift constraints then held it at 1 too; since c4ac6eb they leave it free. The scan stitch stage, which frees `scan_en` after placement, is to insert the buffer at the port; that changes the layout and needs the route again (2 h 44 min of routing in run 28, the whole flow 4 h 51 min from an empty build folder on this machine). Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not yet run on a final database of the changed RTL (the late change's whole route took about 2.5 hours on the machines of runs 22 and 25, after the frozen level's 4 h 51 min from an empty build folder in run 28), so the change has no routed database, sign-off run or views of the changed RTL, and the same `scan_en` port buffer is missing on its level; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
+- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The frozen level's views of run 28's final database pass the view check (`scripts/check_views.sh`, 258 of 258 lines, model and block within 0.01 ps at every port group), and 18 of the view check's 21 bad cases failed it as they must (`tests/cases/run_views_cases.sh`); two cases could not be made, since they assumed one arc on `scan_out[0]` and `scan_out[7]` where the shift models now have two (from `scan_en` and from core_clk), and the script stopped before its last case; the cases now pick the clocked arc. The late change's level has no views (no final database).
+- Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min, run 24 left 15 violations after 12 passes (3 h 4 min), and run 25, with one tie cell for each run of up to 16 tied register file pins, took 2 h 16 min to 0 violations after 8 passes; run 28, the same work on this machine, took 2 h 44 min, and run 27 (on a machine about 1.45 times slower per core) was cut in its second or third pass when that machine was replaced. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
