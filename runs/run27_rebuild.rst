@@ -180,8 +180,9 @@ Hand-off views
 ``scan_out[0]``'s arc from the shift model at SS, and the case that moves ``scan_out[7]``'s rising delay
 in the shift early model 5 ps later, each assumed one arc, and with ``scan_en`` free those pins have two
 (combinational from ``scan_en`` and rising-edge from core_clk). Each case now picks the clocked arc.
-The first of them, so mended, failed the view check as it must; the script had stopped at the second
-before its last case (a corner's early model missing) ran.
+Run again on the same views (18:12 to 18:21 UTC), the reference passed 258 of 258 lines and all 20 bad
+cases failed the view check as they must, these two among them (``FAIL liberty shift SS output arcs:
+... none to their clock on scan_out[0]`` and ``FAIL liberty shift SS early against the normal model``).
 
 Outcome
 -------

@@ -299,8 +299,9 @@ make_case shift_scan_out_arc_removed ${cell}_shift_SS.lib
 edit shift_scan_out_arc_removed ${cell}_shift_SS.lib <<EOF
 $liberty_groups
 start, end, arcs = timing_groups("scan_out[0]")
-assert len(arcs) == 1
-del lines[arcs[0][0]:arcs[0][1] + 1]
+clocked = [(first, last) for first, last in arcs if "rising_edge" in "\n".join(lines[first:last])]
+assert len(clocked) == 1
+del lines[clocked[0][0]:clocked[0][1] + 1]
 open(path, "w").write("\n".join(lines))
 EOF
 expect_failure shift_scan_out_arc_removed '^FAIL liberty shift SS output arcs: .*scan_out\[0\]'
@@ -340,8 +341,9 @@ edit early_arc_later ${cell}_shift_SS_early.lib <<EOF
 $liberty_groups
 normal = open("$views/${cell}_shift_SS.lib").read().split("\n")
 start, end, arcs = timing_groups("scan_out[7]")
-assert len(arcs) == 1
-rise = [index for index in range(*arcs[0]) if lines[index].strip().startswith("cell_rise(")]
+clocked = [(first, last) for first, last in arcs if "rising_edge" in "\n".join(lines[first:last])]
+assert len(clocked) == 1
+rise = [index for index in range(*clocked[0]) if lines[index].strip().startswith("cell_rise(")]
 assert len(rise) == 1 and normal[start] == lines[start] and normal[rise[0]] == lines[rise[0]]
 late = normal[rise[0] + 2]
 assert late.strip().startswith("values(")

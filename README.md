@@ -60,7 +60,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 
 - A buffer at the `scan_en` port. Sign-off's whole run of run 28 fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly. Placement's port buffering skipped `scan_en` because the functional constraints hold it at 0, and the check passed in run 26 only because the shift constraints then held it at 1 too; since c4ac6eb they leave it free. The scan stitch stage, which frees `scan_en` after placement, is to insert the buffer at the port; that changes the layout and needs the route again (2 h 44 min of routing in run 28, the whole flow 4 h 51 min from an empty build folder on this machine). Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not yet run on a final database of the changed RTL (the late change's whole route took about 2.5 hours on the machines of runs 22 and 25, after the frozen level's 4 h 51 min from an empty build folder in run 28), so the change has no routed database, sign-off run or views of the changed RTL, and the same `scan_en` port buffer is missing on its level; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
-- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The frozen level's views of run 28's final database pass the view check (`scripts/check_views.sh`, 258 of 258 lines, model and block within 0.01 ps at every port group), and 18 of the view check's 21 bad cases failed it as they must (`tests/cases/run_views_cases.sh`); two cases could not be made, since they assumed one arc on `scan_out[0]` and `scan_out[7]` where the shift models now have two (from `scan_en` and from core_clk), and the script stopped before its last case; the cases now pick the clocked arc. The late change's level has no views (no final database).
+- Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The frozen level's views of run 28's final database pass the view check (`scripts/check_views.sh`, 258 of 258 lines, model and block within 0.01 ps at every port group), and all 20 of the view check's bad cases fail it as they must on those views (`tests/cases/run_views_cases.sh`; two cases had assumed one arc on `scan_out[0]` and `scan_out[7]`, where the shift models now have two, from `scan_en` and from core_clk, and could not be made until they picked the clocked arc). The late change's level has no views (no final database).
 - Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min, run 24 left 15 violations after 12 passes (3 h 4 min), and run 25, with one tie cell for each run of up to 16 tied register file pins, took 2 h 16 min to 0 violations after 8 passes; run 28, the same work on this machine, took 2 h 44 min, and run 27 (on a machine about 1.45 times slower per core) was cut in its second or third pass when that machine was replaced. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
