@@ -8,20 +8,18 @@ The design is **not signed off**. Two RTL defects were mended after the freeze (
 
 ## RTL freeze
 
-The RTL was frozen at commit 8ccce63, once run 12's reports called for no further RTL change. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it.
+The RTL was frozen at commit 8ccce63. From then on an RTL change needs a reason from a report, a review or a failing test, and the outline is fixed with it. Two commits have changed the frozen RTL since:
 
-Two failing cases changed it once since, in one change, laid out in runs 23 to 28 (run 28, a rebuild of runs 25 and 26, is the layout that the figures below come from), with the late change's patch carried onto it:
+- 1d205b3: when a core reset ends, the start-up waits until every rule of the DRAM timing table, tRFC among them, holds against the commands issued before the reset, and only then issues its PREA and its first REF (interface, Resets and DRAM timing rules).
+- 6caaa10: a read-modify-write whose result is parked (an ADD, CAS or BIT_WRITE, or a WRITE or WRITE_UNLOCK that covers part of a column) is answered when its last write-back WR is issued, so that a core reset no longer drops the write-back of a request that has been answered (interface, Responses and Resets).
 
-- 1d205b3: the start-up after a core reset waits until every rule of the DRAM timing table has run out, tRFC among them, against commands issued before the reset. It had waited only the longer of tRAS and WL + 2 + tWR, and with tRFC 600 it issued its REF 306 cycles after a REF issued just before the reset.
-- 6caaa10: a read-modify-write whose result is parked is answered at its last write-back WR, so a core reset can no longer lose an answered ADD, CAS, BIT_WRITE or partial WRITE.
-
-The `core_reset` bench run holds both (228f35a): it fails 21 times on the RTL before the change and passes on the changed RTL. The late change's RTL patch (`eco/rtl.patch`) was regenerated for the new context of `rsp_path`; the ECO scripts are unchanged and have not yet run on a final database of the changed RTL.
+The `core_reset` bench run tests both (228f35a). The late change's RTL patch (`eco/rtl.patch`) applies to the RTL of 6caaa10.
 
 | Item | Value |
 |---|---|
 | Die | 244.080 x 124.200 um |
 | Core | 241.920 x 121.500 um, 53.0% utilization at floorplan at freeze, 54.0% with the RTL of 6caaa10 (the floorplan stage keeps the outline from b09a59b on) |
-| Cells | 80,273 synthesized at 6caaa10 as sign-off counts them, 74,379 of them without buffers and ties (77,653 before the change) |
+| Cells | 80,273 synthesized at 6caaa10 as sign-off counts them, 74,379 of them without buffers and ties |
 
 Coverage is part of the CI test command.
 
