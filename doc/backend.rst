@@ -109,9 +109,11 @@ Inside a chain it feeds only SI pins, which do not count in functional mode beca
 held at 0 there. When the order leaves a first stage at the end, it is moved to the end of the
 chain minus one place.
 
-``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement
-never buffered it. The scan stage frees it and runs ``repair_design``, which buffers it and the
-new hops, and then legalizes the cells. Every slew repair, from placement to global route, also puts
+``scan_en`` reaches about 17,000 SE pins. The functional constraints hold it at 0, so placement's
+port buffering passes over it. The scan stage frees it, puts a buffer at its port
+(``scan_en_port_buf`` and a number, inserted as a BUFx4), so that the port's net drives that buffer alone, and runs
+``repair_design``, which sizes that buffer, builds the tree below it and buffers the new hops, and then
+legalizes the cells. Every slew repair, from placement to global route, also puts
 repeaters on wires longer than 80 um. Run 23's worst path at global route had a BUFx12f driving
 132 um to a single gate (170 ps), which no repair had buffered. Before that, every load of a tie cell gets a tie cell of its
 own next to it (``repair_tie_fanout``), because synthesis left one TIEHI driving the 1,025 write

@@ -182,8 +182,8 @@ controller interface, PHY interface.
      - west, M4
      - y = 18.540
 
-Every input but the two clocks and ``scan_en`` drives a BUFx2 of its own, and ``scan_en`` drives the
-buffer tree of the scan enables. The pin capacitances are those of the Liberty models.
+Every input but the two clocks and ``scan_en`` drives a BUFx2 of its own, and ``scan_en`` drives a
+buffer of its own (a BUFx16f), ahead of the buffer tree of the scan enables. The pin capacitances are those of the Liberty models.
 
 Clocks
 ------

@@ -271,6 +271,19 @@ if {$stitched != [dict size $seen]} {
 # The functional constraints hold scan_en at 0, so placement never buffered its 17,000 loads. It is freed here.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+# First a buffer at the port, which placement's buffer_ports passes over under case analysis, so that
+# repair_design builds the tree below the buffer and the port's net drives that buffer alone.
+set enable_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set enable_at [list [ord::dbu_to_microns [expr {([$enable_box xMin] + [$enable_box xMax]) / 2}]] \
+  [ord::dbu_to_microns [expr {([$enable_box yMin] + [$enable_box yMax]) / 2}]]]
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -location $enable_at -buffer_name scan_en_port_buf \
+  -net_name scan_en_buffered
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [llength [$enable_net getITerms]]
+if {$enable_loads != 1} {
+  error "the scan_en port's net drives $enable_loads pins after its buffer"
+}
+puts "scan_en port buffer at $enable_at, port net [$enable_net getName]"
 
 # tie cells next to their loads
 # A single TIEHI drove all 1,025 write-mask pins of the register files across the die.
