@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Shift check of the scan chains of a vault_ctrl netlist against its chain file.
 #
-# scan_mode and scan_en are held at 1, as in the shift constraints. scan_en selects SI in
+# scan_mode and scan_en are held at 1, as in shift mode. scan_en selects SI in
 # every flop and opens every clock gate. scan_mode only holds the synchronized resets off,
 # and the reset pins are held released as well, so the shift does not depend on it.
 set -uo pipefail
