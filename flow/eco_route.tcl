@@ -245,7 +245,7 @@ proc route_change {drc_file} {
   exit 3
 }
 
-# passes bounded as in the detailed route stage, and what they leave routed again from scratch
+# passes bounded at 12, and what they leave routed again from scratch
 set route_end_iter 12
 route_change $reports/eco_drc.rpt
 lassign [report_violations $reports/eco_drc.rpt] left nets
