@@ -340,6 +340,76 @@ set tie_group_size 16
 join_register_file_ties $block $tie_group_size
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+
+# bounded leaves of the scan enable tree
+# repair_design strings the tree as a chain of large buffers, each driving 50 to 90 SE pins over about
+# 25 um. Once routed, 109 such pins of run 29 were over the 320 ps slew limit (up to 399 ps), though repair
+# on the global routes had left none, and only a new route of the whole design could mend them. So the
+# loads of each tree net, the chain's buffers left out, are cut at the median along the longer side of
+# their box until a part holds at most 24 pins in a box of at most 15 um width plus height, and every part
+# but the first gets a buffer of its own at its centre, fed from the same net.
+proc scan_enable_parts {loads count diameter} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $count && $width + $height <= $diameter} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_parts [lrange $sorted 0 [expr {$half - 1}]] $count $diameter] \
+    [scan_enable_parts [lrange $sorted $half end] $count $diameter]]
+}
+set leaf_count 24
+set leaf_diameter [ord::microns_to_dbu 15]
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set tree_nets [list [[$port_buffer findITerm Y] getNet]]
+set split_nets 0
+set leaf_buffers 0
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm Y] getNet]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set parts [scan_enable_parts $loads $leaf_count $leaf_diameter]
+  if {[llength $parts] == 1} continue
+  incr split_nets
+  foreach part [lrange $parts 1 end] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]]] / [llength $part])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]]] / [llength $part])}]
+    set name scan_enable_leaf_$leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach load $part {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+}
+puts "scan enable tree: [llength $tree_nets] nets, $split_nets cut, $leaf_buffers leaf buffers added"
+if {$split_nets == 0} {
+  error "no scan enable tree net was cut"
+}
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 connect_supplies
 detailed_placement
 check_placement -verbose
