@@ -100,9 +100,18 @@ chain minus one place.
 port buffering passes over it. The scan stage frees it and ``scan_mode`` of their case analysis, puts a
 buffer at its port (``scan_en_port_buf`` and a number, inserted as a BUFx4), so that the port's net
 drives that buffer alone, and runs ``repair_design``, which sizes that buffer, builds
-the tree below it and buffers the new hops, and then legalizes the cells. Every slew repair from
-placement to the second round of global routing also puts repeaters on wires longer than 80 um,
-because a long wire that no repair had buffered was the worst path of run 23 at global route.
+the tree below it and buffers the new hops. Every slew repair from placement to the second round of
+global routing also puts repeaters on wires longer than 80 um, because a long wire that no repair had
+buffered was the worst path of run 23 at global route.
+
+``repair_design`` builds the scan enable tree as a chain of large buffers, each driving 50 to 90 SE
+pins over about 25 um, and once routed such nets can come out over the slew limit where their global
+routes were not (109 pins of run 29, up to 399 ps against 320 ps). The stage therefore bounds the leaves
+of the tree. The loads of each tree net, the chain's buffers left out, are cut at the median along the
+longer side of their box until a part holds at most 24 pins in a box of at most 15 um width plus height,
+and every part but the first gets a BUFx4 of its own at its centre (``scan_enable_leaf_`` and a
+number), fed from the same net. ``repair_design`` runs once more, and the cells are then legalized.
+The stage stops if no tree net was cut.
 
 Before ``repair_design``, every load of a tie cell gets a tie cell of its own next to it
 (``repair_tie_fanout``), because synthesis leaves one TIEHI driving the 1,025 write mask pins of all

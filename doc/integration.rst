@@ -182,8 +182,11 @@ controller interface, PHY interface.
      - west, M4
      - y = 18.540
 
-Every input but the two clocks and ``scan_en`` drives a BUFx2 of its own, and ``scan_en`` drives a
-buffer of its own (a BUFx16f), ahead of the buffer tree of the scan enables. The pin capacitances are those of the Liberty models.
+Every input but the two clocks and ``scan_en`` drives a BUFx2 of its own. In the flow of the current
+commit ``scan_en`` also drives a buffer of its own (a BUFx16f in run 29) ahead of the buffer tree of
+the scan enables, but in run 28's layout, the last finished one, the port's net meets 13 SE pins, a
+delay cell and three buffers of that tree directly (see Open items). The pin capacitances are those of
+the Liberty models.
 
 Clocks
 ------
@@ -425,7 +428,7 @@ Scan
 With ``scan_mode`` and ``scan_en`` high, every flop but the 49 spare flops is in one of eight chains
 from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks.
 
-.. list-table:: Chains of run 12
+.. list-table:: Chains of run 29
    :header-rows: 1
 
    * - Chains
@@ -433,10 +436,10 @@ from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks.
      - Flops each
    * - 0 to 5
      - ``core_clk``
-     - 2,370
+     - 2,390
    * - 6
      - ``core_clk``
-     - 2,374
+     - 2,393
    * - 7
      - ``apb_clk``
      - 219
@@ -626,8 +629,8 @@ in the same way, and requires it to have the normal model's pins, arcs and table
 clock-to-output table later than the normal model's. A missing early model fails the check. It then
 times the port slacks of each mode and corner in a wrapper, the normal model read for max analysis and
 the early model for min, against the block's own timing, with the same derates, at a tolerance of
-10 ps, inputs and outputs apart. On run 12's views it failed 35 of 102 lines. With the changes above it passed 258 of 258 lines on
-the views of run 19's final database, the RTL before the change (written by ``make views-frozen``).
+10 ps, inputs and outputs apart. It passes 258 of 258 lines on the views of run 28's final database
+(written by ``make views-frozen``), and all 20 of its bad cases fail it on those views.
 
 The runs in the table below used the clock-tree database of the current flow, ``9_cts.odb``, with
 parasitics estimated from placement (``estimate_parasitics -placement``) in place of extraction. The
@@ -696,14 +699,17 @@ database again from an empty build folder. Sign-off's whole run on run 28's fina
 passed every check but one item. The block is not signed off until the project's overview says so (see
 cranesbill-vc, What is closed and what is open). These items are open:
 
-* ``scan_en`` has no buffer at its port: its net drives 13 scan flops' SE pins, a delay cell and three
-  slew buffers directly, so sign-off's electrical check fails on port buffers. The integrator sees a
-  larger and less even input load on ``scan_en`` than on the other ports until the scan stitch stage
-  puts a buffer there, which needs a new route.
+* In run 28's layout ``scan_en`` has no buffer at its port: its net drives 13 scan flops' SE pins, a
+  delay cell and three slew buffers directly, so sign-off's electrical check fails on port buffers, and
+  the integrator sees a larger and less even input load on ``scan_en`` than on the other ports. The
+  scan stitch stage now puts a buffer there and bounds the leaves of the scan enable tree, but no
+  final database of that flow exists yet. Run 29 routed the port buffer clean and was stopped in its
+  timing change stage, whose route of the whole design, called for by 109 scan enable pins over the
+  slew limit, could not end in its session.
 * The hand-off views of run 28's final database pass the project's view check (258 of 258 lines). The
   late change's level has no views.
-* Detailed routing took 2 h 16 min in run 25 and 2 h 44 min in run 28 (8 passes to 0 violations), and
-  the whole flow from an empty build folder 4 h 51 min in run 28.
+* Detailed routing took 2 h 44 min in run 28 and 3 h 37 min in run 29 on a slower machine (8 passes to
+  0 violations each), and the whole flow from an empty build folder 4 h 51 min in run 28.
 * The block synthesizes to 80,273 cells (74,379 without buffers and ties, which sign-off's size check
   holds to 75,000), well above the planned 50,000.
 * Throughput of the delivered design (with the late change) at a bank queue depth of 6 is 70.0% on the

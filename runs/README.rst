@@ -371,6 +371,29 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - 0 router violations after 8 passes (2 h 44 min); sign-off's DRC, LVS and routing pass
      - 89,455
      - 14,444
+   * - 29
+     - 6caaa10
+     - a buffer at the ``scan_en`` port in the scan stitch stage (b343689), from an empty build folder
+     - detailed route clean; stopped in the timing change stage's route of the whole design, which 109
+       scan enable pins over the slew limit called for
+     - +5.1 (timing change repair, extracted, SS)
+     - 0
+     - +5.0 (FF)
+     - 0 (global route)
+     - 0 router violations after 8 passes (3 h 37 min)
+     - not recorded
+     - not recorded
+   * - 30
+     - 6caaa10
+     - bounded scan enable leaves in the scan stitch stage (8d55866), from run 29's placed database
+     - second global route round
+     - +37.3 (second global route round, SS)
+     - 0
+     - +4.8 (FF)
+     - 0 (global route)
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -438,6 +461,9 @@ Records:
   runs 25 and 26 stage for stage, run 27 was cut in the detailed route, and run 28's whole sign-off run
   fails only on a missing buffer at the ``scan_en`` port, which the shift constraints of c4ac6eb bring
   into the check.
+* ``run29_port_buffer.rst``: runs 29 and 30, the ``scan_en`` port buffer routed clean, the scan enable
+  tree's leaves over the slew limit once extracted, which stopped run 29 in a whole route of the timing
+  change stage, and the bounded leaves that run 30 took to the second global route round.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

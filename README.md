@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze), so the block was laid out again. Run 28 (`runs/run27_rebuild.rst`, `make final THREADS=8` with the flow files of c4ac6eb and the RTL of 6caaa10, from an empty build folder in 4 h 51 min) repeats runs 25 and 26 stage for stage: the frozen outline, 0 router violations after 8 passes, the timing change stage's 22 threshold voltage swaps and the clock skew stage's 6 swaps of clock tree cells. Its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 10`, 1,650 s, with the signoff configuration of 3022673) passes 27 checks, setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps), DRC, LVS, equivalence and the benches among them, and fails one item: electrical's port buffers, since `scan_en` reaches 13 scan flops, a delay cell and three slew buffers with no buffer at its port (SIGNOFF FAIL). That item showed only once the shift constraints left `scan_en` free (c4ac6eb); it needs a buffer at the port in the scan stitch stage and a new route, and is listed in `signoff/pending` (with the row, `signoff run --only electrical` reads it as open). A first whole run on the same database failed crossings too, on the resets' synchronizers in shift mode, which 3022673 lists. The hand-off views of run 28's final database pass the view check (258 of 258 lines). The late change has not yet been made on a layout of the changed RTL. The figures in this file come from the runs that each row names; the text was last brought up to date at the commit that adds run 28's sign-off (this README's figures: run 28 at c4ac6eb, CI at c4ac6eb).
+The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze). The last finished layout is run 28 (`runs/run27_rebuild.rst`, `make final THREADS=8` with the flow files of c4ac6eb and the RTL of 6caaa10), and the figures below are its own unless a row says otherwise. Its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 10`, 1,650 s, configuration of 3022673) passes 27 checks, setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps), DRC, LVS, equivalence and the benches among them, and fails electrical's port buffers, since `scan_en` has no buffer at its port (SIGNOFF FAIL, listed in `signoff/pending`). Its hand-off views pass the view check (258 of 258 lines). From b343689 on, the scan stitch stage puts a buffer at that port, and from 8d55866 on it also bounds the leaves of the scan enable tree. Run 29 (`runs/run29_port_buffer.rst`, `make final THREADS=8` at b343689 from an empty build folder) routed the first change clean in 3 h 37 min, but 109 scan enable pins came out over the slew limit, and the timing change stage's route of the whole design that they called for could not end in the session, so the run was stopped there. Run 30 took the scan stitch stage with the bounded leaves from run 29's placed database to the second global route round (setup +37.3 ps at SS, hold +4.8 ps at FF, no overflow and no pin over the slew limit on the global routes), but not through a detailed route. No final database of the current flow exists yet, and the late change has not been laid out on the changed RTL. This README's figures: run 28 at c4ac6eb, runs 29 and 30 at b343689 and 8d55866, CI at d24396a.
 
 ## RTL freeze
 
@@ -56,10 +56,10 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- A buffer at the `scan_en` port. Sign-off's whole run of run 28 fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly. Placement's port buffering skipped `scan_en` because the functional constraints hold it at 0, and the check passed in run 26 only because the shift constraints then held it at 1 too; since c4ac6eb they leave it free. The scan stitch stage, which frees `scan_en` after placement, is to insert the buffer at the port; that changes the layout and needs the route again (2 h 44 min of routing in run 28, the whole flow 4 h 51 min from an empty build folder on this machine). Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
-- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not yet run on a final database of the changed RTL (the late change's whole route took about 2.5 hours on the machines of runs 22 and 25, after the frozen level's 4 h 51 min from an empty build folder in run 28), so the change has no routed database, sign-off run or views of the changed RTL, and the same `scan_en` port buffer is missing on its level; run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
+- The `scan_en` port buffer. Run 28's whole sign-off run fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly, because placement's port buffering passes over `scan_en` under case analysis. The scan stitch stage inserts the buffer from b343689 on (run 29: the port's net drives that buffer alone through the detailed route) and bounds the scan enable tree's leaves from 8d55866 on, after run 29's extraction put 109 of the tree's pins over the slew limit (up to 399 ps against 320 ps). The fix stands only once `make final` (about 5 h 30 min from an empty build folder on this machine, 3 h 37 min of it the detailed route in run 29) and a whole sign-off run pass on it. Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
+- The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not run on a final database of the changed RTL, so the change has no routed database, sign-off run or views of the changed RTL. Its timing change stage routes the whole design again (about 2.5 hours on the machines of runs 22 and 25), so after the frozen level from an empty build folder it does not fit in the same working session here. Run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
 - Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The frozen level's views of run 28's final database pass the view check (`scripts/check_views.sh`, 258 of 258 lines, model and block within 0.01 ps at every port group), and all 20 of the view check's bad cases fail it as they must on those views (`tests/cases/run_views_cases.sh`; two cases had assumed one arc on `scan_out[0]` and `scan_out[7]`, where the shift models now have two, from `scan_en` and from core_clk, and could not be made until they picked the clocked arc). The late change's level has no views (no final database).
-- Detailed routing time, four attempts (derates in run 13, a free site beside every cell in run 14, a lower placement density in run 15, `runs/run15_density_trial.rst`, and no free site in run 18). Run 18 took 2 h 48 min to 0 violations against 4 h 55 min for run 16; run 23 took 2 h 52 min, run 24 left 15 violations after 12 passes (3 h 4 min), and run 25, with one tie cell for each run of up to 16 tied register file pins, took 2 h 16 min to 0 violations after 8 passes; run 28, the same work on this machine, took 2 h 44 min, and run 27 (on a machine about 1.45 times slower per core) was cut in its second or third pass when that machine was replaced. The aim of about half of run 12's time is not met. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15). The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers; rows there are the next lead.
+- Detailed routing time: 2 h 44 min to 0 violations in run 28 and 3 h 37 min in run 29 on a slower machine (8 passes each), against the aim of about half of run 12's time. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15), and four attempts (runs 13, 14, 15 and 18, see `runs/`) did not halve it. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers, and rows there are the next lead.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
@@ -95,7 +95,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 `build/` holds every product of the flow and of sign-off.
 
-CI's length is set by synthesis and placement, which the flow runs one after the other, on one thread for most of their time. The first timing-driven round of global placement takes about 19 of the placement stage's 25 minutes. The function checks take about 14 minutes (mutants 845 s, coverage 505 s, bench 489 s) and run beside the flow at the lowest priority, which changes no verdict, because sign-off bounds its runs by processor time. Synthesis used to run Yosys twice at once under `make -j`, since the kit flow's rule for the netlist also names the constraints, so only the netlist is asked for now. On 3 cores beside a detailed route, `bash .ci/run` from an empty build folder took 56 min 40 s before these two changes and 42 min 56 s after them (at 461b481 with the change). On the machine of runs 18 to 26, about twice as fast per core as the earlier one, `bash .ci/run` on a clean clone of 248b701 with an empty HOME took 19 min 54 s (with the timing change stage's pin access and router running beside it part of the time), within the aim of 20 minutes, and on a clean clone of 63dc671 it passed in 21 min 28 s beside run 25's global route stage, over that aim; the placement stage took 11 minutes here. On the earlier machine the aim was not met, and a shorter placement stage would change the placement that the frozen design is built on. On this machine (see What is closed and what is open), `bash .ci/run` on a clean clone of c4ac6eb with an empty HOME passed in 32 min 33 s, beside run 27's synthesis and placement stages on 8 threads, over the aim.
+CI's length is set by synthesis and placement, which the flow runs one after the other, on one thread for most of their time; the first timing-driven round of global placement takes most of the placement stage. The function checks (mutants, coverage and bench) run beside the flow at the lowest priority, which changes no verdict, because sign-off bounds its runs by processor time. On this machine (15 cores, 47 GiB), `bash .ci/run` on a clean clone of d24396a with an empty HOME passed in 1,707 s (28 min 27 s), beside run 29's placement, scan stitch and clock tree stages on 8 threads, over the aim of 20 minutes; a shorter placement stage would change the placement that the frozen design is built on.
 
 ## Documents
 
