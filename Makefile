@@ -17,12 +17,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(addprefix $(CURDIR)/,$(VERILOG_FILES))'
 
-.PHONY: all ci regfile-libs function bench-models model synth units placed routed final eco-final eco-except eco-report views views-frozen views-eco views-check views-cases signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
+.PHONY: all ci regfile-libs function bench-models bench-faults model synth units placed routed final eco-final eco-except eco-report views views-frozen views-eco views-check views-cases signoff scan-check scan-sim scan-sim-bad scan-sim-bad-si scan-sim-bad-lines reset-x-sim reset-x-rtl reset-x-bad physical physical-cases check check-cases timing image routed-image early clean FORCE
 all: placed check
 
-# what CI runs on every landing: sign-off's function checks, the bench's own model check, the flow through
-# placement, its checks, their bad inputs and the early sign-off
-ci: function bench-models placed check check-cases early
+# what CI runs on every landing: sign-off's function checks, the bench's own model check and its faults, the flow
+# through placement, its checks, their bad inputs and the early sign-off
+ci: function bench-models bench-faults placed check check-cases early
 
 # the register files' Liberty for sign-off, without the kit's placeholder energy
 REGFILE_LIBS := build/lib/fakeregfile_128x64.lib build/lib/fakeregfile_64x64.lib
@@ -41,6 +41,10 @@ function: $(REGFILE_LIBS)
 
 bench-models:
 	$(BESIDE_FLOW) scripts/check_bench_models.sh
+
+# one-line RTL faults that the bench must catch, each in a copy of the RTL with the run that must catch it
+bench-faults:
+	$(BESIDE_FLOW) tests/cases/run_bench_faults.sh
 
 # the Murphi models of the lock table, outside CI
 model:

@@ -972,6 +972,7 @@ module vault_ctrl_tb;
     unlock_stream(24, 32);
     unlock_stream(16, 128);
     last_free_pair();
+    full_table_release();
   endtask
 
   // Decode takes a flit a cycle and one more cycle a request to hand its header to lookup, so a stream with every
@@ -1051,6 +1052,99 @@ module vault_ctrl_tb;
     drain();
 
     foreach (locks[i]) if (i != 4 && i != 5) send_wait(make(CMD_UNLOCK, locks[i].address));
+    clocks(200);
+    register_expect(REG_LOCK_STATUS, 32'h0, 32'h0000_3F3F);
+  endtask
+
+  // the first WR in bank 1 or 2 from cycle holder_wr_from on, for full_table_release
+  longint holder_wr_from = -1;
+  longint first_holder_wr = -1;
+  always @(posedge core_clk)
+    if (holder_wr_from >= 0 && first_holder_wr < holder_wr_from) begin
+      if (u_dram.last_wr[1] >= holder_wr_from) first_holder_wr <= u_dram.last_wr[1];
+      else if (u_dram.last_wr[2] >= holder_wr_from) first_holder_wr <= u_dram.last_wr[2];
+    end
+
+  function automatic bit holder_wrote();
+    return holder_wr_from >= 0 && first_holder_wr >= holder_wr_from;
+  endfunction
+
+  // Lock table, in the Vault controller specification: a request that needs an entry when none is free takes a
+  // waiter slot with its full bit set, and any release clears every full bit. Twenty-four READ_LOCKs hold entries
+  // 0 to 23 and eight ADDs on rows of their own in banks 1 and 2 hold 24 to 31 until their write-backs, which
+  // LOCK_STATUS confirms. An ADD to bank 7 then finds the table full and waits. Each round frees an entry in one
+  // way of its own: a WR of one of the eight ADDs, whose entry bank_sched releases (round 0, with nothing else
+  // released); an UNLOCK (round 1); a WRITE_UNLOCK of a whole column, which releases its software entry when it
+  // leaves dispatch (round 2); and a WRITE_UNLOCK of a whole column sent while READs on rows of their own fill its
+  // bank queue, so that it waits in a slot and releases its entry when it leaves the slot (round 3). In round 0 the
+  // ADD's RD must follow the first WR of the eight; in the others it must follow the taking of the request that
+  // releases and come before any WR of the eight. The ADD is answered at its own write-back WR.
+  task automatic full_table_release();
+    vault_request locks[$];
+    vault_request holders[$];
+    vault_request late, unlock;
+    longint late_rd;
+    string released_by;
+    logic [31:0] value;
+
+    $display("locks: an ADD that finds every entry held, woken by a bank release, an UNLOCK and a WRITE_UNLOCK");
+    clocks(300);
+    register_expect(REG_LOCK_STATUS, 32'h0, 32'h0000_3F3F);
+    for (int i = 0; i < LOCK_QUOTA; i++) begin
+      locks.push_back(make(CMD_READ_LOCK, address_at(13, 4400 + i / 8, 4 * (i % 8)), i == 1 || i == 2 ? 32 : 16));
+      send_wait(locks[i]);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      holder_wr_from = cycle;
+      for (int i = 0; i < 8; i++) begin
+        holders.push_back(make_add(address_at(i < queue_depth ? 1 : 2, 4500 + 10 * round + i, 8), 64'(i + 1)));
+        send(holders[i]);
+      end
+      while (!holders[7].accepted) @(posedge core_clk);
+      if (round == 3)
+        for (int i = 0; i < queue_depth + 3; i++) send(make(CMD_READ, address_at(13, 4800 + i, 0)));
+      clocks(10);
+      register_read(REG_LOCK_STATUS, value);
+      if (value[5:0] != 6'd32 || value[13:8] != 6'd24)
+        bench_fail($sformatf("LOCK_STATUS reads %0d entries in use and %0d READ_LOCKs held, expected 32 and 24",
+                             value[5:0], value[13:8]));
+      late = make_add(address_at(7, 4600 + round, 8), 64'(round + 1));
+      send(late);
+      while (!late.accepted) @(posedge core_clk);
+      clocks(10);
+      if (holder_wrote())
+        bench_fail($sformatf("one of the eight ADDs wrote back before %s reached the lock table", late.describe()));
+      if (round == 0) begin
+        released_by = "bank_sched's release of a read-modify-write entry";
+      end else begin
+        unlock = make(round == 1 ? CMD_UNLOCK : CMD_WRITE_UNLOCK, locks[round - 1].address, locks[round - 1].bytes());
+        send(unlock);
+        released_by = $sformatf("the %s's release of a software entry", command_name(unlock.command));
+        if (round == 3) released_by = {released_by, " once its bank queue had room"};
+      end
+      wait_answer(late, 3000, {"after ", released_by});
+      late_rd = u_dram.last_rd[7];
+      if (late.answered && round == 0 && (!holder_wrote() || late_rd < first_holder_wr))
+        bench_fail($sformatf("%s read in cycle %0d, while all 32 entries were held", late.describe(), late_rd));
+      if (late.answered && round > 0 && (late_rd < unlock.accept_cycle || (holder_wrote() && first_holder_wr < late_rd)))
+        bench_fail($sformatf("%s read in cycle %0d, %s; only %s should have freed an entry for it", late.describe(), late_rd,
+                             late_rd < unlock.accept_cycle ? "before the request that releases an entry was taken"
+                                                           : "only after one of the eight ADDs that held entries wrote back",
+                             released_by));
+      if (round > 0) begin
+        wait_answer(unlock, 2000);
+        // a READ_LOCK of its own takes the released entry's place, so that 24 are held again
+        locks[round - 1] = make(CMD_READ_LOCK, address_at(13, 4410 + round, 0));
+        send_wait(locks[round - 1]);
+      end
+      foreach (holders[i]) wait_answer(holders[i], 5000);
+      holders.delete();
+      drain();
+    end
+    holder_wr_from = -1;
+
+    foreach (locks[i]) send_wait(make(CMD_UNLOCK, locks[i].address));
     clocks(200);
     register_expect(REG_LOCK_STATUS, 32'h0, 32'h0000_3F3F);
   endtask
