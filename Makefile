@@ -168,7 +168,10 @@ final: $(FLOW_DIR)/final.gds
 # the logic stage on spare cells, the timing change stage and fill
 ECO_DIR := build/eco
 ECO_FLOW := $(ECO_DIR)/flow
-$(eval $(call stamp,$(ECO_DIR)/patched.stamp,eco/apply.sh eco/rtl.patch eco/bench.patch design.json $(VERILOG_FILES)))
+# the copy holds every file of the parts that eco/apply.sh copies, so its stamp follows all of them, the
+# bench's included
+ECO_COPIED = $(shell find rtl tb models scripts tests -type f | LC_ALL=C sort)
+$(eval $(call stamp,$(ECO_DIR)/patched.stamp,eco/apply.sh eco/rtl.patch eco/bench.patch design.json $(ECO_COPIED)))
 $(ECO_DIR)/patched/design_from_root.json: $(ECO_DIR)/patched.stamp
 	rm -rf $(ECO_DIR)/patched
 	eco/apply.sh $(ECO_DIR)/patched > $(ECO_DIR)/patched.log

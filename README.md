@@ -63,7 +63,6 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - The `locks` run's full-table phase (8263071) has run on the RTL only. Sign-off's gate-level bench runs in a whole run, which needs a final database, and none was made with this bench.
-- The late change's patched copy (`build/eco/patched`) is remade when the RTL, `design.json` or the patches change, but not when only the bench changes, so in a kept build folder its sign-off can run an older bench; from an empty build folder it copies the current one.
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
 - Throughput margin: the delivered design's worst run at depth 6 is 70.2% over eight runs of 40,000 requests, against 70%.
 - Documented limits found in this round: the vault sets no bound on how long a write can wait behind reads (a write batch can end before a write's row is open), and a core register access can complete with `apb_pslverr` for a few `apb_clk` cycles after a core reset ends.
