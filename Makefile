@@ -11,9 +11,6 @@ SIGNOFF := signoff/vault_ctrl.toml
 ECO_SIGNOFF := signoff/vault_ctrl_eco.toml
 VERILOG_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
-# the detailed route's threads, pinned, since the router's result depends on them: its passes take most of a
-# run, and at 8 threads on a machine of 15 cores at 2.0 GHz the first pass alone took 82 minutes (run 31)
-ROUTE_THREADS := 14
 
 # the platform overwrites DONT_USE_CELLS, so the list goes on the command line; DFFHQx4 has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -84,7 +81,7 @@ $(SYNTH_DIR)/units/cells_by_unit.txt: $(SYNTH_DIR)/synth.stamp
 define stage
 $(eval $(call stamp,$(FLOW_DIR)/$(1).stamp,flow/$(2).tcl flow/settings.tcl flow/util.tcl $(3) $(4)))
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
-	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) CHAINS=$(FLOW_DIR)/scan_chains.tsv REPORTS=$(FLOW_DIR)/reports/$(1) ROUTE_THREADS=$(ROUTE_THREADS) \
+	INPUT=$(3) OUTPUT=$$@.new NETLIST=$(NETLIST) SDC=$(SDC) CHAINS=$(FLOW_DIR)/scan_chains.tsv REPORTS=$(FLOW_DIR)/reports/$(1) \
 	  SPEF=$(basename $(3)).spef LOG=$(FLOW_DIR)/$(1).log \
 	  $(OPENROAD) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
@@ -124,7 +121,7 @@ $(FLOW_DIR)/12_eco_repair.odb: $(FLOW_DIR)/12_eco_repair.stamp
 $(eval $(call stamp,$(FLOW_DIR)/12_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/12_eco_repair.odb $(BACKEND)))
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.stamp
 	INPUT=$(FLOW_DIR)/12_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/12_eco \
-	  LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/run_eco.sh
+	  LOG=$(FLOW_DIR)/12_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
 # a second round of the timing change stage on the first round's database and its own extraction, since
 # the first round's route moves every wire: threshold voltage swaps mend what that route leaves (run 22:
@@ -145,7 +142,7 @@ $(FLOW_DIR)/13_eco_repair.odb: $(FLOW_DIR)/13_eco_repair.stamp
 $(eval $(call stamp,$(FLOW_DIR)/13_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(FLOW_DIR)/13_eco_repair.odb $(BACKEND)))
 $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.stamp
 	INPUT=$(FLOW_DIR)/13_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(FLOW_DIR)/reports/13_eco \
-	  LOG=$(FLOW_DIR)/13_eco.log THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/run_eco.sh
+	  LOG=$(FLOW_DIR)/13_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
 # the clock skew stage: threshold voltage swaps of clock tree cells for the setup endpoints and port
 # registers that the timing change stage leaves, on the second round's own extraction
@@ -203,7 +200,7 @@ $(ECO_FLOW)/2_eco_repair.odb: $(ECO_FLOW)/2_eco_repair.stamp
 $(eval $(call stamp,$(ECO_FLOW)/2_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/2_eco_repair.odb $(BACKEND)))
 $(ECO_FLOW)/2_eco.odb: $(ECO_FLOW)/2_eco.stamp
 	INPUT=$(ECO_FLOW)/2_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/2_eco \
-	  LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/run_eco.sh
+	  LOG=$(ECO_FLOW)/2_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
 # the second round, as on the frozen level
 $(eval $(call stamp,$(ECO_FLOW)/2_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/2_eco.odb))
@@ -221,7 +218,7 @@ $(ECO_FLOW)/3_eco_repair.odb: $(ECO_FLOW)/3_eco_repair.stamp
 $(eval $(call stamp,$(ECO_FLOW)/3_eco.stamp,flow/eco_route.tcl flow/route_violations.tcl flow/run_eco.sh flow/settings.tcl flow/util.tcl $(ECO_FLOW)/3_eco_repair.odb $(BACKEND)))
 $(ECO_FLOW)/3_eco.odb: $(ECO_FLOW)/3_eco.stamp
 	INPUT=$(ECO_FLOW)/3_eco_repair.odb OUTPUT=$@.new SDC=$(SDC) REPORTS=$(ECO_FLOW)/reports/3_eco \
-	  LOG=$(ECO_FLOW)/3_eco.log THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) flow/run_eco.sh
+	  LOG=$(ECO_FLOW)/3_eco.log THREADS=$(THREADS) flow/run_eco.sh
 	mv $@.new $@
 # the clock skew stage, as on the frozen level
 $(eval $(call stamp,$(ECO_FLOW)/3_eco_spef.stamp,flow/extract.tcl flow/net_names.tcl flow/settings.tcl flow/util.tcl $(BACKEND) $(ECO_FLOW)/3_eco.odb))

@@ -61,10 +61,6 @@ proc report_violations {file} {
 # bound of 12, while its clean-up round spent 30 minutes on its first pass over the whole die and rose to
 # 136 violations, so the bound is 20 passes.
 set route_end_iter 20
-# the Makefile's ROUTE_THREADS where it gives one, else the settings' route_threads
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set route_threads $::env(ROUTE_THREADS)
-}
 set_thread_count $route_threads
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 1 \
   -droute_end_iter $route_end_iter -verbose 1

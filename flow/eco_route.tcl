@@ -78,10 +78,6 @@ puts "$named nets named by earlier attempts to route again"
 # The router stopped about twenty minutes into its first pass with DRT-1231, a pin without access point,
 # on an unchanged flop. pin_access finds such pins in minutes, and changed cells near one are placed
 # again further from their neighbours.
-# the Makefile's ROUTE_THREADS where it gives one, else the settings' route_threads
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set route_threads $::env(ROUTE_THREADS)
-}
 set_thread_count $route_threads
 proc pins_without_access {block} {
   set missing {}

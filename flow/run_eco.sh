@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: INPUT=db OUTPUT=db SPEF=spef SDC=sdc REPORTS=dir LOG=log THREADS=n ROUTE_THREADS=n flow/run_eco.sh
+# usage: INPUT=db OUTPUT=db SPEF=spef SDC=sdc REPORTS=dir LOG=log THREADS=n flow/run_eco.sh
 # The route part of the timing change stage (eco_route.tcl, on the database that eco_repair.tcl wrote)
 # starts again, at most three times, when the router names a pin without access point (exit 3), with
 # that pin's net added to the list of nets routed anew.
