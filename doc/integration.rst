@@ -709,7 +709,8 @@ cranesbill-vc, What is closed and what is open). These items are open:
 * The hand-off views of run 28's final database pass the project's view check (258 of 258 lines). The
   late change's level has no views.
 * Detailed routing took 2 h 44 min in run 28 and 3 h 37 min in run 29 on a slower machine (8 passes to
-  0 violations each), and the whole flow from an empty build folder 4 h 51 min in run 28.
+  0 violations each), and the whole flow from an empty build folder 4 h 51 min in run 28. On the
+  machine of run 31 the first pass alone took 82 minutes, so the route would take about 7 hours there.
 * The block synthesizes to 80,273 cells (74,379 without buffers and ties, which sign-off's size check
   holds to 75,000), well above the planned 50,000.
 * Throughput of the delivered design (with the late change) at a bank queue depth of 6 is 70.0% on the

@@ -394,6 +394,29 @@ figures of runs 10 and 12 are sign-off's on the extracted layout. Cells and area
      - not run
      - not recorded
      - not recorded
+   * - 31
+     - 6caaa10
+     - the stages of 8d55866 from an empty build folder (d980b6b)
+     - stopped in the detailed route's second pass: its first took 82 minutes on a slower machine
+     - +37.3 (second global route round, SS)
+     - 0
+     - +4.8 (FF)
+     - 0 (global route)
+     - 36,858 after the first pass
+     - not recorded
+     - not recorded
+   * - 32
+     - 6caaa10
+     - the detailed route at 14 threads (9f2b32c, reverted in 660f2dd), from run 31's route timing
+       database
+     - stopped in the detailed route's first pass, which was no faster than at 8 threads
+     - as run 31
+     - 0
+     - as run 31
+     - 0 (global route)
+     - not run to a pass's end
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -464,6 +487,9 @@ Records:
 * ``run29_port_buffer.rst``: runs 29 and 30, the ``scan_en`` port buffer routed clean, the scan enable
   tree's leaves over the slew limit once extracted, which stopped run 29 in a whole route of the timing
   change stage, and the bounded leaves that run 30 took to the second global route round.
+* ``run31_slow_machine.rst``: runs 31 and 32, the current flow from an empty build folder on a machine
+  on which the detailed route would take about 7 hours at 8 threads and is no faster at 14, and a trial
+  of a route split into parts that each write a database.
 
 The CI row is the run of the CI test command that the README's figures come from.
 

@@ -4,7 +4,7 @@
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze). The last finished layout is run 28 (`runs/run27_rebuild.rst`, `make final THREADS=8` with the flow files of c4ac6eb and the RTL of 6caaa10), and the figures below are its own unless a row says otherwise. Its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 10`, 1,650 s, configuration of 3022673) passes 27 checks, setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps), DRC, LVS, equivalence and the benches among them, and fails electrical's port buffers, since `scan_en` has no buffer at its port (SIGNOFF FAIL, listed in `signoff/pending`). Its hand-off views pass the view check (258 of 258 lines). From b343689 on, the scan stitch stage puts a buffer at that port, and from 8d55866 on it also bounds the leaves of the scan enable tree. Run 29 (`runs/run29_port_buffer.rst`, `make final THREADS=8` at b343689 from an empty build folder) routed the first change clean in 3 h 37 min, but 109 scan enable pins came out over the slew limit, and the timing change stage's route of the whole design that they called for could not end in the session, so the run was stopped there. Run 30 took the scan stitch stage with the bounded leaves from run 29's placed database to the second global route round (setup +37.3 ps at SS, hold +4.8 ps at FF, no overflow and no pin over the slew limit on the global routes), but not through a detailed route. No final database of the current flow exists yet, and the late change has not been laid out on the changed RTL. This README's figures: run 28 at c4ac6eb, runs 29 and 30 at b343689 and 8d55866, the function checks and the bench's fault cases at 8263071, CI at 8263071.
+The design is **not signed off**. Two RTL defects were mended after the freeze (see RTL freeze). The last finished layout is run 28 (`runs/run27_rebuild.rst`, `make final THREADS=8` with the flow files of c4ac6eb and the RTL of 6caaa10), and the figures below are its own unless a row says otherwise. Its whole sign-off run (`signoff run signoff/vault_ctrl.toml --record -j 10`, 1,650 s, configuration of 3022673) passes 27 checks, setup (+4.0 ps at SS), hold (+5.0 ps at FF), core_clk's port register skew (49.6 ps against 55.55 ps), DRC, LVS, equivalence and the benches among them, and fails electrical's port buffers, since `scan_en` has no buffer at its port (SIGNOFF FAIL, listed in `signoff/pending`). Its hand-off views pass the view check (258 of 258 lines). From b343689 on, the scan stitch stage puts a buffer at that port, and from 8d55866 on it also bounds the leaves of the scan enable tree. Run 29 (`runs/run29_port_buffer.rst`, `make final THREADS=8` at b343689 from an empty build folder) routed the first change clean in 3 h 37 min, but 109 scan enable pins came out over the slew limit, and the timing change stage's route of the whole design that they called for could not end in the session, so the run was stopped there. Run 30 took the scan stitch stage with the bounded leaves from run 29's placed database to the second global route round (setup +37.3 ps at SS, hold +4.8 ps at FF, no overflow and no pin over the slew limit on the global routes), but not through a detailed route. Run 31 (`runs/run31_slow_machine.rst`, `make final THREADS=8` at d980b6b from an empty build folder) made run 30's route timing database again, figure for figure, but on its machine the detailed route's first pass took 82 minutes (43 in run 29), so the route would have taken about 7 hours, and the run was stopped; at 14 threads the pass was no faster (run 32). No final database of the current flow exists yet, and the late change has not been laid out on the changed RTL. This README's figures: run 28 at c4ac6eb, runs 29 and 30 at b343689 and 8d55866, runs 31 and 32 at d980b6b and 9f2b32c, the function checks and the bench's fault cases at 8263071, the gate-level bench on the synthesized netlist at d980b6b, CI at 8263071.
 
 ## RTL freeze
 
@@ -43,7 +43,7 @@ Rows marked run 28 come from run 28's final database (`make final THREADS=8` fro
 | Static IR drop | at most 3% per rail | 1.59% (11.1 mV) on VDD, 1.22% on VSS (run 28) | sign-off, run 28 (estimate) |
 | Power, sustained workload | | 58.61 mW at TT (run 28); 58.3 mW in run 19, 29.6 mW of it the register files at the specification's 2.0 and 1.2 mW | sign-off, runs 28 and 19 (estimate) |
 | Routing, antennas, DRC, LVS, grid, macros, placement | clean | pass; 0 router violations after 8 passes; the DRC deck ran on 65 of the die's 325 windows; antennas not applicable, the kit has no antenna rules | sign-off, run 28 |
-| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs, with the bench before 8263071; the `locks` run's full-table phase has not run on a netlist) | sign-off, run 28 |
+| Gate-level bench, equivalence, structure, crossings | pass | pass (gate-level bench 24 of 24 runs, with the bench before 8263071); with the bench of 8263071 on the synthesized netlist of d980b6b, all 12 runs pass, the `locks` run's full-table phase among them, and the final netlist's half could not run (no final database) | sign-off, run 28; `signoff run signoff/vault_ctrl.toml --only gatesim` at d980b6b |
 | Netlist against RTL | proved equal | pass against the changed RTL: 333 of 333 outputs and 16,912 of 16,936 registers' next states proved equal; the other 24 (the atomic unit's `e_beat[128]` and on) rest on 64 random runs of 20,000 cycles with no difference, which sign-off notes as not a full proof; compared with scan_en and scan_mode at 0 (the scan_out ports not compared) | sign-off, run 28 |
 | Scan shift through every chain, four-state reset | pass | scan shift passes on run 28's netlist (8 chains, 0 mismatches, 794 s); the reset check passes on the changed RTL and on run 28's netlist (`sw_req_ready` in cycle 560) | `scripts/scan_shift_sim.sh`, `scripts/reset_x_sim.sh --netlist`, `make reset-x-rtl`, run 28 |
 | Scan chain trace | 8 chains, no clock mixed | pass (after eaff0ba, which reads a delay cell on the scan_en branch as a buffer; at accc5fd it failed on chain 0 for that cell) | `scripts/check_scan_chains.tcl`, run 28 |
@@ -56,13 +56,14 @@ Closed: the specification and interface (`doc/`), the model checking of the lock
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- The `scan_en` port buffer. Run 28's whole sign-off run fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly, because placement's port buffering passes over `scan_en` under case analysis. The scan stitch stage inserts the buffer from b343689 on (run 29: the port's net drives that buffer alone through the detailed route) and bounds the scan enable tree's leaves from 8d55866 on, after run 29's extraction put 109 of the tree's pins over the slew limit (up to 399 ps against 320 ps). The fix stands only once `make final` (about 5 h 30 min from an empty build folder on this machine, 3 h 37 min of it the detailed route in run 29) and a whole sign-off run pass on it. Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
+- The `scan_en` port buffer. Run 28's whole sign-off run fails only electrical's port buffers: the port's net drives 13 scan flops' SE pins, a hold delay cell and three slew buffers directly, because placement's port buffering passes over `scan_en` under case analysis. The scan stitch stage inserts the buffer from b343689 on (run 29: the port's net drives that buffer alone through the detailed route) and bounds the scan enable tree's leaves from 8d55866 on, after run 29's extraction put 109 of the tree's pins over the slew limit (up to 399 ps against 320 ps). The fix stands only once `make final` (from an empty build folder about 5 h 30 min on run 29's machine, 3 h 37 min of it the detailed route, and about 9 hours on run 31's) and a whole sign-off run pass on it. Listed in `signoff/pending` for both levels. Until then no whole run gives SIGNOFF PASS.
 - The late change: patches, bench, review and documents are in `eco/`, `doc/interface.rst`, `doc/specification.rst` and `doc/design_review.rst`. On the patched copy of the changed RTL, `signoff run signoff/vault_ctrl_eco.toml --only design,bench,mutants,coverage` passes at 42b2bd5 (bus busy 71.2%, atomic turnaround 6, the same mutant survivor as the frozen design), and again at 8263071 with the `locks` run's full-table phase (the same figures and survivor). Its logic stage, timing change stage (with a second round and the clock skew stage, as on the frozen level) and finish (`make eco-final`) have not run on a final database of the changed RTL, so the change has no routed database, sign-off run or views of the changed RTL. Its timing change stage routes the whole design again (about 2.5 hours on the machines of runs 22 and 25), so after the frozen level from an empty build folder it does not fit in the same working session here. Run 20 (`runs/run20_late_change.rst`) made it on run 19's database before the RTL change. `make eco-except` and `make eco-report` read both rounds' change lists. Release 1.0 has not started.
 - Hand-off views: `make views` writes them for both levels and `make views-check` checks both. The frozen level's views of run 28's final database pass the view check (`scripts/check_views.sh`, 258 of 258 lines, model and block within 0.01 ps at every port group), and all 20 of the view check's bad cases fail it as they must on those views (`tests/cases/run_views_cases.sh`; two cases had assumed one arc on `scan_out[0]` and `scan_out[7]`, where the shift models now have two, from `scan_en` and from core_clk, and could not be made until they picked the clocked arc). The late change's level has no views (no final database).
-- Detailed routing time: 2 h 44 min to 0 violations in run 28 and 3 h 37 min in run 29 on a slower machine (8 passes each), against the aim of about half of run 12's time. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15), and four attempts (runs 13, 14, 15 and 18, see `runs/`) did not halve it. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers, and rows there are the next lead.
+- Detailed routing time: 2 h 44 min to 0 violations in run 28 and 3 h 37 min in run 29 on a slower machine (8 passes each), and a first pass of 82 minutes in run 31 (37 and 43 in runs 28 and 29), against the aim of about half of run 12's time. The later passes' violations follow cell density (46 per 400 um2 in tiles under 50% cell area, 150 at 67% to 68%, run 15), and four attempts (runs 13, 14, 15 and 18, see `runs/`) did not halve it. The register files' channels hold no rows, which keeps about 2,000 um2 of core empty next to the pins that need drivers, and rows there are the next lead.
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
-- The `locks` run's full-table phase (8263071) has run on the RTL only. Sign-off's gate-level bench runs in a whole run, which needs a final database, and none was made with this bench.
+- The `locks` run's full-table phase (8263071) has run on the RTL and on the synthesized netlist (sign-off's gate-level bench with `--only gatesim` at d980b6b: 12 of 12 runs pass on that netlist; its item for the final netlist fails for want of a final database), not on a final netlist.
+- Machine time: on the machine of runs 31 and 32 (15 cores of an Intel Xeon at 2.0 GHz), the detailed route's first pass took 82 minutes at 8 threads and no less at 14, so the route alone would take about 7 hours and the frozen level from an empty build folder about 9, more than a working session here; the late change then routes the whole design once more. Neither level can be laid out in one session on such a machine. A route in parts, each writing its database, would let a kept build folder carry it over; a trial of that is in `runs/run31_slow_machine.rst`, and the flow does not do it.
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
 - Throughput margin: the delivered design's worst run at depth 6 is 70.2% over eight runs of 40,000 requests, against 70%.
 - Documented limits found in this round: the vault sets no bound on how long a write can wait behind reads (a write batch can end before a write's row is open), and a core register access can complete with `apb_pslverr` for a few `apb_clk` cycles after a core reset ends.
