@@ -93,8 +93,13 @@ wrote (the bound N runs the passes 0 to N):
   the first session ended with 12 violations after 66 s; the second session's route of that database
   read 30 violations after its first pass (13 s), then 30, 30 and 0, in 47 s.
 * ``vault_ctrl``: the detailed route stage's set-up on run 31's route timing database, bounded at 0,
-  written, and routed again: not finished when this record was written (its bounded first pass had
-  reached 30% in 9 min 47 s, slower than run 31's 7 min 17 s).
+  written, and routed again, at 8 threads (``build/trial``, a script outside the repository). The
+  bounded part (06:02 to 07:27 UTC) repeated run 31's first pass, with 36,858 violations after it, in
+  80 minutes. The second session took 11 minutes for pin access, and its first pass then reached 10%
+  in 7 min 48 s, against 2 min 47 s for the bounded part's first pass at the same point; it was stopped
+  there at 07:58 to land the work. So on this design a route taken up again from its written database
+  did not go on cheaply from where it stopped, at least in its first tenth, and splitting the route in
+  this way was not shown to save time. Whether its later passes would make up for it was not seen.
 
 Gate-level bench on the synthesized netlist
 -------------------------------------------

@@ -63,7 +63,7 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - The clock tree stage's script `flow/clock_leaves.tcl` is not among the inputs that the stage's stamp follows, so a change to it alone would not rebuild the tree. The register files' clock pins lie on the macros' north side, 34 um from their buffer, and every register file input needs delay cells for it (`runs/run14_hold_rounds.rst`). The tree's leaf-split buffers and their nets share names; the nets are renamed where a SPEF is written or read and at finish (`flow/net_names.tcl`), not yet in the tree stage itself.
 - One surviving mutant: the write buffer's inverted write clock, argued equivalent at the ports (no run writes and reads one word in the same cycle).
 - The `locks` run's full-table phase (8263071) has run on the RTL and on the synthesized netlist (sign-off's gate-level bench with `--only gatesim` at d980b6b: 12 of 12 runs pass on that netlist; its item for the final netlist fails for want of a final database), not on a final netlist.
-- Machine time: on the machine of runs 31 and 32 (15 cores of an Intel Xeon at 2.0 GHz), the detailed route's first pass took 82 minutes at 8 threads and no less at 14, so the route alone would take about 7 hours and the frozen level from an empty build folder about 9, more than a working session here; the late change then routes the whole design once more. Neither level can be laid out in one session on such a machine. A route in parts, each writing its database, would let a kept build folder carry it over; a trial of that is in `runs/run31_slow_machine.rst`, and the flow does not do it.
+- Machine time: on the machine of runs 31 and 32 (15 cores of an Intel Xeon at 2.0 GHz), the detailed route's first pass took 82 minutes at 8 threads and no less at 14, so the route alone would take about 7 hours and the frozen level from an empty build folder about 9, more than a working session here; the late change then routes the whole design once more. Neither level can be laid out in one session on such a machine. A route in parts, each writing its database, would let a kept build folder carry it over, but in a trial (`runs/run31_slow_machine.rst`) the route taken up again from the database written after its first pass ran its own first tenth about 2.8 times slower than the first pass had, so it was not shown to save time, and the flow does not do it.
 - Cells: 80,273 synthesized (74,379 without buffers and ties) against the planned 50,000; sign-off's size check passes at its bar of 75,000, and the project lists the overrun as `cells` in `signoff/pending`.
 - Throughput margin: the delivered design's worst run at depth 6 is 70.2% over eight runs of 40,000 requests, against 70%.
 - Documented limits found in this round: the vault sets no bound on how long a write can wait behind reads (a write batch can end before a write's row is open), and a core register access can complete with `apb_pslverr` for a few `apb_clk` cycles after a core reset ends.
